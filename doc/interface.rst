@@ -1,0 +1,429 @@
+Sondrio-REF interface
+=====================
+
+The top level ``sondrio_ref`` has a valid-only input stream on its west
+edge, a result stream on its east edge, a register port and a JTAG test
+access port on its north edge, and scan ports on its south edge. Cycle
+numbers and the arithmetic are those of the specification.
+
+Top-level ports
+---------------
+
+Stream
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - 118 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, active low
+   * - ``dv_valid``
+     - in
+     - 1
+     - a vector is present; there is no ready
+   * - ``dv_sample``
+     - in
+     - 96
+     - die *d* in bits 12\ *d* + 11 to 12\ *d*, unsigned
+   * - ``dv_column``
+     - in
+     - 12
+     - column within the 4,096-column strip
+   * - ``dv_tag``
+     - in
+     - 4
+     - bit 0 first line of a swath, bit 1 hold scale, bits 3 and 2 reserved
+   * - ``res_valid``
+     - out
+     - 1
+     - a result is present, exactly 1,075 cycles after its vector
+   * - ``res_reference``
+     - out
+     - 12
+     - reference, rounded; zero while ``res_valid`` is low
+   * - ``res_weight``
+     - out
+     - 48
+     - final weight of die *d* in bits 6\ *d* + 5 to 6\ *d*; zero while ``res_valid`` is low
+   * - ``res_scale``
+     - out
+     - 12
+     - the column's scale after this pixel's update, integer part, saturated; zero while ``res_valid`` is low
+
+Every cycle of the stream is a slot, valid or not, and every valid vector
+gives exactly one result. Gaps in ``dv_valid`` give gaps in ``res_valid``
+at the same distance.
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 25 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - request, held until ``cfg_ack`` is high
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read; stable while ``cfg_req`` is high
+   * - ``cfg_addr``
+     - in
+     - 16
+     - register address (one address a register); stable while ``cfg_req`` is high
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data; stable while ``cfg_req`` is high
+   * - ``cfg_ack``
+     - out
+     - 1
+     - acknowledge, from a ``cfg_clk`` register
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid while ``cfg_ack`` is high; zero after a write
+
+A transfer is a four-phase handshake in ``cfg_clk``. The requester raises
+``cfg_req`` with the other inputs stable. The request is synchronized into
+``clk``, the register access takes place there, and the acknowledge is
+synchronized back, so ``cfg_ack`` rises in ``cfg_clk``, with ``cfg_rdata``
+valid for a read. The requester then drops ``cfg_req``, and ``cfg_ack``
+falls once the clk side has seen it drop. A new request may start once
+``cfg_ack`` is low. A transfer takes about six ``cfg_clk`` cycles.
+
+JTAG
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``tck``
+     - in
+     - 10 MHz test clock
+   * - ``trst_n``
+     - in
+     - test reset, active low
+   * - ``tms``
+     - in
+     - mode select, sampled on the rising edge of ``tck``
+   * - ``tdi``
+     - in
+     - data in, sampled on the rising edge of ``tck``
+   * - ``tdo``
+     - out
+     - data out, changes on the falling edge of ``tck``; 0 outside Shift-IR and Shift-DR
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``test_mode``
+     - in
+     - 1
+     - scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 18
+     - chain inputs: bits 4\ *n* + 3 to 4\ *n* for lane *n*, bit 16 the top's ``clk`` chain, bit 17 its ``cfg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 18
+     - chain outputs, numbered as ``scan_in``; tied low until the chains are stitched
+
+Registers
+---------
+
+Registers live in the ``clk`` domain. Bits not listed read 0 and ignore
+writes. An address not listed reads 0, ignores writes and is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - meaning
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x5D0F0008
+     - bits 31 to 16 identify the block, bits 7 to 0 give ``MAC_CHANNELS``
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - 0
+     - 0
+     - ``BUSY``: a valid vector has entered within the last 1,075 cycles
+   * - 0x0002
+     - ``SCALE_SHIFT``
+     - RW
+     - 2:0
+     - 3
+     - ``k``, the running average's length 2\ :sup:`k`; a write of 5 to 7 stores 4
+   * - 0x0003
+     - ``SCALE_INIT``
+     - RW
+     - 11:0
+     - 16
+     - start scale of a first-line pixel, in counts
+   * - 0x0004
+     - ``SCALE_MIN``
+     - RW
+     - 11:0
+     - 1
+     - floor of the normalizing scale, in counts; 0 acts as 1
+   * - 0x0040 + *i*, *i* = 0 to 31
+     - ``WEIGHT[i]``
+     - RW
+     - 5:0
+     - see below
+     - weight of table index *i*
+
+``STATUS.BUSY`` is set in the cycle after a valid vector is captured and
+clears 1,075 cycles after the last one, when its result has left.
+
+The weight table resets to a Huber table with its corner at an index of 6
+(1.5 scales): ``WEIGHT[i] = 32`` for *i* <= 6 and
+``floor((192 + floor(i / 2)) / i)`` above, which is 27, 24, 21, 19, 17, 16,
+15, 14, 13, 12, 11, 11, 10, 10, 9, 9, 9, 8, 8, 8, 8, 7, 7, 7, 7 for *i* = 7 to
+31. Tukey's and other weight functions are loaded by writes.
+
+A register write takes effect in ``clk`` before the acknowledge is raised.
+Weight table writes reach the four lanes two ``clk`` cycles after the
+register bank, which is also before the acknowledge reaches ``cfg_clk``. A
+read returns the register's value at the clk-side access.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a column recurring while an earlier vector of it is in flight (*t2* − *t1* < 54)
+     - the later vector normalizes with the map content from before the earlier vector's write, and its own write replaces the earlier one; both results are as the model gives them
+   * - columns 2\ *j* and 2\ *j* + 1, or one column, at exactly 54 cycles
+     - the read and the write meet on one map word in one cycle; port A's read is dropped and port B's write-through returns the new word, so the later vector sees the earlier one's write
+   * - a register read and write of one address
+     - transfers are serialized by the handshake; a read after a write's acknowledge returns the written value (as stored, for ``SCALE_SHIFT``)
+   * - a weight table or scale setting write while ``STATUS.BUSY`` is set
+     - the result timing is unchanged; the results of vectors in flight are undefined, and every vector entering after the acknowledge uses the new value throughout
+   * - ``rst_n`` asserted during a register transfer
+     - ``cfg_ack`` is low while either side is in reset. A transfer whose ``cfg_ack`` was seen before the reset was carried out before it (a write is then lost to the reset of the register). A request still held high when both sides are out of reset is carried out then and acknowledged
+   * - ``cfg_rst_n`` asserted during a register transfer
+     - the requester's side is reset with it; the write may or may not have been performed, and no transfer takes place after the reset until ``cfg_req`` rises again
+   * - ``trst_n`` or ``rst_n`` during an MBIST start
+     - the start is cancelled at both ends; done and fail read 0, and the engines return to idle
+   * - ``rst_n`` asserted while vectors are in flight
+     - the vectors in flight are lost, no result of them appears, and ``res_valid`` is low from the assertion until the first new vector's result; the scale map keeps its content
+   * - an access in the first ``cfg_clk`` cycle after a reset
+     - the request is held until both sides are out of reset, then served
+   * - a valid vector in a dropped slot
+     - does not arise with eight channels, since every cycle is a slot
+
+JTAG instructions
+-----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0001 in Capture-IR and resets to ``IDCODE``. Data registers shift
+least significant bit first. An instruction not listed selects ``BYPASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, 0x15D0F001 (version 1, part 0x5D0F, manufacturer field 0, bit 0 set)
+   * - 1000
+     - ``MBIST_CTRL``
+     - 2 bits: bit 0 start, bit 1 BIST mode. Capture-DR loads the current value, Update-DR writes it
+   * - 1001
+     - ``MBIST_STATUS``
+     - 18 bits, read only: bit 0 done, bit 1 any fail, bits 2 to 17 the fail bit of each macro
+   * - 1111
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+``MBIST_STATUS`` bit 2 + 3\ *n* + *m* is macro *m* (0 to 2, west to east) of
+lane *n*, and bit 14 + *b* is map bank *b*. Done is the AND of the five
+engines' done. The start and mode bits reach ``clk`` through two-flop
+synchronizers, and done and fail return through two-flop synchronizers into
+``tck``; both sides hold them static while the other samples them.
+
+A memory test is run by loading ``MBIST_CTRL`` with mode 1 and start 0,
+then with mode 1 and start 1, and reading ``MBIST_STATUS`` until done is
+set. The test takes 20 × 512 ``clk`` cycles plus a few for the pipeline.
+While the BIST mode bit is set the data path's results are undefined.
+
+Lane ports
+----------
+
+The lane ``sondrio_lane`` is tested where it stands, as ``dut.u_lane0`` of
+the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock, and the top's synchronized reset
+   * - ``pix_slot``
+     - in
+     - 1
+     - this cycle carries the lane's slot (every fourth cycle)
+   * - ``pix_valid``
+     - in
+     - 1
+     - the slot holds a valid vector
+   * - ``pix_sample``
+     - in
+     - 96
+     - as ``dv_sample``
+   * - ``pix_column``
+     - in
+     - 12
+     - as ``dv_column``
+   * - ``pix_tag``
+     - in
+     - 2
+     - ``dv_tag[1:0]``
+   * - ``scale_req_valid``
+     - out
+     - 1
+     - a read of the map for a slot of this lane (valid or not), in cycle *t* + 1,019
+   * - ``scale_req_column``
+     - out
+     - 12
+     - its column
+   * - ``scale_rsp_data``
+     - in
+     - 16
+     - the column's map entry, in cycle *t* + 1,023
+   * - ``out_valid``
+     - out
+     - 1
+     - a result of a valid vector, in cycle *t* + 1,073
+   * - ``out_reference``
+     - out
+     - 12
+     - reference
+   * - ``out_weight``
+     - out
+     - 48
+     - final weights
+   * - ``out_scale``
+     - out
+     - 12
+     - ``res_scale``
+   * - ``out_column``
+     - out
+     - 12
+     - column, for the map write
+   * - ``out_scale_write``
+     - out
+     - 1
+     - write ``out_scale_sum`` to the map (valid and a write per the tag table)
+   * - ``out_scale_sum``
+     - out
+     - 16
+     - ``A_out`` or ``SCALE_INIT << k``
+   * - ``tbl_write``
+     - in
+     - 1
+     - write ``tbl_data`` to the lane's weight table entry ``tbl_index``
+   * - ``tbl_index``
+     - in
+     - 5
+     - entry
+   * - ``tbl_data``
+     - in
+     - 6
+     - weight
+   * - ``ctl_scale_shift``
+     - in
+     - 3
+     - ``SCALE_SHIFT`` (0 to 4)
+   * - ``ctl_scale_init``
+     - in
+     - 12
+     - ``SCALE_INIT``
+   * - ``ctl_scale_min``
+     - in
+     - 12
+     - ``SCALE_MIN``
+   * - ``bist_mode``
+     - in
+     - 1
+     - macros on their BIST ports
+   * - ``bist_start``
+     - in
+     - 1
+     - start on a rising edge
+   * - ``bist_done``
+     - out
+     - 1
+     - the test has ended
+   * - ``bist_fail``
+     - out
+     - 3
+     - a fault was found in macro 0, 1 or 2 (west to east)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the lane's four chains
+
+The lane's outputs other than ``scale_req_`` and ``bist_`` are zero while
+``out_valid`` is low.

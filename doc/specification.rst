@@ -1,0 +1,573 @@
+Sondrio-REF specification
+=========================
+
+Sondrio-REF builds a defect-free reference for every pixel position of a
+swath from the samples of eight dies. It accepts one die vector per cycle of
+``clk`` (118 MHz), deals the vectors in turn to four identical lanes, and
+merges the lanes' results back in pixel order. Each lane estimates the
+reference with an iteratively reweighted M-estimator. The top level keeps a
+scale for each of the strip's 4,096 columns and smooths it with a
+power-of-two running average. The block is implemented in IHP SG13G2 as two
+hardened levels: the lane ``sondrio_lane``, placed four times as ``u_lane0``
+to ``u_lane3`` from north to south, and the top level ``sondrio_ref``.
+
+Ports and registers are given in the interface document. This document
+defines the function bit for bit, the pipeline and its latency, the clocks,
+resets and modes, and the floorplan and power plan. The Python reference
+model (``model/sondrio_model.py``) implements the arithmetic sections below
+exactly, and the testbench compares every result against it.
+
+Numbers and formats
+-------------------
+
+All arithmetic is on unsigned or two's-complement integers. ``>>`` is a
+logical shift right (floor division by a power of two), ``bitlen(v)`` is the
+position of the highest set bit plus one (``bitlen(1) = 1``), and
+``min``/``max`` saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - sample ``x[d]``, die *d* = 0 to 7
+     - 12
+     - unsigned count, 0 to 4,095
+   * - estimate ``mu``
+     - 16
+     - unsigned, 4 fraction bits (U12.4)
+   * - absolute residual ``ra[d]``
+     - 16
+     - unsigned, U12.4
+   * - weight ``w[d]``
+     - 6
+     - unsigned, 0 to 63 (the table's scale is free; 32 is the reset table's 1.0)
+   * - weighted sum ``S``
+     - 21
+     - unsigned, below 2\ :sup:`21` (8 × 63 × 4,095)
+   * - weight sum ``W``
+     - 9
+     - unsigned, 0 to 504
+   * - scale sum ``A`` (map entry)
+     - 16
+     - unsigned, the scale with ``k`` fraction bits
+   * - ``MAR``
+     - 12
+     - unsigned count
+   * - table index ``idx``
+     - 5
+     - 0 to 31
+
+Per-pixel arithmetic
+--------------------
+
+Start estimate
+~~~~~~~~~~~~~~
+
+The eight samples are sorted in ascending order, ``o1 <= ... <= o8``. The
+start estimate is the mean of the fourth and fifth order statistics, exact in
+U12.4::
+
+    mu0 = 8 * (o4 + o5)
+
+Column scale and its reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``k`` is the value of ``SCALE_SHIFT`` (0 to 4). The pixel's scale sum
+``A_in`` is ``SCALE_INIT << k`` when the pixel carries the first-line tag,
+and otherwise the map entry of its column as read (see Scale map). The scale
+in U12.4, its floor and its normalized reciprocal are then::
+
+    s16  = min(65535, A_in << (4 - k))
+    s16e = max(s16, max(SCALE_MIN, 1) << 4)
+    es   = bitlen(s16e)                    # 5 to 16
+    sn   = s16e << (16 - es)               # 32,768 to 65,535
+    ms   = floor(2**26 / sn)               # 1,025 to 2,048
+    c    = max(0, es - 7)
+    t    = es + 8 - c                      # 13, 14 or 15
+
+``ms``, ``c`` and ``t`` are formed once per pixel, before the pixel enters
+the reweighting ring, and ride with it.
+
+One iteration
+~~~~~~~~~~~~~
+
+Each pixel makes four iterations (laps of the ring). Iteration *i* takes the
+estimate ``mu`` and gives ``mu'``::
+
+    ra[d]  = abs(16 * x[d] - mu)                       # 0 to 65,535
+    q[d]   = ra[d] >> c
+    idx[d] = min(31, (q[d] * ms) >> t)                 # floor(4 |r| / s), approximately
+    w[d]   = TABLE[idx[d]]
+    S      = sum(w[d] * x[d])
+    W      = sum(w[d])
+    if W == 0:
+        mu' = mu                                       # every weight zero: estimate kept
+    else:
+        e   = bitlen(W)                                # 1 to 9
+        Wn  = W << (9 - e)                             # 256 to 511
+        m   = RECIP[Wn - 256]                          # 16 bits
+        mu' = min(65535, (S * m + 2**(10 + e)) >> (11 + e))
+
+``RECIP[j] = floor((2**24 - 1) / (256 + j))`` for *j* = 0 to 255, so that
+``RECIP[0] = 65535`` and ``RECIP[255] = 32832``. ``mu'`` is ``16 S / W``
+rounded to within one unit of the last place. Note that ``(q * ms) >> t``
+reaches 32 whenever ``ra >= 2**(es + 3)``, so an implementation may
+saturate on that comparison and needs a multiplier of only 10 by 12 bits.
+
+The weights ``w[d]`` of the fourth iteration are the pixel's final weights,
+and its estimate after the fourth iteration, ``mu4``, is its final estimate.
+
+Results
+~~~~~~~
+
+::
+
+    reference = min(4095, (mu4 + 8) >> 4)
+    a[d]      = abs(16 * x[d] - mu4)       # sorted ascending: b1 <= ... <= b8
+    MAR       = min(4095, (b4 + b5 + 16) >> 5)
+
+Scale update
+~~~~~~~~~~~~
+
+The map holds the running sum ``A = 2**k * s`` of each column's scale ``s``.
+It is the recursive running average of the paper on SEU hardening of
+recursive moving-average filters (Section IV.A, equation (2)),
+``y[n] = y[n-1] + (x[n] - x[n-N]) / N``,
+kept as the sum ``N y`` so that only adders are needed, with ``y[n-1]``
+standing for ``x[n-N]`` because the map holds one word per column. The
+update subtracts the average rounded down when the sum lies at or below its
+target ``MAR << k`` and rounded up when it lies above, so that a constant
+``MAR`` settles at exactly ``MAR << k`` from either side, without a dead
+band and without overshoot::
+
+    if A_in > (MAR << k):
+        A_out = A_in + MAR - ((A_in + 2**k - 1) >> k)
+    else:
+        A_out = A_in + MAR - (A_in >> k)
+
+``A_out`` never exceeds ``max(A_in, MAR << k)``, so it fits 16 bits. The tags
+decide what is written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first line (``dv_tag[0]``)
+     - hold scale (``dv_tag[1]``)
+     - pixel normalizes with
+     - map write
+   * - 0
+     - 0
+     - map entry
+     - ``A_out``
+   * - 1
+     - 0
+     - ``SCALE_INIT << k``
+     - ``A_out``
+   * - 0
+     - 1
+     - map entry
+     - none
+   * - 1
+     - 1
+     - ``SCALE_INIT << k``
+     - ``SCALE_INIT << k``, without the MAR update
+
+A pixel with both tags restarts its column in the current units, so that the
+next line does not read the previous swath's sum. The result's scale is the
+integer part of the column's scale after this pixel::
+
+    res_scale = min(4095, A_written >> k)      # A_in >> k when nothing is written
+
+Settings in flight
+~~~~~~~~~~~~~~~~~~
+
+A pixel reads ``SCALE_SHIFT``, ``SCALE_INIT``, ``SCALE_MIN`` and the weight
+table at several points of its pipeline. A write to any of them while a
+valid vector is in flight (``STATUS.BUSY`` set) may reach the pixels in
+flight in part; their results are then undefined, but their timing is not,
+and every vector that enters after the write has been acknowledged uses the
+new values throughout. Software changes ``SCALE_SHIFT`` between swaths only
+once ``STATUS.BUSY`` has cleared, and starts each swath with first-line
+pixels, whose sum is restarted in the new units.
+
+Slots, pipeline and latency
+---------------------------
+
+Cycles are counted in ``clk``. A vector presented on the ``dv_`` ports in
+cycle *t* (``dv_valid`` high at the rising edge that ends cycle *t*) gives
+its result on the ``res_`` ports in cycle *t* + *L*, with *L* = 1,075 for
+every vector. The top level counts cycles from the release of ``rst_n``
+modulo 4 and sends the vector of cycle *t* to lane *t* mod 4, valid or not,
+so each lane sees one slot every four cycles and the merge takes the lane of
+cycle *t* − *L*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - cycles
+     - the vector of cycle *t* is in it during
+   * - input register
+     - top, west strip
+     - 1
+     - *t* + 1
+   * - deal register (lane ``pix_`` ports)
+     - top, west strip
+     - 1
+     - *t* + 2
+   * - lane input register, tag store and tile buffer write
+     - lane
+     - 1
+     - *t* + 3
+   * - tile buffer, ping-pong of two 256-slot tiles
+     - lane
+     - 1,024
+     -
+   * - SRAM read, captured at the SRAM pins, then aligned
+     - lane
+     - 2
+     -
+   * - median of the eight samples, sorting network
+     - lane
+     - 3
+     -
+   * - ring entry skew, four laps of eight stages, exit skew
+     - lane
+     - 3 + 32
+     -
+   * - final residuals, median absolute residual, scale update
+     - lane
+     - 5
+     -
+   * - lane output register (lane ``out_`` ports)
+     - lane
+     - 1
+     - *t* + 1,073
+   * - merge register (scale map port B write)
+     - top, east strip
+     - 1
+     - *t* + 1,074
+   * - output register (``res_`` ports)
+     - top, east strip
+     - 1
+     - *t* + 1,075
+   * - total *L*
+     -
+     - 1,075
+     -
+
+The budget is 1,100 cycles with eight channels and 2,200 with four.
+
+Scale map timing
+~~~~~~~~~~~~~~~~
+
+The lane issues the scale request of the vector of cycle *t* from a register
+in cycle *t* + 1,019 (``scale_req_valid`` and ``scale_req_column``). The top
+registers it, and map port A reads the word with the clock edge that ends
+cycle *t* + 1,020 (the read cycle *R*). The top captures the macro's output
+at its pins, selects the half, and drives ``scale_rsp_data`` from a register
+in cycle *t* + 1,023, when the lane takes it. The map write of the same
+vector is clocked by the edge that ends cycle *t* + 1,074 (the write cycle).
+
+A read sees every write clocked by the same or an earlier edge. When a read
+and a write address one word with the same edge, the read on port A is
+dropped and port B performs a write-through, whose output serves the read,
+including the half that is not written. Ports A and B therefore never
+address one word with the same edge. For two vectors of one column at cycles
+*t1* < *t2*, the later one sees the earlier one's write when
+*t2* − *t1* >= 54 (the in-flight distance); when it is closer, the later
+vector normalizes with the map content from before the earlier write, and
+its own write replaces the earlier one. Columns 2*j* and 2*j* + 1 share a
+word; at exactly 54 cycles apart they meet in one cycle, and the
+write-through gives the reader the new half.
+
+Lane
+----
+
+Tile buffer and tag store
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros side by side hold the 96
+sample bits of one slot per word. Port A writes the current tile and port B
+reads the other, so a slot is read exactly 1,024 cycles after it is written
+and the two ports never meet on one address. The slot's column, its two used
+tag bits and ``dv_valid`` (15 bits) go through a 256-slot tag store of 3,840
+flip-flops that advances once per slot behind a clock gate. The SRAMs'
+``A_DLY`` and ``B_DLY`` pins are tied to 1.
+
+Scale request and reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag store provides the slot's column early enough for the request at
+*t* + 1,019. The response arrives at *t* + 1,023, ten cycles before the
+earliest ring entry. In that time the lane substitutes ``SCALE_INIT << k``
+for first-line pixels, applies the floor and forms ``es``, ``ms``, ``c`` and
+``t``.
+
+Reweighting ring
+~~~~~~~~~~~~~~~~
+
+The ring is an eight-stage loop that holds eight pixels, one per stage. Each
+pixel makes four laps (32 cycles), and the estimate of a lap is ready at the
+end of stage 8, in time for stage 1 of the next lap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - residuals ``ra[d]`` of the eight samples against the estimate
+   * - 2
+     - normalizing multiplies ``q[d] * ms``
+   * - 3
+     - table index and reads of the 32-entry weight table (eight read ports)
+   * - 4
+     - weighted products ``w[d] * x[d]`` on ``MAC_CHANNELS`` channels
+   * - 5
+     - sum trees of the weighted samples (``S``) and of the weights (``W``)
+   * - 6
+     - reciprocal of the weight sum, ``e`` and ``RECIP[Wn - 256]``
+   * - 7 and 8
+     - multiply, rounding and saturation to the new estimate
+
+Pixels arrive every four cycles, which alone would fill only two ring
+positions (D1). Pixel *j* of a lane, counted over every slot since reset,
+therefore waits ``d = floor(j / 2) mod 4`` cycles before stage 1 and
+``3 - d`` cycles after its last lap. Pixels take ring positions 0, 4, 1, 5,
+2, 6, 3, 7 in turn, each position is refilled in the cycle it empties, and
+the latency stays fixed at 35 cycles from skew entry to skew exit. The
+samples, the estimate, ``ms``, ``c``, ``t``, ``A_in``, the column, the tags
+and the valid bit ride with the pixel.
+
+With four channels (not the built configuration) a slot lasts two cycles and
+a lane sees one every eight. A pixel then takes two consecutive ring
+positions, one for each half of its samples. The first half's weights and
+products enter the sum trees in stage 4 and 5 of the first position, so the
+weight sum is complete in the cycle of stage 4 of the second half and its
+reciprocal is formed in stage 5 of the second half, alongside the second
+half's weighted sum. The final multiply then takes the second half's stages 6
+and 7, and both halves of the next lap use the new estimate. A lap remains
+eight cycles.
+
+Finish stage
+~~~~~~~~~~~~
+
+After the fourth lap the lane forms the final residuals, their median (MAR),
+the scale update and the result's scale, and returns the reference, the
+final weights, the scale result, the value to write into the map and its
+write enable, with the column.
+
+Top level
+---------
+
+Input and deal
+~~~~~~~~~~~~~~
+
+The input register at the ``dv_`` pins captures every cycle. The slot
+counter starts at zero in the first cycle after ``rst_n`` is released in the
+``clk`` domain, and the deal register of lane *n* loads the input register
+when the counter equals *n*; its ``pix_slot`` output marks that cycle.
+``dv_tag[3:2]`` are not used.
+
+Scale map
+~~~~~~~~~
+
+Four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros hold two columns per word:
+bank ``column[11:10]``, word ``column[9:1]``, half ``column[0]`` (bits 15 to 0
+for even columns, 31 to 16 for odd). Port A serves the lanes' read requests,
+one per cycle in slot-phase order. Port B writes the merged exit stream with
+the bit mask of the column's half. The map is not initialized. A column's
+first pixel after reset must carry the first-line tag, or its scale is
+undefined until the running average has settled.
+
+Merge and outputs
+~~~~~~~~~~~~~~~~~
+
+The merge register takes the ``out_`` ports of the lane whose slot left the
+pipeline, and the output register drives ``res_``. When ``res_valid`` is low,
+``res_reference``, ``res_weight`` and ``res_scale`` are zero.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 118 MHz (8.474 ns); 25 MHz in mode ``shift``
+     - data path, lanes, scale map, registers, MBIST engines
+   * - ``cfg_clk``
+     - 25 MHz
+     - register port (cfg side of the handshake)
+   * - ``tck``
+     - 10 MHz
+     - JTAG TAP
+
+The three clocks are asynchronous to each other. The only crossings are the
+register port's request and acknowledge, the TAP's MBIST control and status,
+and the resets.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its own domain. In ``test_mode`` the synchronizers
+are bypassed from the reset ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it clears
+     - minimum length
+   * - ``rst_n``
+     - the data path, slot counter, lanes, registers, MBIST engines, and
+       (synchronized into ``cfg_clk`` and ``tck``) the cfg side of the
+       register port and the TAP's MBIST control register
+     - 300 ns (three ``tck`` cycles)
+   * - ``cfg_rst_n``
+     - the cfg side of the register port and, synchronized into ``clk``, the
+       clk side of the handshake
+     - 120 ns (three ``cfg_clk`` cycles)
+   * - ``trst_n``
+     - the TAP and its MBIST control register and, synchronized into
+       ``clk``, the MBIST start and mode synchronizers and the engines' done
+       and fail state
+     - 300 ns (three ``tck`` cycles)
+
+Each end of a handshake between clocks is cleared by either domain's reset,
+so one reset alone never leaves the two ends out of step. ``cfg_ack`` stays
+low until both sides are out of reset, and no port accepts a transfer while
+the logic behind it is in reset. Each minimum length covers three cycles of
+the slowest clock of every handshake that the reset clears; the pipeline
+needs less, because its valid bits are reset asynchronously. The scale map,
+the tile buffer and the tag store's data are not reset. The outcome of a
+reset during a register transfer is given in the interface document.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - set by
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST mode bit 0
+     - ``clk`` 118 MHz, ``cfg_clk`` 25 MHz, ``tck`` 10 MHz
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` and ``cfg_clk`` at 25 MHz
+   * - ``mbist``
+     - BIST mode bit 1 (the lane's ``bist_mode`` port, the top's
+       synchronizer output)
+     - as ``func``
+
+Scan is full and mux-D, one clock domain per chain, at most about 1,700
+flip-flops a chain: four chains in each lane and two at the top (one
+``clk``, one ``cfg_clk``). The TAP's own flip-flops are left out of the
+chains because they hold the test setup. Clock gates are ``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper, with ``scan_en`` on the test enable.
+
+Memory BIST
+-----------
+
+A March C− engine at ``clk`` drives the BIST ports of both ports of its
+macros: one engine in each lane for its three macros and one at the top for
+the four map macros. Macros are tested in parallel, first through port A and
+then through port B, each pass being
+⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0) over 512 words with all-zero
+and all-one data and every bit enabled. A read is compared in the cycle
+after it. The engine starts on a rising edge of its start input while the
+mode input is high, clears done and fail then, and holds done high from the
+end of the test until the next start or a reset. A failing macro's fail bit
+stays set until then.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall at 53% utilization, counted flat (all
+standard cells and all 16 macros over the top's core). The lanes are stacked
+from north to south, lanes 1 and 3 mirrored about the x axis (MX) so that
+each pair's clock pins face a shared channel, with channels of at most
+40 µm. The west strip (about 200 µm) holds the input and deal registers,
+the register file and TAP at the north-west corner and the scan ports at the
+south-west corner. The east strip holds the merge and output registers and
+the four map macros in R0 and MX pairs with their pins facing a shared logic
+channel.
+
+Each lane is about 3,200 by 520 µm. Its macros lie in a row along one long
+edge with their pins facing the lane's logic. The tag store and tile-buffer
+writes sit at the west end, the median, ring and finish stages at the east
+end by the ``out_`` and ``scale_`` pins. ``pix_``, ``tbl_``, ``ctl_``,
+``bist_`` and ``scan_`` pins are on the west edge and ``clk`` at the middle
+of the south edge.
+
+The clock trunk runs from the ``clk`` pin at the middle of the west edge
+north and south along the west strip, then east along channels 0|1 and 2|3
+to the four lane clock pins, at equal lengths and double width on Metal5 and
+TopMetal1. The top's own tree is balanced to the lanes' insertion delay.
+Macro outputs go straight to flip-flops at the macro pins, since the read
+access takes 6.56 ns of the 8.474 ns period at the slow corner.
+
+Power
+-----
+
+The lane grid is Metal1 rails, TopMetal1 straps that are its supply pins,
+and Metal5 straps over its macros crossing their Metal4 pins. The top adds
+TopMetal2 straps over the whole die, joined to every lane's TopMetal1 straps,
+TopMetal1 straps over the strips and in each channel in line with the lanes'
+straps, and Metal5 straps over the map macros. Each rail has five taps,
+three on the south edge (at W/6, W/2 and 5W/6) and two on the north (at W/3
+and 2W/3), each sized for a quarter of the rail: at least 10 µm of
+TopMetal2 and 15 TopVia2 cuts at 200 mW.
+
+The static drop limit is 2% at 1.25 times peak power, 1.6% at the peak
+workload: 0.6% in the lane and 1.0% at the top, because their drops add. The
+current density limit is 0.7 × 0.5 of the technology LEF's DC limit, for a
+125 °C junction and fifteen years: Metal1 0.35 mA/µm, Metal2 to Metal5
+0.70 mA/µm, TopMetal1 5.25 mA/µm, TopMetal2 5.6 mA/µm, Via1 to Via4 0.14 mA
+a cut, TopVia1 0.49 mA and TopVia2 3.5 mA a cut.
+
+Size
+----
+
+``MAC_CHANNELS`` is 8 or 4 and is set in ``sondrio_pkg`` after the first
+synthesis, to come nearest 86,000 cells in all. The planned size and the
+choice are recorded in the runs record of the first synthesis.
+
+Test cases
+----------
+
+The reference model writes the testbench's cases to ``tests/cases/``, one
+text file a run. Each line is a record of whitespace-separated fields, and
+``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``w CYCLE ADDR DATA``
+     - a register write (``ADDR`` and ``DATA`` in hexadecimal). With ``CYCLE`` = −1 it is completed before the stream starts; otherwise the testbench starts it in stream cycle ``CYCLE`` while the stream runs on
+   * - ``v CYCLE SAMPLES COLUMN TAG``
+     - a vector driven in stream cycle ``CYCLE`` (decimal, increasing); ``SAMPLES`` is ``dv_sample`` as 24 hexadecimal digits, most significant first; ``COLUMN`` is decimal, ``TAG`` one hexadecimal digit
+   * - ``r CYCLE REFERENCE WEIGHTS SCALE``
+     - the result of the vector of ``CYCLE``, due in stream cycle ``CYCLE`` + 1,075: ``REFERENCE`` and ``SCALE`` decimal, ``WEIGHTS`` as ``res_weight`` in 12 hexadecimal digits
+   * - ``r CYCLE x``
+     - a result is due then, but its value depends on a register write in flight and is not compared
+
+Stream cycle 0 is the first cycle that the testbench drives after reset and
+the writes of cycle −1. ``dv_valid`` is low in every cycle without a ``v``
+record. The model assumes that a write started in cycle *c* is
+acknowledged by cycle *c* + 64, marks every result that the write can reach
+with ``x``, and chooses columns and tags so that no compared result depends
+on one that is not.
