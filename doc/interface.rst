@@ -225,7 +225,7 @@ clears 1,075 cycles after the last one, when its result has left.
 The weight table resets to a Huber table with its corner at an index of 6
 (1.5 scales): ``WEIGHT[i] = 32`` for *i* <= 6 and
 ``floor((192 + floor(i / 2)) / i)`` above, which is 27, 24, 21, 19, 17, 16,
-15, 14, 13, 12, 11, 11, 10, 10, 9, 9, 9, 8, 8, 8, 8, 7, 7, 7, 7 for *i* = 7 to
+15, 14, 13, 12, 11, 11, 10, 10, 9, 9, 8, 8, 8, 7, 7, 7, 7, 6, 6 for *i* = 7 to
 31. Tukey's and other weight functions are loaded by writes.
 
 A register write takes effect in ``clk`` before the acknowledge is raised.

@@ -83,7 +83,7 @@ in U12.4, its floor and its normalized reciprocal are then::
     s16e = max(s16, max(SCALE_MIN, 1) << 4)
     es   = bitlen(s16e)                    # 5 to 16
     sn   = s16e << (16 - es)               # 32,768 to 65,535
-    ms   = floor(2**26 / sn)               # 1,025 to 2,048
+    ms   = floor(2**26 / sn)               # 1,024 to 2,048
     c    = max(0, es - 7)
     t    = es + 8 - c                      # 13, 14 or 15
 
@@ -112,7 +112,8 @@ estimate ``mu`` and gives ``mu'``::
 
 ``RECIP[j] = floor((2**24 - 1) / (256 + j))`` for *j* = 0 to 255, so that
 ``RECIP[0] = 65535`` and ``RECIP[255] = 32832``. ``mu'`` is ``16 S / W``
-rounded to within one unit of the last place. Note that ``(q * ms) >> t``
+within about two units of the last place (1/8 count), mostly below it,
+because ``RECIP`` is rounded down. Note that ``(q * ms) >> t``
 reaches 32 whenever ``ra >= 2**(es + 3)``, so an implementation may
 saturate on that comparison and needs a multiplier of only 10 by 12 bits.
 
@@ -564,10 +565,17 @@ text file a run. Each line is a record of whitespace-separated fields, and
      - the result of the vector of ``CYCLE``, due in stream cycle ``CYCLE`` + 1,075: ``REFERENCE`` and ``SCALE`` decimal, ``WEIGHTS`` as ``res_weight`` in 12 hexadecimal digits
    * - ``r CYCLE x``
      - a result is due then, but its value depends on a register write in flight and is not compared
+   * - ``reset CYCLE``
+     - the testbench asserts ``rst_n`` in stream cycle ``CYCLE`` for its minimum length, releases it, and starts a new stream whose cycle 0 follows. Only vectors whose results are due before ``CYCLE`` have ``r`` records. The registers and the weight table return to their reset values, and the scale map keeps every write clocked before ``CYCLE``
 
 Stream cycle 0 is the first cycle that the testbench drives after reset and
 the writes of cycle −1. ``dv_valid`` is low in every cycle without a ``v``
-record. The model assumes that a write started in cycle *c* is
-acknowledged by cycle *c* + 64, marks every result that the write can reach
-with ``x``, and chooses columns and tags so that no compared result depends
-on one that is not.
+record, and each ``r`` record follows the ``v`` record of its vector. The
+model assumes that a write started in cycle *c* is acknowledged by cycle
+*c* + 64, marks every result that the write can reach with ``x`` (the
+vectors of cycles *c* − 1,075 to *c* + 64), and chooses columns and tags so
+that no compared result depends on one that is not. Writes with a cycle
+are at least 65 cycles apart. No vector of a stream that ends in a reset has
+its result or map write within two cycles of ``CYCLE``, and after a reset
+only first-line vectors and columns restarted by one at least 54 cycles
+earlier are compared.

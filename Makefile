@@ -1,0 +1,139 @@
+NUM_THREADS ?= 4
+PERIOD_PS ?= 8474
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+LANE := sondrio_lane
+TOP := sondrio_ref
+
+files_of = $(shell jq -r '.files[]' $(1))
+DESIGN_sondrio_lane := designs/sondrio_lane.json
+DESIGN_sondrio_ref := design.json
+SDC_sondrio_lane ?= flow/sdc/sondrio_lane.func.sdc
+SDC_sondrio_ref ?= flow/sdc/sondrio_ref.func.sdc
+
+# the top reads the placed lane as a macro
+LANE_VIEWS := build/$(LANE)/views
+BLACKBOXES_sondrio_ref := $(LANE)
+EXTRA_LEF_sondrio_ref := $(LANE_VIEWS)/$(LANE).lef
+EXTRA_LIB_slow_sondrio_ref := $(LANE_VIEWS)/$(LANE)_slow.lib
+EXTRA_LIB_fast_sondrio_ref := $(LANE_VIEWS)/$(LANE)_fast.lib
+VIEWS_sondrio_ref := $(EXTRA_LEF_sondrio_ref) $(EXTRA_LIB_slow_sondrio_ref) $(EXTRA_LIB_fast_sondrio_ref)
+VIEWS_HASH_sondrio_ref := $(LANE_VIEWS)/views.hash
+
+STAMP := scripts/stamp.sh
+SETUP = flow/common/setup.tcl flow/$*/settings.tcl
+
+export NUM_THREADS
+
+# layout pictures come from a headless session
+export QT_QPA_PLATFORM := offscreen
+
+define run_openroad
+	@mkdir -p build/$*/logs
+	LEVEL=$* BUILD_DIR=build/$* SDC_FILE=$(SDC_$*) \
+	EXTRA_LEF="$(EXTRA_LEF_$*)" EXTRA_LIB_slow="$(EXTRA_LIB_slow_$*)" EXTRA_LIB_fast="$(EXTRA_LIB_fast_$*)" \
+	$(2) /usr/bin/time -f '%e s, %M kB' -o build/$*/logs/$(1).time \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$*/$(3).tcl > build/$*/logs/$(1).log 2>&1 \
+	  || { tail -20 build/$*/logs/$(1).log; exit 1; }
+	@echo "$* $(1): $$(cat build/$*/logs/$(1).time)"
+endef
+
+define run_views
+	@mkdir -p build/$(LANE)/logs
+	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) SDC_FILE=$(SDC_$(LANE)) CORNERS=$(2) VIEW=$(1) \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/common/views.tcl \
+	  > build/$(LANE)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 build/$(LANE)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane cts-lane route-lane \
+        synth-top floorplan-top gpl-top place-top cts-top route-top clean-flow FORCE
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place-lane place-top
+
+synth-lane: build/$(LANE)/1_synth.v
+floorplan-lane: build/$(LANE)/2_2_pdn.odb
+gpl-lane: build/$(LANE)/3_1_gpl.odb
+place-lane: build/$(LANE)/3_2_place.odb
+views-lane: $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_fast.lib
+cts-lane: build/$(LANE)/4_cts.odb
+route-lane: build/$(LANE)/5_route.odb
+
+synth-top: build/$(TOP)/1_synth.v
+floorplan-top: build/$(TOP)/2_2_pdn.odb
+gpl-top: build/$(TOP)/3_1_gpl.odb
+place-top: build/$(TOP)/3_2_place.odb
+cts-top: build/$(TOP)/4_cts.odb
+route-top: build/$(TOP)/5_route.odb
+
+# synthesis
+build/%/1_synth.hash: FORCE
+	@STAMP_VALUES="$(PERIOD_PS) $(BLACKBOXES_$*)" $(STAMP) $@ $(DESIGN_$*) $(call files_of,$(DESIGN_$*)) \
+	  flow/common/synth.tcl
+
+build/%/1_synth.v: build/%/1_synth.hash
+	@mkdir -p build/$*/logs
+	LEVEL=$* BUILD_DIR=build/$* PERIOD_PS=$(PERIOD_PS) BLACKBOXES="$(BLACKBOXES_$*)" \
+	RTL_FILES="$(call files_of,$(DESIGN_$*))" \
+	/usr/bin/time -f '%e s, %M kB' -o build/$*/logs/1_synth.time \
+	$(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/common/synth.tcl
+	@echo "$* 1_synth: $$(cat build/$*/logs/1_synth.time)"
+	@cat build/$*/reports/synth_cells.rpt
+
+# floorplan and power grid
+build/%/2_1_floorplan.hash: build/%/1_synth.v $$(VIEWS_$$*) FORCE
+	@$(STAMP) $@ build/$*/1_synth.hash $(VIEWS_HASH_$*) $(SETUP) flow/$*/floorplan.tcl $(SDC_$*)
+
+build/%/2_1_floorplan.odb: build/%/2_1_floorplan.hash
+	$(call run_openroad,2_1_floorplan,,floorplan)
+
+build/%/2_2_pdn.hash: build/%/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ build/$*/2_1_floorplan.hash $(SETUP) flow/$*/pdn.tcl
+
+build/%/2_2_pdn.odb: build/%/2_2_pdn.hash
+	$(call run_openroad,2_2_pdn,,pdn)
+
+# placement
+build/%/3_1_gpl.hash: build/%/2_2_pdn.odb FORCE
+	@$(STAMP) $@ build/$*/2_2_pdn.hash $(SETUP) flow/$*/place.tcl
+
+build/%/3_1_gpl.odb: build/%/3_1_gpl.hash
+	$(call run_openroad,3_1_gpl,PLACE_STEP=global,place)
+
+build/%/3_2_place.hash: build/%/3_1_gpl.odb FORCE
+	@$(STAMP) $@ build/$*/3_1_gpl.hash
+
+build/%/3_2_place.odb: build/%/3_2_place.hash
+	$(call run_openroad,3_2_place,PLACE_STEP=detail,place)
+
+# clock tree and routing
+build/%/4_cts.hash: build/%/3_2_place.odb FORCE
+	@$(STAMP) $@ build/$*/3_2_place.hash $(SETUP) flow/$*/cts.tcl
+
+build/%/4_cts.odb: build/%/4_cts.hash
+	$(call run_openroad,4_cts,,cts)
+
+build/%/5_route.hash: build/%/4_cts.odb FORCE
+	@$(STAMP) $@ build/$*/4_cts.hash $(SETUP) flow/$*/route.tcl
+
+build/%/5_route.odb: build/%/5_route.hash
+	$(call run_openroad,5_route,,route)
+
+# lane views for the top, one corner a session
+$(LANE_VIEWS)/views.hash: build/$(LANE)/3_2_place.odb FORCE
+	@$(STAMP) $@ build/$(LANE)/3_2_place.hash flow/common/views.tcl
+
+$(LANE_VIEWS)/$(LANE).lef: $(LANE_VIEWS)/views.hash
+	$(call run_views,lef,slow)
+
+$(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIEWS)/views.hash
+	$(call run_views,lib,$*)
+
+clean-flow:
+	rm -rf build/$(LANE) build/$(TOP)
+
+FORCE:

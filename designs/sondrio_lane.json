@@ -1,0 +1,63 @@
+{
+  "top": "sondrio_lane",
+  "files": [
+    "rtl/sondrio_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/mbist_engine.sv",
+    "rtl/sort8.sv",
+    "rtl/lane_tile_buffer.sv",
+    "rtl/lane_tag_store.sv",
+    "rtl/lane_scale_recip.sv",
+    "rtl/weight_table.sv",
+    "rtl/recip_rom.sv",
+    "rtl/ring_compress.sv",
+    "rtl/lane_ring.sv",
+    "rtl/lane_finish.sv",
+    "rtl/sondrio_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "sondrio_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/stream_in.sv",
+      "rtl/scale_map.sv",
+      "rtl/merge_out.sv",
+      "rtl/cfg_port.sv",
+      "rtl/reg_bank.sv",
+      "rtl/jtag_tap.sv",
+      "rtl/top_mbist.sv",
+      "rtl/sondrio_ref.sv",
+      "tb/sondrio_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload.txt",
+      "+test=gaps +case=tests/cases/gaps.txt",
+      "+test=inflight +case=tests/cases/inflight.txt",
+      "+test=extremes +case=tests/cases/extremes.txt",
+      "+test=tags +case=tests/cases/tags.txt",
+      "+test=midflight +case=tests/cases/midflight.txt",
+      "+test=registers",
+      "+test=resets +case=tests/cases/resets.txt",
+      "+test=mbist",
+      "+test=jtag"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sondrio_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["flow/sdc/sondrio_lane.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["SEU hardening of recursive moving-average filters, Section IV.A, equation (2)"]}
+}

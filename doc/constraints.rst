@@ -1,0 +1,274 @@
+Sondrio-REF timing constraints
+==============================
+
+Each level has one SDC for each mode in ``flow/sdc``:
+``sondrio_ref.func.sdc``, ``sondrio_ref.shift.sdc`` and ``sondrio_ref.mbist.sdc``
+for the top level, and the same three for ``sondrio_lane``. The files are
+complete on their own and are read from the project root, by the flow and by
+signoff alike. They are arranged by clock and interface, and every case
+analysis and exception carries its reason in a comment right above it.
+
+The SDCs name ports and leaf pins only, since signoff reads the layout flat.
+Registers are found by their instance names, which requires synthesis to name
+each flip-flop after the register it holds (``rename -wire`` ahead of
+``dfflibmap``), so that ``u_cfg_port.u_request_sync.stage1`` stays findable
+through placement and repair.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func`` and ``mbist``
+     - period in ``shift``
+   * - ``clk``
+     - ``clk``
+     - 8.474 ns
+     - 40 ns
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 40 ns
+     - 40 ns
+   * - ``tck``
+     - ``tck``
+     - 100 ns
+     - 100 ns
+
+Every clock has a setup uncertainty of 0.25 ns and a hold uncertainty of
+0.05 ns. On-chip variation is a derate of 5% on cell and net delays, 0.95
+early and 1.05 late. The three clocks are asynchronous to each other, but
+they are not put in clock groups. Each crossing keeps a bound instead (see
+Crossings). The lane has ``clk`` alone.
+
+Modes
+-----
+
+A mode is selected by case analysis on the test ports and on the BIST mode
+bit. At the top level that bit is the output of the second stage of its
+synchronizer in ``u_top_mbist``, found as the flip-flop whose D input is on
+the net ``u_top_mbist.u_mode_sync.stage1``. In the lane it is the
+``bist_mode`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST mode bit
+   * - ``func``
+     - 0
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+     - free
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+
+In ``func`` the BIST multiplexers in front of the macros are switched off,
+so they are timed in ``mbist`` alone. In ``shift`` the BIST mode bit is left
+free, because its synchronizer is part of a clk chain and shifts with it.
+``test_mode`` and ``scan_en`` are held at 0 in ``mbist`` because the tester
+keeps the chains in capture while the engines run. The lane has no
+``test_mode`` port.
+
+Driver and load
+---------------
+
+Every input, clocks included, is driven by ``sg13g2_buf_2``, and every
+output has a load of 20 fF. Both come before the port delays, because the
+mean clock arrival is measured with them in place.
+
+Top-level port budgets
+----------------------
+
+Budgets marked *mean* count from the mean arrival of their clock at the
+registers. The SDC takes them from ``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``, which gives a plain ``-clock`` before the clock
+tree is built and adds the reference pin after it. Budgets marked *pin*
+count from the clock's edge at its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max
+     - output max
+     - min
+     - against
+   * - ``dv_*`` (``func``, ``mbist``)
+     - ``clk``
+     - 3.8 ns
+     -
+     - 0
+     - mean
+   * - ``res_*`` (``func``, ``mbist``)
+     - ``clk``
+     -
+     - 3.4 ns
+     - 0
+     - mean
+   * - ``dv_*``, ``res_*`` (``shift``)
+     - ``clk``
+     - 16 ns
+     - 16 ns
+     - 0
+     - pin
+   * - ``cfg_req``, ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - 16 ns
+     - 16 ns
+     - 0
+     - mean
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 40 ns
+     - 40 ns
+     - 0
+     - pin
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+     - 0
+     - pin
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``cfg_clk``
+     - 16 ns
+     - 16 ns
+     - 0
+     - pin
+
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` have no input delay. They are
+sampled by ``clk`` registers straight from the ports, so they are bounded as
+a crossing. An input delay of 40% of ``cfg_clk`` would count 16 ns into a
+bound of one ``clk`` period, which no layout can meet. ``rst_n``,
+``cfg_rst_n`` and ``trst_n`` are asynchronous. ``test_mode`` and ``scan_en``
+are constant in every mode.
+
+Lane port budgets
+-----------------
+
+The lane's budgets are shares of its own clock period, so that they scale to
+the 40 ns of ``shift``. Each share is the part of the boundary path that lies
+at the top level, counted from the mean clock arrival, which the top's tree
+balances to the lanes' insertion delay. The remainder less the setup
+uncertainty belongs to the lane. The estimates take a clock-to-output of
+about 0.35 ns (Liberty, slow corner, 10 fF), a four-way select of 1.2 ns, and
+0.3 ns a millimetre for buffered wire on Metal3 to Metal5 at the slow
+corner, which is a planning figure and not a measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - path at the top level
+     - top estimate
+     - share
+     - lane keeps
+   * - ``pix_*``
+     - in
+     - deal register at the lane's west edge, under 0.3 mm of wire
+     - 0.8 ns
+     - 40% (3.39 ns)
+     - 4.83 ns
+   * - ``tbl_*``, ``ctl_*``, ``bist_mode``, ``bist_start``, ``rst_n``
+     - in
+     - register bank, MBIST synchronizers and reset synchronizer in the
+       north-west corner, broadcast to four lanes over up to 2.2 mm
+     - 1.3 ns
+     - 30% (2.54 ns)
+     - 5.68 ns
+   * - ``scale_rsp_data``
+     - in
+     - response register in the east strip, shared by the four lanes, up to
+       1.5 mm
+     - 1.1 ns
+     - 40% (3.39 ns)
+     - 4.83 ns
+   * - ``out_*``, ``scale_req_*``
+     - out
+     - up to 1.5 mm to the east strip, the four-way lane select, then the
+       merge or request register
+     - 2.1 ns
+     - 50% (4.24 ns)
+     - 3.99 ns
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - up to 2.2 mm to the status register of ``u_top_mbist``
+     - 1.0 ns
+     - 40% (3.39 ns)
+     - 4.83 ns
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - in, out
+     - chain ends in the south-west corner
+     - 1.0 ns
+     - 40% (3.39 ns, 16 ns in ``shift``)
+     - 4.83 ns
+
+The broadcast inputs get the smallest share because the lane carries them
+3.2 mm to the weight table and ring at its east end, and ``rst_n`` must fan
+out to every flip-flop of the lane. The outputs get the largest because
+their top-level path holds the lane select while the lane's side is a
+register and a port buffer. Every minimum is 0, which leaves hold at the
+boundary to the lane. The lane's ``[[timing.port]]`` entries in
+``signoff/sondrio_lane.toml`` hold these shares.
+
+Crossings
+---------
+
+Every crossing is bounded by ``set_max_delay 8.474 -ignore_clock_latency``
+and has its hold check removed by ``set_false_path -hold`` with the same
+start and end. The bound is one ``clk`` period in every mode, so a
+synchronizer's first stage sees a new value within one cycle of the
+destination clock at 118 MHz, and no path is left untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - reason
+   * - ``rst_n``, ``cfg_rst_n``, ``trst_n``
+     - everything they reach
+     - asserted asynchronously, released through a two-flop synchronizer in
+       each domain that the reset clears
+   * - ``cfg_clk``
+     - ``u_cfg_port.u_request_sync.stage1``
+     - request toggle into its two-flop synchronizer
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - everything they reach
+     - held by the requester while ``cfg_req`` is high, and sampled in
+       ``clk`` only after the synchronized request
+   * - ``clk``
+     - ``u_cfg_port.u_ack_sync.stage1``, ``cfg_rdata`` registers
+     - acknowledge toggle into its synchronizer, and the read data that the
+       synchronized acknowledge loads, held in ``clk`` until the next request
+   * - ``tck``
+     - ``u_top_mbist.u_start_sync.stage1``, ``u_top_mbist.u_mode_sync.stage1``
+     - MBIST start and mode bits, static while ``clk`` samples them
+   * - ``clk``
+     - ``u_top_mbist.u_done_sync.stage1``, ``u_top_mbist.fail_sync[*].u_sync.stage1``
+     - engine done and fail, static once the test has ended
+
+The same crossings are listed for signoff's structural check as
+``[[crossing]]`` entries in ``signoff/sondrio_ref.toml``. The reset entry
+covers ``func`` and ``mbist``. In ``shift`` the synchronizers are bypassed
+from the reset ports, so that mode has an entry of its own. The register
+fields ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are listed with the
+scheme ``other`` and are not verified by structure. Their sampling enable
+comes from the request synchronizer, which starts in ``cfg_clk`` and not at
+the ports, so the ``qualified`` scheme does not apply. Capturing the fields
+in ``cfg_clk`` registers when the request rises would make them a verified
+qualified crossing and give them the 16 ns port budget. The lane has no
+crossing, since its reset arrives already synchronized to ``clk`` and is
+timed as a port with its budget.

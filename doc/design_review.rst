@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it. Each finding below was shown with a
+failing case, and the plan was corrected. A second reading of the plan added
+the cases R1 to R4. The last column names the test or run that covers each
+finding; the testbench runs are described in the verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Pixels reach a lane every 4 cycles, and a ring position passes stage 1 only every 8. Entries then use positions 0 and 4 alone, the third pixel meets the first on its second lap, and the chip gives 0.25 results per cycle.
+     - serious
+     - Pixel *j* waits floor(*j*/2) mod 4 cycles before stage 1 and the rest of 3 cycles after its last lap, so positions fill 0, 4, 1, 5, 2, 6, 3, 7, each refilled in the cycle it empties. *L* is 1,075.
+     - run ``workload`` (``FIGURE throughput_ppc``, every result against the model); assertion in ``lane_ring`` that no occupied position is overwritten
+   * - D2
+     - With the scale as a 12.4 word and s' = s + ((MAR − s) >>> k), k = 7 gives a dead band of 8 counts, so a scale of 2.0 under a steady MAR of 9.0 never moves.
+     - serious
+     - The map holds A = 2\ :sup:`k` s, updated by adding MAR and subtracting the average, with MAR a 12-bit count and k from 0 to 4.
+     - model tests of a step and a noisy constant MAR at every k; run ``tags`` (scale step between lines)
+   * - D3
+     - Each end of the register port's handshake was cleared only by its own reset, so ``rst_n`` alone during a transfer raised ``cfg_ack`` with the register file in reset, and ``cfg_rst_n`` alone could make a phantom transfer. The TAP's MBIST start had the same fault.
+     - serious
+     - Either domain's reset clears both ends of every handshake between clocks, ``cfg_ack`` stays low until both sides are out of reset, and each reset lasts three cycles of the slowest clock that it clears.
+     - run ``resets`` (each reset alone in every cycle of a transfer and of an MBIST start, all together from a random start, at minimum length); run ``registers`` (access in the first cycle after each reset)
+   * - D4
+     - Columns 2\ *j* and 2\ *j* + 1 share a map word. A write of one half and a read of the other in the same cycle collide in the macro, which has no conflict handling, while the behavioural model returns the old word.
+     - serious
+     - On a same-word collision port A's read is dropped and port B does a write-through whose output serves the read.
+     - run ``inflight`` (columns 2\ *j* and 2\ *j* + 1 and one column at the in-flight distance of 54 cycles); assertion in ``scale_map`` that ports A and B never enable one word in one cycle
+   * - D5
+     - The plan allowed 4 channels after trial synthesis, but the throughput and latency goals were fixed for 8.
+     - serious
+     - ``MAC_CHANNELS`` is 8 or 4, the testbench prints ``FIGURE mac_channels``, and the goals are formulas of it.
+     - sign-off goals at the top level
+   * - D6
+     - With 4 channels a slot lasts two cycles counted from reset, so a sender one cycle out of phase has every vector dropped.
+     - serious at 4 channels
+     - The slot phase is taken from the first valid vector after reset.
+     - not built: the design uses 8 channels; a 4-channel build needs a run that starts the stream on an odd cycle
+   * - D7
+     - The supply taps were sized for an even share, but the floorplan gives 17% to 25% of the rail a tap, and a north tap carries up to 52 mA against the 42 mA of 12 TopVia2 cuts.
+     - serious
+     - Each tap is sized for a quarter of the rail (at least 10 µm of TopMetal2 and 15 TopVia2 cuts at 200 mW), and TopMetal1 in each channel joins the lanes' straps.
+     - EM report with the worst segment at each tap (first routed pass, not run yet)
+   * - D8
+     - The result bus is 73 bits, not 74, and the tag store is 3,840 flip-flops.
+     - minor
+     - Both figures corrected.
+     - none needed
+   * - D9
+     - The SRAM read leaves about 0.9 ns, not 1.9 ns, once derate, clock slew and uncertainty are counted.
+     - minor
+     - Read data is captured by flip-flops at the macro pins, and the macro's clock branch is balanced with them.
+     - slow-corner timing of every macro read path at placement and at sign-off
+   * - D10
+     - With four channels, two passes through stages 4 and 5 make a lap at least nine cycles.
+     - serious at 4 channels
+     - A pixel takes two consecutive ring positions, one for each half of its samples.
+     - not built (see R4)
+   * - R1
+     - Falling scale: k = 4, A = 32 and a constant MAR of 1 give 31 and then stay at 31, since A >> k is 1, so the lane normalizes with 1.94 in place of 1 and the result depends on history.
+     - serious
+     - Above its target (A > MAR · 2\ :sup:`k`) the update subtracts the average rounded up. Both directions settle at exactly MAR · 2\ :sup:`k` without overshoot.
+     - model test (k = 4, A = 32, MAR = 1 settles at 16; both directions at every k); run ``tags``
+   * - R2
+     - ``SCALE_SHIFT`` written between swaths at the port while the last swath's pixels are still in flight makes about 900 pixels read their scale in the new units. Weight table writes have the same effect.
+     - serious
+     - Settings and the table may change only while no vector is in flight; ``STATUS.BUSY`` stays set until 1,075 cycles after the last valid vector, and the outcome of a write in flight is specified.
+     - run ``midflight`` (writes in flight, later vectors checked); run ``registers`` (``BUSY``)
+   * - R3
+     - A first-line pixel that also carries hold scale normalizes with ``SCALE_INIT`` but writes nothing, so the second line reads the previous swath's sum in the new units.
+     - serious
+     - With both tags the pixel writes ``SCALE_INIT`` · 2\ :sup:`k` without the MAR update.
+     - model test; run ``tags`` (tag 3 followed by a second line)
+   * - R4
+     - With four channels the second half's sums are ready for stage 6 only in cycle 6, and the new estimate in cycle 9, one cycle after the first half re-enters stage 1.
+     - serious at 4 channels
+     - The weight sum is completed in cycle 4 and its reciprocal formed in cycle 5 beside the second half's weighted sum, so the final multiply takes cycles 6 and 7. The schedule is in the specification.
+     - not built: 8 channels were chosen at trial synthesis; a 4-channel build needs its own bench runs

@@ -1,0 +1,244 @@
+Sondrio-REF verification
+========================
+
+The block is verified at the top level by the self-checking testbench
+``sondrio_tb`` against a bit-exact reference model. The model
+(``model/sondrio_model.py``) implements the per-pixel arithmetic, the slot
+timing and the scale map of the specification in plain integer Python. The
+case generator (``model/gen_cases.py``) runs it on fixed-seed traffic and
+writes the expected results into ``tests/cases/``, in the record format of
+the specification's section Test cases. The lane is checked where it stands,
+as ``dut.u_lane0``.
+
+Reference model
+---------------
+
+Each step of the section Per-pixel arithmetic is a separate function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - computes
+   * - ``start_estimate``
+     - ``mu0``, the mean of the fourth and fifth order statistics
+   * - ``scale_terms``
+     - ``ms``, ``c`` and ``t`` from ``A_in``, ``SCALE_SHIFT`` and ``SCALE_MIN``
+   * - ``iterate``
+     - one lap: table indices, weights, ``S``, ``W`` and the new estimate
+   * - ``weighted_mean``
+     - the reciprocal-and-multiply divide with the ``RECIP`` table
+   * - ``finish``
+     - the reference and ``MAR``
+   * - ``scale_update``
+     - ``A_out``, with the average rounded up above the target
+   * - ``pixel``
+     - one vector through all of the above and the tag table
+   * - ``run``
+     - a stream of ``w``, ``v`` and ``reset`` records, giving every result
+
+``run`` keeps the register state and one 16-bit map entry for each of the
+4,096 columns. The map of the vector of cycle *t* is read at *t* + 1,020 and
+written at *t* + 1,074, and a read sees every write of the same or an earlier
+cycle. A per-column entry is enough for the shared words, because the
+write-through returns the written half and the old other half. Entries start
+unknown, since the map is not initialized. A vector that a register write in
+flight can reach gives ``x``, and so does its map write. The model never
+compares a result that depends on an unknown entry, and the generator checks
+that every ``x`` result comes from a write in flight and none from an
+unwritten column.
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` rewrites the seven files. Seeds are fixed, and
+the files must be regenerated after any change to the model. The generator
+checks each file before it writes it: vector cycles increase, timed writes
+are at least 65 cycles apart, the ``x`` results are exactly the vectors that
+a write reaches, no vector has its result or map write within two cycles of
+a reset, and after a reset only restarted columns are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - vectors
+     - compared
+     - stream cycles
+   * - ``workload.txt``
+     - 4,096
+     - 4,096
+     - 5,171
+   * - ``gaps.txt``
+     - 641
+     - 641
+     - 4,359
+   * - ``inflight.txt``
+     - 1,324
+     - 1,324
+     - 2,787
+   * - ``extremes.txt``
+     - 540
+     - 540
+     - 4,417
+   * - ``tags.txt``
+     - 1,860
+     - 1,860
+     - 4,141
+   * - ``midflight.txt``
+     - 2,052
+     - 587
+     - 3,127
+   * - ``resets.txt``
+     - 3,042
+     - 1,146
+     - 4,380
+
+The stream cycles include the 1,075 cycles after the last vector and, in
+``resets.txt``, every stream up to its reset. The files take about 0.8 MB.
+
+Testbench runs
+--------------
+
+Every run is selected by ``+test=NAME``, and the runs with traffic also get
+``+case=tests/cases/NAME.txt``. A run passes when every compared result
+matches in reference, weights and scale, every ``x`` result and every gap
+arrives in its cycle, and ``res_valid`` is never high without a due result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+   * - ``workload``
+     - a dense-array swath on all four lanes with no gap: a first line of 2,048 columns of a repeating eight-column cell with die offsets, die noise and occasional defective dies, then a second line over the same columns that reads the first line's map writes
+     - every result, and the figures ``throughput_ppc`` (1.0 at eight channels), ``latency_cycles`` (1,075) and ``mac_channels``; its activity gives the peak power
+   * - ``gaps``
+     - five lines over 128 columns with random gaps in ``dv_valid`` (single cycles, short runs, up to 40 cycles) and an idle stretch longer than *L* with one isolated vector, all at the reset values of the registers
+     - every result, the gaps in ``res_valid`` at the same distances, and the reset weight table
+   * - ``inflight``
+     - one column recurring at distances 1 to 60, 64, 80, 120 and 300 behind a vector that moves its scale, columns 2\ *j* and 2\ *j* + 1 at 53, 54 and 55 cycles in both orders, and 1,000 vectors over 32 columns in random order with mixed tags
+     - every result, the in-flight rule of the section Scale map timing and the write-through at exactly 54 cycles
+   * - ``extremes``
+     - three swaths of extreme samples (all 0, all 4,095, one die 0 or 4,095 against the rest, alternating, split 4 and 4, and a ramp) with ``SCALE_SHIFT`` written as 7. The first swath has an all-zero weight table with ``SCALE_MIN`` and ``SCALE_INIT`` at 0, the second a biweight table over eight entries, and the third ``SCALE_MIN`` and ``SCALE_INIT`` at 4,095. The settings change while no vector is in flight
+     - every result; with the zero table the estimate stays at the median and the weights are zero
+   * - ``tags``
+     - lines with tags 1, 2 and 3, random tags and the reserved bits set, at ``SCALE_SHIFT`` 4 and then 0, with the noise stepped up and down between lines. One column's sum falls from 32 to 16 under a constant ``MAR`` of 1, and one sum written at ``k`` = 4 is read at ``k`` = 0, which saturates the scale
+     - every result, the map writes of each tag combination and the scale step
+   * - ``midflight``
+     - writes of ``SCALE_SHIFT``, ``SCALE_INIT``, ``SCALE_MIN`` and three weight table entries while vectors are in flight, then first-line vectors in the same and in fresh columns
+     - every compared result before the writes and after their acknowledge, and the timing of every ``x`` result
+   * - ``registers``
+     - reads and writes of every register and of unlisted addresses, including an access in the first cycle after each reset
+     - reset values, masks, ``SCALE_SHIFT`` 5 to 7 read back as 4, read-only and unlisted addresses, ``STATUS.BUSY`` set in the cycle after a valid vector and clear 1,075 cycles after the last
+   * - ``resets``
+     - four streams separated by three assertions of ``rst_n`` in mid-traffic, one of them with only four vectors in flight. Each reset is also asserted alone and all together at its minimum length, in each cycle of a register transfer and of an MBIST start
+     - the results due before each reset, no ``res_valid`` from the reset to the first new result, the registers at their reset values, the map content kept, and the handshake outcomes of the interface
+   * - ``mbist``
+     - the memory test through the TAP, ``MBIST_CTRL`` mode 1 then start
+     - ``MBIST_STATUS`` done with no fail bit within 20 × 512 ``clk`` cycles and a few more
+   * - ``jtag``
+     - TAP reset, instruction scans and data scans of every instruction
+     - ``IDCODE`` 0x15D0F001, Capture-IR 0001, ``BYPASS`` one bit and an unlisted instruction as ``BYPASS``, ``tdo`` low outside Shift-IR and Shift-DR
+
+Model tests
+-----------
+
+``python3 -m pytest tests/test_model.py`` runs in CI in about 3 s. Each test
+was seen to fail against a locally broken copy of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - checks
+   * - ``test_constant_mar_from_both_sides``
+     - at every ``k`` from 0 to 4 a constant ``MAR`` settles at exactly ``MAR << k`` from below and from above, without overshoot
+   * - ``test_step``
+     - a step of ``MAR`` up and down at every ``k`` settles at the new target
+   * - ``test_noisy_constant``
+     - ``MAR`` with noise of ±2 keeps the sum within the noise band, its mean within 0.5 of the target, and it then settles exactly
+   * - ``test_falling_scale_settles_exactly``
+     - ``k`` = 4, ``A`` = 32 and a constant ``MAR`` of 1 settle at 16, not 31
+   * - ``test_recip_table_ends``
+     - ``RECIP[0]`` = 65,535 and ``RECIP[255]`` = 32,832
+   * - ``test_single_weight_mean``
+     - a single nonzero weight gives ``16 x`` exactly below 1,024 and within two units above, and the reference ``x``
+   * - ``test_zero_weights_keep_estimate``
+     - all-zero weights keep the estimate, and a pixel then returns the median
+   * - ``test_start_estimate``, ``test_scale_terms``, ``test_table_index``
+     - the median, hand-derived ``ms``, ``c`` and ``t``, ``SCALE_MIN`` 0 acting as 1, saturation of ``s16``, and an index of 6 at 1.5 scales
+   * - ``test_huber_reset_table``
+     - the reset weight table
+   * - ``test_first_line_and_hold_writes_init``
+     - tag 3 writes ``SCALE_INIT << k``, tag 1 updates and tag 2 writes nothing
+   * - ``test_register_write_masks``
+     - register masks and ``SCALE_SHIFT`` 7 stored as 4
+   * - ``test_inflight_distance``, ``test_shared_word_at_inflight_distance``
+     - a later vector of one column sees the earlier write at 54 and 55 cycles but not at 1 or 53, and a word's other half at 54 cycles
+   * - ``test_write_in_flight_marks_reachable_results``
+     - ``x`` exactly from *c* − 1,075 to *c* + 64, and the new value after it
+   * - ``test_reset_loses_results_and_clears_registers``
+     - lost results, map writes kept and lost, registers back at their reset values
+   * - ``test_case_files_match_model``, ``test_case_files_regenerate_identically``
+     - the committed case files agree with the model and regenerate byte for byte
+
+Note that the divide's reciprocal table is rounded down. With a single
+weight the new estimate is then up to two units below ``16 x`` near full
+scale, one more than the specification's bound of one unit. The reference
+after rounding is still ``x``.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - covered by
+   * - D1 ring holds only two pixels
+     - run ``workload`` at one vector per cycle, with ``throughput_ppc`` and every result compared
+   * - D2 scale dead band
+     - model tests of a step and of a noisy constant ``MAR`` at every ``k``, and run ``tags`` with the noise stepped between lines
+   * - D3 handshake cleared by one reset only
+     - runs ``resets`` and ``registers``
+   * - D4 shared map word read and written in one cycle
+     - run ``inflight`` with columns 2\ *j* and 2\ *j* + 1 and one column at exactly 54 cycles
+   * - D5 goals fixed for eight channels
+     - ``FIGURE mac_channels`` of run ``workload`` and the sign-off goals
+   * - D6 slot phase at four channels
+     - not built, since eight channels are used
+   * - D7 supply taps
+     - the EM report, outside the testbench
+   * - D8 bus and tag store counts
+     - none needed
+   * - D9 SRAM read margin
+     - slow-corner timing, outside the testbench
+   * - D10 four-channel lap of nine cycles
+     - not built, since eight channels are used
+
+The second review of the plan added four cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - covered by
+   * - R1 scale average settling one count high after a fall
+     - the rounded-up subtraction in ``scale_update``, ``test_falling_scale_settles_exactly`` and run ``tags`` (column 2000 settles from 32 to 16 at ``k`` = 4)
+   * - R2 ``SCALE_SHIFT`` changed between swaths with pixels in flight
+     - ``STATUS.BUSY`` and the rule of the section Settings in flight, checked by runs ``midflight`` and ``registers``
+   * - R3 first-line and hold-scale pixel leaving the previous swath's sum
+     - the write of ``SCALE_INIT << k``, ``test_first_line_and_hold_writes_init`` and run ``tags`` (line 6 carries tag 3, line 7 reads it)
+   * - R4 four-channel ring needing nine cycles a lap
+     - not built, since eight channels are used. The specification gives the schedule, and a four-channel build needs its own bench runs
+
+Open items
+----------
+
+A four-channel build (D6, D10 and R4) has no case file and no run. The
+``resets`` traffic does not compare a vector that reads a map entry written
+before a reset, although the map keeps it. The cases do not cover a
+``SCALE_SHIFT`` change without first-line pixels except in one column of run
+``tags``.

@@ -1,0 +1,92 @@
+set period 8.474
+
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
+create_clock -name tck -period 100.0 [get_ports tck]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# the reset synchronizers are in circuit and the scan multiplexers off while the engines run
+set_case_analysis 0 [get_ports test_mode]
+# scan chains stay in capture while the engines run
+set_case_analysis 0 [get_ports scan_en]
+# the BIST mode bit is the second stage of its synchronizer, found behind the first stage's net
+set bist_mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist.u_mode_sync.stage1] -filter "lib_pin_name == D"]]
+# the engines drive every macro through its BIST port while the data path idles
+set_case_analysis 1 [get_pins -of_objects $bist_mode_flop -filter "lib_pin_name == Q"]
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_mean [at_mean_arrival clk]
+set cfg_mean [at_mean_arrival cfg_clk]
+
+# die vectors, west edge
+set_input_delay {*}$clk_mean -max 3.8 [get_ports dv_*]
+set_input_delay {*}$clk_mean -min 0 [get_ports dv_*]
+
+# results, east edge
+set_output_delay {*}$clk_mean -max 3.4 [get_ports res_*]
+set_output_delay {*}$clk_mean -min 0 [get_ports res_*]
+
+# register port, north edge
+set_input_delay {*}$cfg_mean -max 16.0 [get_ports cfg_req]
+set_input_delay {*}$cfg_mean -min 0 [get_ports cfg_req]
+set_output_delay {*}$cfg_mean -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg_mean -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# jtag, north edge, against the tck pin
+set_input_delay -clock tck -max 40.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 40.0 [get_ports tdo]
+set_output_delay -clock tck -min 0 [get_ports tdo]
+
+# scan, south edge, against the clock pins (bit 17 is the cfg_clk chain)
+set clk_chains {}
+set clk_chain_ends {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend clk_chains "scan_in\[$chain\]"
+  lappend clk_chain_ends "scan_out\[$chain\]"
+}
+set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports $clk_chains]
+set_input_delay -clock clk -min 0 [get_ports $clk_chains]
+set_input_delay -clock cfg_clk -max 16.0 [get_ports {scan_in[17]}]
+set_input_delay -clock cfg_clk -min 0 [get_ports {scan_in[17]}]
+set_output_delay -clock clk -max [expr {0.40 * $period}] [get_ports $clk_chain_ends]
+set_output_delay -clock clk -min 0 [get_ports $clk_chain_ends]
+set_output_delay -clock cfg_clk -max 16.0 [get_ports {scan_out[17]}]
+set_output_delay -clock cfg_clk -min 0 [get_ports {scan_out[17]}]
+
+# crossings and asynchronous inputs
+set crossing_limit 8.474
+
+# resets assert asynchronously and release through two-flop synchronizers in every domain
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n trst_n}]
+
+# register request toggle into clk, through its two-flop synchronizer
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cells u_cfg_port.u_request_sync.stage1*]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_cells u_cfg_port.u_request_sync.stage1*]
+
+# the requester holds these stable while cfg_req is high, and clk samples them only after the synchronized request
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {cfg_write cfg_addr* cfg_wdata*}]
+set_false_path -hold -from [get_ports {cfg_write cfg_addr* cfg_wdata*}]
+
+# acknowledge toggle into cfg_clk, and the read data that it qualifies, held until the next request
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* cfg_rdata*}]
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* cfg_rdata*}]
+
+# MBIST start and mode from the TAP into clk, static while the engines sample them
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks tck] -to [get_cells {u_top_mbist.u_start_sync.stage1* u_top_mbist.u_mode_sync.stage1*}]
+set_false_path -hold -from [get_clocks tck] -to [get_cells {u_top_mbist.u_start_sync.stage1* u_top_mbist.u_mode_sync.stage1*}]
+
+# MBIST done and fail back into tck, static once the test has ended
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_top_mbist.u_done_sync.stage1* u_top_mbist.fail_sync*stage1*}]
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_top_mbist.u_done_sync.stage1* u_top_mbist.fail_sync*stage1*}]

@@ -1,0 +1,32 @@
+source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/settings.tcl
+
+load_stage 3_2_place
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+estimate_parasitics -placement
+
+# clock tree
+# the Liberty fanout limit of 8 binds the tree too, so leaves are clustered by eight
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100
+set_propagated_clock [all_clocks]
+repair_clock_nets
+
+# port budgets count from the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing repair
+repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100
+detailed_placement
+check_placement -verbose
+save_stage 4_cts
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_skew > $report_dir/4_cts.skew.rpt
+report_clock_latency > $report_dir/4_cts.latency.rpt

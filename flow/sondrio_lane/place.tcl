@@ -1,0 +1,40 @@
+source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/settings.tcl
+
+if {$::env(PLACE_STEP) eq "global"} {
+  load_stage 2_2_pdn
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $routing_layers
+  set_global_routing_layer_adjustment $routing_layers 0.3
+
+  # pins follow the logic
+  global_placement -skip_io -density $place_density
+  constrain_pins
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
+
+  global_placement -density $place_density -timing_driven -routability_driven
+  save_stage 3_1_gpl
+  exit
+}
+
+load_stage 3_1_gpl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set_global_routing_layer_adjustment $routing_layers 0.3
+
+# electrical repair
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage 3_2_place
+
+estimate_parasitics -placement
+report_stage 3_2_place
+save_picture 3_2_place

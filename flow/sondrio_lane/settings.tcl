@@ -1,0 +1,40 @@
+# outline
+set die_width 3649.92
+set die_height 548.10
+set margin_x 3.84
+set margin_y 3.78
+
+# tile buffer macros
+set macro_west_offset 0.0
+set macro_halo 10.0
+
+# gaps between the macros take no rows, because rails there would have no strap
+set macro_spacing [expr {2 * $macro_halo}]
+
+# unit regions
+# x spans in um from the core's west edge, sized near 55% density once scan flops are in
+set unit_regions {
+  write {u_tag_store} {0 1400}
+  estimate {u_median u_scale_recip u_ring u_finish} {1750 end}
+}
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+
+# pins
+set west_pins {rst_n pix_* tbl_* ctl_* bist_* scan_*}
+set east_pins {out_* scale_*}
+
+proc constrain_pins {} {
+  set_io_pin_constraint -pin_names [pins_matching $::west_pins] -region left:*
+  set_io_pin_constraint -pin_names [pins_matching $::east_pins] -region right:*
+}
+
+# placement
+set place_density 0.62
+set routing_layers Metal2-Metal5

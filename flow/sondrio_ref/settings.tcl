@@ -1,0 +1,48 @@
+set lane_cell sondrio_lane
+
+# outline
+set die_width 4440.0
+set die_height 2220.0
+set core_margin 30.0
+set west_strip 200.0
+set channel_height 40.0
+
+# scale map macros, east strip
+set map_east_strip 60.0
+set map_pair_gap 120.0
+set map_channel_height 80.0
+set macro_halo 10.0
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set top_strap_width 6.0
+set top_strap_pitch 75.6
+set ring_width 10.0
+set ring_spacing 2.0
+set ring_offset 2.0
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+set tap_width 12.0
+
+# pins
+set west_pins {rst_n dv_*}
+set east_pins {res_*}
+set north_pins {cfg_*}
+set jtag_pins {tck tms tdi tdo trst_n}
+set south_pins {scan_* test_mode}
+set corner_span 300.0
+
+proc constrain_pins {} {
+  set corner_end [expr {$::core_margin + $::corner_span}]
+  set_io_pin_constraint -pin_names [pins_matching $::west_pins] -region left:*
+  set_io_pin_constraint -pin_names [pins_matching $::east_pins] -region right:*
+  set_io_pin_constraint -pin_names [pins_matching $::jtag_pins] -region top:0-$corner_end
+  set_io_pin_constraint -pin_names [pins_matching $::north_pins] -region top:$corner_end-*
+  set_io_pin_constraint -pin_names [pins_matching $::south_pins] -region bottom:0-$corner_end
+}
+
+# placement
+set place_density 0.60
+set routing_layers Metal2-TopMetal1

@@ -1,0 +1,506 @@
+module lane_ring
+  import sondrio_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_slot,
+  input  logic        in_valid,
+  input  logic [95:0] in_sample,
+  input  logic [15:0] in_estimate,
+  input  logic [11:0] in_recip,
+  input  logic [3:0]  in_shift_c,
+  input  logic [3:0]  in_shift_t,
+  input  logic [15:0] in_scale_sum,
+  input  logic [2:0]  in_scale_shift,
+  input  logic [11:0] in_column,
+  input  logic [1:0]  in_tag,
+  input  logic        tbl_write,
+  input  logic [4:0]  tbl_index,
+  input  logic [5:0]  tbl_data,
+  output logic        out_slot,
+  output logic        out_valid,
+  output logic [95:0] out_sample,
+  output logic [15:0] out_estimate,
+  output logic [47:0] out_weight,
+  output logic [15:0] out_scale_sum,
+  output logic [2:0]  out_scale_shift,
+  output logic [11:0] out_column,
+  output logic [1:0]  out_tag
+);
+
+  localparam int STAGES = 8;
+  localparam int LAST_LAP = 3;
+  localparam int INDEX_BITS = $clog2(TABLE_ENTRIES);
+  localparam int QUOTIENT_BITS = 10;
+  localparam int SCALED_BITS = 21;
+  localparam int TOTAL_BITS = 21;
+  localparam int WEIGHT_SUM_BITS = 9;
+  localparam int PRODUCT_BITS = 37;
+  localparam int LINE_SLOTS = 9;
+
+  // entry skew
+  logic [2:0] slot_count;
+  logic [1:0] skew;
+  logic [1:0] wait_left;
+  logic       entering;
+
+  assign skew = slot_count[2:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+      wait_left <= '0;
+    end else if (in_slot) begin
+      slot_count <= slot_count + 3'd1;
+      wait_left <= skew;
+    end else if (wait_left != 2'd0) begin
+      wait_left <= wait_left - 2'd1;
+    end
+  end
+
+  assign entering = in_slot ? skew == 2'd0 : wait_left == 2'd1;
+
+  logic [95:0] hold_sample;
+  logic [15:0] hold_estimate;
+  logic [11:0] hold_recip;
+  logic [3:0]  hold_shift_c;
+  logic [1:0]  hold_shift_t;
+
+  always_ff @(posedge clk) begin
+    if (in_slot) begin
+      hold_sample <= in_sample;
+      hold_estimate <= in_estimate;
+      hold_recip <= in_recip;
+      hold_shift_c <= in_shift_c;
+      hold_shift_t <= in_shift_t[1:0];
+    end
+  end
+
+  // fields that circle with the pixel
+  logic [95:0] ring_sample [1:STAGES];
+  logic [15:0] ring_estimate [1:STAGES];
+  logic [11:0] ring_recip [1:STAGES];
+  logic [3:0]  ring_shift_c [1:STAGES];
+  logic [1:0]  ring_shift_t [1:STAGES];
+  logic [1:0]  ring_lap [1:STAGES];
+  logic        ring_busy [1:STAGES];
+  logic [DIES-1:0][WEIGHT_BITS-1:0] ring_weight [3:STAGES-1];
+
+  // stage 1, residuals
+  logic [95:0] source_sample;
+  logic [15:0] source_estimate;
+  logic [11:0] source_recip;
+  logic [3:0]  source_shift_c;
+  logic [1:0]  source_shift_t;
+  logic [DIES-1:0][15:0] residual;
+
+  assign source_sample = entering ? (in_slot ? in_sample : hold_sample) : ring_sample[STAGES];
+  assign source_estimate = entering ? (in_slot ? in_estimate : hold_estimate) : ring_estimate[STAGES];
+  assign source_recip = entering ? (in_slot ? in_recip : hold_recip) : ring_recip[STAGES];
+  assign source_shift_c = entering ? (in_slot ? in_shift_c : hold_shift_c) : ring_shift_c[STAGES];
+  assign source_shift_t = entering ? (in_slot ? in_shift_t[1:0] : hold_shift_t) : ring_shift_t[STAGES];
+
+  for (genvar d = 0; d < DIES; d++) begin : g_residual
+    logic [11:0] sample;
+    logic [16:0] difference;
+
+    // 16 x - mu - 1, whose carry out is set when 16 x > mu
+    assign sample = source_sample[SAMPLE_BITS * d +: SAMPLE_BITS];
+    assign difference = {1'b0, sample, 4'b0} + {1'b0, ~source_estimate};
+    assign residual[d] = difference[16] ? difference[15:0] + 16'd1 : ~difference[15:0];
+  end
+
+  logic [DIES-1:0][15:0] stage1_residual;
+  logic [12:0] stage1_recip3;
+
+  always_ff @(posedge clk) begin
+    stage1_residual <= residual;
+    stage1_recip3 <= {1'b0, source_recip} + {source_recip, 1'b0};
+  end
+
+  // stage 2, normalizing multiplies
+  logic [DIES-1:0][7:0] index_sum;
+  logic [DIES-1:0][7:0] index_carry;
+  logic [DIES-1:0] index_low_carry;
+  logic [DIES-1:0] saturated;
+
+  for (genvar d = 0; d < DIES; d++) begin : g_normalize
+    logic [15:0] scaled;
+    logic [QUOTIENT_BITS-1:0] quotient;
+    logic [4:0][SCALED_BITS-1:0] partial;
+    logic [1:0][SCALED_BITS-1:0] pair;
+    logic [13:0] low;
+
+    assign scaled = stage1_residual[d] >> ring_shift_c[1];
+    assign quotient = scaled[QUOTIENT_BITS-1:0];
+
+    // a quotient of 1024 or more gives an index above 31 for any legal reciprocal
+    assign saturated[d] = |scaled[15:QUOTIENT_BITS];
+
+    // radix-4 digits of the quotient pick 0, 1, 2 or 3 times the reciprocal
+    for (genvar i = 0; i < 5; i++) begin : g_digit
+      logic [12:0] multiple;
+
+      always_comb begin
+        case (quotient[2 * i +: 2])
+          2'd0: multiple = '0;
+          2'd1: multiple = {1'b0, ring_recip[1]};
+          2'd2: multiple = {ring_recip[1], 1'b0};
+          default: multiple = stage1_recip3;
+        endcase
+      end
+
+      assign partial[i] = SCALED_BITS'(multiple) << (2 * i);
+    end
+
+    ring_compress #(
+      .ROWS        (5),
+      .WIDTH       (SCALED_BITS),
+      .OUTPUT_ROWS (2)
+    ) u_compress (
+      .rows    (partial),
+      .reduced (pair)
+    );
+
+    // only bits 13 and up reach the index, so the low half is reduced to its carry
+    assign low = {1'b0, pair[0][12:0]} + {1'b0, pair[1][12:0]};
+    assign index_sum[d] = pair[0][20:13];
+    assign index_carry[d] = pair[1][20:13];
+    assign index_low_carry[d] = low[13];
+  end
+
+  logic [DIES-1:0][7:0] stage2_index_sum;
+  logic [DIES-1:0][7:0] stage2_index_carry;
+  logic [DIES-1:0] stage2_index_low_carry;
+  logic [DIES-1:0] stage2_saturated;
+
+  always_ff @(posedge clk) begin
+    stage2_index_sum <= index_sum;
+    stage2_index_carry <= index_carry;
+    stage2_index_low_carry <= index_low_carry;
+    stage2_saturated <= saturated;
+  end
+
+  // stage 3, table index and weight reads
+  logic [DIES-1:0][INDEX_BITS-1:0] table_index;
+  logic [DIES-1:0][WEIGHT_BITS-1:0] weight;
+
+  for (genvar d = 0; d < DIES; d++) begin : g_index
+    logic [7:0] scaled_high;
+    logic [7:0] shifted;
+
+    assign scaled_high = stage2_index_sum[d] + stage2_index_carry[d] + 8'(stage2_index_low_carry[d]);
+
+    // t is 13, 14 or 15, coded by its two low bits
+    always_comb begin
+      case (ring_shift_t[2])
+        2'd1: shifted = scaled_high;
+        2'd2: shifted = scaled_high >> 1;
+        default: shifted = scaled_high >> 2;
+      endcase
+    end
+
+    assign table_index[d] = stage2_saturated[d] || shifted >= 8'd32 ? INDEX_BITS'(TABLE_ENTRIES - 1) : shifted[INDEX_BITS-1:0];
+  end
+
+  weight_table u_table (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (tbl_write),
+    .write_index (tbl_index),
+    .write_data  (tbl_data),
+    .read_index  (table_index),
+    .read_weight (weight)
+  );
+
+  // stage 4, weighted products
+  logic [6:0][TOTAL_BITS-1:0] total_partial;
+  logic [1:0][WEIGHT_SUM_BITS-1:0] weight_partial;
+
+  logic [MAC_CHANNELS*WEIGHT_BITS-1:0][TOTAL_BITS-1:0] product_row;
+  logic [MAC_CHANNELS-1:0][WEIGHT_SUM_BITS-1:0] weight_row;
+
+  for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_channel
+    for (genvar j = 0; j < WEIGHT_BITS; j++) begin : g_bit
+      assign product_row[WEIGHT_BITS * d + j] = ring_weight[3][d][j] ? TOTAL_BITS'(ring_sample[3][SAMPLE_BITS * d +: SAMPLE_BITS]) << j : '0;
+    end
+    assign weight_row[d] = WEIGHT_SUM_BITS'(ring_weight[3][d]);
+  end
+
+  ring_compress #(
+    .ROWS        (MAC_CHANNELS * WEIGHT_BITS),
+    .WIDTH       (TOTAL_BITS),
+    .OUTPUT_ROWS (7)
+  ) u_total (
+    .rows    (product_row),
+    .reduced (total_partial)
+  );
+
+  ring_compress #(
+    .ROWS        (MAC_CHANNELS),
+    .WIDTH       (WEIGHT_SUM_BITS),
+    .OUTPUT_ROWS (2)
+  ) u_weight (
+    .rows    (weight_row),
+    .reduced (weight_partial)
+  );
+
+  logic [6:0][TOTAL_BITS-1:0] stage4_total;
+  logic [1:0][WEIGHT_SUM_BITS-1:0] stage4_weight;
+
+  always_ff @(posedge clk) begin
+    stage4_total <= total_partial;
+    stage4_weight <= weight_partial;
+  end
+
+  // stage 5, sum trees
+  logic [1:0][TOTAL_BITS-1:0] total_pair;
+
+  ring_compress #(
+    .ROWS        (7),
+    .WIDTH       (TOTAL_BITS),
+    .OUTPUT_ROWS (2)
+  ) u_total_pair (
+    .rows    (stage4_total),
+    .reduced (total_pair)
+  );
+
+  logic [1:0][TOTAL_BITS-1:0] stage5_total;
+  logic [WEIGHT_SUM_BITS-1:0] stage5_weight_sum;
+
+  always_ff @(posedge clk) begin
+    stage5_total <= total_pair;
+    stage5_weight_sum <= stage4_weight[0] + stage4_weight[1];
+  end
+
+  // stage 6, reciprocal of the weight sum
+  logic [TOTAL_BITS-1:0] total;
+  logic [TOTAL_BITS+1:0] total3;
+  logic [3:0] weight_length;
+  logic [WEIGHT_SUM_BITS-1:0] weight_normal;
+  logic [15:0] reciprocal;
+
+  assign total = stage5_total[0] + stage5_total[1];
+
+  logic [3:0][TOTAL_BITS+1:0] total3_row;
+  logic [1:0][TOTAL_BITS+1:0] total3_pair;
+
+  assign total3_row[0] = (TOTAL_BITS + 2)'(stage5_total[0]);
+  assign total3_row[1] = (TOTAL_BITS + 2)'(stage5_total[1]);
+  assign total3_row[2] = (TOTAL_BITS + 2)'(stage5_total[0]) << 1;
+  assign total3_row[3] = (TOTAL_BITS + 2)'(stage5_total[1]) << 1;
+
+  ring_compress #(
+    .ROWS        (4),
+    .WIDTH       (TOTAL_BITS + 2),
+    .OUTPUT_ROWS (2)
+  ) u_total3 (
+    .rows    (total3_row),
+    .reduced (total3_pair)
+  );
+
+  assign total3 = total3_pair[0] + total3_pair[1];
+
+  always_comb begin
+    weight_length = '0;
+    for (int b = 0; b < WEIGHT_SUM_BITS; b++)
+      if (stage5_weight_sum[b])
+        weight_length = 4'(b + 1);
+  end
+
+  assign weight_normal = stage5_weight_sum << (4'(WEIGHT_SUM_BITS) - weight_length);
+
+  recip_rom u_recip (
+    .index (weight_normal[7:0]),
+    .value (reciprocal)
+  );
+
+  logic [TOTAL_BITS-1:0] stage6_total;
+  logic [TOTAL_BITS+1:0] stage6_total3;
+  logic [15:0] stage6_reciprocal;
+  logic [3:0] stage6_weight_length;
+
+  always_ff @(posedge clk) begin
+    stage6_total <= total;
+    stage6_total3 <= total3;
+    stage6_reciprocal <= reciprocal;
+    stage6_weight_length <= weight_length;
+  end
+
+  // stage 7, divide multiply and rounding
+  logic [1:0][PRODUCT_BITS-1:0] product_pair;
+
+  logic [8:0][PRODUCT_BITS-1:0] divide_row;
+
+  for (genvar i = 0; i < 8; i++) begin : g_divide_digit
+    logic [TOTAL_BITS+1:0] multiple;
+
+    always_comb begin
+      case (stage6_reciprocal[2 * i +: 2])
+        2'd0: multiple = '0;
+        2'd1: multiple = (TOTAL_BITS + 2)'(stage6_total);
+        2'd2: multiple = (TOTAL_BITS + 2)'(stage6_total) << 1;
+        default: multiple = stage6_total3;
+      endcase
+    end
+
+    assign divide_row[i] = PRODUCT_BITS'(multiple) << (2 * i);
+  end
+
+  // rounding constant 2^(10+e) rides in the tree as a ninth row
+  assign divide_row[8] = PRODUCT_BITS'(1) << (5'(stage6_weight_length) + 5'd10);
+
+  ring_compress #(
+    .ROWS        (9),
+    .WIDTH       (PRODUCT_BITS),
+    .OUTPUT_ROWS (2)
+  ) u_divide (
+    .rows    (divide_row),
+    .reduced (product_pair)
+  );
+
+  logic [PRODUCT_BITS-1:0] rounded;
+
+  assign rounded = product_pair[0] + product_pair[1];
+
+  // the shift is at least 12, so the low bits are dropped here
+  logic [PRODUCT_BITS-13:0] stage7_rounded;
+  logic [3:0] stage7_weight_length;
+
+  always_ff @(posedge clk) begin
+    stage7_rounded <= rounded[PRODUCT_BITS-1:12];
+    stage7_weight_length <= stage6_weight_length;
+  end
+
+  // stage 8, rounding shift and saturation
+  logic [PRODUCT_BITS-13:0] quotient_wide;
+  logic [15:0] estimate_next;
+  logic exiting;
+
+  assign quotient_wide = stage7_rounded >> (stage7_weight_length - 4'd1);
+
+  // a zero weight sum keeps the estimate
+  always_comb begin
+    if (stage7_weight_length == 4'd0)
+      estimate_next = ring_estimate[STAGES-1];
+    else if (|quotient_wide[PRODUCT_BITS-13:16])
+      estimate_next = 16'hFFFF;
+    else
+      estimate_next = quotient_wide[15:0];
+  end
+
+  assign exiting = ring_busy[STAGES-1] && ring_lap[STAGES-1] == 2'(LAST_LAP);
+
+  // ring registers
+  always_ff @(posedge clk) begin
+    ring_sample[1] <= source_sample;
+    ring_estimate[1] <= source_estimate;
+    ring_recip[1] <= source_recip;
+    ring_shift_c[1] <= source_shift_c;
+    ring_shift_t[1] <= source_shift_t;
+    for (int s = 2; s <= STAGES; s++) begin
+      ring_sample[s] <= ring_sample[s - 1];
+      ring_recip[s] <= ring_recip[s - 1];
+      ring_shift_c[s] <= ring_shift_c[s - 1];
+      ring_shift_t[s] <= ring_shift_t[s - 1];
+    end
+    for (int s = 2; s < STAGES; s++)
+      ring_estimate[s] <= ring_estimate[s - 1];
+    ring_estimate[STAGES] <= estimate_next;
+    ring_weight[3] <= weight;
+    for (int s = 4; s < STAGES; s++)
+      ring_weight[s] <= ring_weight[s - 1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= STAGES; s++) begin
+        ring_lap[s] <= '0;
+        ring_busy[s] <= 1'b0;
+      end
+    end else begin
+      ring_lap[1] <= entering ? 2'd0 : ring_lap[STAGES] + 2'd1;
+      ring_busy[1] <= entering || (ring_busy[STAGES] && ring_lap[STAGES] != 2'(LAST_LAP));
+      for (int s = 2; s <= STAGES; s++) begin
+        ring_lap[s] <= ring_lap[s - 1];
+        ring_busy[s] <= ring_busy[s - 1];
+      end
+    end
+  end
+
+  // every slot takes a position, valid or not, so an entering pixel must find its position free
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (!(entering && ring_busy[STAGES] && ring_lap[STAGES] != 2'(LAST_LAP)));
+  end
+
+  // exit register
+  logic [95:0] exit_sample;
+  logic [15:0] exit_estimate;
+  logic [DIES-1:0][WEIGHT_BITS-1:0] exit_weight;
+
+  // one register set is enough, because a pixel exits between T+32 and T+35 and the next one not before T+36
+  always_ff @(posedge clk) begin
+    if (exiting) begin
+      exit_sample <= ring_sample[STAGES-1];
+      exit_estimate <= estimate_next;
+      exit_weight <= ring_weight[STAGES-1];
+    end
+  end
+
+  // slot-rate delay line
+  logic [LINE_SLOTS-1:0] line_present;
+  logic [LINE_SLOTS-1:0] line_valid;
+  logic [15:0] line_scale_sum [LINE_SLOTS];
+  logic [2:0]  line_scale_shift [LINE_SLOTS];
+  logic [11:0] line_column [LINE_SLOTS];
+  logic [1:0]  line_tag [LINE_SLOTS];
+  logic [1:0]  slot_delay;
+  logic        out_slot_q;
+  logic        out_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_present <= '0;
+      line_valid <= '0;
+      slot_delay <= '0;
+      out_slot_q <= 1'b0;
+      out_valid_q <= 1'b0;
+    end else begin
+      if (in_slot) begin
+        line_present <= {line_present[LINE_SLOTS-2:0], 1'b1};
+        line_valid <= {line_valid[LINE_SLOTS-2:0], in_valid};
+      end
+      slot_delay <= {slot_delay[0], in_slot};
+      out_slot_q <= slot_delay[1] && line_present[LINE_SLOTS-1];
+      out_valid_q <= slot_delay[1] && line_valid[LINE_SLOTS-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_slot) begin
+      line_scale_sum[0] <= in_scale_sum;
+      line_scale_shift[0] <= in_scale_shift;
+      line_column[0] <= in_column;
+      line_tag[0] <= in_tag;
+      for (int k = 1; k < LINE_SLOTS; k++) begin
+        line_scale_sum[k] <= line_scale_sum[k - 1];
+        line_scale_shift[k] <= line_scale_shift[k - 1];
+        line_column[k] <= line_column[k - 1];
+        line_tag[k] <= line_tag[k - 1];
+      end
+    end
+  end
+
+  // outputs
+  assign out_slot = out_slot_q;
+  assign out_valid = out_valid_q;
+  assign out_sample = exit_sample;
+  assign out_estimate = exit_estimate;
+  assign out_weight = exit_weight;
+  assign out_scale_sum = line_scale_sum[LINE_SLOTS-1];
+  assign out_scale_shift = line_scale_shift[LINE_SLOTS-1];
+  assign out_column = line_column[LINE_SLOTS-1];
+  assign out_tag = line_tag[LINE_SLOTS-1];
+
+endmodule

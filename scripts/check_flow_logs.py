@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Fail a flow run whose logs, or whose constraints on its last database, show a hole."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+LOG_FINDINGS = [
+    ("error", re.compile(r"^\[ERROR |^Error: ")),
+    ("sdc matches nothing", re.compile(r"\[WARNING STA-\d+\] .*(not found|no valid objects)")),
+    ("unconnected supply", re.compile(r"\[(WARNING|ERROR) PSM-\d+\] .*[Uu]nconnected|[Uu]nconnected (instance|node|shape)")),
+    ("illegal macro", re.compile(r"\[(WARNING|ERROR) (DPL|MPL|PDN|GPL|ODB)-\d+\] .*([Oo]verlap|outside|not legal|illegal|off grid)")),
+]
+
+SETUP_FINDINGS = LOG_FINDINGS[:2] + [
+    ("inputs without a delay", re.compile(r"missing set_input_delay")),
+    ("outputs without a delay", re.compile(r"missing set_output_delay")),
+    ("unclocked registers", re.compile(r"unclocked register")),
+    ("loops", re.compile(r"combinational loop")),
+    ("generated clocks", re.compile(r"generated clocks? that (is|are) not connected")),
+]
+
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
+SRAM_LIB = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+
+
+def scan(name, text, findings):
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        for kind, pattern in findings:
+            if pattern.search(line):
+                found.append(f"{name}:{number}: {kind}: {line.strip()[:160]}")
+    return found
+
+
+def check_setup(database, sdc, libraries):
+    """check_setup on the database under one mode's SDC, in a session of its own."""
+    script = "\n".join([f"read_db {database}", *[f"read_liberty {lib}" for lib in libraries],
+                        f"read_sdc {sdc}", "check_setup -verbose", ""])
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    try:
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", handle.name],
+                             capture_output=True, text=True, timeout=900, cwd=ROOT)
+    finally:
+        os.unlink(handle.name)
+    text = run.stdout + run.stderr
+    if run.returncode:
+        return [f"{Path(sdc).name}: openroad exited with {run.returncode}: {text.strip()[-300:]}"]
+    found = scan(Path(sdc).name, text, SETUP_FINDINGS)
+
+    # scan pins stay undriven until the chains are stitched, which comes after global placement
+    listing = re.search(r"unconstrained endpoints?\.\n((?:  \S+\n?)*)", text)
+    endpoints = listing[1].split() if listing else []
+    unstitched = [pin for pin in endpoints if re.search(r"/(SCD|SCE)$", pin)]
+    others = [pin for pin in endpoints if pin not in unstitched]
+    if others:
+        found.append(f"{Path(sdc).name}: {len(others)} unconstrained endpoints: {', '.join(others[:4])}")
+    if unstitched:
+        print(f"note  {Path(sdc).name}: {len(unstitched)} scan pins are not stitched yet")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("build", help="the level's build folder, such as build/sondrio_lane")
+    parser.add_argument("stages", nargs="+", help="stage names, the last one being the database to judge")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty of a hardened block")
+    args = parser.parse_args()
+
+    build, level = Path(args.build), Path(args.build).name
+    problems = []
+    for stage in args.stages:
+        log = build / "logs" / f"{stage}.log"
+        if not log.is_file():
+            problems.append(f"{log}: missing")
+            continue
+        problems += scan(log.name, log.read_text(errors="replace"), LOG_FINDINGS)
+
+    # constraints of every mode on the last database
+    database = build / f"{args.stages[-1]}.odb"
+    modes = sorted((ROOT / "flow" / "sdc").glob(f"{level}.*.sdc"))
+    if not database.is_file():
+        problems.append(f"{database}: missing")
+    elif not modes:
+        problems.append(f"flow/sdc/{level}.*.sdc: missing")
+    else:
+        libraries = [PLATFORM / "sg13g2_stdcell_slow_1p08V_125C.lib", SRAM_LIB, *args.lib]
+        for sdc in modes:
+            problems += check_setup(database.resolve(), sdc.relative_to(ROOT), libraries)
+
+    for problem in problems:
+        print(f"FAIL  {problem}")
+    print(f"FLOW LOGS {'FAIL' if problems else 'PASS'} {level}: {', '.join(args.stages)}, {len(modes)} modes")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,220 @@
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import sondrio_model as model  # noqa: E402
+
+
+def settle(a_sum, mar, shift, steps):
+    for _ in range(steps):
+        a_sum = model.scale_update(a_sum, mar, shift)
+    return a_sum
+
+
+def steps_to(a_sum, mar, shift, limit=400):
+    target = mar << shift
+    for step in range(limit):
+        if a_sum == target:
+            return step
+        previous = a_sum
+        a_sum = model.scale_update(a_sum, mar, shift)
+        assert min(previous, target) <= a_sum <= max(previous, target), "overshoot"
+    raise AssertionError(f"no settling from {a_sum} to {target} at k = {shift}")
+
+
+# scale update
+
+
+@pytest.mark.parametrize("shift", range(5))
+def test_constant_mar_from_both_sides(shift):
+    for mar in (0, 1, 2, 9, 100, 4095):
+        for start in (0, 1, (mar << shift) - 1, (mar << shift) + 1, 4095 << shift):
+            start = max(0, start)
+            steps_to(start, mar, shift)
+            assert settle(mar << shift, mar, shift, 50) == mar << shift
+
+
+@pytest.mark.parametrize("shift", range(5))
+def test_step(shift):
+    a_sum = settle(0, 9, shift, 300)
+    assert a_sum == 9 << shift
+    assert steps_to(a_sum, 2, shift) > 0
+    assert steps_to(2 << shift, 40, shift) > 0
+    assert steps_to(40 << shift, 39, shift) > 0
+
+
+@pytest.mark.parametrize("shift", range(5))
+def test_noisy_constant(shift):
+    rng = random.Random(shift)
+    for mean in (2, 3, 25, 700):
+        a_sum = mean << shift
+        total = 0
+        for _ in range(3000):
+            mar = mean + rng.randint(-2, 2)
+            a_sum = model.scale_update(a_sum, mar, shift)
+            assert (mean - 2) << shift <= a_sum <= (mean + 2) << shift
+            total += a_sum
+        assert abs(total / 3000 / 2**shift - mean) < 0.5
+        for mar in (mean, mean + 1):
+            steps_to(a_sum, mar, shift)
+
+
+def test_falling_scale_settles_exactly():
+    assert model.scale_update(32, 1, 4) == 31
+    assert settle(32, 1, 4, 16) == 16
+    assert settle(32, 1, 4, 100) == 16
+
+
+# per-pixel arithmetic
+
+
+def test_recip_table_ends():
+    assert len(model.RECIP) == 256
+    assert model.RECIP[0] == 65535
+    assert model.RECIP[255] == 32832
+
+
+def test_single_weight_mean():
+    # the reciprocal table is rounded down, so near full scale a single weight can
+    # land two units below 16 x; the rounded reference is still x
+    for weight in range(1, 64):
+        for x in range(4096):
+            mean = model.weighted_mean(weight * x, weight)
+            assert abs(mean - 16 * x) <= 2, (weight, x, mean)
+            assert (mean + 8) >> 4 == x
+            if x < 1024:
+                assert mean == 16 * x, (weight, x, mean)
+
+
+def test_zero_weights_keep_estimate():
+    table = [0] * 32
+    samples = [0, 4095, 17, 2000, 2001, 3999, 5, 1234]
+    terms = model.scale_terms(16 << 3, 3, 1)
+    for mu in (0, 1, 12345, 65535):
+        assert model.iterate(samples, mu, terms, table) == (mu, [0] * 8)
+    settings = model.Settings(table=table)
+    result, _ = model.pixel(samples, model.FIRST_LINE, None, settings)
+    assert result.reference == (8 * (1234 + 2000) + 8) >> 4
+    assert result.weights == [0] * 8
+
+
+def test_start_estimate():
+    assert model.start_estimate([7, 0, 1, 2, 3, 4, 5, 6]) == 8 * (3 + 4)
+    assert model.start_estimate([4095] * 8) == 65520
+
+
+def test_scale_terms():
+    assert model.scale_terms(100 << 3, 3, 1) == (1310, 4, 15)
+    assert model.scale_terms(0, 4, 0) == (2048, 0, 13)
+    assert model.scale_terms(65535, 4, 1) == (1024, 9, 15)
+    assert model.scale_terms(4096, 0, 1) == (1024, 9, 15)
+    assert model.scale_terms(0, 2, 4095) == model.scale_terms(4095 << 2, 2, 1)
+
+
+def test_table_index():
+    # residual of 1.5 scales gives index 6 at every scale
+    for scale in (1, 2, 5, 16, 100, 333, 4095):
+        ms, c, t = model.scale_terms(scale << 2, 2, 1)
+        ra = 24 * scale
+        assert min(31, ((ra >> c) * ms) >> t) in (5, 6)
+    assert model.scale_terms(0, 4, 0) == model.scale_terms(0, 4, 1)
+
+
+def test_huber_reset_table():
+    assert model.HUBER[:8] == [32] * 7 + [27]
+    assert model.HUBER[31] == 6
+    assert model.Settings().table == model.HUBER
+
+
+def test_first_line_and_hold_writes_init():
+    samples = [100, 140, 90, 60, 200, 100, 100, 3000]
+    for shift in range(5):
+        settings = model.Settings(shift=shift, init=37)
+        result, written = model.pixel(samples, 3, 999, settings)
+        assert written == 37 << shift
+        assert result.scale == 37
+        _, written = model.pixel(samples, 1, 999, settings)
+        assert written != 37 << shift
+        result, written = model.pixel(samples, 2, 999, settings)
+        assert written is None
+        assert result.scale == min(4095, 999 >> shift)
+
+
+def test_register_write_masks():
+    settings = model.Settings()
+    settings.write(model.SCALE_SHIFT, 7)
+    assert settings.shift == 4
+    settings.write(model.SCALE_INIT, 0x12345)
+    assert settings.init == 0x345
+    settings.write(model.WEIGHT + 31, 0xFF)
+    assert settings.table[31] == 63
+
+
+# stream timing
+
+
+def vector(cycle, column, tag, spread):
+    return ("v", cycle, [1000 + spread * (d % 2) for d in range(8)], column, tag)
+
+
+@pytest.mark.parametrize("distance, sees", [(1, False), (53, False), (54, True), (55, True)])
+def test_inflight_distance(distance, sees):
+    records = [vector(0, 10, 1, 40), vector(100, 10, 0, 400), vector(100 + distance, 10, 0, 40)]
+    results = model.run(records)
+    first = model.pixel(records[0][2], 1, None, model.Settings())[1]
+    second = model.pixel(records[1][2], 0, first, model.Settings())[1]
+    seen = second if sees else first
+    assert results[2] == model.pixel(records[2][2], 0, seen, model.Settings())[0]
+
+
+def test_shared_word_at_inflight_distance():
+    records = [vector(0, 20, 1, 40), vector(1, 21, 1, 80), vector(100, 20, 0, 400), vector(154, 21, 0, 40)]
+    results = model.run(records)
+    odd = model.pixel(records[1][2], 1, None, model.Settings())[1]
+    assert results[3] == model.pixel(records[3][2], 0, odd, model.Settings())[0]
+
+
+def test_write_in_flight_marks_reachable_results():
+    records = [vector(t, t, 1, 40) for t in (0, 24, 25, 1164, 1165, 1200)]
+    records.insert(3, ("w", 1100, model.SCALE_INIT, 40))
+    results = model.run(records)
+    old = model.pixel(records[0][2], 1, None, model.Settings())[0]
+    new = model.pixel(records[5][2], 1, None, model.Settings(init=40))[0]
+    assert results == [old, old, model.X, model.X, new, new]
+
+
+def test_reset_loses_results_and_clears_registers():
+    records = [("w", -1, model.SCALE_INIT, 40), vector(0, 5, 1, 40), vector(500, 6, 1, 40), ("reset", 1200)]
+    records += [vector(0, 5, 0, 400), vector(1, 6, 0, 400), vector(2, 7, 1, 400)]
+    results = model.run(records)
+    kept = model.pixel(records[1][2], 1, None, model.Settings(init=40))
+    assert results[0] == kept[0]
+    assert results[1] is None
+    assert results[2] == model.pixel(records[4][2], 0, kept[1], model.Settings())[0]
+    assert results[3] == model.X
+    assert results[4] == model.pixel(records[6][2], 1, None, model.Settings())[0]
+
+
+# case files
+
+
+def test_case_files_match_model():
+    cases = sorted((ROOT / "tests" / "cases").glob("*.txt"))
+    assert len(cases) == 7
+    for path in cases:
+        records, expected = model.read_case(path)
+        vectors = [record for record in records if record[0] == "v"]
+        lines = [model.format_result(v[1], r) for v, r in zip(vectors, model.run(records)) if r is not None]
+        assert lines == expected, path.name
+
+
+def test_case_files_regenerate_identically(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), str(tmp_path)], check=True)
+    for path in sorted((ROOT / "tests" / "cases").glob("*.txt")):
+        assert (tmp_path / path.name).read_bytes() == path.read_bytes(), path.name
