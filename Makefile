@@ -22,6 +22,8 @@ EXTRA_LIB_fast_sondrio_ref := $(LANE_VIEWS)/$(LANE)_fast.lib
 VIEWS_sondrio_ref := $(EXTRA_LEF_sondrio_ref) $(EXTRA_LIB_slow_sondrio_ref) $(EXTRA_LIB_fast_sondrio_ref)
 VIEWS_HASH_sondrio_ref := $(LANE_VIEWS)/views.hash
 
+KEEP_UNITS_sondrio_lane := 1
+
 STAMP := scripts/stamp.sh
 SETUP = flow/common/setup.tcl flow/$*/settings.tcl
 
@@ -72,12 +74,12 @@ route-top: build/$(TOP)/5_route.odb
 
 # synthesis
 build/%/1_synth.hash: FORCE
-	@STAMP_VALUES="$(PERIOD_PS) $(BLACKBOXES_$*)" $(STAMP) $@ $(DESIGN_$*) $(call files_of,$(DESIGN_$*)) \
+	@STAMP_VALUES="$(PERIOD_PS) $(BLACKBOXES_$*) $(KEEP_UNITS_$*)" $(STAMP) $@ $(DESIGN_$*) $(call files_of,$(DESIGN_$*)) \
 	  flow/common/synth.tcl
 
 build/%/1_synth.v: build/%/1_synth.hash
 	@mkdir -p build/$*/logs
-	LEVEL=$* BUILD_DIR=build/$* PERIOD_PS=$(PERIOD_PS) BLACKBOXES="$(BLACKBOXES_$*)" \
+	LEVEL=$* BUILD_DIR=build/$* PERIOD_PS=$(PERIOD_PS) BLACKBOXES="$(BLACKBOXES_$*)" KEEP_UNITS=$(KEEP_UNITS_$*) \
 	RTL_FILES="$(call files_of,$(DESIGN_$*))" \
 	/usr/bin/time -f '%e s, %M kB' -o build/$*/logs/1_synth.time \
 	$(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/common/synth.tcl
@@ -101,8 +103,10 @@ build/%/2_2_pdn.odb: build/%/2_2_pdn.hash
 build/%/3_1_gpl.hash: build/%/2_2_pdn.odb FORCE
 	@$(STAMP) $@ build/$*/2_2_pdn.hash $(SETUP) flow/$*/place.tcl
 
+# a constraint that matches nothing stops the flow too
 build/%/3_1_gpl.odb: build/%/3_1_gpl.hash
 	$(call run_openroad,3_1_gpl,PLACE_STEP=global,place)
+	@! grep "WARNING STA.*not found" build/$*/logs/3_1_gpl.log || { rm -f $@; exit 1; }
 
 build/%/3_2_place.hash: build/%/3_1_gpl.odb FORCE
 	@$(STAMP) $@ build/$*/3_1_gpl.hash

@@ -13,6 +13,7 @@
     "rtl/lane_scale_recip.sv",
     "rtl/weight_table.sv",
     "rtl/recip_rom.sv",
+    "rtl/ring_compress.sv",
     "rtl/lane_ring.sv",
     "rtl/lane_finish.sv",
     "rtl/sondrio_lane.sv",
@@ -22,24 +23,53 @@
     "rtl/cfg_port.sv",
     "rtl/reg_bank.sv",
     "rtl/jtag_tap.sv",
+    "rtl/top_mbist.sv",
     "rtl/sondrio_ref.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sondrio_tb",
-    "files": ["tb/sondrio_tb.sv"],
+    "files": [
+      "tb/sondrio_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=tests/cases/workload.txt",
@@ -56,9 +86,27 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sondrio_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "sondrio_lane"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "sondrio_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/Makefile", "sdc": ["flow/sdc/sondrio_ref.func.sdc"]},
-  "goal": {"figure": "throughput_at_channels", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["SEU hardening of recursive moving-average filters, Section IV.A, equation (2)"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/sondrio_ref.func.sdc",
+      "flow/sdc/sondrio_ref.shift.sdc",
+      "flow/sdc/sondrio_ref.mbist.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_at_channels",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SEU hardening of recursive moving-average filters, Section IV.A, equation (2)"
+    ]
+  }
 }

@@ -12,7 +12,8 @@ The SDCs name ports and leaf pins only, since signoff reads the layout flat.
 Registers are found by their instance names, which requires synthesis to name
 each flip-flop after the register it holds (``rename -wire`` ahead of
 ``dfflibmap``), so that ``u_cfg_port.u_request_sync.stage1`` stays findable
-through placement and repair.
+through placement and repair. The patterns assume a flat top-level netlist,
+in which such a name is one word with dots.
 
 Clocks
 ------

@@ -46,7 +46,7 @@ Stream
    * - ``res_valid``
      - out
      - 1
-     - a result is present, exactly 1,075 cycles after its vector
+     - a result is present, exactly 2,104 cycles after its vector
    * - ``res_reference``
      - out
      - 12
@@ -60,9 +60,11 @@ Stream
      - 12
      - the column's scale after this pixel's update, integer part, saturated; zero while ``res_valid`` is low
 
-Every cycle of the stream is a slot, valid or not, and every valid vector
-gives exactly one result. Gaps in ``dv_valid`` give gaps in ``res_valid``
-at the same distance.
+The stream is cut into slots of two cycles, whose phase is taken from the
+first valid vector after reset. A valid vector in the first cycle of a slot
+gives exactly one result, and one in the second cycle is dropped, so the
+block accepts at most one vector every two cycles. Gaps in ``dv_valid`` give
+gaps in ``res_valid`` at the same distance.
 
 Register port
 ~~~~~~~~~~~~~
@@ -186,14 +188,14 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - ``ID``
      - RO
      - 31:0
-     - 0x5D0F0008
+     - 0x5D0F0004
      - bits 31 to 16 identify the block, bits 7 to 0 give ``MAC_CHANNELS``
    * - 0x0001
      - ``STATUS``
      - RO
      - 0
      - 0
-     - ``BUSY``: a valid vector has entered within the last 1,075 cycles
+     - ``BUSY``: a valid vector has entered within the last 2,104 cycles
    * - 0x0002
      - ``SCALE_SHIFT``
      - RW
@@ -212,6 +214,12 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - 11:0
      - 1
      - floor of the normalizing scale, in counts; 0 acts as 1
+   * - 0x0005
+     - ``SLOT_DROPS``
+     - RO
+     - 15:0
+     - 0
+     - valid vectors dropped in the second cycle of a slot since reset, saturating at 65,535
    * - 0x0040 + *i*, *i* = 0 to 31
      - ``WEIGHT[i]``
      - RW
@@ -220,7 +228,7 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - weight of table index *i*
 
 ``STATUS.BUSY`` is set in the cycle after a valid vector is captured and
-clears 1,075 cycles after the last one, when its result has left.
+clears 2,104 cycles after the last one, when its result has left.
 
 The weight table resets to a Huber table with its corner at an index of 6
 (1.5 scales): ``WEIGHT[i] = 32`` for *i* <= 6 and
@@ -241,9 +249,9 @@ Where requests meet
 
    * - case
      - outcome
-   * - a column recurring while an earlier vector of it is in flight (*t2* − *t1* < 54)
+   * - a column recurring while an earlier vector of it is in flight (*t2* − *t1* < 60)
      - the later vector normalizes with the map content from before the earlier vector's write, and its own write replaces the earlier one; both results are as the model gives them
-   * - columns 2\ *j* and 2\ *j* + 1, or one column, at exactly 54 cycles
+   * - columns 2\ *j* and 2\ *j* + 1, or one column, at exactly 60 cycles
      - the read and the write meet on one map word in one cycle; port A's read is dropped and port B's write-through returns the new word, so the later vector sees the earlier one's write
    * - a register read and write of one address
      - transfers are serialized by the handshake; a read after a write's acknowledge returns the written value (as stored, for ``SCALE_SHIFT``)
@@ -259,14 +267,20 @@ Where requests meet
      - the vectors in flight are lost, no result of them appears, and ``res_valid`` is low from the assertion until the first new vector's result; the scale map keeps its content
    * - an access in the first ``cfg_clk`` cycle after a reset
      - the request is held until both sides are out of reset, then served
-   * - a valid vector in a dropped slot
-     - does not arise with eight channels, since every cycle is a slot
+   * - a valid vector in the second cycle of a slot
+     - the vector is dropped, gives no result and increments ``SLOT_DROPS``; the vectors around it are not affected
+   * - the first valid vector after ``rst_n`` in any cycle
+     - its cycle starts slot 0, so a stream that starts on an odd cycle is accepted whole
 
 JTAG instructions
 -----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures 0001 in Capture-IR and resets to ``IDCODE``. Data registers shift
+captures 0001 in Capture-IR and resets to ``IDCODE``. Because the release
+of ``trst_n`` passes a two-flop synchronizer in ``tck``, the TAP stays in
+Test-Logic-Reset until the second rising edge of ``tck`` after ``trst_n``
+rises, so ``tms`` must be held high for at least two ``tck`` cycles after
+the release. Data registers shift
 least significant bit first. An instruction not listed selects ``BYPASS``.
 
 .. list-table::
@@ -319,7 +333,7 @@ the top-level testbench.
    * - ``pix_slot``
      - in
      - 1
-     - this cycle carries the lane's slot (every fourth cycle)
+     - this cycle carries the lane's slot (every eighth cycle once the slot phase is taken)
    * - ``pix_valid``
      - in
      - 1
@@ -339,7 +353,7 @@ the top-level testbench.
    * - ``scale_req_valid``
      - out
      - 1
-     - a read of the map for a slot of this lane (valid or not), in cycle *t* + 1,019
+     - a read of the map for a valid slot of this lane, a one-cycle pulse in cycle *t* + 2,042
    * - ``scale_req_column``
      - out
      - 12
@@ -347,11 +361,11 @@ the top-level testbench.
    * - ``scale_rsp_data``
      - in
      - 16
-     - the column's map entry, in cycle *t* + 1,023
+     - the column's map entry, in cycle *t* + 2,046
    * - ``out_valid``
      - out
      - 1
-     - a result of a valid vector, in cycle *t* + 1,073
+     - a result of a valid vector, a one-cycle pulse in cycle *t* + 2,102
    * - ``out_reference``
      - out
      - 12

@@ -198,11 +198,72 @@ Slots, pipeline and latency
 
 Cycles are counted in ``clk``. A vector presented on the ``dv_`` ports in
 cycle *t* (``dv_valid`` high at the rising edge that ends cycle *t*) gives
-its result on the ``res_`` ports in cycle *t* + *L*, with *L* = 1,075 for
-every vector. The top level counts cycles from the release of ``rst_n``
-modulo 4 and sends the vector of cycle *t* to lane *t* mod 4, valid or not,
-so each lane sees one slot every four cycles and the merge takes the lane of
-cycle *t* − *L*.
+its result on the ``res_`` ports in cycle *t* + *L*, with the same *L* for
+every vector. The stream is cut into slots, which the top deals to the lanes
+in turn, valid or not, so every pixel has the same latency and the merge
+takes the lane whose slot is leaving the pipeline.
+
+``MAC_CHANNELS`` is 4 in the built configuration. With four channels an
+iteration takes two ring positions, a slot lasts two cycles and each lane
+sees one slot every eight cycles, so the block accepts one vector every two
+cycles. The slot phase is taken from the first valid vector after ``rst_n``
+is released, which starts slot 0 (lane 0). A valid vector in the second
+cycle of a slot is dropped, gives no result and is counted in
+``SLOT_DROPS``. With eight channels a slot is one cycle, counted from the
+release of ``rst_n``, and each lane sees one every four cycles. The two
+configurations differ in the figures below; every cycle number elsewhere in
+this document and in the interface document is given for the built one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4 channels (built)
+     - 8 channels
+   * - slot length, cycles
+     - 2
+     - 1
+   * - cycles between slots of one lane
+     - 8
+     - 4
+   * - tile buffer delay, cycles
+     - 2,048
+     - 1,024
+   * - lane ring, input register to output register, cycles
+     - 40
+     - 35
+   * - scale request from the lane (``scale_req_``)
+     - *t* + 2,042
+     - *t* + 1,019
+   * - map read cycle (port A clocked at its end)
+     - *t* + 2,043
+     - *t* + 1,020
+   * - scale response to the lane (``scale_rsp_data``)
+     - *t* + 2,046
+     - *t* + 1,023
+   * - ring input register
+     - *t* + 2,056
+     - *t* + 1,032
+   * - ring output register
+     - *t* + 2,096
+     - *t* + 1,067
+   * - lane output register (``out_``)
+     - *t* + 2,102
+     - *t* + 1,073
+   * - merge register, map write cycle (port B clocked at its end)
+     - *t* + 2,103
+     - *t* + 1,074
+   * - output register (``res_``), latency *L*
+     - *t* + 2,104
+     - *t* + 1,075
+   * - in-flight distance *D* (write cycle − read cycle)
+     - 60
+     - 54
+   * - latency budget
+     - 2,200
+     - 1,100
+
+The stages of the built configuration are:
 
 .. list-table::
    :header-rows: 1
@@ -225,53 +286,52 @@ cycle *t* − *L*.
      - *t* + 3
    * - tile buffer, ping-pong of two 256-slot tiles
      - lane
-     - 1,024
-     -
+     - 2,048
+     - *t* + 4 to *t* + 2,051
    * - SRAM read, captured at the SRAM pins, then aligned
      - lane
      - 2
-     -
+     - *t* + 2,052 to *t* + 2,053
    * - median of the eight samples, sorting network
      - lane
      - 3
-     -
-   * - ring entry skew, four laps of eight stages, exit skew
+     - *t* + 2,054 to *t* + 2,056
+   * - ring entry skew, four laps of eight stages, both halves, exit skew
      - lane
-     - 3 + 32
-     -
+     - 40
+     - *t* + 2,057 to *t* + 2,096
    * - final residuals, median absolute residual, scale update
      - lane
      - 5
-     -
+     - *t* + 2,097 to *t* + 2,101
    * - lane output register (lane ``out_`` ports)
      - lane
      - 1
-     - *t* + 1,073
+     - *t* + 2,102
    * - merge register (scale map port B write)
      - top, east strip
      - 1
-     - *t* + 1,074
+     - *t* + 2,103
    * - output register (``res_`` ports)
      - top, east strip
      - 1
-     - *t* + 1,075
+     - *t* + 2,104
    * - total *L*
      -
-     - 1,075
+     - 2,104
      -
-
-The budget is 1,100 cycles with eight channels and 2,200 with four.
 
 Scale map timing
 ~~~~~~~~~~~~~~~~
 
 The lane issues the scale request of the vector of cycle *t* from a register
-in cycle *t* + 1,019 (``scale_req_valid`` and ``scale_req_column``). The top
+in cycle *t* + 2,042 (``scale_req_valid`` and ``scale_req_column``). The top
 registers it, and map port A reads the word with the clock edge that ends
-cycle *t* + 1,020 (the read cycle *R*). The top captures the macro's output
-at its pins, selects the half, and drives ``scale_rsp_data`` from a register
-in cycle *t* + 1,023, when the lane takes it. The map write of the same
-vector is clocked by the edge that ends cycle *t* + 1,074 (the write cycle).
+cycle *t* + 2,043 (the read cycle). The top captures the macro's output at
+its pins, selects the half, and drives ``scale_rsp_data`` from a register
+in cycle *t* + 2,046, when the lane takes it. The map write of the same
+vector is clocked by the edge that ends cycle *t* + 2,103 (the write cycle).
+Only valid vectors read and write the map.
 
 A read sees every write clocked by the same or an earlier edge. When a read
 and a write address one word with the same edge, the read on port A is
@@ -279,11 +339,13 @@ dropped and port B performs a write-through, whose output serves the read,
 including the half that is not written. Ports A and B therefore never
 address one word with the same edge. For two vectors of one column at cycles
 *t1* < *t2*, the later one sees the earlier one's write when
-*t2* − *t1* >= 54 (the in-flight distance); when it is closer, the later
-vector normalizes with the map content from before the earlier write, and
-its own write replaces the earlier one. Columns 2*j* and 2*j* + 1 share a
-word; at exactly 54 cycles apart they meet in one cycle, and the
-write-through gives the reader the new half.
+*t2* − *t1* >= *D* = 60 (the in-flight distance); when it is closer, the
+later vector normalizes with the map content from before the earlier write,
+and its own write replaces the earlier one. Columns 2*j* and 2*j* + 1 share
+a word, and at exactly 60 cycles apart the read and the write of the two
+meet in one cycle, where the write-through gives the reader the new half.
+The distance is even, as the distance between two accepted vectors always
+is.
 
 Lane
 ----
@@ -293,27 +355,28 @@ Tile buffer and tag store
 
 Three ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros side by side hold the 96
 sample bits of one slot per word. Port A writes the current tile and port B
-reads the other, so a slot is read exactly 1,024 cycles after it is written
-and the two ports never meet on one address. The slot's column, its two used
-tag bits and ``dv_valid`` (15 bits) go through a 256-slot tag store of 3,840
-flip-flops that advances once per slot behind a clock gate. The SRAMs'
-``A_DLY`` and ``B_DLY`` pins are tied to 1.
+reads the other, so a slot is read exactly 256 slots (2,048 cycles) after it
+is written and the two ports never meet on one address. The slot's column,
+its two used tag bits and ``dv_valid`` (15 bits) go through a tag store of
+256 slots, 3,840 flip-flops and a few more for the alignment to the ring,
+that advances once per slot behind a clock gate. The SRAMs' ``A_DLY`` and
+``B_DLY`` pins are tied to 1.
 
 Scale request and reciprocal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tag store provides the slot's column early enough for the request at
-*t* + 1,019. The response arrives at *t* + 1,023, ten cycles before the
-earliest ring entry. In that time the lane substitutes ``SCALE_INIT << k``
-for first-line pixels, applies the floor and forms ``es``, ``ms``, ``c`` and
+*t* + 2,042. The response arrives at *t* + 2,046, ten cycles before the ring
+input register. In that time the lane substitutes ``SCALE_INIT << k`` for
+first-line pixels, applies the floor and forms ``es``, ``ms``, ``c`` and
 ``t``.
 
 Reweighting ring
 ~~~~~~~~~~~~~~~~
 
-The ring is an eight-stage loop that holds eight pixels, one per stage. Each
-pixel makes four laps (32 cycles), and the estimate of a lap is ready at the
-end of stage 8, in time for stage 1 of the next lap.
+The ring is an eight-stage loop of eight positions. Each pixel makes four
+laps, and the estimate of a lap is ready at the end of its eighth cycle, in
+time for stage 1 of the next lap.
 
 .. list-table::
    :header-rows: 1
@@ -321,11 +384,11 @@ end of stage 8, in time for stage 1 of the next lap.
    * - stage
      - work
    * - 1
-     - residuals ``ra[d]`` of the eight samples against the estimate
+     - residuals ``ra[d]`` of the samples against the estimate
    * - 2
      - normalizing multiplies ``q[d] * ms``
    * - 3
-     - table index and reads of the 32-entry weight table (eight read ports)
+     - table index and reads of the 32-entry weight table (one read port a channel)
    * - 4
      - weighted products ``w[d] * x[d]`` on ``MAC_CHANNELS`` channels
    * - 5
@@ -335,24 +398,69 @@ end of stage 8, in time for stage 1 of the next lap.
    * - 7 and 8
      - multiply, rounding and saturation to the new estimate
 
-Pixels arrive every four cycles, which alone would fill only two ring
-positions (D1). Pixel *j* of a lane, counted over every slot since reset,
-therefore waits ``d = floor(j / 2) mod 4`` cycles before stage 1 and
-``3 - d`` cycles after its last lap. Pixels take ring positions 0, 4, 1, 5,
-2, 6, 3, 7 in turn, each position is refilled in the cycle it empties, and
-the latency stays fixed at 35 cycles from skew entry to skew exit. The
-samples, the estimate, ``ms``, ``c``, ``t``, ``A_in``, the column, the tags
-and the valid bit ride with the pixel.
+With four channels (the built configuration) a pixel takes two consecutive
+ring positions, half A with dies 0 to 3 and half B with dies 4 to 7, and a
+lap runs as follows, counted from the cycle *c* in which half A is in
+stage 1:
 
-With four channels (not the built configuration) a slot lasts two cycles and
-a lane sees one every eight. A pixel then takes two consecutive ring
-positions, one for each half of its samples. The first half's weights and
-products enter the sum trees in stage 4 and 5 of the first position, so the
-weight sum is complete in the cycle of stage 4 of the second half and its
-reciprocal is formed in stage 5 of the second half, alongside the second
-half's weighted sum. The final multiply then takes the second half's stages 6
-and 7, and both halves of the next lap use the new estimate. A lap remains
-eight cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - half A
+     - half B
+     - whole pixel
+   * - *c*
+     - stage 1
+     -
+     -
+   * - *c* + 1
+     - stage 2
+     - stage 1
+     -
+   * - *c* + 2
+     - stage 3
+     - stage 2
+     -
+   * - *c* + 3
+     - stage 4, weight sum of A
+     - stage 3
+     -
+   * - *c* + 4
+     - stage 5, weighted sum of A
+     - stage 4
+     - weight sum ``W`` complete
+   * - *c* + 5
+     -
+     - stage 5
+     - weighted sum ``S`` complete, reciprocal of ``W``
+   * - *c* + 6, *c* + 7
+     -
+     -
+     - multiply, rounding and saturation
+   * - *c* + 8
+     - stage 1 of the next lap
+     -
+     - new estimate used
+
+A lap therefore remains eight cycles, and the two halves use one estimate
+(review case R4). Pixels arrive at the ring every eight cycles, and each
+stays 32 cycles, so four pixels share the eight positions. Pixel *j* of a
+lane, counted over every slot since the slot phase was taken, waits
+``d = 2 (j mod 4)`` cycles before stage 1 and ``6 - d`` cycles after its
+last lap. Pixels then take position pairs 0, 2, 4 and 6 in turn, each pair
+is refilled in the cycle it empties, and the ring's latency, input register
+to output register, is 40 cycles for every pixel.
+
+With eight channels a pixel takes one position and a lap is stages 1 to 8
+in eight consecutive cycles. Pixels arrive every four cycles, which alone
+would fill only two positions (D1), so pixel *j* waits
+``d = floor(j / 2) mod 4`` cycles before stage 1 and ``3 - d`` cycles after
+its last lap. Pixels take positions 0, 4, 1, 5, 2, 6, 3, 7 in turn, and the
+latency is 35 cycles.
+
+The samples, the estimate, ``ms``, ``c``, ``t``, ``A_in``, ``k``, the
+column, the tags and the valid bit reach the ring's output with the pixel.
 
 Finish stage
 ~~~~~~~~~~~~
@@ -368,11 +476,14 @@ Top level
 Input and deal
 ~~~~~~~~~~~~~~
 
-The input register at the ``dv_`` pins captures every cycle. The slot
-counter starts at zero in the first cycle after ``rst_n`` is released in the
-``clk`` domain, and the deal register of lane *n* loads the input register
-when the counter equals *n*; its ``pix_slot`` output marks that cycle.
-``dv_tag[3:2]`` are not used.
+The input register at the ``dv_`` pins captures every cycle. After ``rst_n``
+is released in the ``clk`` domain the slot counter waits for the first
+valid vector, whose cycle starts slot 0. From then on slot *n* starts two
+cycles after slot *n* − 1 and belongs to lane *n* mod 4. The deal register
+of a lane takes the vector of the first cycle *t* of the lane's slot from
+the input register and presents it in cycle *t* + 2 with ``pix_slot`` high
+and ``pix_valid`` set for a valid vector. A valid vector in the second cycle of a slot is dropped and
+counts in ``SLOT_DROPS``. ``dv_tag[3:2]`` are not used.
 
 Scale map
 ~~~~~~~~~
@@ -505,12 +616,63 @@ south-west corner. The east strip holds the merge and output registers and
 the four map macros in R0 and MX pairs with their pins facing a shared logic
 channel.
 
-Each lane is about 3,200 by 520 µm. Its macros lie in a row along one long
-edge with their pins facing the lane's logic. The tag store and tile-buffer
-writes sit at the west end, the median, ring and finish stages at the east
-end by the ``out_`` and ``scale_`` pins. ``pix_``, ``tbl_``, ``ctl_``,
-``bist_`` and ``scan_`` pins are on the west edge and ``clk`` at the middle
-of the south edge.
+Each lane is 3,649.92 by 548.10 µm. Its three macros lie in a row in R0,
+flush with the north edge of its core from the west end and 20 µm apart,
+with their pins on the bottom edge facing the lane's logic. A halo of 10 µm
+around them carries no rows, so no row is left in the gaps between them.
+The tag store and tile-buffer writes sit at the west end, the median, scale
+reciprocal, ring and finish stages at the east end by the ``out_`` and
+``scale_`` pins. ``pix_``, ``tbl_``, ``ctl_``,
+``bist_``, ``scan_`` and ``rst_n`` pins are on the west edge, ``out_`` and
+``scale_`` on the east edge, and ``clk`` at the middle of the south edge.
+Lane signals are routed on Metal2 to Metal5.
+
+In the top, the lanes lie 200 µm from the west edge of the core, flush with
+its north and south edges, with channels of 37.8 µm (ten rows). The four map macros lie
+60 µm from the east edge of the core, the north pair (banks 0 and 1) flush
+with the north edge and the south pair (banks 2 and 3) with the south edge,
+each pair 80 µm apart across its logic channel. The 60 µm column east of
+them holds the output registers at the ``res_`` pins. JTAG pins take the
+first 300 µm of the north edge and the register port the rest, and the scan
+ports and ``test_mode`` the first 300 µm of the south edge. Top signals are
+routed on Metal2 to TopMetal1.
+
+Sizes
+~~~~~
+
+The lane's height and width follow from the flat utilization. Standard-cell
+area is taken from the first synthesis without the ABC buffers, plus the
+scan flops (``sg13g2_sdfrbpq_1``, 14.51 µm² more than ``sg13g2_dfrbpq_1``)
+and 5% for repair at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - lane cells (8,282 flip-flops)
+     - 650,720 + 120,172 + 5% = 809,437 µm²
+   * - top cells (1,379 flip-flops)
+     - 90,962 + 20,010 + 5% = 116,520 µm²
+   * - 16 macros of 685.49 by 219.77 µm
+     - 2,410,310 µm²
+   * - total, four lanes and the top
+     - 5,764,578 µm²
+   * - core at 53%
+     - 10,876,562 µm²
+   * - core height *H*, with the die twice as wide and a margin of 30.24 µm (eight rows)
+     - *H* (2\ *H* + 60.48) = 10,876,562, so *H* = 2,317 µm
+   * - lane height, (*H* − 3 × 37.8) / 4 = 551.1 µm, rounded down to 143 rows and a row of margin each side
+     - 548.10 µm
+   * - die
+     - 4,732.56 by 2,366.28 µm (core 4,672.08 by 2,305.80 µm, 53.5%)
+   * - east strip, macro and halo, output column, map logic
+     - 685.49 + 10 + 60 + 66.67 = 822.16 µm
+   * - lane width, core less the two strips
+     - 4,672.08 − 200 − 822.16 = 3,649.92 µm
+
+At that size a lane's cells fill about 55% of the area that its macros
+leave free.
 
 The clock trunk runs from the ``clk`` pin at the middle of the west edge
 north and south along the west strip, then east along channels 0|1 and 2|3
@@ -530,6 +692,52 @@ straps, and Metal5 straps over the map macros. Each rail has five taps,
 three on the south edge (at W/6, W/2 and 5W/6) and two on the north (at W/3
 and 2W/3), each sized for a quarter of the rail: at least 10 µm of
 TopMetal2 and 15 TopVia2 cuts at 200 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width
+     - pitch
+   * - lane
+     - Metal1
+     - rails
+     - 0.44 µm
+     - 3.78 µm (rows)
+   * - lane
+     - Metal5
+     - straps over the macros
+     - 2.2 µm
+     - 20 µm
+   * - lane
+     - TopMetal1
+     - straps and supply pins
+     - 2.2 µm
+     - 75.6 µm
+   * - top
+     - TopMetal1
+     - straps in line with the lanes'
+     - 2.2 µm
+     - 75.6 µm
+   * - top
+     - TopMetal2
+     - straps over the die
+     - 6 µm
+     - 75.6 µm
+   * - top
+     - TopMetal1 and TopMetal2
+     - core ring
+     - 10 µm
+     -
+   * - top
+     - Metal5
+     - straps over the map macros
+     - 2.2 µm
+     - 20 µm
+
+The taps are pins of 12 µm on the TopMetal2 sides of the core ring.
 
 The static drop limit is 2% at 1.25 times peak power, 1.6% at the peak
 workload: 0.6% in the lane and 1.0% at the top, because their drops add. The
@@ -562,7 +770,7 @@ text file a run. Each line is a record of whitespace-separated fields, and
    * - ``v CYCLE SAMPLES COLUMN TAG``
      - a vector driven in stream cycle ``CYCLE`` (decimal, increasing); ``SAMPLES`` is ``dv_sample`` as 24 hexadecimal digits, most significant first; ``COLUMN`` is decimal, ``TAG`` one hexadecimal digit
    * - ``r CYCLE REFERENCE WEIGHTS SCALE``
-     - the result of the vector of ``CYCLE``, due in stream cycle ``CYCLE`` + 1,075: ``REFERENCE`` and ``SCALE`` decimal, ``WEIGHTS`` as ``res_weight`` in 12 hexadecimal digits
+     - the result of the vector of ``CYCLE``, due in stream cycle ``CYCLE`` + 2,104: ``REFERENCE`` and ``SCALE`` decimal, ``WEIGHTS`` as ``res_weight`` in 12 hexadecimal digits
    * - ``r CYCLE x``
      - a result is due then, but its value depends on a register write in flight and is not compared
    * - ``reset CYCLE``
@@ -573,7 +781,7 @@ the writes of cycle −1. ``dv_valid`` is low in every cycle without a ``v``
 record, and each ``r`` record follows the ``v`` record of its vector. The
 model assumes that a write started in cycle *c* is acknowledged by cycle
 *c* + 64, marks every result that the write can reach with ``x`` (the
-vectors of cycles *c* − 1,075 to *c* + 64), and chooses columns and tags so
+vectors of cycles *c* − 2,104 to *c* + 64), and chooses columns and tags so
 that no compared result depends on one that is not. Writes with a cycle
 are at least 65 cycles apart. No vector of a stream that ends in a reset has
 its result or map write within two cycles of ``CYCLE``, and after a reset

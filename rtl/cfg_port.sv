@@ -53,7 +53,7 @@ module cfg_port (
   );
 
   // one access per request
-  // cfg_write, cfg_addr and cfg_wdata are held by the requester, so they are sampled
+  // cfg_write, cfg_addr and cfg_wdata are held by the requester and are sampled
   // straight from the ports once the synchronized request is seen
   always_ff @(posedge clk or negedge clk_side_rst_n) begin
     if (!clk_side_rst_n) begin

@@ -13,31 +13,29 @@ module jtag_tap
   input  logic [17:0] mbist_status
 );
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'h0,
-    RUN_TEST_IDLE    = 4'h1,
-    SELECT_DR        = 4'h2,
-    CAPTURE_DR       = 4'h3,
-    SHIFT_DR         = 4'h4,
-    EXIT1_DR         = 4'h5,
-    PAUSE_DR         = 4'h6,
-    EXIT2_DR         = 4'h7,
-    UPDATE_DR        = 4'h8,
-    SELECT_IR        = 4'h9,
-    CAPTURE_IR       = 4'hA,
-    SHIFT_IR         = 4'hB,
-    EXIT1_IR         = 4'hC,
-    PAUSE_IR         = 4'hD,
-    EXIT2_IR         = 4'hE,
-    UPDATE_IR        = 4'hF
-  } tap_state_t;
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'h0;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'h1;
+  localparam logic [3:0] SELECT_DR = 4'h2;
+  localparam logic [3:0] CAPTURE_DR = 4'h3;
+  localparam logic [3:0] SHIFT_DR = 4'h4;
+  localparam logic [3:0] EXIT1_DR = 4'h5;
+  localparam logic [3:0] PAUSE_DR = 4'h6;
+  localparam logic [3:0] EXIT2_DR = 4'h7;
+  localparam logic [3:0] UPDATE_DR = 4'h8;
+  localparam logic [3:0] SELECT_IR = 4'h9;
+  localparam logic [3:0] CAPTURE_IR = 4'hA;
+  localparam logic [3:0] SHIFT_IR = 4'hB;
+  localparam logic [3:0] EXIT1_IR = 4'hC;
+  localparam logic [3:0] PAUSE_IR = 4'hD;
+  localparam logic [3:0] EXIT2_IR = 4'hE;
+  localparam logic [3:0] UPDATE_IR = 4'hF;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
-  tap_state_t  state;
-  tap_state_t  state_next;
+  logic [3:0]  state;
+  logic [3:0]  state_next;
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;

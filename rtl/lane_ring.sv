@@ -42,6 +42,8 @@ module lane_ring
   logic [2:0] slot_count;
   logic [1:0] skew;
   logic [1:0] wait_left;
+  logic       enter_direct;
+  logic       enter_held;
   logic       entering;
 
   assign skew = slot_count[2:1];
@@ -58,7 +60,9 @@ module lane_ring
     end
   end
 
-  assign entering = in_slot ? skew == 2'd0 : wait_left == 2'd1;
+  assign enter_direct = in_slot && skew == 2'd0;
+  assign enter_held = wait_left == 2'd1;
+  assign entering = enter_direct || enter_held;
 
   logic [95:0] hold_sample;
   logic [15:0] hold_estimate;
@@ -94,20 +98,39 @@ module lane_ring
   logic [1:0]  source_shift_t;
   logic [DIES-1:0][15:0] residual;
 
-  assign source_sample = entering ? (in_slot ? in_sample : hold_sample) : ring_sample[STAGES];
-  assign source_estimate = entering ? (in_slot ? in_estimate : hold_estimate) : ring_estimate[STAGES];
-  assign source_recip = entering ? (in_slot ? in_recip : hold_recip) : ring_recip[STAGES];
-  assign source_shift_c = entering ? (in_slot ? in_shift_c : hold_shift_c) : ring_shift_c[STAGES];
-  assign source_shift_t = entering ? (in_slot ? in_shift_t[1:0] : hold_shift_t) : ring_shift_t[STAGES];
+  // in_slot selects last, so that the held and circling pixels are settled when it arrives
+  always_comb begin
+    if (enter_direct) begin
+      source_sample = in_sample;
+      source_estimate = in_estimate;
+      source_recip = in_recip;
+      source_shift_c = in_shift_c;
+      source_shift_t = in_shift_t[1:0];
+    end else if (enter_held) begin
+      source_sample = hold_sample;
+      source_estimate = hold_estimate;
+      source_recip = hold_recip;
+      source_shift_c = hold_shift_c;
+      source_shift_t = hold_shift_t;
+    end else begin
+      source_sample = ring_sample[STAGES];
+      source_estimate = ring_estimate[STAGES];
+      source_recip = ring_recip[STAGES];
+      source_shift_c = ring_shift_c[STAGES];
+      source_shift_t = ring_shift_t[STAGES];
+    end
+  end
 
   for (genvar d = 0; d < DIES; d++) begin : g_residual
     logic [11:0] sample;
-    logic [16:0] difference;
+    logic [16:0] rise;
+    logic [16:0] fall;
 
-    // 16 x - mu - 1, whose carry out is set when 16 x > mu
+    // both differences in parallel, because entering pixels arrive late from the in_ ports
     assign sample = source_sample[SAMPLE_BITS * d +: SAMPLE_BITS];
-    assign difference = {1'b0, sample, 4'b0} + {1'b0, ~source_estimate};
-    assign residual[d] = difference[16] ? difference[15:0] + 16'd1 : ~difference[15:0];
+    assign rise = {1'b0, sample, 4'b0} - {1'b0, source_estimate};
+    assign fall = {1'b0, source_estimate} - {1'b0, sample, 4'b0};
+    assign residual[d] = rise[16] ? fall[15:0] : rise[15:0];
   end
 
   logic [DIES-1:0][15:0] stage1_residual;
@@ -359,25 +382,30 @@ module lane_ring
     .reduced (product_pair)
   );
 
-  logic [PRODUCT_BITS-1:0] rounded;
+  // the final add is split at bit 24 across stages 7 and 8, and bits below 12 only give a carry
+  logic [24:0] rounded_low;
 
-  assign rounded = product_pair[0] + product_pair[1];
+  assign rounded_low = {1'b0, product_pair[0][23:0]} + {1'b0, product_pair[1][23:0]};
 
-  // the shift is at least 12, so the low bits are dropped here
-  logic [PRODUCT_BITS-13:0] stage7_rounded;
+  logic [12:0] stage7_rounded_low;
+  logic [1:0][PRODUCT_BITS-25:0] stage7_product_high;
   logic [3:0] stage7_weight_length;
 
   always_ff @(posedge clk) begin
-    stage7_rounded <= rounded[PRODUCT_BITS-1:12];
+    stage7_rounded_low <= rounded_low[24:12];
+    stage7_product_high[0] <= product_pair[0][PRODUCT_BITS-1:24];
+    stage7_product_high[1] <= product_pair[1][PRODUCT_BITS-1:24];
     stage7_weight_length <= stage6_weight_length;
   end
 
   // stage 8, rounding shift and saturation
+  logic [PRODUCT_BITS-25:0] rounded_high;
   logic [PRODUCT_BITS-13:0] quotient_wide;
   logic [15:0] estimate_next;
   logic exiting;
 
-  assign quotient_wide = stage7_rounded >> (stage7_weight_length - 4'd1);
+  assign rounded_high = stage7_product_high[0] + stage7_product_high[1] + (PRODUCT_BITS - 24)'(stage7_rounded_low[12]);
+  assign quotient_wide = {rounded_high, stage7_rounded_low[11:0]} >> (stage7_weight_length - 4'd1);
 
   // a zero weight sum keeps the estimate
   always_comb begin

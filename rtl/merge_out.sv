@@ -29,8 +29,8 @@ module merge_out
   logic [11:0]                 merge_scale;
 
   // own slot count
-  // a result leaves its lane 1,072 cycles after its deal, a multiple of four, so the
-  // lane to take is the one dealt to in the same slot phase
+  // a result leaves its lane 1,072 cycles after its deal, a multiple of four, and is
+  // taken in the slot phase of that deal
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_count <= 2'd0;

@@ -42,6 +42,7 @@ module scale_map
   logic [BANKS*32-1:0]    a_dout;
   logic [BANKS*32-1:0]    b_dout;
   logic [BANKS-1:0][31:0] captured;
+  logic [31:0]            selected;
 
   logic                   bist_a_men;
   logic                   bist_a_wen;
@@ -55,8 +56,8 @@ module scale_map
   logic [31:0]            bist_b_din;
 
   // request of the lane whose turn it is
-  // lane n asks 1,018 cycles after its deal, when the slot count is n + 2, so the turn
-  // count runs two ahead of the deal's
+  // lane n asks 1,018 cycles after its deal, when the slot count is n + 2, and the turn
+  // count runs two ahead of the deal's to match
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= 2'd2;
@@ -148,22 +149,24 @@ module scale_map
     select_half <= capture_half;
   end
 
-  // the read access leaves about 0.9 ns at the slow corner, so only the port select
-  // stands between the pins and these flops
+  // only the port select stands between the pins and these flops, because the read
+  // access leaves about 0.9 ns at the slow corner
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_capture
     always_ff @(posedge clk) begin
       captured[bank] <= capture_port_b ? b_dout[bank*32 +: 32] : a_dout[bank*32 +: 32];
     end
   end
 
-  // half select and response
+  // bank and half select, response
+  assign selected = captured[select_bank];
+
   always_ff @(posedge clk) begin
-    rsp_data <= select_half ? captured[select_bank][31:16] : captured[select_bank][15:0];
+    rsp_data <= select_half ? selected[31:16] : selected[15:0];
   end
 
   // memory test
-  // the engine checks the capture flops, which hold whichever port was read, so it
-  // sees the same word on both of its inputs two edges after the read
+  // the engine checks the capture flops, which hold whichever port was read, and gets
+  // the same word on both of its inputs two edges after the read
   mbist_engine #(
     .MACROS       (BANKS),
     .READ_LATENCY (2)

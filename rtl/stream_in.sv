@@ -55,7 +55,7 @@ module stream_in
 
     assign load = slot_count == 2'(lane);
 
-    // each deal register loads one cycle in four, so it sits behind its own gate
+    // each deal register loads once in four cycles and sits behind its own gate
     clock_gate u_gate (
       .clk         (clk),
       .enable      (load),

@@ -37,8 +37,8 @@ module top_mbist (
   );
 
   // status back into tck
-  // trst_n does not reach the lane engines, so their status is passed on only once a
-  // start has been seen since the last reset of either domain
+  // status is passed on only once a start has been seen since the last reset of either
+  // domain, because trst_n does not reach the lane engines
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       start_held <= 1'b0;

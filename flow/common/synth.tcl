@@ -25,9 +25,12 @@ setattr -unset init
 hierarchy -check -top $level
 
 # generic synthesis
-# the level's own units stay modules, so that placement can find their cells by name
-setattr -set keep_hierarchy 1 $level/u_*
+# the lane's own units stay modules, so that placement can find their cells by name
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS)} {
+  setattr -set keep_hierarchy 1 $level/u_*
+}
 synth -top $level -flatten -booth -noabc
+yosys rename -wire
 opt -purge
 
 # flops
@@ -50,12 +53,29 @@ hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped
 
-# cell counts
-tee -q -o $report_dir/synth_stat.rpt stat -top $level -liberty $cell_lib -liberty $sram_lib
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+
+# the front end leaks a black box's generate variables onto its instances as parameters, so they are dropped
+if {[llength $blackboxes]} {
+  set file [open $build_dir/1_synth.v]
+  set netlist [read $file]
+  close $file
+  foreach module $::env(BLACKBOXES) {
+    regsub -all "(\n  $module) #\\(\n.*?\n  \\)" $netlist {\1} netlist
+  }
+  set file [open $build_dir/1_synth.v w]
+  puts -nonewline $file $netlist
+  close $file
+}
+
+# cell counts, on a flat copy
+setattr -unset keep_hierarchy $level/u_*
+flatten
+hierarchy -top $level
+tee -q -o $report_dir/synth_stat.rpt stat -liberty $cell_lib -liberty $sram_lib
 set file [open $report_dir/synth_stat.rpt]
 set stat [read $file]
 close $file
-regexp {=== design hierarchy ===.*} $stat stat
 set cells 0
 set buffers 0
 set flops 0
@@ -96,5 +116,3 @@ puts $file [format "%-32s %8d" "clock gates" $gates]
 puts $file [format "%-32s %8d" "macros and partitions" $macros]
 close $file
 log [exec cat $report_dir/synth_cells.rpt]
-
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

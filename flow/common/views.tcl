@@ -19,5 +19,6 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   # the model carries the latency inside the lane, not a source latency
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $::env(CORNERS) $view_dir/${level}_$::env(CORNERS).lib
+  write_timing_model -scene $::env(CORNERS) -library_name ${level}_$::env(CORNERS) \
+    $view_dir/${level}_$::env(CORNERS).lib
 }

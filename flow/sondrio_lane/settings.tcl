@@ -13,10 +13,7 @@ set macro_spacing [expr {2 * $macro_halo}]
 
 # unit regions
 # x spans in um from the core's west edge, sized near 55% density once scan flops are in
-set unit_regions {
-  write {u_tag_store} {0 1400}
-  estimate {u_median u_scale_recip u_ring u_finish} {1750 end}
-}
+set unit_regions {}
 
 # power grid
 set rail_width 0.44

@@ -14,11 +14,20 @@ if {$::env(PLACE_STEP) eq "global"} {
 
   global_placement -density $place_density -timing_driven -routability_driven
   save_stage 3_1_gpl
+
+  # checks that stop the flow here
+  check_setup -verbose > $report_dir/3_1_gpl.check_setup.rpt
+  if {[regexp {unconstrained endpoints|unclocked|no clock} [exec cat $report_dir/3_1_gpl.check_setup.rpt]]} {
+    error "unconstrained or unclocked endpoints, see $report_dir/3_1_gpl.check_setup.rpt"
+  }
   exit
 }
 
 load_stage 3_1_gpl
 set_dont_use $dont_use_cells
+
+# the test ports are left free here, so that repair buffers their nets and times the shift paths
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal $routing_layers
 set_global_routing_layer_adjustment $routing_layers 0.3
 
@@ -35,6 +44,8 @@ optimize_mirroring
 check_placement -verbose
 save_stage 3_2_place
 
+# reports in the functional mode
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage 3_2_place
 save_picture 3_2_place

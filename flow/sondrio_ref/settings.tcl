@@ -3,9 +3,10 @@ set lane_cell sondrio_lane
 # outline
 set die_width 4440.0
 set die_height 2220.0
-set core_margin 30.0
+# margin and channels are whole rows, so that the lanes fit the core's rows exactly
+set core_margin 30.24
 set west_strip 200.0
-set channel_height 40.0
+set channel_height 37.8
 
 # scale map macros, east strip
 set map_east_strip 60.0
