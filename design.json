@@ -78,6 +78,7 @@
       "+test=extremes +case=tests/cases/extremes.txt",
       "+test=tags +case=tests/cases/tags.txt",
       "+test=midflight +case=tests/cases/midflight.txt",
+      "+test=phase +case=tests/cases/phase.txt",
       "+test=registers",
       "+test=resets +case=tests/cases/resets.txt",
       "+test=mbist",

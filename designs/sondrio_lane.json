@@ -18,9 +18,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474}
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sondrio_tb",
     "files": [
@@ -37,7 +45,9 @@
       "tb/sondrio_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
@@ -47,6 +57,7 @@
       "+test=extremes +case=tests/cases/extremes.txt",
       "+test=tags +case=tests/cases/tags.txt",
       "+test=midflight +case=tests/cases/midflight.txt",
+      "+test=phase +case=tests/cases/phase.txt",
       "+test=registers",
       "+test=resets +case=tests/cases/resets.txt",
       "+test=mbist",
@@ -55,9 +66,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sondrio_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/sondrio_lane.func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/sondrio_lane.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["SEU hardening of recursive moving-average filters, Section IV.A, equation (2)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SEU hardening of recursive moving-average filters, Section IV.A, equation (2)"
+    ]
+  }
 }

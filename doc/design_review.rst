@@ -35,7 +35,7 @@ finding; the testbench runs are described in the verification document.
      - Columns 2\ *j* and 2\ *j* + 1 share a map word. A write of one half and a read of the other in the same cycle collide in the macro, which has no conflict handling, while the behavioural model returns the old word.
      - serious
      - On a same-word collision port A's read is dropped and port B does a write-through whose output serves the read.
-     - run ``inflight`` (columns 2\ *j* and 2\ *j* + 1 and one column at the in-flight distance of 54 cycles); assertion in ``scale_map`` that ports A and B never enable one word in one cycle
+     - run ``inflight`` (columns 2\ *j* and 2\ *j* + 1 and one column at the in-flight distance of 60 cycles); assertion in ``scale_map`` that ports A and B never enable one word in one cycle
    * - D5
      - The plan allowed 4 channels after trial synthesis, but the throughput and latency goals were fixed for 8.
      - serious
@@ -43,9 +43,9 @@ finding; the testbench runs are described in the verification document.
      - sign-off goals at the top level
    * - D6
      - With 4 channels a slot lasts two cycles counted from reset, so a sender one cycle out of phase has every vector dropped.
-     - serious at 4 channels
+     - serious
      - The slot phase is taken from the first valid vector after reset.
-     - not built: the design uses 8 channels; a 4-channel build needs a run that starts the stream on an odd cycle
+     - run ``phase`` (a stream that starts on an odd cycle, vectors in the second cycle of a slot dropped and counted in ``SLOT_DROPS``); run ``resets`` (streams starting on both parities after a reset)
    * - D7
      - The supply taps were sized for an even share, but the floorplan gives 17% to 25% of the rail a tap, and a north tap carries up to 52 mA against the 42 mA of 12 TopVia2 cuts.
      - serious
@@ -63,9 +63,9 @@ finding; the testbench runs are described in the verification document.
      - slow-corner timing of every macro read path at placement and at sign-off
    * - D10
      - With four channels, two passes through stages 4 and 5 make a lap at least nine cycles.
-     - serious at 4 channels
+     - serious
      - A pixel takes two consecutive ring positions, one for each half of its samples.
-     - not built (see R4)
+     - every run of the testbench, since four channels are built (see R4)
    * - R1
      - Falling scale: k = 4, A = 32 and a constant MAR of 1 give 31 and then stay at 31, since A >> k is 1, so the lane normalizes with 1.94 in place of 1 and the result depends on history.
      - serious
@@ -83,6 +83,6 @@ finding; the testbench runs are described in the verification document.
      - model test; run ``tags`` (tag 3 followed by a second line)
    * - R4
      - With four channels the second half's sums are ready for stage 6 only in cycle 6, and the new estimate in cycle 9, one cycle after the first half re-enters stage 1.
-     - serious at 4 channels
+     - serious
      - The weight sum is completed in cycle 4 and its reciprocal formed in cycle 5 beside the second half's weighted sum, so the final multiply takes cycles 6 and 7. The schedule is in the specification.
-     - not built: 8 channels were chosen at trial synthesis; a 4-channel build needs its own bench runs
+     - every run of the testbench compares each result with the model; the ring's assertion that no occupied position pair is overwritten

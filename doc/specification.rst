@@ -616,63 +616,68 @@ south-west corner. The east strip holds the merge and output registers and
 the four map macros in R0 and MX pairs with their pins facing a shared logic
 channel.
 
-Each lane is 3,649.92 by 548.10 µm. Its three macros lie in a row in R0,
+Each lane is 3,559.20 by 536.76 µm. Its three macros lie in a row in R0,
 flush with the north edge of its core from the west end and 20 µm apart,
 with their pins on the bottom edge facing the lane's logic. A halo of 10 µm
 around them carries no rows, so no row is left in the gaps between them.
 The tag store and tile-buffer writes sit at the west end, the median, scale
 reciprocal, ring and finish stages at the east end by the ``out_`` and
-``scale_`` pins. ``pix_``, ``tbl_``, ``ctl_``,
-``bist_``, ``scan_`` and ``rst_n`` pins are on the west edge, ``out_`` and
-``scale_`` on the east edge, and ``clk`` at the middle of the south edge.
-Lane signals are routed on Metal2 to Metal5.
+``scale_`` pins. ``pix_``, ``tbl_``, ``ctl_``, ``bist_``, ``scan_`` and
+``rst_n`` pins are on the west edge, ``out_`` and ``scale_`` on the east
+edge, and ``clk`` at the middle of the south edge. Lane signals are routed
+on Metal2 to Metal5.
 
 In the top, the lanes lie 200 µm from the west edge of the core, flush with
-its north and south edges, with channels of 37.8 µm (ten rows). The four map macros lie
-60 µm from the east edge of the core, the north pair (banks 0 and 1) flush
-with the north edge and the south pair (banks 2 and 3) with the south edge,
-each pair 80 µm apart across its logic channel. The 60 µm column east of
-them holds the output registers at the ``res_`` pins. JTAG pins take the
-first 300 µm of the north edge and the register port the rest, and the scan
-ports and ``test_mode`` the first 300 µm of the south edge. Top signals are
-routed on Metal2 to TopMetal1.
+its north and south edges, with channels of 37.8 µm (ten rows). The four
+map macros lie 60 µm from the east edge of the core, the north pair (banks
+0 and 1) flush with the north edge and the south pair (banks 2 and 3) with
+the south edge, each pair 80 µm apart across its logic channel. The 60 µm
+column east of them holds the output registers at the ``res_`` pins. The
+north and south pins lie over the west strip, because the rows under a
+lane's edge are too far from them for their port buffers. JTAG takes the
+first 60 µm of the north edge and the register port the rest of the strip,
+and the scan ports and ``test_mode`` the south edge of the strip. Top
+signals are routed on Metal2 to TopMetal1.
 
 Sizes
 ~~~~~
 
-The lane's height and width follow from the flat utilization. Standard-cell
-area is taken from the first synthesis without the ABC buffers, plus the
-scan flops (``sg13g2_sdfrbpq_1``, 14.51 µm² more than ``sg13g2_dfrbpq_1``)
-and 5% for repair at placement.
+The lane's height and width follow from the flat utilization, counted with
+the standard-cell area after placement (scan flops, tie cells and repair
+buffers included). A first sizing from the synthesized area alone came out
+10% short, mainly because every flip-flop without a reset takes a tie cell
+on its reset pin. The figures below are from the placement of the build
+with four channels.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - lane cells (8,282 flip-flops)
-     - 650,720 + 120,172 + 5% = 809,437 µm²
-   * - top cells (1,379 flip-flops)
-     - 90,962 + 20,010 + 5% = 116,520 µm²
+   * - lane cells at placement
+     - 740,824 µm²
+   * - top cells at placement
+     - 135,526 µm²
    * - 16 macros of 685.49 by 219.77 µm
      - 2,410,310 µm²
    * - total, four lanes and the top
-     - 5,764,578 µm²
+     - 5,509,132 µm²
    * - core at 53%
-     - 10,876,562 µm²
+     - 10,394,589 µm²
    * - core height *H*, with the die twice as wide and a margin of 30.24 µm (eight rows)
-     - *H* (2\ *H* + 60.48) = 10,876,562, so *H* = 2,317 µm
-   * - lane height, (*H* − 3 × 37.8) / 4 = 551.1 µm, rounded down to 143 rows and a row of margin each side
-     - 548.10 µm
+     - *H* (2\ *H* + 60.48) = 10,394,589, so *H* = 2,265 µm
+   * - lane height, (*H* − 3 × 37.8) / 4 = 537.8 µm, rounded down to 140 rows and a row of margin each side
+     - 536.76 µm
    * - die
-     - 4,732.56 by 2,366.28 µm (core 4,672.08 by 2,305.80 µm, 53.5%)
+     - 4,641.84 by 2,320.92 µm (core 4,581.36 by 2,260.44 µm, 53.2%)
    * - east strip, macro and halo, output column, map logic
      - 685.49 + 10 + 60 + 66.67 = 822.16 µm
    * - lane width, core less the two strips
-     - 4,672.08 − 200 − 822.16 = 3,649.92 µm
+     - 4,581.36 − 200 − 822.16 = 3,559.20 µm
 
-At that size a lane's cells fill about 55% of the area that its macros
-leave free.
+At that size a lane's cells fill 52% of the area that its macros and their
+halos leave free. The sizes must be derived again when the cell area moves
+by more than a few percent.
 
 The clock trunk runs from the ``clk`` pin at the middle of the west edge
 north and south along the west strip, then east along channels 0|1 and 2|3
@@ -778,12 +783,14 @@ text file a run. Each line is a record of whitespace-separated fields, and
 
 Stream cycle 0 is the first cycle that the testbench drives after reset and
 the writes of cycle −1. ``dv_valid`` is low in every cycle without a ``v``
-record, and each ``r`` record follows the ``v`` record of its vector. The
+record, and each ``r`` record follows the ``v`` record of its vector. A
+vector in the second cycle of a slot has no ``r`` record, and the line
+before it is a comment that says it is dropped. The
 model assumes that a write started in cycle *c* is acknowledged by cycle
 *c* + 64, marks every result that the write can reach with ``x`` (the
 vectors of cycles *c* − 2,104 to *c* + 64), and chooses columns and tags so
 that no compared result depends on one that is not. Writes with a cycle
 are at least 65 cycles apart. No vector of a stream that ends in a reset has
 its result or map write within two cycles of ``CYCLE``, and after a reset
-only first-line vectors and columns restarted by one at least 54 cycles
+only first-line vectors and columns restarted by one at least 60 cycles
 earlier are compared.

@@ -38,9 +38,12 @@ Each step of the section Per-pixel arithmetic is a separate function.
      - a stream of ``w``, ``v`` and ``reset`` records, giving every result
 
 ``run`` keeps the register state and one 16-bit map entry for each of the
-4,096 columns. The map of the vector of cycle *t* is read at *t* + 1,020 and
-written at *t* + 1,074, and a read sees every write of the same or an earlier
-cycle. A per-column entry is enough for the shared words, because the
+4,096 columns. It takes the slot phase from the first vector of each stream.
+A vector at an odd distance from that one lies in the second cycle of a slot
+and gives ``DROPPED``, which has no ``r`` record and neither reads nor writes
+the map. The map of an accepted vector of cycle *t* is read at *t* + 2,043
+and written at *t* + 2,103, and a read sees every write of the same or an
+earlier cycle. A per-column entry is enough for the shared words, because the
 write-through returns the written half and the old other half. Entries start
 unknown, since the map is not initialized. A vector that a register write in
 flight can reach gives ``x``, and so does its map write. The model never
@@ -48,54 +51,77 @@ compares a result that depends on an unknown entry, and the generator checks
 that every ``x`` result comes from a write in flight and none from an
 unwritten column.
 
+The timing of both configurations is in ``TIMING``, and the module's
+constants are those of ``MAC_CHANNELS`` = 4. ``run(records, 8)`` gives the
+eight-channel stream (slots of one cycle, read at *t* + 1,020, write at
+*t* + 1,074, *L* = 1,075), which the model tests keep working. No case file
+is generated for it.
+
 Case files
 ----------
 
-``python3 model/gen_cases.py`` rewrites the seven files. Seeds are fixed, and
-the files must be regenerated after any change to the model. The generator
-checks each file before it writes it: vector cycles increase, timed writes
-are at least 65 cycles apart, the ``x`` results are exactly the vectors that
-a write reaches, no vector has its result or map write within two cycles of
-a reset, and after a reset only restarted columns are compared.
+``python3 model/gen_cases.py`` rewrites the eight files. Seeds are fixed, and
+the files must be regenerated after any change to the model. Accepted
+vectors lie at even distances from the first vector of their stream, so at
+most one is accepted every two cycles. The generator checks each file before
+it writes it: vector cycles increase, timed writes are at least 65 cycles
+apart, the ``x`` results are exactly the vectors that a write reaches, no
+vector has its result or map write within two cycles of a reset, after a
+reset only restarted columns are compared, and the model drops exactly the
+vectors that the file marks as dropped, which only ``phase.txt`` contains.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - vectors
+     - dropped
      - compared
      - stream cycles
    * - ``workload.txt``
      - 4,096
+     - 0
      - 4,096
-     - 5,171
+     - 10,295
    * - ``gaps.txt``
      - 641
+     - 0
      - 641
-     - 4,359
+     - 8,471
    * - ``inflight.txt``
-     - 1,324
-     - 1,324
-     - 2,787
+     - 1,208
+     - 0
+     - 1,208
+     - 4,877
    * - ``extremes.txt``
      - 540
+     - 0
      - 540
-     - 4,417
+     - 8,045
    * - ``tags.txt``
      - 1,860
+     - 0
      - 1,860
-     - 4,141
+     - 8,059
    * - ``midflight.txt``
-     - 2,052
-     - 587
-     - 3,127
+     - 1,810
+     - 0
+     - 560
+     - 5,723
    * - ``resets.txt``
-     - 3,042
-     - 1,146
-     - 4,380
+     - 2,648
+     - 0
+     - 619
+     - 9,065
+   * - ``phase.txt``
+     - 321
+     - 81
+     - 240
+     - 4,884
 
-The stream cycles include the 1,075 cycles after the last vector and, in
-``resets.txt``, every stream up to its reset. The files take about 0.8 MB.
+The stream cycles run to the last result, 2,104 cycles after the last vector,
+and in ``resets.txt`` they include every stream up to its reset. The files
+take about 0.8 MB.
 
 Testbench runs
 --------------
@@ -112,14 +138,14 @@ arrives in its cycle, and ``res_valid`` is never high without a due result.
      - drives
      - checks
    * - ``workload``
-     - a dense-array swath on all four lanes with no gap: a first line of 2,048 columns of a repeating eight-column cell with die offsets, die noise and occasional defective dies, then a second line over the same columns that reads the first line's map writes
-     - every result, and the figures ``throughput_ppc`` (1.0 at eight channels), ``latency_cycles`` (1,075) and ``mac_channels``; its activity gives the peak power
+     - a dense-array swath on all four lanes at the sustained maximum of one vector every two cycles: a first line of 2,048 columns of a repeating eight-column cell with die offsets, die noise and occasional defective dies, then a second line over the same columns that reads the first line's map writes
+     - every result, and the figures ``throughput_ppc`` (0.5 at four channels), ``latency_cycles`` (2,104) and ``mac_channels`` (4); its activity gives the peak power
    * - ``gaps``
-     - five lines over 128 columns with random gaps in ``dv_valid`` (single cycles, short runs, up to 40 cycles) and an idle stretch longer than *L* with one isolated vector, all at the reset values of the registers
+     - five lines over 128 columns with random gaps of whole slots in ``dv_valid`` (one slot, short runs, up to 40 slots) and an idle stretch longer than *L* with one isolated vector, all at the reset values of the registers
      - every result, the gaps in ``res_valid`` at the same distances, and the reset weight table
    * - ``inflight``
-     - one column recurring at distances 1 to 60, 64, 80, 120 and 300 behind a vector that moves its scale, columns 2\ *j* and 2\ *j* + 1 at 53, 54 and 55 cycles in both orders, and 1,000 vectors over 32 columns in random order with mixed tags
-     - every result, the in-flight rule of the section Scale map timing and the write-through at exactly 54 cycles
+     - one column recurring at every even distance from 2 to 64 and at 80, 120 and 300 cycles behind a vector that moves its scale, columns 2\ *j* and 2\ *j* + 1 at 58, 60 and 62 cycles in both orders, and 1,000 vectors over 32 columns in random order with mixed tags
+     - every result, the in-flight rule of the section Scale map timing and the write-through at exactly 60 cycles
    * - ``extremes``
      - three swaths of extreme samples (all 0, all 4,095, one die 0 or 4,095 against the rest, alternating, split 4 and 4, and a ramp) with ``SCALE_SHIFT`` written as 7. The first swath has an all-zero weight table with ``SCALE_MIN`` and ``SCALE_INIT`` at 0, the second a biweight table over eight entries, and the third ``SCALE_MIN`` and ``SCALE_INIT`` at 4,095. The settings change while no vector is in flight
      - every result; with the zero table the estimate stays at the median and the weights are zero
@@ -131,10 +157,13 @@ arrives in its cycle, and ``res_valid`` is never high without a due result.
      - every compared result before the writes and after their acknowledge, and the timing of every ``x`` result
    * - ``registers``
      - reads and writes of every register and of unlisted addresses, including an access in the first cycle after each reset
-     - reset values, masks, ``SCALE_SHIFT`` 5 to 7 read back as 4, read-only and unlisted addresses, ``STATUS.BUSY`` set in the cycle after a valid vector and clear 1,075 cycles after the last
+     - reset values, masks, ``SCALE_SHIFT`` 5 to 7 read back as 4, read-only and unlisted addresses, ``STATUS.BUSY`` set in the cycle after a valid vector and clear 2,104 cycles after the last, ``ID`` bits 7 to 0 equal to ``MAC_CHANNELS``
    * - ``resets``
-     - four streams separated by three assertions of ``rst_n`` in mid-traffic, one of them with only four vectors in flight. Each reset is also asserted alone and all together at its minimum length, in each cycle of a register transfer and of an MBIST start
+     - four streams separated by three assertions of ``rst_n`` in mid-traffic, one of them with only four vectors in flight. The second stream starts in cycle 1 and the third in cycle 3, so the slot phase is taken again after a reset. Each reset is also asserted alone and all together at its minimum length, in each cycle of a register transfer and of an MBIST start
      - the results due before each reset, no ``res_valid`` from the reset to the first new result, the registers at their reset values, the map content kept, and the handshake outcomes of the interface
+   * - ``phase``
+     - a stream over 48 columns whose first vector is in stream cycle 1, with 81 valid vectors in the second cycle of a slot: single ones after an accepted vector, bursts with ``dv_valid`` high in every cycle, a sender one cycle out of phase for four slots at a time, and one vector out of phase after the pipeline has emptied. The dropped vectors carry random tags and samples that would move their column's scale. A last line reads every column back
+     - no result for a dropped vector, every other result in its cycle, and ``SLOT_DROPS`` at 81 after the stream
    * - ``mbist``
      - the memory test through the TAP, ``MBIST_CTRL`` mode 1 then start
      - ``MBIST_STATUS`` done with no fail bit within 20 × 512 ``clk`` cycles and a few more
@@ -145,7 +174,7 @@ arrives in its cycle, and ``res_valid`` is never high without a due result.
 Model tests
 -----------
 
-``python3 -m pytest tests/test_model.py`` runs in CI in about 3 s. Each test
+``python3 -m pytest tests/test_model.py`` runs in CI in about 2 s. Each test
 was seen to fail against a locally broken copy of the model.
 
 .. list-table::
@@ -175,12 +204,18 @@ was seen to fail against a locally broken copy of the model.
      - tag 3 writes ``SCALE_INIT << k``, tag 1 updates and tag 2 writes nothing
    * - ``test_register_write_masks``
      - register masks and ``SCALE_SHIFT`` 7 stored as 4
+   * - ``test_timing_of_both_configurations``
+     - *L*, the read and write cycles and the in-flight distance of four and eight channels
    * - ``test_inflight_distance``, ``test_shared_word_at_inflight_distance``
-     - a later vector of one column sees the earlier write at 54 and 55 cycles but not at 1 or 53, and a word's other half at 54 cycles
+     - a later vector of one column sees the earlier write at 60 and 62 cycles but not at 2 or 58, and a word's other half at 60 cycles; at eight channels 54 and 55 but not 1 or 53
    * - ``test_write_in_flight_marks_reachable_results``
-     - ``x`` exactly from *c* − 1,075 to *c* + 64, and the new value after it
+     - ``x`` exactly from *c* − *L* to *c* + 64, and the new value after it, in both configurations
    * - ``test_reset_loses_results_and_clears_registers``
-     - lost results, map writes kept and lost, registers back at their reset values
+     - lost results, map writes kept and lost, registers back at their reset values, in both configurations
+   * - ``test_slot_phase_from_first_vector``, ``test_slot_phase_kept_until_reset``
+     - a stream starting in cycle 0, 1, 3 or 4,000 has every second vector accepted from its first one, the phase holds over an idle stretch longer than *L*, and a reset lets the next stream take a new phase; at eight channels nothing is dropped
+   * - ``test_dropped_vector_leaves_no_result_and_no_write``
+     - a dropped vector gives no result, leaves its neighbours' results as they are without it, and writes nothing that a later vector of its column reads
    * - ``test_case_files_match_model``, ``test_case_files_regenerate_identically``
      - the committed case files agree with the model and regenerate byte for byte
 
@@ -198,17 +233,17 @@ Review findings
    * - finding
      - covered by
    * - D1 ring holds only two pixels
-     - run ``workload`` at one vector per cycle, with ``throughput_ppc`` and every result compared
+     - run ``workload`` at one vector every two cycles, with ``throughput_ppc`` and every result compared
    * - D2 scale dead band
      - model tests of a step and of a noisy constant ``MAR`` at every ``k``, and run ``tags`` with the noise stepped between lines
    * - D3 handshake cleared by one reset only
      - runs ``resets`` and ``registers``
    * - D4 shared map word read and written in one cycle
-     - run ``inflight`` with columns 2\ *j* and 2\ *j* + 1 and one column at exactly 54 cycles
+     - run ``inflight`` with columns 2\ *j* and 2\ *j* + 1 and one column at exactly 60 cycles
    * - D5 goals fixed for eight channels
      - ``FIGURE mac_channels`` of run ``workload`` and the sign-off goals
    * - D6 slot phase at four channels
-     - not built, since eight channels are used
+     - run ``phase``, whose stream starts in cycle 1 and drops vectors in the second cycle of a slot, the second and third streams of run ``resets``, and the model tests of the slot phase
    * - D7 supply taps
      - the EM report, outside the testbench
    * - D8 bus and tag store counts
@@ -216,7 +251,7 @@ Review findings
    * - D9 SRAM read margin
      - slow-corner timing, outside the testbench
    * - D10 four-channel lap of nine cycles
-     - not built, since eight channels are used
+     - every run with traffic, as for R4
 
 The second review of the plan added four cases.
 
@@ -232,13 +267,17 @@ The second review of the plan added four cases.
    * - R3 first-line and hold-scale pixel leaving the previous swath's sum
      - the write of ``SCALE_INIT << k``, ``test_first_line_and_hold_writes_init`` and run ``tags`` (line 6 carries tag 3, line 7 reads it)
    * - R4 four-channel ring needing nine cycles a lap
-     - not built, since eight channels are used. The specification gives the schedule, and a four-channel build needs its own bench runs
+     - every run with traffic, since every compared result has passed both halves of four laps against the model, and run ``workload`` keeps every position pair of the ring filled
 
 Open items
 ----------
 
-A four-channel build (D6, D10 and R4) has no case file and no run. The
-``resets`` traffic does not compare a vector that reads a map entry written
-before a reset, although the map keeps it. The cases do not cover a
-``SCALE_SHIFT`` change without first-line pixels except in one column of run
-``tags``.
+A case file sets the cycle of a stream's first vector within the stream, not
+its distance from the release of ``rst_n``, which the testbench sets. The
+streams of run ``resets`` start in stream cycles 0, 1 and 3, so both
+parities against the release are driven as long as the testbench keeps one
+distance. The eight-channel timing is kept in the model and its tests, but
+no case file is generated for it. The ``resets`` traffic does not compare a
+vector that reads a map entry written before a reset, although the map keeps
+it. The cases do not cover a ``SCALE_SHIFT`` change without first-line
+pixels except in one column of run ``tags``.

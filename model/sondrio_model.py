@@ -1,9 +1,15 @@
 from collections import deque, namedtuple
 from dataclasses import dataclass, field
 
-LATENCY = 1075
-READ_DELAY = 1020
-WRITE_DELAY = 1074
+Timing = namedtuple("Timing", "slot latency read write")
+
+# slot length and delays from the vector
+TIMING = {
+    4: Timing(slot=2, latency=2104, read=2043, write=2103),
+    8: Timing(slot=1, latency=1075, read=1020, write=1074),
+}
+MAC_CHANNELS = 4
+SLOT, LATENCY, READ_DELAY, WRITE_DELAY = TIMING[MAC_CHANNELS]
 INFLIGHT_DISTANCE = WRITE_DELAY - READ_DELAY
 ACK_CYCLES = 64
 COLUMNS = 4096
@@ -24,6 +30,9 @@ Result = namedtuple("Result", "reference weights scale")
 
 # result of a vector that a register write in flight can reach
 X = "x"
+
+# a valid vector in the second cycle of a slot
+DROPPED = "dropped"
 
 
 @dataclass
@@ -115,8 +124,8 @@ def pixel(samples, tag, entry, settings):
     return Result(reference, weights, scale), written
 
 
-def reaches(vector_cycle, write_cycle):
-    return write_cycle - LATENCY <= vector_cycle <= write_cycle + ACK_CYCLES
+def reaches(vector_cycle, write_cycle, latency=LATENCY):
+    return write_cycle - latency <= vector_cycle <= write_cycle + ACK_CYCLES
 
 
 def segments(records):
@@ -131,8 +140,10 @@ def segments(records):
 
 
 # records are ("w", cycle, address, data), ("v", cycle, samples, column, tag)
-# and ("reset", cycle); each vector gives a Result, X, or None when a reset loses it
-def run(records):
+# and ("reset", cycle); each vector gives a Result, X, DROPPED, or None when a
+# reset loses it
+def run(records, channels=MAC_CHANNELS):
+    timing = TIMING[channels]
     scale_map = [None] * COLUMNS
     results = []
     for segment, reset_cycle in segments(records):
@@ -145,30 +156,37 @@ def run(records):
                 changes.append(record[1:])
         changes.sort()
         pending = deque()
+        phase = None
 
         for kind, cycle, *fields in segment:
             if kind != "v":
                 continue
+            if phase is None:
+                phase = cycle
+            if (cycle - phase) % timing.slot:
+                results.append(DROPPED)
+                continue
+
             samples, column, tag = fields
             while changes and changes[0][0] + ACK_CYCLES < cycle:
                 settings.write(*changes.pop(0)[1:])
-            while pending and pending[0][0] <= cycle + READ_DELAY:
+            while pending and pending[0][0] <= cycle + timing.read:
                 _, written_column, value = pending.popleft()
                 scale_map[written_column] = value
 
             entry = scale_map[column]
             known = entry is not None or tag & FIRST_LINE
-            if known and not any(reaches(cycle, c) for c, _, _ in changes):
+            if known and not any(reaches(cycle, c, timing.latency) for c, _, _ in changes):
                 result, written = pixel(samples, tag, entry, settings)
             else:
                 result, written = X, None if tag & 3 == HOLD_SCALE else X
 
-            if reset_cycle is not None and cycle + LATENCY >= reset_cycle:
+            if reset_cycle is not None and cycle + timing.latency >= reset_cycle:
                 result = None
             results.append(result)
             # an unknown write leaves an unknown entry
             if written is not None:
-                pending.append((cycle + WRITE_DELAY, column, None if written is X else written))
+                pending.append((cycle + timing.write, column, None if written is X else written))
 
         # a reset keeps the map writes clocked before it, and the one in its own cycle is unknown
         for write_cycle, column, value in pending:
@@ -177,6 +195,10 @@ def run(records):
             elif write_cycle == reset_cycle:
                 scale_map[column] = None
     return results
+
+
+def has_record(result):
+    return result is not None and result is not DROPPED
 
 
 def pack_samples(samples):

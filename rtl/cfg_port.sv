@@ -17,10 +17,13 @@ module cfg_port (
   input  logic [31:0] read_data
 );
 
-  logic request;
-  logic request_seen;
-  logic ack_state;
-  logic ack_seen;
+  logic        request;
+  logic        request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic        request_seen;
+  logic        ack_state;
+  logic        ack_seen;
 
   // cfg side
   always_ff @(posedge cfg_clk or negedge cfg_side_rst_n) begin
@@ -34,6 +37,15 @@ module cfg_port (
       if (ack_seen && !cfg_ack) begin
         cfg_rdata <= read_data;
       end
+    end
+  end
+
+  // request fields, held from the rise of the request until the next one
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_req && !request) begin
+      request_write <= cfg_write;
+      request_addr <= cfg_addr;
+      request_wdata <= cfg_wdata;
     end
   end
 
@@ -53,8 +65,6 @@ module cfg_port (
   );
 
   // one access per request
-  // cfg_write, cfg_addr and cfg_wdata are held by the requester and are sampled
-  // straight from the ports once the synchronized request is seen
   always_ff @(posedge clk or negedge clk_side_rst_n) begin
     if (!clk_side_rst_n) begin
       access_valid <= 1'b0;
@@ -71,9 +81,9 @@ module cfg_port (
 
   always_ff @(posedge clk) begin
     if (request_seen && !ack_state && !access_valid) begin
-      access_write <= cfg_write;
-      access_addr <= cfg_addr;
-      access_wdata <= cfg_wdata;
+      access_write <= request_write;
+      access_addr <= request_addr;
+      access_wdata <= request_wdata;
     end
   end
 

@@ -87,7 +87,7 @@ module lane_finish (
     .middle_sum (middle_sum)
   );
 
-  // slot fields, held for the four cycles of the slot
+  // slot fields
   assign round_up_sum = 17'(in_scale_sum) + 17'((17'd1 << in_scale_shift) - 17'd1);
 
   always_ff @(posedge clk) begin
@@ -116,8 +116,11 @@ module lane_finish (
     mar_late <= mar;
   end
 
+  // late fields
+  // valid[3] loads them rather than the next in_slot, which can be up to
+  // eight cycles away while the held fields are needed after four
   always_ff @(posedge clk) begin
-    if (in_slot) begin
+    if (valid[3]) begin
       late_weight <= held_weight;
       late_reference <= held_reference;
       late_column <= held_column;

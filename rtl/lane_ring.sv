@@ -31,39 +31,54 @@ module lane_ring
   localparam int STAGES = 8;
   localparam int LAST_LAP = 3;
   localparam int INDEX_BITS = $clog2(TABLE_ENTRIES);
+  localparam int HALF_BITS = MAC_CHANNELS * SAMPLE_BITS;
   localparam int QUOTIENT_BITS = 10;
   localparam int SCALED_BITS = 21;
+  localparam int HALF_TOTAL_BITS = 20;
   localparam int TOTAL_BITS = 21;
   localparam int WEIGHT_SUM_BITS = 9;
   localparam int PRODUCT_BITS = 37;
-  localparam int LINE_SLOTS = 9;
+  localparam int LINE_SLOTS = 5;
 
-  // entry skew
-  logic [2:0] slot_count;
-  logic [1:0] skew;
-  logic [1:0] wait_left;
-  logic       enter_direct;
-  logic       enter_held;
+  // slot phase and entry skew
+  logic [2:0] phase;
+  logic [2:0] phase_next;
+  logic [1:0] slot_count;
+  logic [1:0] entry_skew;
+  logic [1:0] entry_skew_next;
+  logic       enter_a;
+  logic       enter_a_next;
+  logic       enter_b;
   logic       entering;
+  logic [LINE_SLOTS-1:0] line_present;
+  logic [LINE_SLOTS-1:0] line_valid;
 
-  assign skew = slot_count[2:1];
+  // in_slot repeats every eight cycles, so the low bit of phase tells the two halves apart in every stage
+  assign phase_next = in_slot ? 3'd0 : phase + 3'd1;
+  assign entry_skew_next = in_slot ? slot_count : entry_skew;
+  assign enter_a_next = (in_slot || line_present[0]) && phase_next == {entry_skew_next, 1'b0};
 
+  // half A of pixel j enters 2 (j mod 4) cycles after the input register loads, half B one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase <= '0;
       slot_count <= '0;
-      wait_left <= '0;
-    end else if (in_slot) begin
-      slot_count <= slot_count + 3'd1;
-      wait_left <= skew;
-    end else if (wait_left != 2'd0) begin
-      wait_left <= wait_left - 2'd1;
+      entry_skew <= '0;
+      enter_a <= 1'b0;
+      enter_b <= 1'b0;
+      entering <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      entry_skew <= entry_skew_next;
+      if (in_slot)
+        slot_count <= slot_count + 2'd1;
+      enter_a <= enter_a_next;
+      enter_b <= enter_a;
+      entering <= enter_a_next || enter_a;
     end
   end
 
-  assign enter_direct = in_slot && skew == 2'd0;
-  assign enter_held = wait_left == 2'd1;
-  assign entering = enter_direct || enter_held;
-
+  // input register
   logic [95:0] hold_sample;
   logic [15:0] hold_estimate;
   logic [11:0] hold_recip;
@@ -80,40 +95,39 @@ module lane_ring
     end
   end
 
-  // fields that circle with the pixel
-  logic [95:0] ring_sample [1:STAGES];
+  // fields that circle with each half
+  logic [HALF_BITS-1:0] ring_sample [1:STAGES];
   logic [15:0] ring_estimate [1:STAGES];
   logic [11:0] ring_recip [1:STAGES];
   logic [3:0]  ring_shift_c [1:STAGES];
   logic [1:0]  ring_shift_t [1:STAGES];
   logic [1:0]  ring_lap [1:STAGES];
   logic        ring_busy [1:STAGES];
-  logic [DIES-1:0][WEIGHT_BITS-1:0] ring_weight [3:STAGES-1];
+  logic [MAC_CHANNELS-1:0][WEIGHT_BITS-1:0] ring_weight [3:STAGES-1];
 
   // stage 1, residuals
-  logic [95:0] source_sample;
+  logic [HALF_BITS-1:0] source_sample;
   logic [15:0] source_estimate;
   logic [11:0] source_recip;
   logic [3:0]  source_shift_c;
   logic [1:0]  source_shift_t;
-  logic [DIES-1:0][15:0] residual;
 
-  // in_slot selects last, so that the held and circling pixels are settled when it arrives
   always_comb begin
-    if (enter_direct) begin
-      source_sample = in_sample;
-      source_estimate = in_estimate;
-      source_recip = in_recip;
-      source_shift_c = in_shift_c;
-      source_shift_t = in_shift_t[1:0];
-    end else if (enter_held) begin
-      source_sample = hold_sample;
+    if (enter_a)
+      source_sample = hold_sample[HALF_BITS-1:0];
+    else if (enter_b)
+      source_sample = hold_sample[DIES*SAMPLE_BITS-1:HALF_BITS];
+    else
+      source_sample = ring_sample[STAGES];
+  end
+
+  always_comb begin
+    if (entering) begin
       source_estimate = hold_estimate;
       source_recip = hold_recip;
       source_shift_c = hold_shift_c;
       source_shift_t = hold_shift_t;
     end else begin
-      source_sample = ring_sample[STAGES];
       source_estimate = ring_estimate[STAGES];
       source_recip = ring_recip[STAGES];
       source_shift_c = ring_shift_c[STAGES];
@@ -121,19 +135,20 @@ module lane_ring
     end
   end
 
-  for (genvar d = 0; d < DIES; d++) begin : g_residual
+  logic [MAC_CHANNELS-1:0][15:0] residual;
+
+  for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_residual
     logic [11:0] sample;
     logic [16:0] rise;
     logic [16:0] fall;
 
-    // both differences in parallel, because entering pixels arrive late from the in_ ports
     assign sample = source_sample[SAMPLE_BITS * d +: SAMPLE_BITS];
     assign rise = {1'b0, sample, 4'b0} - {1'b0, source_estimate};
     assign fall = {1'b0, source_estimate} - {1'b0, sample, 4'b0};
     assign residual[d] = rise[16] ? fall[15:0] : rise[15:0];
   end
 
-  logic [DIES-1:0][15:0] stage1_residual;
+  logic [MAC_CHANNELS-1:0][15:0] stage1_residual;
   logic [12:0] stage1_recip3;
 
   always_ff @(posedge clk) begin
@@ -142,12 +157,12 @@ module lane_ring
   end
 
   // stage 2, normalizing multiplies
-  logic [DIES-1:0][7:0] index_sum;
-  logic [DIES-1:0][7:0] index_carry;
-  logic [DIES-1:0] index_low_carry;
-  logic [DIES-1:0] saturated;
+  logic [MAC_CHANNELS-1:0][7:0] index_sum;
+  logic [MAC_CHANNELS-1:0][7:0] index_carry;
+  logic [MAC_CHANNELS-1:0] index_low_carry;
+  logic [MAC_CHANNELS-1:0] saturated;
 
-  for (genvar d = 0; d < DIES; d++) begin : g_normalize
+  for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_normalize
     logic [15:0] scaled;
     logic [QUOTIENT_BITS-1:0] quotient;
     logic [4:0][SCALED_BITS-1:0] partial;
@@ -192,10 +207,10 @@ module lane_ring
     assign index_low_carry[d] = low[13];
   end
 
-  logic [DIES-1:0][7:0] stage2_index_sum;
-  logic [DIES-1:0][7:0] stage2_index_carry;
-  logic [DIES-1:0] stage2_index_low_carry;
-  logic [DIES-1:0] stage2_saturated;
+  logic [MAC_CHANNELS-1:0][7:0] stage2_index_sum;
+  logic [MAC_CHANNELS-1:0][7:0] stage2_index_carry;
+  logic [MAC_CHANNELS-1:0] stage2_index_low_carry;
+  logic [MAC_CHANNELS-1:0] stage2_saturated;
 
   always_ff @(posedge clk) begin
     stage2_index_sum <= index_sum;
@@ -205,10 +220,10 @@ module lane_ring
   end
 
   // stage 3, table index and weight reads
-  logic [DIES-1:0][INDEX_BITS-1:0] table_index;
-  logic [DIES-1:0][WEIGHT_BITS-1:0] weight;
+  logic [MAC_CHANNELS-1:0][INDEX_BITS-1:0] table_index;
+  logic [MAC_CHANNELS-1:0][WEIGHT_BITS-1:0] weight;
 
-  for (genvar d = 0; d < DIES; d++) begin : g_index
+  for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_index
     logic [7:0] scaled_high;
     logic [7:0] shifted;
 
@@ -236,85 +251,108 @@ module lane_ring
     .read_weight (weight)
   );
 
-  // stage 4, weighted products
-  logic [6:0][TOTAL_BITS-1:0] total_partial;
-  logic [1:0][WEIGHT_SUM_BITS-1:0] weight_partial;
+  // stage 4, weighted products and weight sum
+  // half B is in stage 4 while phase is even and adds the weight sum of half A
+  logic accumulate_weight;
+  logic [MAC_CHANNELS*WEIGHT_BITS/2-1:0][HALF_TOTAL_BITS-1:0] product_row;
+  logic [1:0][HALF_TOTAL_BITS-1:0] product_pair;
+  logic [MAC_CHANNELS:0][WEIGHT_SUM_BITS-1:0] weight_row;
+  logic [1:0][WEIGHT_SUM_BITS-1:0] weight_pair;
+  logic [WEIGHT_SUM_BITS-1:0] stage4_weight_sum;
 
-  logic [MAC_CHANNELS*WEIGHT_BITS-1:0][TOTAL_BITS-1:0] product_row;
-  logic [MAC_CHANNELS-1:0][WEIGHT_SUM_BITS-1:0] weight_row;
+  assign accumulate_weight = !phase[0];
 
   for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_channel
-    for (genvar j = 0; j < WEIGHT_BITS; j++) begin : g_bit
-      assign product_row[WEIGHT_BITS * d + j] = ring_weight[3][d][j] ? TOTAL_BITS'(ring_sample[3][SAMPLE_BITS * d +: SAMPLE_BITS]) << j : '0;
+    logic [13:0] sample;
+    logic [13:0] sample3;
+
+    assign sample = 14'(ring_sample[3][SAMPLE_BITS * d +: SAMPLE_BITS]);
+    assign sample3 = sample + (sample << 1);
+
+    // radix-4 digits of the weight pick 0, 1, 2 or 3 times the sample
+    for (genvar i = 0; i < WEIGHT_BITS / 2; i++) begin : g_digit
+      logic [13:0] multiple;
+
+      always_comb begin
+        case (ring_weight[3][d][2 * i +: 2])
+          2'd0: multiple = '0;
+          2'd1: multiple = sample;
+          2'd2: multiple = sample << 1;
+          default: multiple = sample3;
+        endcase
+      end
+
+      assign product_row[WEIGHT_BITS / 2 * d + i] = HALF_TOTAL_BITS'(multiple) << (2 * i);
     end
+
     assign weight_row[d] = WEIGHT_SUM_BITS'(ring_weight[3][d]);
   end
 
+  assign weight_row[MAC_CHANNELS] = accumulate_weight ? stage4_weight_sum : '0;
+
   ring_compress #(
-    .ROWS        (MAC_CHANNELS * WEIGHT_BITS),
-    .WIDTH       (TOTAL_BITS),
-    .OUTPUT_ROWS (7)
+    .ROWS        (MAC_CHANNELS * WEIGHT_BITS / 2),
+    .WIDTH       (HALF_TOTAL_BITS),
+    .OUTPUT_ROWS (2)
   ) u_total (
     .rows    (product_row),
-    .reduced (total_partial)
+    .reduced (product_pair)
   );
 
   ring_compress #(
-    .ROWS        (MAC_CHANNELS),
+    .ROWS        (MAC_CHANNELS + 1),
     .WIDTH       (WEIGHT_SUM_BITS),
     .OUTPUT_ROWS (2)
   ) u_weight (
     .rows    (weight_row),
-    .reduced (weight_partial)
+    .reduced (weight_pair)
   );
 
-  logic [6:0][TOTAL_BITS-1:0] stage4_total;
-  logic [1:0][WEIGHT_SUM_BITS-1:0] stage4_weight;
+  logic [1:0][HALF_TOTAL_BITS-1:0] stage4_total;
 
   always_ff @(posedge clk) begin
-    stage4_total <= total_partial;
-    stage4_weight <= weight_partial;
+    stage4_total <= product_pair;
+    stage4_weight_sum <= weight_pair[0] + weight_pair[1];
   end
 
-  // stage 5, sum trees
+  // stage 5, weighted sum and its triple
+  // half B is in stage 5 while phase is odd and adds the sums of half A
+  logic accumulate_total;
+  logic [TOTAL_BITS-1:0] stage5_total;
+  logic [TOTAL_BITS+1:0] stage5_total3;
+  logic [TOTAL_BITS-1:0] carried_total;
+  logic [TOTAL_BITS+1:0] carried_total3;
+
+  assign accumulate_total = phase[0];
+  assign carried_total = accumulate_total ? stage5_total : '0;
+  assign carried_total3 = accumulate_total ? stage5_total3 : '0;
+
+  logic [2:0][TOTAL_BITS-1:0] total_row;
   logic [1:0][TOTAL_BITS-1:0] total_pair;
+  logic [4:0][TOTAL_BITS+1:0] total3_row;
+  logic [1:0][TOTAL_BITS+1:0] total3_pair;
+
+  assign total_row[0] = TOTAL_BITS'(stage4_total[0]);
+  assign total_row[1] = TOTAL_BITS'(stage4_total[1]);
+  assign total_row[2] = carried_total;
+
+  assign total3_row[0] = (TOTAL_BITS + 2)'(stage4_total[0]);
+  assign total3_row[1] = (TOTAL_BITS + 2)'(stage4_total[1]);
+  assign total3_row[2] = (TOTAL_BITS + 2)'(stage4_total[0]) << 1;
+  assign total3_row[3] = (TOTAL_BITS + 2)'(stage4_total[1]) << 1;
+  assign total3_row[4] = carried_total3;
 
   ring_compress #(
-    .ROWS        (7),
+    .ROWS        (3),
     .WIDTH       (TOTAL_BITS),
     .OUTPUT_ROWS (2)
   ) u_total_pair (
-    .rows    (stage4_total),
+    .rows    (total_row),
     .reduced (total_pair)
   );
 
-  logic [1:0][TOTAL_BITS-1:0] stage5_total;
-  logic [WEIGHT_SUM_BITS-1:0] stage5_weight_sum;
-
-  always_ff @(posedge clk) begin
-    stage5_total <= total_pair;
-    stage5_weight_sum <= stage4_weight[0] + stage4_weight[1];
-  end
-
-  // stage 6, reciprocal of the weight sum
-  logic [TOTAL_BITS-1:0] total;
-  logic [TOTAL_BITS+1:0] total3;
-  logic [3:0] weight_length;
-  logic [WEIGHT_SUM_BITS-1:0] weight_normal;
-  logic [15:0] reciprocal;
-
-  assign total = stage5_total[0] + stage5_total[1];
-
-  logic [3:0][TOTAL_BITS+1:0] total3_row;
-  logic [1:0][TOTAL_BITS+1:0] total3_pair;
-
-  assign total3_row[0] = (TOTAL_BITS + 2)'(stage5_total[0]);
-  assign total3_row[1] = (TOTAL_BITS + 2)'(stage5_total[1]);
-  assign total3_row[2] = (TOTAL_BITS + 2)'(stage5_total[0]) << 1;
-  assign total3_row[3] = (TOTAL_BITS + 2)'(stage5_total[1]) << 1;
-
   ring_compress #(
-    .ROWS        (4),
+    .ROWS        (5),
     .WIDTH       (TOTAL_BITS + 2),
     .OUTPUT_ROWS (2)
   ) u_total3 (
@@ -322,38 +360,41 @@ module lane_ring
     .reduced (total3_pair)
   );
 
-  assign total3 = total3_pair[0] + total3_pair[1];
+  always_ff @(posedge clk) begin
+    stage5_total <= total_pair[0] + total_pair[1];
+    stage5_total3 <= total3_pair[0] + total3_pair[1];
+  end
+
+  // stage 6, reciprocal of the weight sum, alongside stage 5 of half B
+  logic [3:0] weight_length;
+  logic [WEIGHT_SUM_BITS-1:0] weight_normal;
+  logic [15:0] reciprocal;
 
   always_comb begin
     weight_length = '0;
     for (int b = 0; b < WEIGHT_SUM_BITS; b++)
-      if (stage5_weight_sum[b])
+      if (stage4_weight_sum[b])
         weight_length = 4'(b + 1);
   end
 
-  assign weight_normal = stage5_weight_sum << (4'(WEIGHT_SUM_BITS) - weight_length);
+  assign weight_normal = stage4_weight_sum << (4'(WEIGHT_SUM_BITS) - weight_length);
 
   recip_rom u_recip (
     .index (weight_normal[7:0]),
     .value (reciprocal)
   );
 
-  logic [TOTAL_BITS-1:0] stage6_total;
-  logic [TOTAL_BITS+1:0] stage6_total3;
   logic [15:0] stage6_reciprocal;
   logic [3:0] stage6_weight_length;
 
   always_ff @(posedge clk) begin
-    stage6_total <= total;
-    stage6_total3 <= total3;
     stage6_reciprocal <= reciprocal;
     stage6_weight_length <= weight_length;
   end
 
   // stage 7, divide multiply and rounding
-  logic [1:0][PRODUCT_BITS-1:0] product_pair;
-
   logic [8:0][PRODUCT_BITS-1:0] divide_row;
+  logic [1:0][PRODUCT_BITS-1:0] divide_pair;
 
   for (genvar i = 0; i < 8; i++) begin : g_divide_digit
     logic [TOTAL_BITS+1:0] multiple;
@@ -361,9 +402,9 @@ module lane_ring
     always_comb begin
       case (stage6_reciprocal[2 * i +: 2])
         2'd0: multiple = '0;
-        2'd1: multiple = (TOTAL_BITS + 2)'(stage6_total);
-        2'd2: multiple = (TOTAL_BITS + 2)'(stage6_total) << 1;
-        default: multiple = stage6_total3;
+        2'd1: multiple = (TOTAL_BITS + 2)'(stage5_total);
+        2'd2: multiple = (TOTAL_BITS + 2)'(stage5_total) << 1;
+        default: multiple = stage5_total3;
       endcase
     end
 
@@ -379,13 +420,13 @@ module lane_ring
     .OUTPUT_ROWS (2)
   ) u_divide (
     .rows    (divide_row),
-    .reduced (product_pair)
+    .reduced (divide_pair)
   );
 
   // the final add is split at bit 24 across stages 7 and 8, and bits below 12 only give a carry
   logic [24:0] rounded_low;
 
-  assign rounded_low = {1'b0, product_pair[0][23:0]} + {1'b0, product_pair[1][23:0]};
+  assign rounded_low = {1'b0, divide_pair[0][23:0]} + {1'b0, divide_pair[1][23:0]};
 
   logic [12:0] stage7_rounded_low;
   logic [1:0][PRODUCT_BITS-25:0] stage7_product_high;
@@ -393,8 +434,8 @@ module lane_ring
 
   always_ff @(posedge clk) begin
     stage7_rounded_low <= rounded_low[24:12];
-    stage7_product_high[0] <= product_pair[0][PRODUCT_BITS-1:24];
-    stage7_product_high[1] <= product_pair[1][PRODUCT_BITS-1:24];
+    stage7_product_high[0] <= divide_pair[0][PRODUCT_BITS-1:24];
+    stage7_product_high[1] <= divide_pair[1][PRODUCT_BITS-1:24];
     stage7_weight_length <= stage6_weight_length;
   end
 
@@ -402,12 +443,13 @@ module lane_ring
   logic [PRODUCT_BITS-25:0] rounded_high;
   logic [PRODUCT_BITS-13:0] quotient_wide;
   logic [15:0] estimate_next;
-  logic exiting;
 
   assign rounded_high = stage7_product_high[0] + stage7_product_high[1] + (PRODUCT_BITS - 24)'(stage7_rounded_low[12]);
   assign quotient_wide = {rounded_high, stage7_rounded_low[11:0]} >> (stage7_weight_length - 4'd1);
 
   // a zero weight sum keeps the estimate
+  logic copy_estimate;
+
   always_comb begin
     if (stage7_weight_length == 4'd0)
       estimate_next = ring_estimate[STAGES-1];
@@ -417,7 +459,8 @@ module lane_ring
       estimate_next = quotient_wide[15:0];
   end
 
-  assign exiting = ring_busy[STAGES-1] && ring_lap[STAGES-1] == 2'(LAST_LAP);
+  // only half A meets the divide result in stage 8, so half B copies it from the stage 8 register a cycle later
+  assign copy_estimate = !phase[0];
 
   // ring registers
   always_ff @(posedge clk) begin
@@ -434,7 +477,7 @@ module lane_ring
     end
     for (int s = 2; s < STAGES; s++)
       ring_estimate[s] <= ring_estimate[s - 1];
-    ring_estimate[STAGES] <= estimate_next;
+    ring_estimate[STAGES] <= copy_estimate ? ring_estimate[STAGES] : estimate_next;
     ring_weight[3] <= weight;
     for (int s = 4; s < STAGES; s++)
       ring_weight[s] <= ring_weight[s - 1];
@@ -456,34 +499,50 @@ module lane_ring
     end
   end
 
-  // every slot takes a position, valid or not, so an entering pixel must find its position free
+  // both halves of every slot take a position, valid or not, so each must find its position free
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(entering && ring_busy[STAGES] && ring_lap[STAGES] != 2'(LAST_LAP)));
+      assert (!(in_slot && line_present[0] && phase != 3'd7));
+    end
   end
 
-  // exit register
+  // exit registers
+  // half A is in stage 8 while phase is odd, and the strobes are decoded a stage early
+  logic exiting_a;
+  logic exiting_b;
   logic [95:0] exit_sample;
   logic [15:0] exit_estimate;
   logic [DIES-1:0][WEIGHT_BITS-1:0] exit_weight;
 
-  // one register set is enough, because a pixel exits between T+32 and T+35 and the next one not before T+36
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exiting_a <= 1'b0;
+      exiting_b <= 1'b0;
+    end else begin
+      exiting_a <= ring_busy[STAGES-2] && ring_lap[STAGES-2] == 2'(LAST_LAP) && phase_next[0];
+      exiting_b <= exiting_a;
+    end
+  end
+
+  // they load between T+32 and T+39, after the previous pixel was taken in T+32, and the next pixel loads them from the end of T+40
   always_ff @(posedge clk) begin
-    if (exiting) begin
-      exit_sample <= ring_sample[STAGES-1];
+    if (exiting_a) begin
+      exit_sample[HALF_BITS-1:0] <= ring_sample[STAGES-1];
+      exit_weight[MAC_CHANNELS-1:0] <= ring_weight[STAGES-1];
       exit_estimate <= estimate_next;
-      exit_weight <= ring_weight[STAGES-1];
+    end
+    if (exiting_b) begin
+      exit_sample[DIES*SAMPLE_BITS-1:HALF_BITS] <= ring_sample[STAGES-1];
+      exit_weight[DIES-1:MAC_CHANNELS] <= ring_weight[STAGES-1];
     end
   end
 
   // slot-rate delay line
-  logic [LINE_SLOTS-1:0] line_present;
-  logic [LINE_SLOTS-1:0] line_valid;
   logic [15:0] line_scale_sum [LINE_SLOTS];
   logic [2:0]  line_scale_shift [LINE_SLOTS];
   logic [11:0] line_column [LINE_SLOTS];
   logic [1:0]  line_tag [LINE_SLOTS];
-  logic [1:0]  slot_delay;
   logic        out_slot_q;
   logic        out_valid_q;
 
@@ -491,7 +550,6 @@ module lane_ring
     if (!rst_n) begin
       line_present <= '0;
       line_valid <= '0;
-      slot_delay <= '0;
       out_slot_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
@@ -499,9 +557,8 @@ module lane_ring
         line_present <= {line_present[LINE_SLOTS-2:0], 1'b1};
         line_valid <= {line_valid[LINE_SLOTS-2:0], in_valid};
       end
-      slot_delay <= {slot_delay[0], in_slot};
-      out_slot_q <= slot_delay[1] && line_present[LINE_SLOTS-1];
-      out_valid_q <= slot_delay[1] && line_valid[LINE_SLOTS-1];
+      out_slot_q <= line_present[LINE_SLOTS-1] && phase == 3'd6;
+      out_valid_q <= line_valid[LINE_SLOTS-1] && phase == 3'd6;
     end
   end
 

@@ -1,6 +1,9 @@
-module lane_scale_recip (
+module lane_scale_recip
+  import sondrio_pkg::*;
+(
   input  logic        clk,
   input  logic        slot,
+  input  logic        start,
   input  logic [15:0] map_entry,
   input  logic        first_line,
   input  logic [2:0]  scale_shift,
@@ -14,29 +17,54 @@ module lane_scale_recip (
 );
 
   localparam int STEPS = 6;
+  localparam int HOLD_STEPS = (RING_INPUT_OFFSET - SCALE_RESPONSE_OFFSET + LANE_PERIOD - 1) / LANE_PERIOD;
 
   logic [15:0] sum_in;
   logic [19:0] sum_scaled;
-  logic [15:0] sum [3];
-  logic [2:0]  shift [3];
+  logic [15:0] sum [HOLD_STEPS];
+  logic [2:0]  shift [HOLD_STEPS];
   logic [15:0] scale;
   logic [15:0] scale_floor;
   logic [15:0] scale_clamped;
   logic [4:0]  exponent_in;
   logic [15:0] normal_in;
   logic [4:0]  exponent;
-  logic [15:0] divisor [STEPS];
-  logic [16:0] remainder [STEPS-1];
-  logic [16:0] next_remainder [STEPS];
-  logic [17:0] divisor_triple [1:STEPS-1];
-  logic [18:0] single [1:STEPS-1];
-  logic [18:0] double [1:STEPS-1];
-  logic [18:0] triple [1:STEPS-1];
-  logic [15:0] kept [1:STEPS-1];
-  logic [11:0] quotient [STEPS];
-  logic [3:0]  term_c [STEPS];
-  logic [3:0]  term_t [STEPS];
-  logic [1:0]  bits [STEPS];
+  logic [15:0] divisor;
+  logic [17:0] divisor_triple;
+  logic [1:0]  first_bits;
+  logic [16:0] first_remainder;
+  logic [3:0]  first_c;
+  logic [3:0]  first_t;
+
+  // one divide step of two quotient bits
+  // P - D, 2P - D and 2P - 3D are formed side by side, so that both bits cost
+  // a single subtraction in depth
+  function automatic logic [18:0] divide_step(
+    input logic [16:0] remainder,
+    input logic [15:0] step_divisor,
+    input logic [17:0] step_triple
+  );
+    logic [18:0] single;
+    logic [18:0] double;
+    logic [18:0] triple;
+    logic [1:0]  bits;
+    logic [15:0] kept;
+
+    single = {2'b0, remainder} - {3'b0, step_divisor};
+    double = {1'b0, remainder, 1'b0} - {3'b0, step_divisor};
+    triple = {1'b0, remainder, 1'b0} - {1'b0, step_triple};
+    bits[1] = ~single[18];
+    bits[0] = bits[1] ? ~triple[18] : ~double[18];
+
+    case (bits)
+      2'b00: kept = remainder[15:0] << 1;
+      2'b01: kept = double[15:0];
+      2'b10: kept = single[14:0] << 1;
+      default: kept = triple[15:0];
+    endcase
+
+    return {bits, kept, 1'b0};
+  endfunction
 
   // scale sum and U12.4 scale
   assign sum_in = first_line ? 16'(scale_init) << scale_shift : map_entry;
@@ -51,10 +79,10 @@ module lane_scale_recip (
     if (slot) begin
       sum[0] <= sum_in;
       shift[0] <= scale_shift;
-      sum[1] <= sum[0];
-      shift[1] <= shift[0];
-      sum[2] <= sum[1];
-      shift[2] <= shift[1];
+      for (int i = 1; i < HOLD_STEPS; i++) begin
+        sum[i] <= sum[i-1];
+        shift[i] <= shift[i-1];
+      end
     end
   end
 
@@ -79,59 +107,97 @@ module lane_scale_recip (
 
   always_ff @(posedge clk) begin
     exponent <= exponent_in;
-    divisor[0] <= normal_in;
+    divisor <= normal_in;
   end
 
-  // restoring divide of 2^26, two quotient bits a stage
-  // the dividend's top 16 bits are 2^15, so the first stage sets its upper
-  // bit only for a divisor of exactly 2^15 and its lower bit for every other
-  assign bits[0][1] = divisor[0] == 16'h8000;
-  assign bits[0][0] = ~bits[0][1];
-  assign next_remainder[0] = bits[0][1] ? 17'd0 : {16'(17'h10000 - {1'b0, divisor[0]}), 1'b0};
+  // restoring divide of 2^26, first step
+  // the dividend's top 16 bits are 2^15, so the first step sets its upper bit
+  // only for a divisor of exactly 2^15 and its lower bit for every other
+  assign first_bits[1] = divisor == 16'h8000;
+  assign first_bits[0] = ~first_bits[1];
+  assign first_remainder = first_bits[1] ? 17'd0 : {16'(17'h10000 - {1'b0, divisor}), 1'b0};
+  assign divisor_triple = {2'b0, divisor} + {1'b0, divisor, 1'b0};
+  assign first_c = exponent > 5'd7 ? 4'(exponent - 5'd7) : 4'd0;
+  assign first_t = exponent > 5'd7 ? 4'd15 : 4'(exponent + 5'd8);
 
-  // later stages form P - D, 2P - D and 2P - 3D side by side, so that both
-  // bits of a stage cost a single subtraction in depth
-  for (genvar s = 1; s < STEPS; s++) begin : g_step
-    assign single[s] = {2'b0, remainder[s-1]} - {3'b0, divisor[s]};
-    assign double[s] = {1'b0, remainder[s-1], 1'b0} - {3'b0, divisor[s]};
-    assign triple[s] = {1'b0, remainder[s-1], 1'b0} - {1'b0, divisor_triple[s]};
-    assign bits[s][1] = ~single[s][18];
-    assign bits[s][0] = bits[s][1] ? ~triple[s][18] : ~double[s][18];
+  // later steps
+  // with slots at least STEPS cycles apart one step circuit serves every
+  // step, loaded by start in the cycle the divisor is ready
+  if (LANE_PERIOD >= STEPS) begin : g_folded
+    logic [16:0] remainder;
+    logic [15:0] step_divisor;
+    logic [17:0] step_triple;
+    logic [9:0]  quotient;
+    logic [3:0]  term_c;
+    logic [3:0]  term_t;
+    logic [18:0] step;
 
-    always_comb begin
-      case (bits[s])
-        2'b00: kept[s] = remainder[s-1][15:0] << 1;
-        2'b01: kept[s] = double[s][15:0];
-        2'b10: kept[s] = single[s][14:0] << 1;
-        default: kept[s] = triple[s][15:0];
-      endcase
+    assign step = divide_step(remainder, step_divisor, step_triple);
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        remainder <= first_remainder;
+        quotient <= {8'd0, first_bits};
+        step_divisor <= divisor;
+        step_triple <= divisor_triple;
+        term_c <= first_c;
+        term_t <= first_t;
+      end else begin
+        remainder <= step[16:0];
+        quotient <= {quotient[7:0], step[18:17]};
+      end
     end
 
-    assign next_remainder[s] = {kept[s], 1'b0};
+    // the last step ends eight cycles after the response, a whole number of
+    // lane periods, so the response strobe also loads the result
+    always_ff @(posedge clk) begin
+      if (slot) begin
+        recip <= {quotient, step[18:17]};
+        shift_c <= term_c;
+        shift_t <= term_t;
+      end
+    end
+  end else begin : g_unrolled
+    logic [16:0] remainder [STEPS-1];
+    logic [15:0] step_divisor [1:STEPS-1];
+    logic [17:0] step_triple [1:STEPS-1];
+    logic [11:0] quotient [STEPS-1];
+    logic [3:0]  term_c [STEPS-1];
+    logic [3:0]  term_t [STEPS-1];
+    logic [18:0] step [1:STEPS-1];
+
+    for (genvar s = 1; s < STEPS; s++) begin : g_step
+      assign step[s] = divide_step(remainder[s-1], step_divisor[s], step_triple[s]);
+    end
+
+    always_ff @(posedge clk) begin
+      remainder[0] <= first_remainder;
+      quotient[0] <= {10'd0, first_bits};
+      term_c[0] <= first_c;
+      term_t[0] <= first_t;
+      step_divisor[1] <= divisor;
+      step_triple[1] <= divisor_triple;
+      for (int s = 1; s < STEPS - 1; s++) begin
+        remainder[s] <= step[s][16:0];
+        quotient[s] <= {quotient[s-1][9:0], step[s][18:17]};
+        term_c[s] <= term_c[s-1];
+        term_t[s] <= term_t[s-1];
+        step_divisor[s+1] <= step_divisor[s];
+        step_triple[s+1] <= step_triple[s];
+      end
+    end
+
+    // last step held for the slot, loaded as in the folded form
+    always_ff @(posedge clk) begin
+      if (slot) begin
+        recip <= {quotient[STEPS-2][9:0], step[STEPS-1][18:17]};
+        shift_c <= term_c[STEPS-2];
+        shift_t <= term_t[STEPS-2];
+      end
+    end
   end
 
-  always_ff @(posedge clk) begin
-    term_c[0] <= exponent > 5'd7 ? 4'(exponent - 5'd7) : 4'd0;
-    term_t[0] <= exponent > 5'd7 ? 4'd15 : 4'(exponent + 5'd8);
-    quotient[0] <= {10'd0, bits[0]};
-    remainder[0] <= next_remainder[0];
-    divisor_triple[1] <= {2'b0, divisor[0]} + {1'b0, divisor[0], 1'b0};
-    for (int s = 1; s < STEPS; s++) begin
-      divisor[s] <= divisor[s-1];
-      term_c[s] <= term_c[s-1];
-      term_t[s] <= term_t[s-1];
-      quotient[s] <= {quotient[s-1][9:0], bits[s]};
-    end
-    for (int s = 1; s < STEPS - 1; s++) begin
-      remainder[s] <= next_remainder[s];
-      divisor_triple[s+1] <= divisor_triple[s];
-    end
-  end
-
-  assign recip = quotient[STEPS-1];
-  assign shift_c = term_c[STEPS-1];
-  assign shift_t = term_t[STEPS-1];
-  assign scale_sum = sum[2];
-  assign scale_sum_shift = shift[2];
+  assign scale_sum = sum[HOLD_STEPS-1];
+  assign scale_sum_shift = shift[HOLD_STEPS-1];
 
 endmodule

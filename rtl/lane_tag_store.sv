@@ -1,4 +1,6 @@
-module lane_tag_store (
+module lane_tag_store
+  import sondrio_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        shift,
@@ -14,11 +16,12 @@ module lane_tag_store (
   output logic        ring_valid
 );
 
-  // a slot stays 1,029 cycles, from its tile buffer write to its ring entry,
-  // so two entries follow the 256 of the tile buffer's delay
-  localparam int DEPTH = 258;
-  localparam int REQUEST = 253;
-  localparam int RESPONSE = 254;
+  // entry i holds a slot for LANE_PERIOD cycles from PIX_OFFSET + 2 +
+  // i * LANE_PERIOD after its vector, so the ring entry needs one or two
+  // entries beyond TILE_SLOTS, and the request is read a cycle before its port
+  localparam int REQUEST = (SCALE_REQUEST_OFFSET - 1 - PIX_OFFSET - 2) / LANE_PERIOD;
+  localparam int RESPONSE = (SCALE_RESPONSE_OFFSET - PIX_OFFSET - 2) / LANE_PERIOD;
+  localparam int DEPTH = (RING_INPUT_OFFSET - PIX_OFFSET - 2) / LANE_PERIOD + 1;
 
   logic        gated_clk;
   logic [11:0] column [DEPTH];

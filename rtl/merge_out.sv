@@ -22,24 +22,46 @@ module merge_out
   output logic [11:0]                             res_scale
 );
 
-  logic [1:0]                  slot_count;
   logic                        merge_valid;
   logic [11:0]                 merge_reference;
   logic [DIES*WEIGHT_BITS-1:0] merge_weight;
   logic [11:0]                 merge_scale;
+  logic                        leaving_valid;
+  logic [11:0]                 leaving_reference;
+  logic [DIES*WEIGHT_BITS-1:0] leaving_weight;
+  logic [11:0]                 leaving_scale;
+  logic                        leaving_scale_write;
+  logic [COLUMN_BITS-1:0]      leaving_column;
+  logic [15:0]                 leaving_scale_sum;
 
-  // own slot count
-  // a result leaves its lane 1,072 cycles after its deal, a multiple of four, and is
-  // taken in the slot phase of that deal
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_count <= 2'd0;
-    end else begin
-      slot_count <= slot_count + 2'd1;
+  // lane select
+  // a lane holds its out_ ports at zero outside its own out_valid pulse, and the pulses
+  // of the lanes never overlap, so an or of the four is the lane whose slot is leaving
+  always_comb begin
+    leaving_valid = 1'b0;
+    leaving_reference = '0;
+    leaving_weight = '0;
+    leaving_scale = '0;
+    leaving_scale_write = 1'b0;
+    leaving_column = '0;
+    leaving_scale_sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      leaving_valid = leaving_valid | out_valid[lane];
+      leaving_reference = leaving_reference | out_reference[lane];
+      leaving_weight = leaving_weight | out_weight[lane];
+      leaving_scale = leaving_scale | out_scale[lane];
+      leaving_scale_write = leaving_scale_write | out_scale_write[lane];
+      leaving_column = leaving_column | out_column[lane];
+      leaving_scale_sum = leaving_scale_sum | out_scale_sum[lane];
     end
   end
 
-  // merge register
+  results_never_overlap : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (out_valid & (out_valid - 1'b1)) == '0
+  );
+
+  // merge register, also the map write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -50,13 +72,13 @@ module merge_out
       write_column <= '0;
       write_sum <= '0;
     end else begin
-      merge_valid <= out_valid[slot_count];
-      merge_reference <= out_reference[slot_count];
-      merge_weight <= out_weight[slot_count];
-      merge_scale <= out_scale[slot_count];
-      write_valid <= out_scale_write[slot_count];
-      write_column <= out_column[slot_count];
-      write_sum <= out_scale_sum[slot_count];
+      merge_valid <= leaving_valid;
+      merge_reference <= leaving_reference;
+      merge_weight <= leaving_weight;
+      merge_scale <= leaving_scale;
+      write_valid <= leaving_scale_write;
+      write_column <= leaving_column;
+      write_sum <= leaving_scale_sum;
     end
   end
 

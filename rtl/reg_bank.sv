@@ -10,7 +10,8 @@ module reg_bank
   input  logic [31:0]                    access_wdata,
   output logic [31:0]                    read_data,
 
-  input  logic                           vector_valid,
+  input  logic                           vector_accepted,
+  input  logic                           vector_dropped,
 
   output logic                           tbl_write,
   output logic [4:0]                     tbl_index,
@@ -25,9 +26,12 @@ module reg_bank
   localparam logic [15:0] ADDR_SCALE_SHIFT = 16'h0002;
   localparam logic [15:0] ADDR_SCALE_INIT = 16'h0003;
   localparam logic [15:0] ADDR_SCALE_MIN = 16'h0004;
+  localparam logic [15:0] ADDR_SLOT_DROPS = 16'h0005;
   localparam logic [10:0] WEIGHT_PAGE = 11'h002;
+  localparam int BUSY_BITS = $clog2(LATENCY + 1);
 
-  logic [10:0]                                    busy_count;
+  logic [BUSY_BITS-1:0]                           busy_count;
+  logic [15:0]                                    slot_drops;
   logic                                           busy;
   logic [TABLE_ENTRIES-1:0][WEIGHT_BITS-1:0]      weight;
   logic                                           write;
@@ -41,14 +45,23 @@ module reg_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_count <= '0;
-    end else if (vector_valid) begin
-      busy_count <= 11'(LATENCY);
+    end else if (vector_accepted) begin
+      busy_count <= BUSY_BITS'(LATENCY);
     end else if (busy) begin
-      busy_count <= busy_count - 11'd1;
+      busy_count <= busy_count - 1'b1;
     end
   end
 
   assign busy = busy_count != '0;
+
+  // dropped vectors, saturating
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_drops <= '0;
+    end else if (vector_dropped && slot_drops != 16'hFFFF) begin
+      slot_drops <= slot_drops + 16'd1;
+    end
+  end
 
   // scale settings
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,6 +119,7 @@ module reg_bank
       ADDR_SCALE_SHIFT: lookup[2:0] = ctl_scale_shift;
       ADDR_SCALE_INIT: lookup[11:0] = ctl_scale_init;
       ADDR_SCALE_MIN: lookup[11:0] = ctl_scale_min;
+      ADDR_SLOT_DROPS: lookup[15:0] = slot_drops;
       default: begin
         if (weight_hit) begin
           lookup[WEIGHT_BITS-1:0] = weight[access_addr[4:0]];

@@ -21,7 +21,7 @@ module scale_map
 
   localparam int BANKS = 4;
 
-  logic [1:0]             turn;
+  logic [COLUMN_BITS-1:0] request_column;
   logic                   read_valid;
   logic [COLUMN_BITS-1:0] read_column;
   logic                   collision;
@@ -55,22 +55,34 @@ module scale_map
   logic [8:0]             bist_b_addr;
   logic [31:0]            bist_b_din;
 
-  // request of the lane whose turn it is
-  // lane n asks 1,018 cycles after its deal, when the slot count is n + 2, and the turn
-  // count runs two ahead of the deal's to match
+  // request select
+  // a lane asks with a one-cycle pulse for a valid slot only, and no two slots share a
+  // cycle, so the pulse itself selects the column
+  always_comb begin
+    request_column = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_valid[lane]) begin
+        request_column = request_column | req_column[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= 2'd2;
       read_valid <= 1'b0;
     end else begin
-      turn <= turn + 2'd1;
-      read_valid <= req_valid[turn];
+      read_valid <= |req_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_column <= req_column[turn];
+    read_column <= request_column;
   end
+
+  requests_never_overlap : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (req_valid & (req_valid - 1'b1)) == '0
+  );
 
   // bist handover
   // functional enables stay low for one cycle on either side of a change of bist_en

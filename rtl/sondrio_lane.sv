@@ -1,4 +1,6 @@
-module sondrio_lane (
+module sondrio_lane
+  import sondrio_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -38,9 +40,19 @@ module sondrio_lane (
   output logic [3:0]  scan_out
 );
 
-  logic [3:0]  phase;
+  // strobe taps, bit n of phase being high n + 1 cycles after pix_slot
+  // the request register is loaded a cycle ahead of its port, and the divide
+  // starts three cycles after the response
+  localparam int REQUEST_PHASE = (SCALE_REQUEST_OFFSET - 1 - PIX_OFFSET - 1) % LANE_PERIOD;
+  localparam int RESPONSE_PHASE = (SCALE_RESPONSE_OFFSET - PIX_OFFSET - 1) % LANE_PERIOD;
+  localparam int DIVIDE_PHASE = (SCALE_RESPONSE_OFFSET + 3 - PIX_OFFSET - 1) % LANE_PERIOD;
+  localparam int RING_PHASE = (RING_INPUT_OFFSET - PIX_OFFSET - 1) % LANE_PERIOD;
+
+  logic [LANE_PERIOD-1:0] phase;
   logic        slot_write;
   logic        slot_request;
+  logic        slot_response;
+  logic        slot_divide;
   logic        slot_ring;
   logic [95:0] sample;
   logic [11:0] column;
@@ -91,19 +103,21 @@ module sondrio_lane (
   logic [11:0] sample_value [8];
 
   // slot phase
-  // pix_slot repeats every four cycles, so later strobes are delayed copies
-  // of it (phase[n] is high n + 1 cycles after pix_slot, modulo 4)
+  // pix_slot repeats every LANE_PERIOD cycles, so the later strobes are
+  // delayed copies of it and none is raised before the first pix_slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= {phase[2:0], pix_slot};
+      phase <= {phase[LANE_PERIOD-2:0], pix_slot};
     end
   end
 
   assign slot_write = phase[0];
-  assign slot_ring = phase[1];
-  assign slot_request = phase[3];
+  assign slot_request = phase[REQUEST_PHASE];
+  assign slot_response = phase[RESPONSE_PHASE];
+  assign slot_divide = phase[DIVIDE_PHASE];
+  assign slot_ring = phase[RING_PHASE];
 
   // lane input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,7 +226,8 @@ module sondrio_lane (
 
   lane_scale_recip u_scale_recip (
     .clk             (clk),
-    .slot            (slot_write),
+    .slot            (slot_response),
+    .start           (slot_divide),
     .map_entry       (scale_rsp_data),
     .first_line      (first_line),
     .scale_shift     (ctl_scale_shift),

@@ -47,7 +47,8 @@ module sondrio_ref
   logic                                   tap_ctrl_rst_n;
   logic                                   bist_rst_n;
 
-  logic                                   in_valid;
+  logic                                   vector_accepted;
+  logic                                   vector_dropped;
   logic [LANES-1:0]                       pix_slot;
   logic [LANES-1:0]                       pix_valid;
   logic [LANES-1:0][DIES*SAMPLE_BITS-1:0] pix_sample;
@@ -152,19 +153,20 @@ module sondrio_ref
 
   // input and deal
   stream_in u_stream_in (
-    .clk        (clk),
-    .rst_n      (clk_rst_n),
-    .scan_en    (scan_en),
-    .dv_valid   (dv_valid),
-    .dv_sample  (dv_sample),
-    .dv_column  (dv_column),
-    .dv_tag     (dv_tag[1:0]),
-    .in_valid   (in_valid),
-    .pix_slot   (pix_slot),
-    .pix_valid  (pix_valid),
-    .pix_sample (pix_sample),
-    .pix_column (pix_column),
-    .pix_tag    (pix_tag)
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .dv_valid        (dv_valid),
+    .dv_sample       (dv_sample),
+    .dv_column       (dv_column),
+    .dv_tag          (dv_tag[1:0]),
+    .vector_accepted (vector_accepted),
+    .vector_dropped  (vector_dropped),
+    .pix_slot        (pix_slot),
+    .pix_valid       (pix_valid),
+    .pix_sample      (pix_sample),
+    .pix_column      (pix_column),
+    .pix_tag         (pix_tag)
   );
 
   // lanes, north to south
@@ -299,6 +301,7 @@ module sondrio_ref
     .scan_in          (scan_in[15:12]),
     .scan_out         (scan_out[15:12])
   );
+
   // scale map
   scale_map u_scale_map (
     .clk          (clk),
@@ -363,7 +366,8 @@ module sondrio_ref
     .access_addr     (access_addr),
     .access_wdata    (access_wdata),
     .read_data       (read_data),
-    .vector_valid    (in_valid),
+    .vector_accepted (vector_accepted),
+    .vector_dropped  (vector_dropped),
     .tbl_write       (tbl_write),
     .tbl_index       (tbl_index),
     .tbl_data        (tbl_data),

@@ -10,7 +10,8 @@ module stream_in
   input  logic [COLUMN_BITS-1:0]                  dv_column,
   input  logic [1:0]                              dv_tag,
 
-  output logic                                    in_valid,
+  output logic                                    vector_accepted,
+  output logic                                    vector_dropped,
 
   output logic [LANES-1:0]                        pix_slot,
   output logic [LANES-1:0]                        pix_valid,
@@ -19,10 +20,17 @@ module stream_in
   output logic [LANES-1:0][1:0]                   pix_tag
 );
 
+  localparam int POSITION_BITS = $clog2(LANE_PERIOD);
+  localparam logic [POSITION_BITS-1:0] SLOT_CYCLES = POSITION_BITS'(SLOT_LENGTH);
+
+  logic                        in_valid;
   logic [DIES*SAMPLE_BITS-1:0] in_sample;
   logic [COLUMN_BITS-1:0]      in_column;
   logic [1:0]                  in_tag;
-  logic [1:0]                  slot_count;
+  logic                        phase_taken;
+  logic [POSITION_BITS-1:0]    position;
+  logic                        slot_start;
+  logic [POSITION_BITS-1:0]    slot_lane;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,23 +47,34 @@ module stream_in
     in_tag <= dv_tag;
   end
 
-  // slot count
+  // slot phase
+  // one-cycle slots run from reset, while longer slots wait at position 0 for the first
+  // valid vector, whose cycle starts slot 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_count <= 2'd0;
-    end else begin
-      slot_count <= slot_count + 2'd1;
+      phase_taken <= SLOT_LENGTH == 1;
+      position <= '0;
+    end else if (phase_taken || in_valid) begin
+      phase_taken <= 1'b1;
+      position <= position + 1'b1;
     end
   end
+
+  assign slot_start = (phase_taken || in_valid) && position % SLOT_CYCLES == 0;
+  assign slot_lane = position / SLOT_CYCLES;
+
+  // a valid vector in a later cycle of its slot is never dealt
+  assign vector_dropped = in_valid && position % SLOT_CYCLES != 0;
+  assign vector_accepted = in_valid && !vector_dropped;
 
   // deal registers
   for (genvar lane = 0; lane < LANES; lane++) begin : deal
     logic load;
     logic deal_clk;
 
-    assign load = slot_count == 2'(lane);
+    assign load = slot_start && slot_lane == POSITION_BITS'(lane);
 
-    // each deal register loads once in four cycles and sits behind its own gate
+    // each deal register loads once a lane period and sits behind its own gate
     clock_gate u_gate (
       .clk         (clk),
       .enable      (load),

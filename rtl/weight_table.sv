@@ -6,8 +6,8 @@ module weight_table
   input  logic                                 write,
   input  logic [$clog2(TABLE_ENTRIES)-1:0]     write_index,
   input  logic [WEIGHT_BITS-1:0]               write_data,
-  input  logic [DIES-1:0][$clog2(TABLE_ENTRIES)-1:0] read_index,
-  output logic [DIES-1:0][WEIGHT_BITS-1:0]     read_weight
+  input  logic [MAC_CHANNELS-1:0][$clog2(TABLE_ENTRIES)-1:0] read_index,
+  output logic [MAC_CHANNELS-1:0][WEIGHT_BITS-1:0] read_weight
 );
 
   // huber table, corner at index 6
@@ -28,7 +28,7 @@ module weight_table
     end
   end
 
-  for (genvar d = 0; d < DIES; d++) begin : g_read
+  for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_read
     assign read_weight[d] = weight[read_index[d]];
   end
 

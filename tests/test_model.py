@@ -163,36 +163,56 @@ def vector(cycle, column, tag, spread):
     return ("v", cycle, [1000 + spread * (d % 2) for d in range(8)], column, tag)
 
 
-@pytest.mark.parametrize("distance, sees", [(1, False), (53, False), (54, True), (55, True)])
-def test_inflight_distance(distance, sees):
+def test_timing_of_both_configurations():
+    assert model.MAC_CHANNELS == 4
+    assert (model.LATENCY, model.READ_DELAY, model.WRITE_DELAY, model.INFLIGHT_DISTANCE) == (2104, 2043, 2103, 60)
+    assert model.TIMING[8] == (1, 1075, 1020, 1074)
+    assert model.TIMING[8].write - model.TIMING[8].read == 54
+
+
+@pytest.mark.parametrize(
+    "channels, distance, sees",
+    [(4, 2, False), (4, 58, False), (4, 60, True), (4, 62, True), (8, 1, False), (8, 53, False), (8, 54, True), (8, 55, True)],
+)
+def test_inflight_distance(channels, distance, sees):
     records = [vector(0, 10, 1, 40), vector(100, 10, 0, 400), vector(100 + distance, 10, 0, 40)]
-    results = model.run(records)
+    results = model.run(records, channels)
     first = model.pixel(records[0][2], 1, None, model.Settings())[1]
     second = model.pixel(records[1][2], 0, first, model.Settings())[1]
     seen = second if sees else first
     assert results[2] == model.pixel(records[2][2], 0, seen, model.Settings())[0]
 
 
-def test_shared_word_at_inflight_distance():
-    records = [vector(0, 20, 1, 40), vector(1, 21, 1, 80), vector(100, 20, 0, 400), vector(154, 21, 0, 40)]
-    results = model.run(records)
+@pytest.mark.parametrize("channels, distance", [(4, 60), (8, 54)])
+def test_shared_word_at_inflight_distance(channels, distance):
+    slot = model.TIMING[channels].slot
+    records = [vector(0, 20, 1, 40), vector(slot, 21, 1, 80), vector(100, 20, 0, 400), vector(100 + distance, 21, 0, 40)]
+    results = model.run(records, channels)
     odd = model.pixel(records[1][2], 1, None, model.Settings())[1]
     assert results[3] == model.pixel(records[3][2], 0, odd, model.Settings())[0]
 
 
-def test_write_in_flight_marks_reachable_results():
-    records = [vector(t, t, 1, 40) for t in (0, 24, 25, 1164, 1165, 1200)]
-    records.insert(3, ("w", 1100, model.SCALE_INIT, 40))
-    results = model.run(records)
+@pytest.mark.parametrize("channels", [4, 8])
+def test_write_in_flight_marks_reachable_results(channels):
+    slot, latency = model.TIMING[channels][:2]
+    write = 2200
+    first, last = write - latency, write + model.ACK_CYCLES
+    cycles = (0, first - slot, first, last, last + slot, write + 100)
+    records = [vector(t, t % 4096, 1, 40) for t in cycles]
+    records.insert(3, ("w", write, model.SCALE_INIT, 40))
+    results = model.run(records, channels)
     old = model.pixel(records[0][2], 1, None, model.Settings())[0]
     new = model.pixel(records[5][2], 1, None, model.Settings(init=40))[0]
     assert results == [old, old, model.X, model.X, new, new]
 
 
-def test_reset_loses_results_and_clears_registers():
-    records = [("w", -1, model.SCALE_INIT, 40), vector(0, 5, 1, 40), vector(500, 6, 1, 40), ("reset", 1200)]
-    records += [vector(0, 5, 0, 400), vector(1, 6, 0, 400), vector(2, 7, 1, 400)]
-    results = model.run(records)
+@pytest.mark.parametrize("channels", [4, 8])
+def test_reset_loses_results_and_clears_registers(channels):
+    slot, latency = model.TIMING[channels][:2]
+    reset = latency + 200
+    records = [("w", -1, model.SCALE_INIT, 40), vector(0, 5, 1, 40), vector(400, 6, 1, 40), ("reset", reset)]
+    records += [vector(0, 5, 0, 400), vector(slot, 6, 0, 400), vector(2 * slot, 7, 1, 400)]
+    results = model.run(records, channels)
     kept = model.pixel(records[1][2], 1, None, model.Settings(init=40))
     assert results[0] == kept[0]
     assert results[1] is None
@@ -201,16 +221,49 @@ def test_reset_loses_results_and_clears_registers():
     assert results[4] == model.pixel(records[6][2], 1, None, model.Settings())[0]
 
 
+# slots of two cycles
+
+
+def accepted_cycles(records, channels=model.MAC_CHANNELS):
+    vectors = [record for record in records if record[0] == "v"]
+    return [v[1] for v, result in zip(vectors, model.run(records, channels)) if result is not model.DROPPED]
+
+
+def test_slot_phase_from_first_vector():
+    for start in (0, 1, 3, 4000):
+        records = [vector(start + offset, offset, 1, 40) for offset in range(12)]
+        assert accepted_cycles(records) == list(range(start, start + 12, 2))
+        assert accepted_cycles(records, 8) == list(range(start, start + 12))
+
+
+def test_slot_phase_kept_until_reset():
+    records = [vector(1, 0, 1, 40), vector(1 + 2 * model.LATENCY + 1, 1, 1, 40), vector(1 + 2 * model.LATENCY + 2, 2, 1, 40)]
+    records += [("reset", 6000), vector(2, 3, 1, 40), vector(3, 4, 1, 40), vector(5, 5, 1, 40), vector(6, 6, 1, 40)]
+    assert accepted_cycles(records) == [1, 1 + 2 * model.LATENCY + 2, 2, 6]
+
+
+def test_dropped_vector_leaves_no_result_and_no_write():
+    neighbours = [vector(0, 30, 1, 40), vector(2, 31, 1, 40)]
+    records = [neighbours[0], vector(1, 30, 1, 900), neighbours[1], vector(3, 31, 3, 900), vector(200, 30, 0, 40), vector(202, 31, 0, 40)]
+    results = model.run(records)
+    assert results[1] is model.DROPPED and results[3] is model.DROPPED
+    assert results[:3:2] == model.run(neighbours)
+
+    for index, reader in ((0, 4), (2, 5)):
+        written = model.pixel(records[index][2], 1, None, model.Settings())[1]
+        assert results[reader] == model.pixel(records[reader][2], 0, written, model.Settings())[0]
+
+
 # case files
 
 
 def test_case_files_match_model():
     cases = sorted((ROOT / "tests" / "cases").glob("*.txt"))
-    assert len(cases) == 7
+    assert len(cases) == 8
     for path in cases:
         records, expected = model.read_case(path)
         vectors = [record for record in records if record[0] == "v"]
-        lines = [model.format_result(v[1], r) for v, r in zip(vectors, model.run(records)) if r is not None]
+        lines = [model.format_result(v[1], r) for v, r in zip(vectors, model.run(records)) if model.has_record(r)]
         assert lines == expected, path.name
 
 

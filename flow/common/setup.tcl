@@ -84,6 +84,31 @@ proc pins_matching {patterns} {
   return $names
 }
 
+# an unconstrained endpoint stops the flow, except the scan outputs, which have no path until the chains are stitched
+proc check_constraints {stage} {
+  set report $::report_dir/$stage.check_setup.rpt
+  check_setup -verbose > $report
+  set file [open $report]
+  set listing {}
+  set failures {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Warning: There are \d+ (.*)\.$} $line -> listing]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[regexp {unconstrained endpoints|unclocked} $listing] && ![string match scan_out* $name]} {
+      lappend failures $name
+    }
+  }
+  close $file
+  if {[llength $failures]} {
+    error "[llength $failures] unconstrained or unclocked endpoints, see $report"
+  }
+}
+
 proc report_stage {stage} {
   set prefix $::report_dir/$stage
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \

@@ -26,7 +26,7 @@ hierarchy -check -top $level
 
 # generic synthesis
 # the lane's own units stay modules, so that placement can find their cells by name
-if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS)} {
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) eq "1"} {
   setattr -set keep_hierarchy 1 $level/u_*
 }
 synth -top $level -flatten -booth -noabc

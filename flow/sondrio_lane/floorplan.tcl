@@ -31,24 +31,6 @@ foreach name [lsort -dictionary [lmap inst [insts_of $sram_cell] {$inst getName}
   set macro_x [expr {$macro_x + [$master getWidth] / double($dbu) + $macro_spacing}]
 }
 
-# unit regions
-# the placer spreads the ring and the tag store along the whole lane, so each gets a region of its own
-set core_right [expr {[$core xMax] / double($dbu)}]
-foreach {name units span} $unit_regions {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $span west east
-  set east [expr {$east eq "end" ? $core_right : $core_left + $east}]
-  odb::dbBox_create $region [expr {round(($core_left + $west) * $dbu)}] [$core yMin] \
-    [expr {round($east * $dbu)}] [$core yMax]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $units [lindex [split [$inst getName] /] 0]] >= 0} {
-      $group addInst $inst
-    }
-  }
-}
-
 # rows and taps
 # the kit has no tap or endcap cells, so cutting the rows around the macros is the whole rule
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

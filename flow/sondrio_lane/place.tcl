@@ -15,11 +15,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   global_placement -density $place_density -timing_driven -routability_driven
   save_stage 3_1_gpl
 
-  # checks that stop the flow here
-  check_setup -verbose > $report_dir/3_1_gpl.check_setup.rpt
-  if {[regexp {unconstrained endpoints|unclocked|no clock} [exec cat $report_dir/3_1_gpl.check_setup.rpt]]} {
-    error "unconstrained or unclocked endpoints, see $report_dir/3_1_gpl.check_setup.rpt"
-  }
+  check_constraints 3_1_gpl
   exit
 }
 

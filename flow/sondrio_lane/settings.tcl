@@ -1,6 +1,6 @@
 # outline
-set die_width 3649.92
-set die_height 548.10
+set die_width 3559.20
+set die_height 536.76
 set margin_x 3.84
 set margin_y 3.78
 
@@ -10,10 +10,6 @@ set macro_halo 10.0
 
 # gaps between the macros take no rows, because rails there would have no strap
 set macro_spacing [expr {2 * $macro_halo}]
-
-# unit regions
-# x spans in um from the core's west edge, sized near 55% density once scan flops are in
-set unit_regions {}
 
 # power grid
 set rail_width 0.44

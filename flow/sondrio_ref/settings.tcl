@@ -33,15 +33,18 @@ set east_pins {res_*}
 set north_pins {cfg_*}
 set jtag_pins {tck tms tdi tdo trst_n}
 set south_pins {scan_* test_mode}
-set corner_span 300.0
+
+# north and south pins stay over the west strip, because rows under the lanes' edges are too far for their buffers
+set jtag_span 60.0
 
 proc constrain_pins {} {
-  set corner_end [expr {$::core_margin + $::corner_span}]
+  set strip_end [expr {$::core_margin + $::west_strip}]
+  set jtag_end [expr {$::core_margin + $::jtag_span}]
   set_io_pin_constraint -pin_names [pins_matching $::west_pins] -region left:*
   set_io_pin_constraint -pin_names [pins_matching $::east_pins] -region right:*
-  set_io_pin_constraint -pin_names [pins_matching $::jtag_pins] -region top:0-$corner_end
-  set_io_pin_constraint -pin_names [pins_matching $::north_pins] -region top:$corner_end-*
-  set_io_pin_constraint -pin_names [pins_matching $::south_pins] -region bottom:0-$corner_end
+  set_io_pin_constraint -pin_names [pins_matching $::jtag_pins] -region top:0-$jtag_end
+  set_io_pin_constraint -pin_names [pins_matching $::north_pins] -region top:$jtag_end-$strip_end
+  set_io_pin_constraint -pin_names [pins_matching $::south_pins] -region bottom:0-$strip_end
 }
 
 # placement
