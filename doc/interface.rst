@@ -195,7 +195,7 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - RO
      - 0
      - 0
-     - ``BUSY``: a valid vector has entered within the last 2,104 cycles
+     - ``BUSY``: a vector has been accepted within the last 2,104 cycles
    * - 0x0002
      - ``SCALE_SHIFT``
      - RW
@@ -227,8 +227,9 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - see below
      - weight of table index *i*
 
-``STATUS.BUSY`` is set in the cycle after a valid vector is captured and
-clears 2,104 cycles after the last one, when its result has left.
+``STATUS.BUSY`` is set in the cycle after a valid vector is accepted and
+clears 2,104 cycles after the last accepted one, when its result has left.
+A dropped vector does not set it.
 
 The weight table resets to a Huber table with its corner at an index of 6
 (1.5 scales): ``WEIGHT[i] = 32`` for *i* <= 6 and

@@ -491,7 +491,7 @@ Scale map
 Four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros hold two columns per word:
 bank ``column[11:10]``, word ``column[9:1]``, half ``column[0]`` (bits 15 to 0
 for even columns, 31 to 16 for odd). Port A serves the lanes' read requests,
-one per cycle in slot-phase order. Port B writes the merged exit stream with
+at most one every two cycles, in slot-phase order. Port B writes the merged exit stream with
 the bit mask of the column's half. The map is not initialized. A column's
 first pixel after reset must carry the first-line tag, or its scale is
 undefined until the running average has settled.
@@ -755,8 +755,35 @@ Size
 ----
 
 ``MAC_CHANNELS`` is 8 or 4 and is set in ``sondrio_pkg`` after the first
-synthesis, to come nearest 86,000 cells in all. The planned size and the
-choice are recorded in the runs record of the first synthesis.
+synthesis, to come nearest 86,000 cells in all. At eight channels the first
+synthesis gave 35,207 cells a lane and 4,060 at the top, 144,888 in all
+without the buffers that logic mapping adds. At four channels it gave 26,140
+and 3,714, 108,274 in all, which is nearer, so four channels are built. The
+planned size is therefore about 26,000 cells a lane and 4,000 at the top,
+about 108,000 in all, plus about 7,900 tie cells a lane after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - lane cells
+   * - tag store
+     - 3,900
+   * - tile buffer control
+     - 250
+   * - median
+     - 2,000
+   * - scale reciprocal
+     - 1,500
+   * - reweighting ring, four channels, with the weight table
+     - 13,300
+   * - finish stage
+     - 5,000
+   * - MBIST engine and other
+     - 700
+
+The unit figures come from a hierarchical count on the typical Liberty, so
+their sum differs a little from the flat count above.
 
 Test cases
 ----------
