@@ -123,7 +123,8 @@ count from the clock's edge at its port.
      - 16 ns
      - 0
      - pin
-   * - ``cfg_req``, ``cfg_ack``, ``cfg_rdata``
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+       ``cfg_rdata``
      - ``cfg_clk``
      - 16 ns
      - 16 ns
@@ -148,12 +149,12 @@ count from the clock's edge at its port.
      - 0
      - pin
 
-``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` have no input delay. They are
-sampled by ``clk`` registers straight from the ports, so they are bounded as
-a crossing. An input delay of 40% of ``cfg_clk`` would count 16 ns into a
-bound of one ``clk`` period, which no layout can meet. ``rst_n``,
-``cfg_rst_n`` and ``trst_n`` are asynchronous. ``test_mode`` and ``scan_en``
-are constant in every mode.
+Every input of the register port is captured by ``cfg_clk`` registers
+(``cfg_req`` by ``u_cfg_port.request``, the other fields by
+``u_cfg_port.request_write``, ``request_addr`` and ``request_wdata``), so all
+of them take the 40% budget of ``cfg_clk``. ``rst_n``, ``cfg_rst_n`` and
+``trst_n`` are asynchronous. ``test_mode`` and ``scan_en`` are constant in
+every mode.
 
 Lane port budgets
 -----------------
@@ -245,14 +246,15 @@ destination clock at 118 MHz, and no path is left untimed.
        each domain that the reset clears
    * - ``cfg_clk``
      - ``u_cfg_port.u_request_sync.stage1``
-     - request toggle into its two-flop synchronizer
-   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - everything they reach
-     - held by the requester while ``cfg_req`` is high, and sampled in
-       ``clk`` only after the synchronized request
+     - request of the four-phase handshake into its two-flop synchronizer
+   * - ``u_cfg_port.request_write``, ``request_addr``, ``request_wdata``
+     - ``u_cfg_port.access_write``, ``access_addr``, ``access_wdata``
+     - loaded in ``cfg_clk`` when the request rises and held until the next
+       request, and copied in ``clk`` only once the synchronized request is
+       seen, at least two ``clk`` cycles later
    * - ``clk``
-     - ``u_cfg_port.u_ack_sync.stage1``, ``cfg_rdata`` registers
-     - acknowledge toggle into its synchronizer, and the read data that the
+     - ``u_cfg_port.u_ack_sync.stage1``, ``u_cfg_port.cfg_rdata``
+     - acknowledge into its synchronizer, and the read data that the
        synchronized acknowledge loads, held in ``clk`` until the next request
    * - ``tck``
      - ``u_top_mbist.u_start_sync.stage1``, ``u_top_mbist.u_mode_sync.stage1``
@@ -264,12 +266,10 @@ destination clock at 118 MHz, and no path is left untimed.
 The same crossings are listed for signoff's structural check as
 ``[[crossing]]`` entries in ``signoff/sondrio_ref.toml``. The reset entry
 covers ``func`` and ``mbist``. In ``shift`` the synchronizers are bypassed
-from the reset ports, so that mode has an entry of its own. The register
-fields ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are listed with the
-scheme ``other`` and are not verified by structure. Their sampling enable
-comes from the request synchronizer, which starts in ``cfg_clk`` and not at
-the ports, so the ``qualified`` scheme does not apply. Capturing the fields
-in ``cfg_clk`` registers when the request rises would make them a verified
-qualified crossing and give them the 16 ns port budget. The lane has no
-crossing, since its reset arrives already synchronized to ``clk`` and is
-timed as a port with its budget.
+from the reset ports, so that mode has an entry of its own, with the scheme
+``other``. The request and acknowledge and the MBIST control and status bits
+are synchronizers. The request fields and the read data are ``qualified``,
+since the enable that loads them on the far side comes from the synchronizer
+of the request or of the acknowledge, which starts in the same domain as the
+held data. The lane has no crossing, since its reset arrives already
+synchronized to ``clk`` and is timed as a port with its budget.

@@ -400,6 +400,88 @@ def phase():
     return stream
 
 
+def final_indices(samples, a_in, settings):
+    terms = model.scale_terms(a_in, settings.shift, settings.minimum)
+    ms, c, t = terms
+    mu = model.start_estimate(samples)
+    for _ in range(model.ITERATIONS - 1):
+        mu = model.iterate(samples, mu, terms, settings.table)[0]
+    return [min(31, ((abs(16 * x - mu) >> c) * ms) >> t) for x in samples]
+
+
+def table_pixel(rng, group):
+    # symmetric pairs keep the estimate at the centre, so at the reset scale of 16 counts a pair
+    # at distance 4 i + 2 reads index i
+    centre = rng.randint(200, 3800)
+    samples = []
+    for index in range(4 * group, 4 * group + 4):
+        samples += [centre - 4 * index - 2, centre + 4 * index + 2]
+    rng.shuffle(samples)
+    return samples
+
+
+def table():
+    rng = random.Random(9)
+    stream = Stream()
+    loaded = [(23 * index + 41) % 64 for index in range(32)]
+    for index, weight in enumerate(loaded):
+        stream.write(model.WEIGHT + index, weight)
+
+    # eight pixels a lane, lane n taking every fourth slot
+    def sweep(first_column):
+        for slot in range(32):
+            stream.vector(table_pixel(rng, slot // 4), first_column + slot, FIRST)
+
+    stream.comment("loaded table, every index in every lane")
+    sweep(600)
+
+    # complement table under traffic
+    stream.comment("complement table written while the stream runs on")
+    cycle = stream.cycle + model.LATENCY + 1
+    for index, weight in enumerate(loaded):
+        while stream.cycle < cycle:
+            stream.vector(noisy(rng, rng.randint(200, 3800), 20, 0.1), 700 + rng.randrange(64), FIRST)
+            stream.idle(6)
+        stream.write(model.WEIGHT + index, 63 - weight, cycle)
+        cycle += model.ACK_CYCLES + 1
+    stream.cycle = cycle
+    stream.align()
+
+    stream.comment("complement table, every index in every lane")
+    sweep(800)
+    return stream
+
+
+def check_table(name, records, results):
+    settings = model.Settings()
+    timed = []
+    for record in records:
+        if record[0] == "w" and record[1] < 0:
+            settings.write(record[2], record[3])
+        elif record[0] == "w":
+            timed.append(record)
+    later = model.Settings(table=list(settings.table))
+    for _, _, address, data in timed:
+        later.write(address, data)
+    assert all(a ^ b == 63 for a, b in zip(settings.table, later.table)), name
+    assert all(any(weight >> bit & 1 for weight in settings.table) for bit in range(6)), name
+
+    # every index in every lane, before and after the writes
+    reached = {}
+    vectors = [record for record in records if record[0] == "v"]
+    phase = vectors[0][1]
+    last_write = timed[-1][1]
+    for (_, cycle, samples, *_), result in zip(vectors, results):
+        if not isinstance(result, model.Result):
+            continue
+        table_in_use = later if cycle > last_write else settings
+        lane = (cycle - phase) // model.SLOT % 4
+        indices = final_indices(samples, table_in_use.init << table_in_use.shift, table_in_use)
+        assert result.weights == [table_in_use.table[index] for index in indices], (name, cycle)
+        reached.setdefault((table_in_use is later, lane), set()).update(indices)
+    assert all(reached.get((swapped, lane)) == set(range(32)) for swapped in (False, True) for lane in range(4)), name
+
+
 CASE_FILES = {
     "workload": workload,
     "gaps": gaps,
@@ -409,6 +491,7 @@ CASE_FILES = {
     "midflight": midflight,
     "resets": resets,
     "phase": phase,
+    "table": table,
 }
 
 
@@ -456,6 +539,8 @@ def write_case(name, stream, folder):
     records = stream.records
     results = model.run(records)
     check(name, records, results)
+    if name == "table":
+        check_table(name, records, results)
     outcome = iter(results)
     lines = [HEADER]
     for record in records:

@@ -17,9 +17,10 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 
 TARGETS = {
     "sondrio_lane": {
-        "utilization_pct": 53.0,
+        "utilization_pct": 52.0,
+        "utilization_of": "rows",
         "sides": {
-            "west": ["pix_*", "tbl_*", "ctl_*", "bist_*", "scan_*"],
+            "west": ["rst_n", "pix_*", "tbl_*", "ctl_*", "bist_*", "scan_*"],
             "east": ["out_*", "scale_*"],
             "south": ["clk"],
         },
@@ -29,6 +30,7 @@ TARGETS = {
     },
     "sondrio_ref": {
         "utilization_pct": 53.0,
+        "utilization_of": "core",
         "sides": {
             "west": ["dv_*", "clk"],
             "east": ["res_*"],
@@ -191,11 +193,19 @@ def judge(level, facts, settings, verdict):
                  + (f", not {', '.join(unplaced[:3])}" if unplaced else ""))
 
     # utilization
-    used = sum(area(inst["box"]) for inst in insts)
-    utilization = 100.0 * used / area(core)
+    # the 53% of the die is counted flat over the top's core, so a lane is held instead to the
+    # share of its rows (the core less its macros and their halos) that its cells fill
+    if target["utilization_of"] == "rows":
+        used = sum(area(inst["box"]) for inst in cells)
+        utilization = 100.0 * used / sum(area(row) for row in facts.get("rows", [])) if facts.get("rows") else 0.0
+        counted = "of the rows (cells only)"
+    else:
+        used = sum(area(inst["box"]) for inst in insts)
+        utilization = 100.0 * used / area(core)
+        counted = "of the core (cells and macros)"
     plan = float(settings.get("planned_utilization", 0) or 0) * 100 or target["utilization_pct"]
     verdict.item("utilization", plan - BELOW_PLAN_PCT <= utilization <= plan + ABOVE_PLAN_PCT,
-                 f"{utilization:.1f}% of the core (cells and macros), planned {plan:.0f}%, "
+                 f"{utilization:.1f}% {counted}, planned {plan:.0f}%, "
                  f"allowed {plan - BELOW_PLAN_PCT:.0f}% to {plan + ABOVE_PLAN_PCT:.0f}% before the tree and repair")
 
     # macros

@@ -2,6 +2,7 @@
 """Fail a flow run whose logs, or whose constraints on its last database, show a hole."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -19,7 +20,6 @@ LOG_FINDINGS = [
 ]
 
 SETUP_FINDINGS = LOG_FINDINGS[:2] + [
-    ("inputs without a delay", re.compile(r"missing set_input_delay")),
     ("outputs without a delay", re.compile(r"missing set_output_delay")),
     ("unclocked registers", re.compile(r"unclocked register")),
     ("loops", re.compile(r"combinational loop")),
@@ -39,31 +39,62 @@ def scan(name, text, findings):
     return found
 
 
-def check_setup(database, sdc, libraries):
-    """check_setup on the database under one mode's SDC, in a session of its own."""
-    script = "\n".join([f"read_db {database}", *[f"read_liberty {lib}" for lib in libraries],
-                        f"read_sdc {sdc}", "check_setup -verbose", ""])
+def openroad(lines):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
-        handle.write(script)
+        handle.write("\n".join(lines + [""]))
     try:
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", handle.name],
                              capture_output=True, text=True, timeout=900, cwd=ROOT)
     finally:
         os.unlink(handle.name)
-    text = run.stdout + run.stderr
-    if run.returncode:
-        return [f"{Path(sdc).name}: openroad exited with {run.returncode}: {text.strip()[-300:]}"]
-    found = scan(Path(sdc).name, text, SETUP_FINDINGS)
+    return run.returncode, run.stdout + run.stderr
 
-    # scan pins stay undriven until the chains are stitched, which comes after global placement
-    listing = re.search(r"unconstrained endpoints?\.\n((?:  \S+\n?)*)", text)
-    endpoints = listing[1].split() if listing else []
-    unstitched = [pin for pin in endpoints if re.search(r"/(SCD|SCE)$", pin)]
+
+def listed(text, heading):
+    listing = re.search(heading + r"\.\n((?:  \S+\n?)*)", text)
+    return listing[1].split() if listing else []
+
+
+def asynchronous_inputs(level):
+    """The level's reset ports, which the SDC bounds by set_max_delay and gives no input delay."""
+    path = ROOT / "designs" / f"{level}.json"
+    design = json.loads((path if path.is_file() else ROOT / "design.json").read_text())
+    resets = [design.get("reset")] + list(design.get("more_resets") or [])
+    return {reset["port"] for reset in resets if reset}
+
+
+def check_setup(database, sdc, libraries, asynchronous):
+    """check_setup on the database under one mode's SDC, in a session of its own."""
+    name = Path(sdc).name
+    setup = [f"read_db {database}", *[f"read_liberty {lib}" for lib in libraries], f"read_sdc {sdc}"]
+    code, text = openroad(setup + ["check_setup -verbose"])
+    if code:
+        return [f"{name}: openroad exited with {code}: {text.strip()[-300:]}"]
+    found = scan(name, text, SETUP_FINDINGS)
+
+    undelayed = [port for port in listed(text, r"input ports? missing set_input_delay") if port not in asynchronous]
+    if undelayed:
+        found.append(f"{name}: {len(undelayed)} inputs without a delay: {', '.join(undelayed[:4])}")
+
+    # scan pins stay undriven, and the lanes' scan outputs constant, until the chains are stitched
+    endpoints = listed(text, r"unconstrained endpoints?")
+    unstitched = [pin for pin in endpoints if re.search(r"/(SCD|SCE)$|^scan_out\[", pin)]
     others = [pin for pin in endpoints if pin not in unstitched]
+
+    # an endpoint that a set_max_delay times alone, such as a lane's reset pin in scan shift, is bounded
     if others:
-        found.append(f"{Path(sdc).name}: {len(others)} unconstrained endpoints: {', '.join(others[:4])}")
+        probes = [f'puts "endpoint {pin}"\nreport_checks -to [concat [get_pins -quiet {{{pin}}}] '
+                  f'[get_ports -quiet {{{pin}}}]] -path_delay max -format end' for pin in others]
+        code, report = openroad(setup + probes)
+        sections = dict(re.findall(r"^endpoint (\S+)\n(.*?)(?=^endpoint |\Z)", report, re.M | re.S)) if not code else {}
+        bounded = [pin for pin in others if "group path delay" in sections.get(pin, "")]
+        others = [pin for pin in others if pin not in bounded]
+        if bounded:
+            print(f"note  {name}: {len(bounded)} endpoints are timed by set_max_delay alone: {', '.join(bounded[:4])}")
+    if others:
+        found.append(f"{name}: {len(others)} unconstrained endpoints: {', '.join(others[:4])}")
     if unstitched:
-        print(f"note  {Path(sdc).name}: {len(unstitched)} scan pins are not stitched yet")
+        print(f"note  {name}: {len(unstitched)} scan pins are not stitched yet")
     return found
 
 
@@ -93,7 +124,7 @@ def main():
     else:
         libraries = [PLATFORM / "sg13g2_stdcell_slow_1p08V_125C.lib", SRAM_LIB, *args.lib]
         for sdc in modes:
-            problems += check_setup(database.resolve(), sdc.relative_to(ROOT), libraries)
+            problems += check_setup(database.resolve(), sdc.relative_to(ROOT), libraries, asynchronous_inputs(level))
 
     for problem in problems:
         print(f"FAIL  {problem}")

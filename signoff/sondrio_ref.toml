@@ -1,6 +1,9 @@
 include = "signoff/sondrio_ref.limits.toml"
 design = "design.json"
 
+[vars]
+lane_views = "build/sondrio_lane/views"
+
 [files]
 synth = "build/sondrio_ref/1_synth.v"
 odb = "build/sondrio_ref/6_final.odb"
@@ -23,9 +26,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "sondrio_lane"
-lef = "build/sondrio_lane/views/sondrio_lane.lef"
+lef = "$lane_views/sondrio_lane.lef"
 gds = "build/sondrio_lane/6_final.gds"
-lib = { slow = "build/sondrio_lane/views/sondrio_lane_slow.lib", typical = "build/sondrio_lane/views/sondrio_lane_typ.lib", fast = "build/sondrio_lane/views/sondrio_lane_fast.lib" }
+lib = { slow = "$lane_views/sondrio_lane_slow.lib", typical = "$lane_views/sondrio_lane_typ.lib", fast = "$lane_views/sondrio_lane_fast.lib" }
 
 # resets: test_mode bypasses the synchronizers, so shift has its own entry
 [[crossing]]
@@ -44,34 +47,32 @@ reason = "asserted asynchronously and released through a two-flop reset synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request"]
-reason = "request toggle, cfg_clk to clk"
+reason = "request of the four-phase handshake, cfg_clk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.ack_state"]
-reason = "acknowledge toggle, clk to cfg_clk"
-
-# the clk registers sample these ports directly, so the enable that qualifies them comes from
-# the request synchronizer of cfg_clk and not from the ports' own domain
-[[crossing]]
-scheme = "other"
-from = ["cfg_write", "cfg_addr", "cfg_wdata"]
-reason = "held by the requester while cfg_req is high and sampled in clk only after u_cfg_port.u_request_sync has seen the request"
+reason = "acknowledge of the four-phase handshake, clk to cfg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["read_data"]
-reason = "held in clk from the access until the next request and captured in cfg_clk after the synchronized acknowledge"
+from = ["u_cfg_port.request_write", "u_cfg_port.request_addr", "u_cfg_port.request_wdata"]
+reason = "loaded in cfg_clk when the request rises and held until the next request, and copied in clk only after u_cfg_port.u_request_sync has seen the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.read_data"]
+reason = "held in clk from the access until the next request, and captured in cfg_clk only after u_cfg_port.u_ack_sync has seen the acknowledge"
 
 # memory test control and status
 [[crossing]]
 scheme = "synchroniser"
 from = ["ctrl_start", "ctrl_mode"]
-reason = "MBIST_CTRL start and mode bits, static while clk samples them"
+reason = "MBIST_CTRL start and mode bits of the TAP, static while clk samples them"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_top_mbist.done", "u_top_mbist.fail_sync*"]
+from = ["u_top_mbist.done", "u_top_mbist.fail"]
 reason = "engine done and fail, static once the test has ended"
 
 [[inserted]]

@@ -259,7 +259,7 @@ def test_dropped_vector_leaves_no_result_and_no_write():
 
 def test_case_files_match_model():
     cases = sorted((ROOT / "tests" / "cases").glob("*.txt"))
-    assert len(cases) == 8
+    assert len(cases) == 9
     for path in cases:
         records, expected = model.read_case(path)
         vectors = [record for record in records if record[0] == "v"]

@@ -37,8 +37,9 @@ set_output_delay {*}$clk_mean -max 3.4 [get_ports res_*]
 set_output_delay {*}$clk_mean -min 0 [get_ports res_*]
 
 # register port, north edge
-set_input_delay {*}$cfg_mean -max 16.0 [get_ports cfg_req]
-set_input_delay {*}$cfg_mean -min 0 [get_ports cfg_req]
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg_mean -max 16.0 $cfg_inputs
+set_input_delay {*}$cfg_mean -min 0 $cfg_inputs
 set_output_delay {*}$cfg_mean -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg_mean -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
@@ -71,17 +72,20 @@ set crossing_limit 8.474
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n trst_n}]
 
-# register request toggle into clk, through its two-flop synchronizer
+# register request into clk, through its two-flop synchronizer
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cells u_cfg_port.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_cells u_cfg_port.u_request_sync.stage1*]
 
-# the requester holds these stable while cfg_req is high, and clk samples them only after the synchronized request
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {cfg_write cfg_addr* cfg_wdata*}]
-set_false_path -hold -from [get_ports {cfg_write cfg_addr* cfg_wdata*}]
+set request_fields [get_cells {u_cfg_port.request_write* u_cfg_port.request_addr* u_cfg_port.request_wdata*}]
+set access_fields [get_cells {u_cfg_port.access_write* u_cfg_port.access_addr* u_cfg_port.access_wdata*}]
+# the request fields are loaded in cfg_clk when the request rises and held until the next one,
+# and clk copies them only once the synchronized request is seen, two or more clk cycles later
+set_max_delay $crossing_limit -ignore_clock_latency -from $request_fields -to $access_fields
+set_false_path -hold -from $request_fields -to $access_fields
 
-# acknowledge toggle into cfg_clk, and the read data that it qualifies, held until the next request
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* cfg_rdata*}]
-set_false_path -hold -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* cfg_rdata*}]
+# acknowledge into cfg_clk, and the read data that it qualifies, held in clk until the next request
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
 
 # MBIST start and mode from the TAP into clk, static while the engines sample them
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks tck] -to [get_cells {u_top_mbist.u_start_sync.stage1* u_top_mbist.u_mode_sync.stage1*}]
