@@ -61,7 +61,7 @@ synth-lane: build/$(LANE)/1_synth.v
 floorplan-lane: build/$(LANE)/2_2_pdn.odb
 gpl-lane: build/$(LANE)/3_1_gpl.odb
 place-lane: build/$(LANE)/3_2_place.odb
-views-lane: $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_fast.lib
+views-lane: $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typ.lib $(LANE_VIEWS)/$(LANE)_fast.lib
 cts-lane: build/$(LANE)/4_cts.odb
 route-lane: build/$(LANE)/5_route.odb
 

@@ -58,6 +58,7 @@
       "+test=tags +case=tests/cases/tags.txt",
       "+test=midflight +case=tests/cases/midflight.txt",
       "+test=phase +case=tests/cases/phase.txt",
+      "+test=table +case=tests/cases/table.txt",
       "+test=registers",
       "+test=resets +case=tests/cases/resets.txt",
       "+test=mbist",

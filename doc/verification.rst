@@ -60,7 +60,7 @@ is generated for it.
 Case files
 ----------
 
-``python3 model/gen_cases.py`` rewrites the eight files. Seeds are fixed, and
+``python3 model/gen_cases.py`` rewrites the nine files. Seeds are fixed, and
 the files must be regenerated after any change to the model. Accepted
 vectors lie at even distances from the first vector of their stream, so at
 most one is accepted every two cycles. The generator checks each file before
@@ -118,6 +118,11 @@ vectors that the file marks as dropped, which only ``phase.txt`` contains.
      - 81
      - 240
      - 4,884
+   * - ``table.txt``
+     - 579
+     - 0
+     - 65
+     - 6,417
 
 The stream cycles run to the last result, 2,104 cycles after the last vector,
 and in ``resets.txt`` they include every stream up to its reset. The files
@@ -164,9 +169,12 @@ arrives in its cycle, and ``res_valid`` is never high without a due result.
    * - ``phase``
      - a stream over 48 columns whose first vector is in stream cycle 1, with 81 valid vectors in the second cycle of a slot: single ones after an accepted vector, bursts with ``dv_valid`` high in every cycle, a sender one cycle out of phase for four slots at a time, and one vector out of phase after the pipeline has emptied. The dropped vectors carry random tags and samples that would move their column's scale. A last line reads every column back
      - no result for a dropped vector, every other result in its cycle, and ``SLOT_DROPS`` at 81 after the stream
+   * - ``table``
+     - a weight table whose 32 entries set every bit, then its complement written while traffic runs; in each lane and with each table, pixels whose die pairs are symmetric about a fixed estimate reach every index 0 to 31
+     - every compared final weight equals the table entry at its index, so every bit of every entry is seen in every lane
    * - ``mbist``
-     - the memory test through the TAP, ``MBIST_CTRL`` mode 1 then start
-     - ``MBIST_STATUS`` done with no fail bit within 20 × 512 ``clk`` cycles and a few more
+     - the memory test through the TAP, ``MBIST_CTRL`` mode 1 then start; after it, ``trst_n`` alone, the test again, and ``rst_n`` alone
+     - ``MBIST_STATUS`` done with no fail bit within 20 × 512 ``clk`` cycles and a few more, and 0 after each reset
    * - ``jtag``
      - TAP reset, instruction scans and data scans of every instruction
      - ``IDCODE`` 0x15D0F001, Capture-IR 0001, ``BYPASS`` one bit and an unlisted instruction as ``BYPASS``, ``tdo`` low outside Shift-IR and Shift-DR

@@ -20,6 +20,8 @@ foreach lef [expr {[info exists ::env(EXTRA_LEF)] ? $::env(EXTRA_LEF) : {}}] {
 set corner_libs [dict create \
   slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]

@@ -22,8 +22,8 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_stage 3_1_gpl
 set_dont_use $dont_use_cells
 
-# the test ports are left free here, so that repair buffers their nets and times the shift paths
-unset_case_analysis [get_ports scan_en]
+# the test ports and the BIST mode bit are left free here, so that repair buffers their nets and times the shift paths
+unset_case_analysis [get_ports {scan_en bist_mode}]
 set_routing_layers -signal $routing_layers
 set_global_routing_layer_adjustment $routing_layers 0.3
 

@@ -22,8 +22,10 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_stage 3_1_gpl
 set_dont_use $dont_use_cells
 
-# the test ports are left free here, so that repair buffers their nets and times the shift paths
+# the test ports and the BIST mode bit are left free here, so that repair buffers their nets and times the shift paths
 unset_case_analysis [get_ports {scan_en test_mode}]
+set mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist.u_mode_sync.stage1] -filter "lib_pin_name == D"]]
+unset_case_analysis [get_pins -of_objects $mode_flop -filter "lib_pin_name == Q"]
 set_routing_layers -signal $routing_layers
 set_global_routing_layer_adjustment $routing_layers 0.3
 
