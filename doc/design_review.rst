@@ -19,7 +19,7 @@ finding; the testbench runs are described in the verification document.
    * - D1
      - Pixels reach a lane every 4 cycles, and a ring position passes stage 1 only every 8. Entries then use positions 0 and 4 alone, the third pixel meets the first on its second lap, and the chip gives 0.25 results per cycle.
      - serious
-     - Pixel *j* waits floor(*j*/2) mod 4 cycles before stage 1 and the rest of 3 cycles after its last lap, so positions fill 0, 4, 1, 5, 2, 6, 3, 7, each refilled in the cycle it empties. *L* is 1,075.
+     - Pixel *j* waits floor(*j*/2) mod 4 cycles before stage 1 and the rest of 3 cycles after its last lap, so positions fill 0, 4, 1, 5, 2, 6, 3, 7, each refilled in the cycle it empties. *L* is 1,075 at eight channels; at the four channels built, the ring's pixels wait 2 (*j* mod 4) cycles and take position pairs 0, 2, 4, 6, and *L* is 2,104.
      - run ``workload`` (``FIGURE throughput_ppc``, every result against the model); assertion in ``lane_ring`` that no occupied position is overwritten
    * - D2
      - With the scale as a 12.4 word and s' = s + ((MAR − s) >>> k), k = 7 gives a dead band of 8 counts, so a scale of 2.0 under a steady MAR of 9.0 never moves.
@@ -74,7 +74,7 @@ finding; the testbench runs are described in the verification document.
    * - R2
      - ``SCALE_SHIFT`` written between swaths at the port while the last swath's pixels are still in flight makes about 900 pixels read their scale in the new units. Weight table writes have the same effect.
      - serious
-     - Settings and the table may change only while no vector is in flight; ``STATUS.BUSY`` stays set until 1,075 cycles after the last valid vector, and the outcome of a write in flight is specified.
+     - Settings and the table may change only while no vector is in flight; ``STATUS.BUSY`` stays set until 2,104 cycles after the last accepted vector, and the outcome of a write in flight is specified.
      - run ``midflight`` (writes in flight, later vectors checked); run ``registers`` (``BUSY``)
    * - R3
      - A first-line pixel that also carries hold scale normalizes with ``SCALE_INIT`` but writes nothing, so the second line reads the previous swath's sum in the new units.

@@ -5,8 +5,9 @@ Each row is a flow run that reached placement. Slack is at the slow corner
 (1.08 V, 125 °C) with 5% derates and 0.25 ns setup uncertainty, from
 placement parasitics and ideal clocks, so hold is not yet meaningful. Area is
 the standard-cell area without macros. No run has been routed, so overflow
-and DRC counts are open. Every run was made from the uncommitted work tree,
-while the RTL was still changing between runs. The record of the decisions
+and DRC counts are open. Runs 1 to 8 were made from the uncommitted work
+tree while the RTL was still changing; runs 9 and 10 were made from a clean
+checkout of commit ef2ba8c and are the figures of record. The record of the decisions
 is in :doc:`placement`.
 
 .. list-table::
@@ -102,3 +103,28 @@ is in :doc:`placement`.
      - not routed
      - not routed
      - 136,924
+   * - 9
+     - 2026-12-23
+     - lane, 4 channels, 3,559.20 × 536.76 µm, commit ef2ba8c
+     - placement
+     - 0.497
+     - 0
+     - −0.714
+     - not routed
+     - not routed
+     - 706,726
+   * - 10
+     - 2026-12-23
+     - top on run 9's views, 4,641.84 × 2,320.92 µm die, commit ef2ba8c
+     - placement
+     - 0.614
+     - 0
+     - −0.117
+     - not routed
+     - not routed
+     - 136,795
+
+Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
+summary and the worst ``clk`` endpoints at placement) are in
+``runs/reports``; the layout pictures are ``runs/lane_placed.png`` (run 9)
+and ``runs/top_placed.png`` (run 10).

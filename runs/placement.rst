@@ -101,6 +101,51 @@ with 10.7 ns of slew. The global placer ended at a weighted congestion of
 1.41 at the top, against 1.10 in the lane. Counted flat, runs 7 and 8 give
 5,374,046 µm² of cells and macros, 51.9% of the top's core.
 
+Figures of record
+-----------------
+
+Runs 9 and 10 were made with ``make place-lane views-lane place-top`` on a
+clean checkout of commit ef2ba8c, after the register port's constraints
+were corrected (its ``cfg_`` fields are now captured in ``cfg_clk`` and
+their crossing into ``clk`` is bounded) and placement repair was allowed to
+buffer the BIST mode net. From the reports of run 10::
+
+    worst slack max 0.614
+    tns max 0.000
+    u_scale_map.u_mbist.fail[0]$_DFFE_PN0P_/D   7.85   7.24   0.61 (MET)
+    u_scale_map.captured[127]$_DFF_P_/D         7.87   7.12   0.75 (MET)
+
+The worst ``clk`` paths at the top are the map's BIST compare and the
+capture of the map macros' outputs at their pins (review finding D9). In
+the lane the worst endpoint is the reset recovery into the weight table
+(0.497 ns), and the worst ``clk`` path runs from ``ctl_scale_shift`` into
+the scale reciprocal (0.65 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - runs 9 and 10
+   * - top WNS (ns)
+     - −1.334
+     - 0.614
+   * - top TNS (ns)
+     - −33.893
+     - 0
+   * - BIST mode net slew (ns)
+     - 10.7
+     - repaired
+   * - lane WNS (ns)
+     - 0.497
+     - 0.497
+
+Counted flat, runs 9 and 10 give four lanes of 1,158,676 µm² (cells and
+macros), 136,795 µm² of top cells and 602,601 µm² of map macros, 51.9% of
+the top's core of 4,581.36 by 2,260.44 µm. The global placer ended at a
+weighted congestion of 1.10 in the lane and 1.38 at the top. One map BIST
+register output is 0.01 pF over its capacitance limit.
+
 Not checked
 -----------
 

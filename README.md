@@ -11,32 +11,36 @@ the die vectors to them, keeps the 4,096-column scale map and merges the
 results. Each lane holds three 512x32 two-port SRAMs as a ping-pong tile
 buffer, and the top four more for the scale map: 16 macros in all.
 
-![Lane placed at 118 MHz](runs/lane_placed.png)
+![Sondrio-REF placed at 118 MHz](runs/top_placed.png)
 
-*The lane `sondrio_lane` after detailed placement (run 9 of runs/README.rst,
-commit 00a8507): three tile-buffer SRAMs along the north edge, pins facing
-the logic, power straps in blue.*
+*The top level after detailed placement (run 10 of runs/README.rst, commit
+ef2ba8c): the four lanes stacked north to south as hardened blocks, the
+west strip with the input, deal, register and TAP logic, and the four
+scale-map SRAMs in the east strip. The lane alone is in
+runs/lane_placed.png (run 9).*
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full
-size with four multiply-accumulate channels, every testbench run passes, and
-both levels have been placed. Nothing has been routed yet, so no GDS, no
+size with four multiply-accumulate channels, all twelve testbench runs pass
+on both levels' configurations, line and branch coverage passes (99.7% of lines, 96.9% of branches), and both
+levels have been placed at 118 MHz. The mutant check catches 25 of 30 drawn
+mutants against 26 (listed in `signoff/pending`). Nothing has been routed yet, so no GDS, no
 extracted timing, no IR drop, current density, DRC or LVS exists. The open
 items are listed in `signoff/pending` and below.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns uncertainty | lane: WNS +0.497 ns at placement, ideal clocks; top: see runs/README.rst | runs/README.rst, runs 9 and 10 |
-| throughput, one pixel every two cycles at four channels | 0.5 results per cycle | bench run `workload`, commit 00a8507 |
-| fixed latency, at most 2,200 cycles at four channels | 2,104 cycles for every pixel | bench run `workload`, commit 00a8507 |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns uncertainty | WNS +0.497 ns (lane) and +0.614 ns (top) at placement, ideal clocks, TNS 0 | runs 9 and 10, commit ef2ba8c |
+| throughput, one pixel every two cycles at four channels | 0.5 results per cycle | bench run `workload`, commit ef2ba8c |
+| fixed latency, at most 2,200 cycles at four channels | 2,104 cycles for every pixel | bench run `workload`, commit ef2ba8c |
 | about 86,000 cells, channels 4 to 8 | 108,274 cells without mapping buffers at four channels (144,888 at eight) | runs/trial_synthesis.rst |
-| 53% flat utilization, outline twice as wide as tall | sized to 53.2% on a 4,641.84 by 2,320.92 µm die | doc/specification.rst, Floorplan |
-| channels between lanes at most 40 µm | 37.8 µm | top floorplan |
+| 53% flat utilization, outline twice as wide as tall | 51.9% flat after placement on a 4,641.84 by 2,320.92 µm die (core 4,581.36 by 2,260.44 µm) | runs 9 and 10 |
+| channels between lanes at most 40 µm | 37.8 µm | runs 9 and 10 |
 | static IR drop within 2% at 1.25 times peak power | not run (no routed grid) | open |
 | supply current density under 0.7 × 0.5 of the DC limit | not run | open |
 | clock trunks at double width under the same limit | not built | open |
-| memory BIST and JTAG shown on the final netlists | pass on the RTL only | bench runs `mbist`, `jtag` |
+| memory BIST and JTAG shown on the final netlists | pass on the RTL only (all 16 macros) | bench runs `mbist`, `jtag`, commit ef2ba8c |
 | DRC and LVS clean | not run | open |
 
 ## What the project needs
@@ -78,7 +82,7 @@ committed files.
   is not possible yet.
 - IR drop, current density, the clock trunk check, the flat timing across
   the levels, the four-state reset simulation and the latency count script.
-- Coverage and gate-level simulation of the bench.
+- Gate-level simulation of the bench, and one more caught mutant.
 - The planned size was corrected from 86,000 to about 108,000 cells; the
   lane's 36,000-cell limit is close once about 6,800 tie cells a lane are
   added at placement.
