@@ -121,7 +121,7 @@ build/%/3_2_place.odb: build/%/3_2_place.hash
 
 # clock tree and routing
 build/%/4_cts.hash: build/%/3_2_place.odb FORCE
-	@$(STAMP) $@ build/$*/3_2_place.hash $(SETUP) flow/$*/cts.tcl $(VIEWS_HASH_$*)
+	@$(STAMP) $@ build/$*/3_2_place.hash $(SETUP) flow/$*/cts.tcl $(wildcard flow/$*/clock_balance.tcl) $(VIEWS_HASH_$*)
 
 build/%/4_cts.odb: build/%/4_cts.hash
 	$(call run_openroad,4_cts,LANE_INSERTION=$(LANE_VIEWS)/$(LANE)_slow.insertion,cts)
@@ -140,10 +140,10 @@ build/%/5_2_route.odb: build/%/5_2_route.hash
 
 # repair on extracted parasitics
 build/%/5_3_eco.hash: build/%/5_2_route.odb FORCE
-	@$(STAMP) $@ build/$*/5_2_route.hash $(SETUP) flow/common/eco.tcl
+	@$(STAMP) $@ build/$*/5_2_route.hash $(SETUP) flow/common/eco.tcl $(wildcard flow/$*/clock_balance.tcl)
 
 build/%/5_3_eco.odb: build/%/5_3_eco.hash
-	$(call run_openroad,5_3_eco,,../common/eco)
+	$(call run_openroad,5_3_eco,LANE_INSERTION=$(LANE_VIEWS)/$(LANE)_slow.insertion,../common/eco)
 
 # metal fill and hand-off views
 build/%/6_final.hash: build/%/5_3_eco.odb FORCE

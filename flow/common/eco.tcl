@@ -37,6 +37,17 @@ proc level_is_clean {} {
 
 read_extraction before
 
+# a level with clock branches of its own balances them again on each extraction, ahead of repair
+set balance_script $flow_dir/$level/clock_balance.tcl
+if {[file exists $balance_script]} {
+  source $balance_script
+  file delete $report_dir/5_3_eco.balance.rpt
+} else {
+  proc branches_balanced {} {
+    return 1
+  }
+}
+
 # repair, then a new detailed route
 # a net is rerouted when its pins, or the place or master of a cell on it, changed
 proc net_signatures {} {
@@ -63,7 +74,7 @@ proc net_signatures {} {
 # otherwise it is repaired, placed and routed again, and a second round takes what the new wires broke
 set block [ord::get_db_block]
 set round 0
-while {![level_is_clean] && $round < 2} {
+while {!([level_is_clean] && [branches_balanced]) && $round < 2} {
   incr round
   puts "eco: repair round $round"
   remove_fillers
@@ -73,6 +84,9 @@ while {![level_is_clean] && $round < 2} {
     dict set before_cells [$inst getName] 1
   }
   global_route -start_incremental
+  if {[file exists $balance_script]} {
+    puts "eco: [balance_clock_branches round$round] clock delay cells changed"
+  }
 
   # the reset tree from an asynchronous reset port is timed by recovery checks, which timing repair
   # leaves alone, so its buffers are made strong enough for the long wires of the level
@@ -149,6 +163,15 @@ while {![level_is_clean] && $round < 2} {
   # extraction drops the router's patches from the session, so the database is written first
   save_stage 5_3_eco
   read_extraction round$round
+}
+
+if {[file exists $balance_script]} {
+  set report [open $report_dir/5_3_eco.balance.rpt a]
+  puts $report "after round $round: spread [format %.3f [expr {[balance_spread [clock_groups]] * 1e9}]] ns"
+  dict for {group arrival} [group_arrivals [clock_groups]] {
+    puts $report [format "  %-10s %.3f ns" $group [expr {$arrival * 1e9}]]
+  }
+  close $report
 }
 
 # a level kept as routed is the routed database itself, since this session's extraction dropped its patches

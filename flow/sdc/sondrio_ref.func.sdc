@@ -26,24 +26,23 @@ set_case_analysis 0 [get_pins -of_objects $bist_mode_flop -filter "lib_pin_name 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set clk_mean [at_mean_arrival clk]
-set cfg_mean [at_mean_arrival cfg_clk]
+# every port budget counts from its clock's pin edge, as the specification's port limits hold them;
+# the die-vector registers see the clock about 4 ns after the pin, so their inputs take hold delay
 
 # die vectors, west edge
-set_input_delay {*}$clk_mean -max 3.8 [get_ports dv_*]
-set_input_delay {*}$clk_mean -min 0 [get_ports dv_*]
+set_input_delay -clock clk -max 3.8 [get_ports dv_*]
+set_input_delay -clock clk -min 0 [get_ports dv_*]
 
-# results, east edge
-set_output_delay {*}$clk_mean -max 3.4 [get_ports res_*]
-set_output_delay {*}$clk_mean -min 0 [get_ports res_*]
+# results, east edge; their registers sit on an early branch of the tree
+set_output_delay -clock clk -max 3.4 [get_ports res_*]
+set_output_delay -clock clk -min 0 [get_ports res_*]
 
-# register port, north edge
+# register port, north edge, against the cfg_clk pin
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay {*}$cfg_mean -max 16.0 $cfg_inputs
-set_input_delay {*}$cfg_mean -min 0 $cfg_inputs
-set_output_delay {*}$cfg_mean -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
-set_output_delay {*}$cfg_mean -min 0 [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay -clock cfg_clk -max 16.0 $cfg_inputs
+set_input_delay -clock cfg_clk -min 0 $cfg_inputs
+set_output_delay -clock cfg_clk -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay -clock cfg_clk -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # jtag, north edge, against the tck pin
 set_input_delay -clock tck -max 40.0 [get_ports {tms tdi}]

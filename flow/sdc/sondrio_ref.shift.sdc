@@ -20,21 +20,19 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set cfg_mean [at_mean_arrival cfg_clk]
-
-# die vectors and results against the clk pin, since shift has no stream budget of its own
+# every port budget counts from its clock's pin edge
+# die vectors and results, since shift has no stream budget of its own
 set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports dv_*]
 set_input_delay -clock clk -min 0 [get_ports dv_*]
 set_output_delay -clock clk -max [expr {0.40 * $period}] [get_ports res_*]
 set_output_delay -clock clk -min 0 [get_ports res_*]
 
-# register port, north edge
+# register port, north edge, against the cfg_clk pin
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay {*}$cfg_mean -max 16.0 $cfg_inputs
-set_input_delay {*}$cfg_mean -min 0 $cfg_inputs
-set_output_delay {*}$cfg_mean -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
-set_output_delay {*}$cfg_mean -min 0 [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay -clock cfg_clk -max 16.0 $cfg_inputs
+set_input_delay -clock cfg_clk -min 0 $cfg_inputs
+set_output_delay -clock cfg_clk -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay -clock cfg_clk -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # jtag, north edge, against the tck pin
 set_input_delay -clock tck -max 40.0 [get_ports {tms tdi}]

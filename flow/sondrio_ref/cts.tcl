@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 load_stage 3_2_place
 set_dont_use $dont_use_cells
@@ -12,25 +13,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# the buffer takes the name of the net it drives, with a suffix, since a netlist cannot give both one name
-proc add_buffer {name master location input_net} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${name}_buffer]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create [ord::get_db_block] $name]
-  $output setSigType CLOCK
-  [$inst findITerm X] connect $output
-  return $output
-}
-
-proc move_loads {loads net} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 
 # clock trunk
@@ -68,6 +50,14 @@ set trunk_nets [list clk_trunk_root clk_arm_north clk_arm_south clk_tap_north cl
 # no tree (it left 380 east registers so), so the west and east registers, the deal gates and each pair
 # of map macros hang on branches of their own, each with a buffer amid its sinks
 set top_net [add_buffer clk_top_root sg13g2_buf_8 $root_location $trunk]
+# the registers that launch onto the result ports get an early branch of their own
+set result_registers [dict create]
+foreach cell [get_fanin -to [get_ports res_*] -startpoints_only -only_cells -flat] {
+  dict set result_registers [get_full_name $cell] 1
+}
+if {[dict size $result_registers] == 0} {
+  error "no register launches onto the result ports"
+}
 set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set branch_loads [dict create]
@@ -78,19 +68,14 @@ foreach iterm $sinks {
     set branch [expr {$y > $core_middle_y ? "map_north" : "map_south"}]
   } elseif {$master eq "sg13g2_slgcp_1"} {
     set branch gates
+  } elseif {[dict exists $result_registers [timer_name [$iterm getInst]]]} {
+    set branch results
   } else {
     set branch [expr {$x < $core_middle_x ? "west" : "east"}]
   }
   dict lappend branch_loads $branch $iterm
 }
 
-# sinks whose arrival each branch is balanced by: registers, those behind the deal gates, and macro clock pins
-# the timer names instances without the database's escapes
-proc timer_name {inst} {
-  return [string map {\\ ""} [$inst getName]]
-}
-set sink_branch [dict create]
-set macro_pins [dict create]
 dict for {branch loads} $branch_loads {
   set sum_x 0
   set sum_y 0
@@ -98,25 +83,10 @@ dict for {branch loads} $branch_loads {
     lassign [centre_of [$iterm getBBox]] x y
     incr sum_x $x
     incr sum_y $y
-    set inst [$iterm getInst]
-    if {$branch eq "gates"} {
-      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$gated isInputSignal]} {
-          dict set sink_branch [timer_name [$gated getInst]] gates
-        }
-      }
-    } elseif {[string match map_* $branch]} {
-      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
-        dict lappend macro_pins $branch "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    } else {
-      dict set sink_branch [timer_name $inst] $branch
-    }
   }
   set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
   move_loads $loads [add_buffer clk_top_$branch sg13g2_buf_8 $location $top_net]
 }
-set branches [dict keys $branch_loads]
 detailed_placement
 
 # trunk rule
@@ -172,105 +142,20 @@ estimate_parasitics -placement
 
 # balance
 # the lanes' registers see the clock at the tap's arrival plus the lane's own insertion delay; each
-# branch, and the taps, get delay cells in front until they reach the latest of them
-proc pin_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  return [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
-}
-
-proc branch_arrivals {} {
-  set sums [dict create]
-  set counts [dict create]
-  set unassigned 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set name [sta::get_full_name [$pin instance]]
-    if {![dict exists $::sink_branch $name]} {
-      incr unassigned
-      continue
-    }
-    set branch [dict get $::sink_branch $name]
-    if {![dict exists $sums $branch]} {
-      dict set sums $branch 0.0
-    }
-    dict set sums $branch [expr {[dict get $sums $branch] + [dict get $corners slow]}]
-    dict incr counts $branch
-  }
-  if {$unassigned} {
-    error "$unassigned registers on clk belong to no branch"
-  }
-  set arrivals [dict create]
-  dict for {branch sum} $sums {
-    dict set arrivals $branch [expr {$sum / [dict get $counts $branch]}]
-  }
-  dict for {branch pins} $::macro_pins {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [pin_arrival $pin slow]}]
-    }
-    dict set arrivals $branch [expr {$sum / [llength $pins]}]
-  }
-  set lane_arrival 0.0
-  foreach lane $::lanes {
-    set lane_arrival [expr {$lane_arrival + [pin_arrival [$lane getName]/clk slow] / [llength $::lanes]}]
-  }
-  dict set arrivals lanes [expr {$lane_arrival + $::lane_insertion}]
-  foreach branch $::branches {
-    if {![dict exists $arrivals $branch]} {
-      error "branch $branch has no timed sink"
-    }
-  }
-  return $arrivals
-}
-
-proc delay_before {inst_name master index} {
-  set block [ord::get_db_block]
-  set input [[$block findInst $inst_name] findITerm A]
-  set location [[$block findInst $inst_name] getLocation]
-  set delayed [add_buffer ${inst_name}_delay_$index $master $location [$input getNet]]
-  move_loads [list $input] $delayed
-}
-
-set file [open $::env(LANE_INSERTION)]
-set lane_insertion [expr {[string trim [read $file]] * 1e-9}]
-close $file
-
+# branch, and the taps, get delay cells in front until they reach the latest of them (the result
+# branch its lead earlier), and the placement estimates are taken again after each pass
+lane_setup
 set report [open $report_dir/4_cts.balance.rpt w]
-set delay_count 0
-set round 0
-foreach master {sg13g2_dlygate4sd3_1 sg13g2_buf_2} {
-  set step [expr {$master eq "sg13g2_buf_2" ? 0.06e-9 : 0.35e-9}]
-  while {$round < 40} {
-    incr round
-    set arrivals [branch_arrivals]
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts $report "round $round, target [format %.3f [expr {$target * 1e9}]] ns"
-    set inserted 0
-    dict for {branch arrival} $arrivals {
-      set gap [expr {$target - $arrival}]
-      puts $report [format "  %-10s %.3f ns, gap %.3f ns" $branch [expr {$arrival * 1e9}] [expr {$gap * 1e9}]]
-      if {$gap < $step} {
-        continue
-      }
-      incr delay_count
-      set inserted 1
-      if {$branch eq "lanes"} {
-        foreach arm {north south} {
-          delay_before clk_tap_${arm}_buffer $master $delay_count
-          assign_ndr -ndr trunk -net clk_tap_${arm}_buffer_delay_$delay_count
-        }
-      } else {
-        delay_before clk_top_${branch}_buffer $master $delay_count
-      }
-    }
-    if {!$inserted} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
+set pass 0
+while {$pass < 8} {
+  incr pass
+  if {![balance_groups [clock_groups] pass$pass $report]} {
+    break
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
-puts $report "delay steps $delay_count"
+puts $report "spread [format %.3f [expr {[balance_spread [clock_groups]] * 1e9}]] ns"
 close $report
 
 # port budgets count from the built tree, so the constraints are read again
