@@ -85,16 +85,23 @@ Driver and load
 
 Every input, clocks included, is driven by ``sg13g2_buf_2``, and every
 output has a load of 20 fF. Both come before the port delays, because the
-mean clock arrival is measured with them in place.
+lane's budgets count from the mean clock arrival, which is measured with
+them in place.
 
 Top-level port budgets
 ----------------------
 
-Budgets marked *mean* count from the mean arrival of their clock at the
-registers. The SDC takes them from ``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``, which gives a plain ``-clock`` before the clock
-tree is built and adds the reference pin after it. Budgets marked *pin*
-count from the clock's edge at its port.
+Every top-level budget counts from its clock's edge at the clock port
+(*pin*), as the specification's port limits hold them: the limits' entries
+for the die vectors, results and register port name no reference, and the
+catch-all port entry that follows them gives ``against = "pin"``. An input
+delay with ``-min 0`` from the pin edge asks for hold delay on each
+die-vector input, since its register sees the clock several nanoseconds
+after the pin; the flow's hold repair inserts it. The result registers
+launch onto a 3.4 ns output budget from the pin, so the clock tree gives
+them a branch of their own, balanced 0.35 ns earlier than the rest, inside
+the port skew of 0.5 ns that sign-off allows at port registers
+(``runs/top_clock.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +117,13 @@ count from the clock's edge at its port.
      - 3.8 ns
      -
      - 0
-     - mean
+     - pin
    * - ``res_*`` (``func``, ``mbist``)
      - ``clk``
      -
      - 3.4 ns
      - 0
-     - mean
+     - pin
    * - ``dv_*``, ``res_*`` (``shift``)
      - ``clk``
      - 16 ns
@@ -129,7 +136,7 @@ count from the clock's edge at its port.
      - 16 ns
      - 16 ns
      - 0
-     - mean
+     - pin
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
      - 40 ns

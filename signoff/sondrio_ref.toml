@@ -11,6 +11,12 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# the kit's extra rules run on the lane's own GDS; on the flat top, four times the lane's area, they
+# would take several hours (the lane's longest extra deck took about 6,300 s), so the top runs the
+# main rules, as a release of over 10,000 cells does
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/sondrio_ref.func.sdc"]
