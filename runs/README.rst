@@ -313,6 +313,26 @@ is in :doc:`placement`.
      - not routed
      - not routed
      - not kept
+   * - 30
+     - 2026-12-24
+     - sign-off of lane run 24, alone, to its verdict: SIGNOFF OPEN, mutants the only open item
+     - signoff run
+     - 0.497
+     - 0
+     - 0.103
+     - routing clean
+     - DRC passes, all rules
+     - 761,357
+   * - 31
+     - 2026-12-24
+     - top scratch build, commit ea16108: budgets from the pin edge, early result branch (not kept)
+     - global route
+     - 0.153 (result outputs)
+     - 0
+     - −0.058 (global route)
+     - 2 spots of one track
+     - not routed
+     - not kept
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

@@ -326,3 +326,37 @@ the same layout, with nothing else on the machine::
 The register comparison proves every register of the top with the TAP's
 recoded state listed. The mutant survivors are those of the earlier runs
 (11, 14, 20, 21 and 26). The top's DRC was not run in this session.
+
+Lane, full run to its verdict (run 30)
+--------------------------------------
+
+The lane of run 24 again, run alone on eight cores (commit 558d8fc for the
+run; the layout is that of commit 248fdb7). It printed its verdict after
+1 h 38 min, the DRC step taking 5,890 s of it::
+
+    PASS  electrical   28 of 28 items passed, 252 s
+    PASS  slack        63 of 63 items passed, 253 s
+    PASS  clocks       15 of 15 items passed, 310 s
+    PASS  sdc          32 of 32 items passed, 310 s
+    PASS  gatesim      24 of 24 items passed, 320 s
+    PASS  ir           2 of 2 items passed, 341 s
+    PASS  lvs          10 of 10 items passed, 487 s
+    OPEN  mutants      1 of 2 items passed, 519 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  rtl          7 of 7 items passed, 628 s
+    PASS  drc          3 of 3 items passed, 5890 s
+    SIGNOFF OPEN sondrio_lane (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Figures (``runs/signoff.csv``, written by the run): setup slack
++0.497 ns, hold slack +0.103 ns, 43.09 mW, cell area 761,357 um2. The only
+open item is the mutant count (25 of 30 against 26), whose five survivors
+are explained in ``signoff/pending``. The run's ``report.json`` now lets the
+top's LVS, levels and power checks take the lane as signed off for DRC and
+LVS.
+
+The repair stage was changed after this run (commit ea16108, a hook for the
+top's clock balance that leaves the lane's steps as they were). Rerunning
+the lane's repair and final stages with it gave a database byte for byte
+equal to run 24's, so this run stands for the lane that the top now uses.
+The GDS streamed again from it differs from the signed one only in its
+date fields, so the signed GDS file is the one kept in the build.
