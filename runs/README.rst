@@ -333,6 +333,26 @@ is in :doc:`placement`.
      - 2 spots of one track
      - not routed
      - not kept
+   * - 32
+     - 2026-12-24
+     - top to GDS, flow of commit ea16108 (pin-edge budgets, result branch, branches balanced again on each extraction), on the lane views of run 24; no sign-off run yet
+     - repair stage, second extraction
+     - 0.519
+     - 0
+     - 0.118
+     - routing clean
+     - not run
+     - not kept
+   * - 33
+     - 2026-12-24
+     - top, ``signoff run --only drc`` on the GDS of run 25
+     - signoff run
+     - not timed
+     - not timed
+     - not timed
+     - routing of run 25
+     - main decks 0 markers; extra deck not finished after 180 min (ERROR)
+     - 167,683
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

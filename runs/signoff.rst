@@ -360,3 +360,22 @@ the lane's repair and final stages with it gave a database byte for byte
 equal to run 24's, so this run stands for the lane that the top now uses.
 The GDS streamed again from it differs from the signed one only in its
 date fields, so the signed GDS file is the one kept in the build.
+
+Top, DRC alone on run 25 (run 33)
+---------------------------------
+
+``signoff run signoff/sondrio_ref.toml --only drc -j 2`` on the GDS of run
+25, as a first look at the top's DRC. The main rule decks found no marker
+(``front``, ``back`` and ``wells``: 0 items each, the ``back`` deck in
+195 s); the lanes and the SRAMs are black boxes there, the lanes taken as
+passed from the lane's run 30. The extra rules ran too, since
+``decks.extra_rules = false`` holds only over 10,000 cells::
+
+    ERROR drc          2 of 3 items passed, 11164 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+            note: decks.extra_rules = false holds only over 10,000 cells, and this design has 9,314: the extra rules were run
+
+So the top's DRC has no verdict. A run with a larger ``patience`` and
+nothing else on the machine is needed; the time that the extra deck takes
+on the top is not known.
+

@@ -106,3 +106,33 @@ puts a port buffer behind each such scan output. At the tree stage of a
 scratch build (run 29) no tree buffer drives more than eight loads, the 20
 buffers are in place, and slack is +0.531 ns setup and +0.060 ns hold as
 in run 25. No routed build has them yet.
+
+Balance on the routed wires (runs 31 and 32)
+--------------------------------------------
+
+Commit ea16108 gives the result registers (the 73 registers that launch
+onto ``res_*``) a branch of their own, balanced 0.35 ns before the others,
+and moves the balance into ``flow/sondrio_ref/clock_balance.tcl``. The
+tree stage uses it on placement estimates; the repair stage uses it again at
+the start of each round, on that round's extraction: each group's target is
+the earliest arrival that every group can reach by removing delay cells, a
+late group sheds cells, an early one takes delay cells and short buffers.
+The stage's report ``5_3_eco.balance.rpt`` lists each round. In run 32
+(slow corner, mean of early and late arrivals)::
+
+    tree stage (placement estimates)      west 3.835  east 3.792  results 3.429  lanes 3.814
+    repair round 1, first extraction      west 3.648  east 2.446  results 2.205  lanes 3.053
+    after round 2, second extraction      west 3.074  east 3.041  results 2.698  lanes 3.054
+    spread of the groups after round 2    0.048 ns
+
+The east and result branches arrived 1.35 and 1.22 ns earlier on the
+routed wires than the tree stage estimated, as in run 27. With the balance
+on extracted wires, every branch sits within 0.05 ns of the lanes (results
+0.35 ns before them), and the whole tree is about 0.75 ns earlier than the
+tree stage planned, since the lanes' taps shed their delay cells.
+
+Run 32 has one fault of the change: the result branch was left out of the
+nets listed to the tree builder, so ``clk_top_results_buffer`` drives its
+73 registers directly (``6_final.electrical.rpt``: fanout 73 against 8).
+The branch is listed since the commit after run 32; no build has it yet.
+

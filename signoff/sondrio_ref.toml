@@ -11,9 +11,9 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# the kit's extra rules run on the lane's own GDS; on the flat top, four times the lane's area, they
-# would take several hours (the lane's longest extra deck took about 6,300 s), so the top runs the
-# main rules, as a release of over 10,000 cells does
+# the kit's extra rules run on the lane's own GDS; on the top they did not finish in 180 minutes
+# (runs/signoff.rst, run 33), so the top asks for the main rules, as a release of over 10,000 cells
+# does; sign-off holds this only over 10,000 cells, and run 25's top had 9,314, so they ran there
 [decks]
 extra_rules = false
 

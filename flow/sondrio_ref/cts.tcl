@@ -98,7 +98,7 @@ foreach name $trunk_nets {
 
 # trees of the top's registers
 # gated nets get a tree only when they are listed
-set tree_nets [list clk_top_west clk_top_east clk_top_gates [[[$block findBTerm cfg_clk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
+set tree_nets [list clk_top_west clk_top_east clk_top_results clk_top_gates [[[$block findBTerm cfg_clk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
 foreach gate [insts_of sg13g2_slgcp_1] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }

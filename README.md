@@ -13,7 +13,7 @@ buffer, and the top four more for the scale map: 16 macros in all.
 
 ![Sondrio-REF routed at 118 MHz](runs/top_routed.png)
 
-*The top level after detailed routing and fill (run 25 of runs/README.rst):
+*The top level after detailed routing and fill (run 32 of runs/README.rst):
 the four lanes stacked north to south as hardened blocks, the west strip
 with the input, deal, register and TAP logic, and the four scale-map SRAMs
 in the east strip. The routed lane alone is in runs/lane_routed.png
@@ -21,29 +21,30 @@ in the east strip. The routed lane alone is in runs/lane_routed.png
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and a full
-`signoff run` was started on each: the lane's run 26 on the layout of run
-24, and the top's run 27 on the layout of run 25. Both runs were ended by
-the machine's memory limit, reached with both of them and a shorter run of
-the top going at once, before either printed its verdict. The lane had
-passed every check but its mutant count, and all nine of its DRC decks
-finished with no marker, so it lacks only the printed DRC verdict and the
-run's last line. The top had reported every check but DRC, LVS, the register
-comparison, the mutants and the levels check; a run of its LVS, register
-comparison and mutants alone followed (`runs/signoff.rst`): the register
-comparison passes, and LVS waits on the lane's verdict. The top's DRC was
-not run. The top meets setup and hold in every mode but shift, where the
-die-vector inputs miss hold, and fails the port-budget, port-skew and
-fanout checks listed below. Every failure stands in `signoff/pending` with
-its figure. The RTL is frozen at commit a7dc1a3. The lane of run 24 was
-built with the flow of commit 248fdb7 and the top of run 25 with that of
-commit 2d0eeb9 (the repair stage of 248fdb7), on the lane views of run 21,
-which have the same LEF and insertion delays as run 24's.
+The design is **not signed off**. The lane has its full sign-off run to the
+verdict: run 30, on the layout of run 24 (flow of commit 248fdb7), prints
+SIGNOFF OPEN with every check passed, DRC with all its rules and LVS
+included, and only the mutant count open (25 of 30 against 26, the
+survivors explained in `signoff/pending`). The top's last sign-off run is
+run 27, on the layout of run 25 (flow of commit 2d0eeb9); its misses
+(port budgets, port skew, fanout, shift-mode hold, LVS waiting on the lane)
+stand in `signoff/pending`. The flow of commit ea16108 changes what caused
+most of them: every top budget now counts from the clock pin, the result
+registers have an early clock branch, and the repair stage balances the
+clock branches again on each extraction (`runs/top_clock.rst`). Run 32 built
+the top to GDS with it: on its last extraction the flow reads setup
++0.519 ns and hold +0.118 ns, and the branches sit within 0.05 ns of the
+lanes, but the result branch got no tree (fanout 73), which the commit
+after run 32 fixes, and run 32 has had no sign-off run. The top's DRC on
+run 25's GDS (run 33) found no marker in the main decks, and its extra deck
+did not finish in 180 minutes. The RTL is frozen at commit a7dc1a3. The
+figures below come from runs 26, 27, 30 and 32 as each row names; the
+layout picture is run 32's.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
 | clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: setup, hold and recovery met in all three modes at all corners; top (on the lane's Liberty): met in func and mbist at all corners, shift-mode hold at the die-vector inputs -3.265 ns (111 ports) | runs 26 and 27 |
-| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met as constrained, from the mean clock arrival; sign-off holds the die-vector, result and register-port budgets from the pin edge, which the constraints do not yet do | run 27 |
+| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | run 27: met as constrained from the mean clock arrival, which sign-off's sdc check refused (it holds them from the pin edge); since commit ea16108 the constraints count from the pin edge (early sdc check 34 of 34), and run 32 meets them in the flow, not yet in sign-off | runs 27 and 32 |
 | flat timing across the lane boundary | func and mbist met at both corners (setup +0.504 ns, hold +0.079 ns slow and +0.019 ns fast); into the lanes setup +0.521 ns, hold inside the lanes +0.121 ns fast; shift hold -3.265 ns at the die-vector inputs | `scripts/flat_timing.py` on runs 26 and 27 |
 | top tree balanced to the lanes' insertion | registers 2.70 to 4.06 ns (mean 3.66) against the lanes' 3.27 to 3.76 ns (mean 3.51) at the slow corner; the east strip's registers are early by about 1 ns, so the result registers miss sign-off's port skew (0.956 ns against 0.5) | `scripts/flat_timing.py`, run 27 |
 | throughput, one pixel every two cycles at four channels | 0.5 results per cycle | bench run `workload` |
@@ -58,7 +59,7 @@ which have the same LEF and insertion delays as run 24's.
 | full scan, at most about 1,700 flip-flops a chain | 22 chains shift through the final netlists: 20 lane chains of 1,419 to 1,420, the top's clk chain of 1,280 and cfg_clk chain of 54 | `scripts/scan_shift.py` on runs 26 and 27 |
 | no control output unknown after reset | passes on the RTL and on both final netlists | `scripts/sim_four_state.py` on runs 26 and 27 |
 | memory BIST and JTAG shown on the final netlists | all bench runs, `mbist` and `jtag` among them, pass on each level's synthesized and final netlists from four starts (the top's with the lanes as RTL) | runs 26 and 27 (`gatesim`) |
-| DRC and LVS clean | lane: LVS passes, and all nine DRC decks finished with no marker (the run ended before printing the verdict); top: LVS matches in 11 of 12 items and takes the lanes as clean only after the lane's whole run has signed them off, DRC not run; the stricter antenna deck finds two gates at ratios of 203.7 and 200.4 against 200 in the top's GDS | runs 26 and 27, `runs/reports/strict_antenna_run25.txt` |
+| DRC and LVS clean | lane: DRC (all rules) and LVS pass in run 30; top (run 33, on run 25's GDS): the main DRC decks find no marker, the extra deck did not finish in 180 minutes; top of run 27: LVS matches in 11 of 12 items and takes the lanes as clean only after the lane's whole run has signed them off, DRC not run; the stricter antenna deck finds two gates at ratios of 203.7 and 200.4 against 200 in the top's GDS | runs 27, 30 and 33, `runs/reports/strict_antenna_run25.txt` |
 | register comparison with the RTL | lane: every register proved but three, which 64 random runs of 20,000 cycles match; top: every register proved | run 26, and run 27's check run |
 | mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 25 of 30 at both levels against 26 | CI, runs 26 and 27 |
 
@@ -112,39 +113,31 @@ density at 1.25 times peak power, and the clock trunk's current density.
 
 ## Open
 
-- The top's constraints count the die-vector, result and register-port
-  budgets from the mean clock arrival, while sign-off, by the limits'
-  catch-all port entry, holds them from the pin edge. A scratch build with
-  the budgets counted from the pin (run 28, to global route) put 874 hold
-  delay cells on the die-vector inputs and left the result outputs 0.82 ns
-  short, since their registers see the clock about 4 ns after the pin. The
-  result registers need a clock branch of their own, early by as much as
-  sign-off's port skew allows (0.5 ns), and the branches need balancing on
-  routed wires: the tree stage balances them on placement estimates, the
-  east branch then arrives about 1 ns early after routing (run 27's port
-  skew of 0.956 ns), and global-route estimates put it late again.
-- The tree builder's first buffers of `tck` and of the four deal clocks
-  drove 16 loads in run 27, and the 20 lane scan outputs left the top
-  without a port buffer. The tree stage now gives such a buffer a twin and
-  the placement stage buffers those ports (commit after run 27, checked to
-  the tree stage in run 29: no clock buffer above 8 loads, 20 port
-  buffers); no full build has these yet.
-- Neither level has a printed sign-off verdict: both runs were ended by the
-  machine's memory limit (runs 26 and 27). The lane needs a whole run again
-  for its verdict and for the top's levels check, and the top's IR drop and
-  current density then take the lanes' power. The top's DRC has not run;
-  with its four extra decks at once it needs more memory than the machine
-  leaves beside other runs, so it runs alone.
+- The top of the current flow has no sign-off run. Run 32 (flow of commit
+  ea16108) reached GDS with pin-edge budgets and the branches balanced on
+  extracted wires, but left the result branch without a tree (73 registers
+  on one buffer) and two map SRAM BIST write-enable pins 0.05 ns over the
+  slew limit, with four register outputs at fanouts of 9 to 12. The branch
+  is listed to the tree builder since the commit after run 32; the next
+  build runs from the tree stage, then the top's sign-off run.
+- The top's DRC: the main decks are clean on run 25's GDS, and the extra
+  deck, which sign-off runs below 10,000 cells (the top had 9,314), did not
+  finish in 180 minutes (run 33). It needs a run alone with more patience.
+- The tree stage misjudges the east and result branches by about 1.3 ns
+  (placement estimates), so its hold repair sizes the die-vector inputs for
+  a clock 0.75 ns later than the routed one; the repair stage corrects the
+  balance, and setup at those inputs has room for the excess delay.
+- The GDS writer puts the date into the file, so a GDS streamed again from
+  an identical database differs from the signed one in its date fields.
 - Mutants: 25 of 30 at both levels against 26; the survivors and why no
   input reaches them are in `signoff/pending`.
-- The stricter antenna deck finds two gates in the top's GDS at ratios of
+- The stricter antenna deck finds two gates in run 25's GDS at ratios of
   203.7 and 200.4 against 200, one in the west strip and one inside a
-  lane; sign-off's antenna check passes both levels.
+  lane; sign-off's antenna check passes both levels. Not yet run on run 32.
+- The top's IR drop and current density (runs 27) leave out the lanes'
+  current; the lane's run 30 now gives it to the next top run.
 - The trunk is routed on Metal2 to TopMetal1 at double width: with every
   clock net held to Metal5 and TopMetal1, global routing did not converge.
-- The top of run 25 was placed and routed on the lane views of run 21;
-  run 24's views, made after the repair stage kept the router's patches,
-  have the same LEF and insertion delays, and make would now rebuild the top.
 - The EM check does not judge segments inside standard-cell supply pins,
   where the solver puts a cell's whole current on one node; on the lane the
   worst of those reads 1.27 times the limit.
