@@ -1,6 +1,7 @@
 # Clock branches of the top: their sinks, their arrivals and their balance by delay cells.
 # The tree stage balances them on placement estimates; the repair stage balances them again on each
 # extraction, since the east branch's 4 mm of wire are estimated up to 1.2 ns off before routing.
+# The file is also the top's hook in the shared repair stage (see the end: design repair after timing repair).
 
 # the register arrivals come from the sign-off helper's clock_arrival procedures
 source /opt/signoff/sdc.tcl
@@ -303,4 +304,16 @@ proc balance_clock_branches {tag} {
   set changed [balance_groups [clock_groups] $tag $report]
   close $report
   return $changed
+}
+
+# Timing repair can leave a driver over the kit's fanout limit of 8: run 32 ended with four register
+# and buffer outputs at fanouts of 9 to 12, none of them over the limit before the repairs on global
+# and extracted routes. The design repair that honours the limit runs ahead of timing repair in the
+# shared repair stage, so at this level every timing repair is followed by a design repair.
+if {[info commands repair_timing_unbounded] eq ""} {
+  rename repair_timing repair_timing_unbounded
+  proc repair_timing {args} {
+    repair_timing_unbounded {*}$args
+    repair_design -slew_margin 30 -cap_margin 20
+  }
 }

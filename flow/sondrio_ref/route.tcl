@@ -54,6 +54,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.06
+  # timing repair can leave drivers over the fanout limit (run 32), which a second design repair mends
+  repair_design
   detailed_placement
   global_route -end_incremental
   repair_antennas -iterations 5 -ratio_margin 30
