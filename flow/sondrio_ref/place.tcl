@@ -60,7 +60,10 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]
   $buffer setPlacementStatus PLACED
   $bterm disconnect
-  set port_net [odb::dbNet_create $block ${name}_port]
+  # the port's net takes the port's name and the chain's net a new one, since a netlist makes a port and
+  # a net of one name the same wire (run 34's netlist looped each buffer onto its own output)
+  $net rename ${name}_chain
+  set port_net [odb::dbNet_create $block [$bterm getName]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   $bterm connect $port_net
