@@ -353,6 +353,56 @@ is in :doc:`placement`.
      - routing of run 25
      - main decks 0 markers; extra deck not finished after 180 min (ERROR)
      - 167,683
+   * - 34
+     - 2026-12-24
+     - top from its tree stage, flow of commit ab5505f (result branch listed to the tree builder, design repair after each timing repair), on the lane views of run 24
+     - repair stage, first extraction
+     - 0.398
+     - 0
+     - 0.093
+     - routing clean
+     - see run 35
+     - not kept
+   * - 35
+     - 2026-12-24
+     - sign-off of run 34: SIGNOFF FAIL, the 20 chain-output port buffers loop in the netlist
+     - signoff run
+     - 0.236
+     - 0
+     - 0.106
+     - routing clean
+     - main decks pass (10,127 cells, extra rules left out)
+     - 183,260
+   * - 36
+     - 2026-12-24
+     - top from global placement, flow of commit a0701e3 (port nets keep the port names), on the lane views of run 24
+     - repair stage, first extraction
+     - 0.382
+     - 0
+     - 0.093
+     - routing clean
+     - see run 38
+     - 183,180
+   * - 37
+     - 2026-12-24
+     - sign-off of run 36, stopped after 45 min: the lane's GDS had been streamed again (new dates), so sign-off checked the lanes flat
+     - signoff run
+     - not reached
+     - not reached
+     - not reached
+     - routing clean
+     - stopped in DRC
+     - not recorded
+   * - 38
+     - 2026-12-24
+     - sign-off of run 36 with the lane's signed GDS restored: SIGNOFF FAIL, open items the static drop, slew at four map SRAM address pins and the mutant counts
+     - signoff run
+     - 0.181
+     - 0
+     - 0.098
+     - routing clean
+     - main decks pass (10,115 cells, extra rules left out)
+     - 183,180
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

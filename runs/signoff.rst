@@ -379,3 +379,141 @@ So the top's DRC has no verdict. A run with a larger ``patience`` and
 nothing else on the machine is needed; the time that the extra deck takes
 on the top is not known.
 
+
+Top, full run on the build of run 34 (run 35)
+---------------------------------------------
+
+Run 34 built the top from its tree stage with the flow of commit ab5505f:
+the result branch listed to the tree builder, and a design repair after
+every timing repair. It routed clean in 26 minutes and left the repair
+stage after two rounds. ``signoff run signoff/sondrio_ref.toml -j 3
+--record`` then took 33 minutes, the DRC main decks about eight of them::
+
+    FAIL  equiv        6 of 7 items passed, 14 s
+            fail loops: only in the final netlist: the loop through scan_out[0], the loop through scan_out[1], ... and 15 more
+    FAIL  structure    5 of 7 items passed, 14 s
+            fail drivers: 20 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[10], ...
+    ERROR power        0 of 1 items passed, 343 s
+            error run: the bench does not build: %Error: .../activity/flat.sv:6656:16: Wire inputs its own output, creating circular logic (wire x=x)
+    OPEN  electrical   25 of 28 items passed, 976 s
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst u_scale_map.bank_sram[3].u_sram.u_macro/B_ADDR[0] 0.6552 ns (at most 0.5952)
+    FAIL  slack        60 of 61 items passed, 977 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:slack: remove the row
+    FAIL  clocks       33 of 34 items passed, 1276 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:clocks: remove the row
+    FAIL  rtl          4 of 7 items passed, 1276 s
+            fail outputs: 8 of 107 outputs differ from the RTL: cfg_rdata[16], cfg_rdata[17], cfg_rdata[18], cfg_rdata[19], cfg_rdata[24] and 3 more
+    FAIL  sdc          34 of 35 items passed, 1278 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:sdc: remove the row
+    FAIL  lvs          11 of 12 items passed, 1447 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 1456 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:drc: remove the row
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    OPEN  mutants      1 of 2 items passed, 1911 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sondrio_ref (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, power, ir, drc, lvs, slack, clocks, sdc; open: mutants, electrical, levels
+
+The misses of run 27 are gone: hold in shift mode, the port budgets, the
+port skew, the fanout of the tree's first buffers, LVS with the lanes, and
+the DRC main decks all pass, so their rows fail only as stale pending rows.
+The top now has 10,127 cells with its 1,441 delay cells, so sign-off leaves
+the extra rules out as at a release.
+
+The new fault is the port buffer behind each of the 20 lane chain outputs.
+The buffer's input kept the net named ``scan_out[N]`` and its output got a
+new net, and a Verilog netlist takes a net of that name for the port bit
+itself, so ``write_verilog`` joined the buffer's input to its own output.
+The database is right, and LVS passes, but every check that reads the
+netlist sees 20 loops and two drivers on each port, and the gate-level
+simulations for power, IR and ``gatesim`` do not build. Commit a0701e3
+renames the chain's net and gives the port's name to the port's net. The
+register comparison's differences (eight register port bits and 53 TAP and
+map BIST registers) were not traced in this run; on the netlist without the
+loops (run 38) the comparison passes.
+
+The electrical miss is the map SRAMs' address pins ``B_ADDR[0]`` and
+``B_ADDR[4]`` of banks 2 and 3: each net runs from a ``sg13g2_buf_4`` that
+the design repair placed 240 um north of the pins, around bank 2, with
+0.23 pF of wire. The flow reads 0.590 ns at nominal RC against the macro's
+0.60 ns, and sign-off, with 1.12 times the capacitance, 0.655 ns against
+0.595. Two standard-cell pins are 6 ps over the 2.51 ns limit as well.
+
+Top, full run on the build of run 36 (runs 37 and 38)
+-----------------------------------------------------
+
+Run 36 built the top again from global placement with the flow of commit
+a0701e3, in a second checkout with its own build folder, while run 35 ran.
+That build linked the lane's build folder, and its make streamed the lane's
+GDS again, because the GDS rule compares the date of ``gds.sh``, which was
+new in that checkout. The new lane GDS differed from the signed one only in
+its date fields, so sign-off took the lanes as unsigned: run 37 found LVS
+open on the lanes and ran the DRC decks through them flat. It was stopped
+after 45 minutes. Writing the signed file's date (2026-12-24 04:59:09) back
+into the 242 library and structure records gave a file whose SHA-256
+equals the one in the lane's run 30 report (7e6e1b60...), and that file is
+the lane's GDS again. Run 38 then took 28 minutes on four cores::
+
+    PASS  equiv        6 of 6 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 14 s
+    OPEN  electrical   25 of 28 items passed, 658 s
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst u_scale_map.bank_sram[2].u_sram.u_macro/B_ADDR[0] 0.6573 ns (at most 0.5952)
+    FAIL  slack        60 of 61 items passed, 659 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:slack: remove the row
+    PASS  power        5 of 5 items passed, 671 s
+            note: each sondrio_lane counts with the 43.09 mW of its own run
+    FAIL  clocks       33 of 34 items passed, 729 s
+    FAIL  sdc          34 of 35 items passed, 730 s
+    FAIL  ir           0 of 2 items passed, 986 s
+            fail drop/VSS: 3.7199 % (at most 1), 44.6 mV at u_lane1 (2062.08, 1466.76)
+            fail drop/VDD: 4.4155 % (at most 1), 53 mV at u_lane1 (2099.88, 1466.64)
+    FAIL  lvs          11 of 12 items passed, 987 s
+            note: black boxes, not checked inside: sondrio_lane (passed in .../sondrio_lane/report.json)
+    PASS  rtl          6 of 6 items passed, 997 s
+    PASS  gatesim      24 of 24 items passed, 1005 s
+    OPEN  mutants      1 of 2 items passed, 1534 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  drc          3 of 4 items passed, 1678 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail sondrio_lane: build/signoff/sondrio_lane/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF FAIL sondrio_ref (not signed off): 21 passed; failed: ir, drc, lvs, slack, clocks, sdc; open: mutants, electrical, levels
+
+The ``slack``, ``clocks``, ``sdc``, ``lvs`` and ``drc`` failures are their
+stale pending rows alone (``nothing fails under the pending row``), and the
+rows are removed after this run. Figures written by the run: setup slack
++0.181 ns, hold slack +0.098 ns, 189.4 mW, cell area 183,180 um2.
+
++---------------------------------------+----------------------+-------------------+
+| item                                  | run 27 (layout 25)   | run 38 (layout 36)|
++=======================================+======================+===================+
+| shift-mode hold at the die vectors    | -3.265 ns            | met               |
++---------------------------------------+----------------------+-------------------+
+| port budgets (sdc)                    | 3 entries fail       | 34 of 34          |
++---------------------------------------+----------------------+-------------------+
+| port skew at the result registers     | 0.956 ns (0.5)       | met               |
++---------------------------------------+----------------------+-------------------+
+| tree and port fanout                  | 16 (8)               | met               |
++---------------------------------------+----------------------+-------------------+
+| LVS with the lanes                    | waiting on the lane  | pass              |
++---------------------------------------+----------------------+-------------------+
+| DRC, main rules                       | not run              | pass              |
++---------------------------------------+----------------------+-------------------+
+| static drop, VDD                      | under 1% (no lanes)  | 4.42% (1.0)       |
++---------------------------------------+----------------------+-------------------+
+| slew at map SRAM address pins         | met                  | 0.657 ns (0.595)  |
++---------------------------------------+----------------------+-------------------+
+
+Two top misses remain. The static drop now counts each lane's own power.
+Its average over the die is 4.30% against a worst of 4.42%, so the loss is
+between the five TopMetal2 taps and the grid rather than across the die:
+the worst segment of VDD is the 10 um TopMetal2 ring beside the south tap
+at 5W/6, with 65 mA. The ring and the straps that carry the taps' current
+must be widened, which is a new top build from its power grid. The slew
+miss is on two address nets of the south map pair, each driven from 240 um
+away around bank 2, which the flow reads inside its limit at nominal RC.
+The levels item is the lane's mutant count.
+
+The stricter antenna deck on run 36's GDS (``runs/reports/strict_antenna_run36.txt``)
+finds two gates over 200: 203.1 in the east strip and 200.4 inside lane 3,
+the lane gate of run 25 again.

@@ -136,3 +136,21 @@ nets listed to the tree builder, so ``clk_top_results_buffer`` drives its
 73 registers directly (``6_final.electrical.rpt``: fanout 73 against 8).
 The branch is listed since the commit after run 32; no build has it yet.
 
+
+The result branch on its own tree (runs 34 and 36)
+--------------------------------------------------
+
+Since commit ec9a063 the result branch is on the tree builder's net list,
+and its 73 registers hang from a tree of their own with a fanout of 8 at
+most. Run 36 (flow of commit a0701e3, from global placement) at the slow
+corner, mean of early and late arrivals::
+
+    tree stage (placement estimates)      west 3.843  east 3.828  results 3.450  lanes 3.814  spread 0.055
+    repair round 1, first extraction      west 3.649  east 2.540  results 2.238  lanes 3.058
+    after round 2, second extraction      west 3.089  east 3.051  results 2.703  lanes 3.059  spread 0.063
+
+The pattern is that of run 32: the routed east and result branches arrive
+about 1.2 ns earlier than the tree stage estimated, and the repair stage
+closes the gap with short buffers. Run 34, the same flow without the
+port-name fix, ended at a spread of 0.042 ns. Sign-off's port skew passes
+in both (runs 35 and 38).
