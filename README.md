@@ -13,7 +13,7 @@ buffer, and the top four more for the scale map: 16 macros in all.
 
 ![Sondrio-REF routed at 118 MHz](runs/top_routed.png)
 
-*The top level after detailed routing and fill (run 32 of runs/README.rst):
+*The top level after detailed routing and fill (run 36 of runs/README.rst):
 the four lanes stacked north to south as hardened blocks, the west strip
 with the input, deal, register and TAP logic, and the four scale-map SRAMs
 in the east strip. The routed lane alone is in runs/lane_routed.png
@@ -21,47 +21,43 @@ in the east strip. The routed lane alone is in runs/lane_routed.png
 
 ## Status
 
-The design is **not signed off**. The lane has its full sign-off run to the
-verdict: run 30, on the layout of run 24 (flow of commit 248fdb7), prints
-SIGNOFF OPEN with every check passed, DRC with all its rules and LVS
-included, and only the mutant count open (25 of 30 against 26, the
-survivors explained in `signoff/pending`). The top's last sign-off run is
-run 27, on the layout of run 25 (flow of commit 2d0eeb9); its misses
-(port budgets, port skew, fanout, shift-mode hold, LVS waiting on the lane)
-stand in `signoff/pending`. The flow of commit ea16108 changes what caused
-most of them: every top budget now counts from the clock pin, the result
-registers have an early clock branch, and the repair stage balances the
-clock branches again on each extraction (`runs/top_clock.rst`). Run 32 built
-the top to GDS with it: on its last extraction the flow reads setup
-+0.519 ns and hold +0.118 ns, and the branches sit within 0.05 ns of the
-lanes, but the result branch got no tree (fanout 73), which the commit
-after run 32 fixes, and run 32 has had no sign-off run. The top's DRC on
-run 25's GDS (run 33) found no marker in the main decks, and its extra deck
-did not finish in 180 minutes. The RTL is frozen at commit a7dc1a3. The
-figures below come from runs 26, 27, 30 and 32 as each row names; the
-layout picture is run 32's.
+The design is **not signed off**. Both levels have full sign-off runs on
+their current layouts. The lane's run 30 (layout of run 24, flow of commit
+248fdb7) prints SIGNOFF OPEN with every check passed, DRC with all rules
+and LVS included, and only the mutant count open (25 of 30 against 26).
+The top's run 38 (layout of run 36, flow of commit a0701e3) prints SIGNOFF
+FAIL: timing in every mode and corner, the port budgets, the port skew,
+fanout, LVS with the signed lanes, the DRC main decks (the top has over
+10,000 cells, so the extra rules are left out as at a release), the
+register comparison, equivalence and the gate-level runs all pass. Open at
+the top are the static drop, now that each lane's own power is counted
+(4.42% against 1.0%), the slew at four map SRAM address pins (0.657 ns
+against 0.595) and the mutant count; the level check stays open on the
+lane's mutants. Every miss is listed with its figure in `signoff/pending`.
+The RTL is frozen at commit a7dc1a3. The figures below come from the runs
+that each row names; the layout picture is run 36's.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: setup, hold and recovery met in all three modes at all corners; top (on the lane's Liberty): met in func and mbist at all corners, shift-mode hold at the die-vector inputs -3.265 ns (111 ports) | runs 26 and 27 |
-| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | run 27: met as constrained from the mean clock arrival, which sign-off's sdc check refused (it holds them from the pin edge); since commit ea16108 the constraints count from the pin edge (early sdc check 34 of 34), and run 32 meets them in the flow, not yet in sign-off | runs 27 and 32 |
-| flat timing across the lane boundary | func and mbist met at both corners (setup +0.504 ns, hold +0.079 ns slow and +0.019 ns fast); into the lanes setup +0.521 ns, hold inside the lanes +0.121 ns fast; shift hold -3.265 ns at the die-vector inputs | `scripts/flat_timing.py` on runs 26 and 27 |
-| top tree balanced to the lanes' insertion | registers 2.70 to 4.06 ns (mean 3.66) against the lanes' 3.27 to 3.76 ns (mean 3.51) at the slow corner; the east strip's registers are early by about 1 ns, so the result registers miss sign-off's port skew (0.956 ns against 0.5) | `scripts/flat_timing.py`, run 27 |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in all three modes at all corners (setup +0.497 ns, hold +0.103 ns); top (on the lane's Liberty): met in all three modes at all corners (setup +0.181 ns, hold +0.098 ns) | runs 30 and 38 |
+| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met in every mode, counted from the clock pins as the limits hold them (sdc 34 of 34) | run 38 |
+| flat timing across the lane boundary | met in all three modes at both corners: setup +0.181 ns and hold +0.332 ns slow, hold +0.098 ns fast; into the lanes setup +0.649 ns, hold +0.246 ns; hold inside the lanes +0.121 ns fast | `scripts/flat_timing.py` on runs 30 and 38 |
+| top tree balanced to the lanes' insertion | at the slow corner the top's registers arrive 2.76 to 3.27 ns (mean 3.10) and the lanes' 2.97 to 3.45 ns (mean 3.21); sign-off's port skew is met, the result registers' branch kept 0.35 ns early by design | `scripts/flat_timing.py` on runs 30 and 38 |
 | throughput, one pixel every two cycles at four channels | 0.5 results per cycle | bench run `workload` |
 | fixed latency, at most 2,200 cycles at four channels | 2,104 cycles for every one of 233 vectors | `scripts/latency_count.py`, bench run `workload` |
-| about 86,000 cells, channels 4 to 8 | 108,274 cells without mapping buffers at four channels; after routing 39,736 cells a lane and 9,306 at the top, 168,250 in all with tie, repair and tree cells | runs/trial_synthesis.rst, `scripts/check_targets.py` on runs 24 and 25 |
-| 53% flat utilization, outline twice as wide as tall | 52.54% after routing; aspect ratio 2.000 on a 4,717.44 by 2,358.72 µm die | `scripts/check_targets.py` on runs 24 and 25 |
-| channels between lanes at most 40 µm | 37.8 µm | `scripts/check_targets.py` |
+| about 86,000 cells, channels 4 to 8 | 108,274 cells without mapping buffers at four channels; after routing 39,736 cells a lane and 10,107 at the top, 169,051 in all with tie, repair, hold and tree cells | runs/trial_synthesis.rst, `scripts/check_targets.py` on runs 24 and 36 |
+| 53% flat utilization, outline twice as wide as tall | 52.69% after routing; aspect ratio 2.000 on a 4,717.44 by 2,358.72 µm die | `scripts/check_targets.py` on runs 24 and 36 |
+| channels between lanes at most 40 µm | 37.8 µm | `scripts/check_targets.py` on run 36 |
 | lanes on Metal1 to Metal5 with their grid on Metal5 and TopMetal1; top on Metal1 to TopMetal1 with power on TopMetal1 and TopMetal2 | met at both levels | `scripts/check_targets.py` |
-| static IR drop within 2% at 1.25 times peak power (lane 0.6%, top 1.0% at peak) | lane passes its 0.6%; top passes its 1.0% without the lanes' current, since the lane's run had not finished (an estimate) | runs 26 and 27 |
-| supply current density under 0.7 × 0.5 of the DC limit at 1.25 times peak | lane worst 0.788 of the limit; top worst 0.670 without the lanes' current (an estimate); each tap listed | `scripts/check_em.py` on runs 26 and 27 |
-| clock trunks at double width under the same limit | worst 0.442 of the limit; drawn 0.40 µm, the longest stretches on Metal3, not on Metal5 and TopMetal1 as planned | `scripts/check_trunk.py` on run 27 |
-| full scan, at most about 1,700 flip-flops a chain | 22 chains shift through the final netlists: 20 lane chains of 1,419 to 1,420, the top's clk chain of 1,280 and cfg_clk chain of 54 | `scripts/scan_shift.py` on runs 26 and 27 |
-| no control output unknown after reset | passes on the RTL and on both final netlists | `scripts/sim_four_state.py` on runs 26 and 27 |
-| memory BIST and JTAG shown on the final netlists | all bench runs, `mbist` and `jtag` among them, pass on each level's synthesized and final netlists from four starts (the top's with the lanes as RTL) | runs 26 and 27 (`gatesim`) |
-| DRC and LVS clean | lane: DRC (all rules) and LVS pass in run 30; top (run 33, on run 25's GDS): the main DRC decks find no marker, the extra deck did not finish in 180 minutes; top of run 27: LVS matches in 11 of 12 items and takes the lanes as clean only after the lane's whole run has signed them off, DRC not run; the stricter antenna deck finds two gates at ratios of 203.7 and 200.4 against 200 in the top's GDS | runs 27, 30 and 33, `runs/reports/strict_antenna_run25.txt` |
-| register comparison with the RTL | lane: every register proved but three, which 64 random runs of 20,000 cycles match; top: every register proved | run 26, and run 27's check run |
-| mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 25 of 30 at both levels against 26 | CI, runs 26 and 27 |
+| static IR drop within 2% at 1.25 times peak power (lane 0.6%, top 1.0% at peak) | lane passes its 0.6%; **top fails**: 4.42% on VDD and 3.72% on VSS at the peak workload against 1.0%, with the lanes' current counted (average 4.30%, so the loss lies in the feed from the five taps) | runs 30 and 38 |
+| supply current density under 0.7 × 0.5 of the DC limit at 1.25 times peak | lane worst 0.788 of the limit; **top fails**: 615 items over, worst 2.35 times the limit, the tap at 5W/6 carrying half of VDD (1.46 times its limit); each tap listed | `scripts/check_em.py` on runs 30 and 38, `runs/reports/em_top_run38.txt` |
+| clock trunks at double width under the same limit | worst 0.442 of the limit; drawn 0.40 µm, the longest stretches on Metal3, not on Metal5 and TopMetal1 as planned | `scripts/check_trunk.py` on run 38 |
+| full scan, at most about 1,700 flip-flops a chain | 22 chains shift through the final netlists: 20 lane chains of 1,419 to 1,420, the top's clk chain of 1,280 and cfg_clk chain of 54 | `scripts/scan_shift.py` on runs 30 and 38 |
+| no control output unknown after reset | passes on the RTL and on both final netlists | `scripts/sim_four_state.py` on runs 30 and 38 |
+| memory BIST and JTAG shown on the final netlists | all bench runs, `mbist` and `jtag` among them, pass on each level's synthesized and final netlists from four starts (the top's with the lanes as RTL) | runs 30 and 38 (`gatesim`) |
+| DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the stricter antenna deck finds two gates at ratios of 203.1 and 200.4 against 200 in the top's GDS | runs 30 and 38, `runs/reports/strict_antenna_run36.txt` |
+| register comparison with the RTL | lane: every register proved but three, which 64 random runs of 20,000 cycles match; top: passes (6 of 6) | runs 30 and 38 |
+| mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 25 of 30 at both levels against 26 | CI, runs 30 and 38 |
 
 ## What the project needs
 
@@ -113,36 +109,42 @@ density at 1.25 times peak power, and the clock trunk's current density.
 
 ## Open
 
-- The top of the current flow has no sign-off run. Run 32 (flow of commit
-  ea16108) reached GDS with pin-edge budgets and the branches balanced on
-  extracted wires, but left the result branch without a tree (73 registers
-  on one buffer) and two map SRAM BIST write-enable pins 0.05 ns over the
-  slew limit, with four register outputs at fanouts of 9 to 12. The branch
-  is listed to the tree builder since the commit after run 32; the next
-  build runs from the tree stage, then the top's sign-off run.
-- The top's DRC: the main decks are clean on run 25's GDS, and the extra
-  deck, which sign-off runs below 10,000 cells (the top had 9,314), did not
-  finish in 180 minutes (run 33). It needs a run alone with more patience.
-- The tree stage misjudges the east and result branches by about 1.3 ns
-  (placement estimates), so its hold repair sizes the die-vector inputs for
-  a clock 0.75 ns later than the routed one; the repair stage corrects the
-  balance, and setup at those inputs has room for the excess delay.
-- The GDS writer puts the date into the file, so a GDS streamed again from
-  an identical database differs from the signed one in its date fields.
+- Static drop and current density at the top (runs 38 and its EM check).
+  With each lane's 43.09 mW counted, the drop reads 4.42% on VDD against
+  1.0%, and 615 supply items exceed the current limit at 1.25 times peak.
+  The average drop is 4.30%, so the loss lies between the five TopMetal2
+  taps and the grid: the 10 µm ring carries 65 mA beside the tap at 5W/6,
+  which takes half of VDD, while the tap at W/2 takes under 1%. The ring
+  and the feed straps are to be widened and the W/2 tap's connection
+  traced, which is a new top build from its power grid.
+- Slew at four map SRAM address pins (`B_ADDR[0]` and `B_ADDR[4]` of banks
+  2 and 3), 0.657 ns against 0.595 at the slow corner: each net is driven
+  from 240 µm away around bank 2, and the flow reads it inside its limit at
+  nominal RC. A buffer at each pin pair is needed.
 - Mutants: 25 of 30 at both levels against 26; the survivors and why no
-  input reaches them are in `signoff/pending`.
-- The stricter antenna deck finds two gates in run 25's GDS at ratios of
-  203.7 and 200.4 against 200, one in the west strip and one inside a
-  lane; sign-off's antenna check passes both levels. Not yet run on run 32.
-- The top's IR drop and current density (runs 27) leave out the lanes'
-  current; the lane's run 30 now gives it to the next top run.
+  input reaches them are in `signoff/pending`. The top's level check stays
+  open on the lane's count.
+- The GDS stage is redone when `gds.sh` is newer by date, and the GDS
+  carries its write date, so a checkout laid anew streams a GDS that differs
+  from the signed one in its date fields (this happened once, runs 37 and
+  38). The signed lane GDS was restored by writing its date back; its
+  SHA-256 equals the one in the lane's run 30 report.
+- The stricter antenna deck finds two gates at ratios of 203.1 (top, east
+  strip) and 200.4 (inside lane 3) against 200 on run 36's GDS; sign-off's
+  antenna check passes both levels.
+- The kit's extra DRC rules are not run on the top, which has over 10,000
+  cells; on run 25's smaller top they had not finished in 180 minutes.
+- The tree stage misjudges the east and result branches by about 1.2 ns
+  (placement estimates); the repair stage balances them again on extracted
+  wires.
 - The trunk is routed on Metal2 to TopMetal1 at double width: with every
   clock net held to Metal5 and TopMetal1, global routing did not converge.
 - The EM check does not judge segments inside standard-cell supply pins,
   where the solver puts a cell's whole current on one node; on the lane the
-  worst of those reads 1.27 times the limit.
-- `flow/common/final.tcl` reports the fast corner without extracted
-  parasitics, so its hold figure is not to be read; sign-off's is.
+  worst of those reads 1.27 times the limit, on the top 2.54.
+- `flow/common/final.tcl` reports timing without the extracted parasitics,
+  so its slack figures are not to be read; the repair stage's and
+  sign-off's are.
 - The repair stage runs a second round at the top every time, because the
   clk chain's scan output is held to the func period there (0.37 ns short);
   sign-off times it in shift, where it is met.
