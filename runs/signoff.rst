@@ -506,10 +506,16 @@ rows are removed after this run. Figures written by the run: setup slack
 
 Two top misses remain. The static drop now counts each lane's own power.
 Its average over the die is 4.30% against a worst of 4.42%, so the loss is
-between the five TopMetal2 taps and the grid rather than across the die:
-the worst segment of VDD is the 10 um TopMetal2 ring beside the south tap
-at 5W/6, with 65 mA. The ring and the straps that carry the taps' current
-must be widened, which is a new top build from its power grid. The slew
+between the five TopMetal2 taps and the grid rather than across the die.
+The worst VDD segment is the 10 um TopMetal2 ring beside the south tap at
+5W/6, with 65 mA, and that tap carries half of VDD while the one at W/2
+carries 0.7 mA. A look at the database of run 36 shows why: the top's
+TopMetal1 straps south of lane 3 run from the ring up to y = 34 um, and the
+lane begins at 49 um, so the ring under the lanes reaches the lanes' straps
+only through the ring's ends and the Metal1 rails (the EM check's worst
+item is a Metal1 rail at y = 34 um). The straps are to be joined to the
+lanes' own TopMetal1 across that gap, north and south, in a build from the
+power grid. The slew
 miss is on two address nets of the south map pair, each driven from 240 um
 away around bank 2, which the flow reads inside its limit at nominal RC.
 The levels item is the lane's mutant count.

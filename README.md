@@ -109,14 +109,16 @@ density at 1.25 times peak power, and the clock trunk's current density.
 
 ## Open
 
-- Static drop and current density at the top (runs 38 and its EM check).
+- Static drop and current density at the top (run 38 and its EM check).
   With each lane's 43.09 mW counted, the drop reads 4.42% on VDD against
   1.0%, and 615 supply items exceed the current limit at 1.25 times peak.
   The average drop is 4.30%, so the loss lies between the five TopMetal2
-  taps and the grid: the 10 µm ring carries 65 mA beside the tap at 5W/6,
-  which takes half of VDD, while the tap at W/2 takes under 1%. The ring
-  and the feed straps are to be widened and the W/2 tap's connection
-  traced, which is a new top build from its power grid.
+  taps and the grid. The top's TopMetal1 straps south of lane 3 stop at
+  y = 34 µm and the lane begins at 49 µm (likewise on the north side), so
+  the four taps along the lanes reach them only through the ring and the
+  Metal1 rails, and the tap at 5W/6 in the east strip carries half of VDD.
+  The straps are to be joined to the lanes' own TopMetal1 across that gap,
+  which is a new top build from its power grid.
 - Slew at four map SRAM address pins (`B_ADDR[0]` and `B_ADDR[4]` of banks
   2 and 3), 0.657 ns against 0.595 at the slow corner: each net is driven
   from 240 µm away around bank 2, and the flow reads it inside its limit at
