@@ -403,6 +403,16 @@ is in :doc:`placement`.
      - routing clean
      - main decks pass (10,115 cells, extra rules left out)
      - 183,180
+   * - 39
+     - 2026-12-24
+     - sign-off of run 36 again, with the pending rows of run 38's findings: SIGNOFF OPEN, every failure listed
+     - signoff run
+     - 0.181
+     - 0
+     - 0.098
+     - routing clean
+     - main decks pass
+     - 183,180
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

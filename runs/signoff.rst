@@ -523,3 +523,24 @@ The levels item is the lane's mutant count.
 The stricter antenna deck on run 36's GDS (``runs/reports/strict_antenna_run36.txt``)
 finds two gates over 200: 203.1 in the east strip and 200.4 inside lane 3,
 the lane gate of run 25 again.
+
+Top, full run with every miss listed (run 39)
+---------------------------------------------
+
+The same layout and command as run 38, after the stale rows were removed
+and the static drop was listed, took 36 minutes beside a CI run::
+
+    PASS  slack        60 of 60 items passed, 829 s
+    OPEN  electrical   25 of 28 items passed, 829 s
+    PASS  clocks       33 of 33 items passed, 1147 s
+    PASS  sdc          34 of 34 items passed, 1150 s
+    PASS  lvs          11 of 11 items passed, 1177 s
+    OPEN  ir           0 of 2 items passed, 1279 s
+    PASS  drc          3 of 3 items passed, 1781 s
+    OPEN  mutants      1 of 2 items passed, 1955 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN sondrio_ref (not signed off): 26 passed; open: mutants, ir, electrical, levels; not applicable: frozen, rebuilt, faults, record
+
+Its figures equal run 38's. Every failure of the top is on the pending
+list, with the static drop, the four SRAM address slews and the two mutant
+counts (the top's own and, through ``levels``, the lane's) still to close.

@@ -25,8 +25,8 @@ The design is **not signed off**. Both levels have full sign-off runs on
 their current layouts. The lane's run 30 (layout of run 24, flow of commit
 248fdb7) prints SIGNOFF OPEN with every check passed, DRC with all rules
 and LVS included, and only the mutant count open (25 of 30 against 26).
-The top's run 38 (layout of run 36, flow of commit a0701e3) prints SIGNOFF
-FAIL: timing in every mode and corner, the port budgets, the port skew,
+The top's run 39 (layout of run 36, flow of commit a0701e3) prints SIGNOFF
+OPEN: timing in every mode and corner, the port budgets, the port skew,
 fanout, LVS with the signed lanes, the DRC main decks (the top has over
 10,000 cells, so the extra rules are left out as at a release), the
 register comparison, equivalence and the gate-level runs all pass. Open at
@@ -39,8 +39,8 @@ that each row names; the layout picture is run 36's.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in all three modes at all corners (setup +0.497 ns, hold +0.103 ns); top (on the lane's Liberty): met in all three modes at all corners (setup +0.181 ns, hold +0.098 ns) | runs 30 and 38 |
-| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met in every mode, counted from the clock pins as the limits hold them (sdc 34 of 34) | run 38 |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in all three modes at all corners (setup +0.497 ns, hold +0.103 ns); top (on the lane's Liberty): met in all three modes at all corners (setup +0.181 ns, hold +0.098 ns) | runs 30 and 39 |
+| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met in every mode, counted from the clock pins as the limits hold them (sdc 34 of 34) | runs 38 and 39 |
 | flat timing across the lane boundary | met in all three modes at both corners: setup +0.181 ns and hold +0.332 ns slow, hold +0.098 ns fast; into the lanes setup +0.649 ns, hold +0.246 ns; hold inside the lanes +0.121 ns fast | `scripts/flat_timing.py` on runs 30 and 38 |
 | top tree balanced to the lanes' insertion | at the slow corner the top's registers arrive 2.76 to 3.27 ns (mean 3.10) and the lanes' 2.97 to 3.45 ns (mean 3.21); sign-off's port skew is met, the result registers' branch kept 0.35 ns early by design | `scripts/flat_timing.py` on runs 30 and 38 |
 | throughput, one pixel every two cycles at four channels | 0.5 results per cycle | bench run `workload` |
@@ -49,14 +49,14 @@ that each row names; the layout picture is run 36's.
 | 53% flat utilization, outline twice as wide as tall | 52.69% after routing; aspect ratio 2.000 on a 4,717.44 by 2,358.72 µm die | `scripts/check_targets.py` on runs 24 and 36 |
 | channels between lanes at most 40 µm | 37.8 µm | `scripts/check_targets.py` on run 36 |
 | lanes on Metal1 to Metal5 with their grid on Metal5 and TopMetal1; top on Metal1 to TopMetal1 with power on TopMetal1 and TopMetal2 | met at both levels | `scripts/check_targets.py` |
-| static IR drop within 2% at 1.25 times peak power (lane 0.6%, top 1.0% at peak) | lane passes its 0.6%; **top fails**: 4.42% on VDD and 3.72% on VSS at the peak workload against 1.0%, with the lanes' current counted (average 4.30%, so the loss lies in the feed from the five taps) | runs 30 and 38 |
+| static IR drop within 2% at 1.25 times peak power (lane 0.6%, top 1.0% at peak) | lane passes its 0.6%; **top fails**: 4.42% on VDD and 3.72% on VSS at the peak workload against 1.0%, with the lanes' current counted (average 4.30%, so the loss lies in the feed from the five taps) | runs 30 and 39 |
 | supply current density under 0.7 × 0.5 of the DC limit at 1.25 times peak | lane worst 0.788 of the limit; **top fails**: 615 items over, worst 2.35 times the limit, the tap at 5W/6 carrying half of VDD (1.46 times its limit); each tap listed | `scripts/check_em.py` on runs 30 and 38, `runs/reports/em_top_run38.txt` |
 | clock trunks at double width under the same limit | worst 0.442 of the limit; drawn 0.40 µm, the longest stretches on Metal3, not on Metal5 and TopMetal1 as planned | `scripts/check_trunk.py` on run 38 |
 | full scan, at most about 1,700 flip-flops a chain | 22 chains shift through the final netlists: 20 lane chains of 1,419 to 1,420, the top's clk chain of 1,280 and cfg_clk chain of 54 | `scripts/scan_shift.py` on runs 30 and 38 |
 | no control output unknown after reset | passes on the RTL and on both final netlists | `scripts/sim_four_state.py` on runs 30 and 38 |
 | memory BIST and JTAG shown on the final netlists | all bench runs, `mbist` and `jtag` among them, pass on each level's synthesized and final netlists from four starts (the top's with the lanes as RTL) | runs 30 and 38 (`gatesim`) |
 | DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the stricter antenna deck finds two gates at ratios of 203.1 and 200.4 against 200 in the top's GDS | runs 30 and 38, `runs/reports/strict_antenna_run36.txt` |
-| register comparison with the RTL | lane: every register proved but three, which 64 random runs of 20,000 cycles match; top: passes (6 of 6) | runs 30 and 38 |
+| register comparison with the RTL | lane: every register proved but three, which 64 random runs of 20,000 cycles match; top: passes (6 of 6) | runs 30 and 39 |
 | mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 25 of 30 at both levels against 26 | CI, runs 30 and 38 |
 
 ## What the project needs
