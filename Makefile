@@ -55,7 +55,8 @@ define run_views
 endef
 
 .PHONY: all handoff grid-top pins-top synth-lane floorplan-lane gpl-lane place-lane views-lane cts-lane grt-lane route-lane final-lane \
-        synth-top floorplan-top gpl-top place-top cts-top grt-top route-top final-top signoff clean-flow FORCE
+        synth-top floorplan-top gpl-top place-top cts-top grt-top route-top final-top signoff signoff-lane signoff-top \
+        clean-flow FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -81,10 +82,10 @@ grt-top: build/$(TOP)/5_1_grt.odb
 route-top: build/$(TOP)/5_2_route.odb
 final-top: build/$(TOP)/7_eco.gds
 
-# synthesis
+# synthesis, keyed on the RTL part of the design file alone, so a bench edit rebuilds nothing
 build/%/1_synth.hash: FORCE
-	@STAMP_VALUES="$(PERIOD_PS) $(BLACKBOXES_$*) $(KEEP_UNITS_$*)" $(STAMP) $@ $(DESIGN_$*) $(call files_of,$(DESIGN_$*)) \
-	  flow/common/synth.tcl
+	@STAMP_VALUES="$(PERIOD_PS) $(BLACKBOXES_$*) $(KEEP_UNITS_$*) $$(jq -cS '{top, files, inc}' $(DESIGN_$*))" \
+	  $(STAMP) $@ $(call files_of,$(DESIGN_$*)) flow/common/synth.tcl
 
 build/%/1_synth.v: build/%/1_synth.hash
 	@mkdir -p build/$*/logs
@@ -257,13 +258,20 @@ $(HANDOFF_DIR)/%/manifest.json: FORCE
 	  $(foreach mode,$(HANDOFF_MODES),--sdc flow/sdc/$*.$(mode).sdc)
 
 # sign-off of both levels from their GDS, then the own checks, ending with every verdict
+# the lane's run goes on while the top is built (make -j2), and the top's run reads the lane's report
 # the top's DRC decks take 7 to 17 GB each and run as many at once as the run has cores, so the top
-# runs on fewer cores than the lane
+# runs on fewer cores than the lane unless it runs alone
 TOP_SIGNOFF_CORES ?= 2
-signoff: build/$(LANE)/6_final.gds $(VIEWS_sondrio_ref) build/$(TOP)/7_eco.gds
+signoff-lane: build/$(LANE)/6_final.gds
 	@mkdir -p build/signoff
-	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) > build/signoff/$(LANE).log 2>&1; \
-	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1; \
+	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) > build/signoff/$(LANE).log 2>&1; echo $$? > build/signoff/$(LANE).status
+	@tail -1 build/signoff/$(LANE).log
+
+signoff-top: build/$(TOP)/7_eco.gds $(VIEWS_sondrio_ref) signoff-lane
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1; echo $$? > build/signoff/$(TOP).status
+	@tail -1 build/signoff/$(TOP).log
+
+signoff: signoff-lane signoff-top
 	scripts/own_checks.sh; status=$$?; \
 	echo "=== signoff"; grep -h "^SIGNOFF" build/signoff/$(LANE).log build/signoff/$(TOP).log; \
 	if grep -q "^SIGNOFF PASS" build/signoff/$(LANE).log && grep -q "^SIGNOFF PASS" build/signoff/$(TOP).log; then exit $$status; else exit 1; fi

@@ -25,11 +25,12 @@ file mkdir $view_dir
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 
-  # antenna areas of the ports, which the abstract leaves out
+  # antenna areas of the ports, which the abstract leaves out; the clock port counts too, as in
+  # the hand-off LEF, and only the supply nets are left out
   set connections [open $view_dir/port_pins.txt w]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
     foreach iterm [$net getITerms] {

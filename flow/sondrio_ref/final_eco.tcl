@@ -25,6 +25,15 @@ proc read_slow_extraction {name} {
 }
 read_slow_extraction before
 report_check_types -max_slew -max_capacitance -violators > $report_dir/7_eco.before.rpt
+# the stage's extraction and sign-off's differ a little (run 52 read a pin at 300.3 fF against 300 that
+# this stage read just under), so every pin over 95% of its limit counts as over
+set limit_share 0.95
+# every pin with a limit, worst first, with four digits, since two leave 3% of a 300 fF limit unread
+sta::set_cmd_unit_digits capacitance 4
+sta::set_cmd_unit_digits time 4
+report_check_types -max_slew -max_capacitance -max_count 1000000 > $report_dir/7_eco.margin.rpt
+sta::set_cmd_unit_digits capacitance 2
+sta::set_cmd_unit_digits time 2
 
 # the metal fill goes first, and the global router keeps the routed nets' guides
 foreach fill [$block getFills] {
@@ -33,11 +42,19 @@ foreach fill [$block getFills] {
 remove_fillers
 global_route -start_incremental
 
-# a buffer beside the driver of each net over its slew limit
+# a buffer beside the driver of each net over its slew or capacitance limit, with the margin above
+# rows of the report: pin, limit, value, slack
 set nets {}
-set report [open $report_dir/7_eco.before.rpt]
+set margin_pins 0
+set checked_pins 0
+set report [open $report_dir/7_eco.margin.rpt]
 foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit value slack]} {
+    incr checked_pins
+    if {$value <= $limit_share * $limit} {
+      continue
+    }
+    incr margin_pins
     set net [get_nets -of_objects [get_pins $pin_name]]
     if {[lsearch -exact $nets [get_full_name $net]] < 0} {
       lappend nets [get_full_name $net]
@@ -45,6 +62,9 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+if {$checked_pins == 0} {
+  error "final eco: no pin read from the slew and capacitance report"
+}
 set buffers 0
 foreach net_name $nets {
   set net [$block findNet $net_name]
@@ -56,7 +76,7 @@ foreach net_name $nets {
     }
   }
 }
-puts "final eco: $buffers buffers on [llength $nets] nets over their slew limit"
+puts "final eco: $buffers buffers on [llength $nets] nets over [expr {$limit_share * 100}]% of their slew or capacitance limit ($margin_pins of $checked_pins pins)"
 
 # a diode beside every gate that a lane output drives
 # hold repair put new cells on these nets after the diodes were placed, and the kit's stricter antenna
