@@ -56,7 +56,7 @@ endef
 
 .PHONY: all handoff grid-top pins-top synth-lane floorplan-lane gpl-lane place-lane views-lane cts-lane grt-lane route-lane final-lane \
         synth-top floorplan-top gpl-top place-top cts-top grt-top route-top final-top signoff signoff-lane signoff-top \
-        clean-flow FORCE
+        release clean-flow FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -262,9 +262,10 @@ $(HANDOFF_DIR)/%/manifest.json: FORCE
 # the top's DRC decks take 7 to 17 GB each and run as many at once as the run has cores, so the top
 # runs on fewer cores than the lane unless it runs alone
 TOP_SIGNOFF_CORES ?= 2
+LANE_SIGNOFF_CORES ?= $(NUM_THREADS)
 signoff-lane: build/$(LANE)/6_final.gds
 	@mkdir -p build/signoff
-	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) > build/signoff/$(LANE).log 2>&1; echo $$? > build/signoff/$(LANE).status
+	signoff run signoff/$(LANE).toml -j $(LANE_SIGNOFF_CORES) > build/signoff/$(LANE).log 2>&1; echo $$? > build/signoff/$(LANE).status
 	@tail -1 build/signoff/$(LANE).log
 
 signoff-top: build/$(TOP)/7_eco.gds $(VIEWS_sondrio_ref) signoff-lane
@@ -275,6 +276,15 @@ signoff: signoff-lane signoff-top
 	scripts/own_checks.sh; status=$$?; \
 	echo "=== signoff"; grep -h "^SIGNOFF" build/signoff/$(LANE).log build/signoff/$(TOP).log; \
 	if grep -q "^SIGNOFF PASS" build/signoff/$(LANE).log && grep -q "^SIGNOFF PASS" build/signoff/$(TOP).log; then exit $$status; else exit 1; fi
+
+# the release bars on the layouts that make signoff judged, each level in a folder of its own
+release:
+	@mkdir -p build/release
+	signoff run signoff/$(LANE).toml --release --out build/release/$(LANE) -j $(LANE_SIGNOFF_CORES) \
+	  > build/release/$(LANE).log 2>&1; tail -1 build/release/$(LANE).log
+	signoff run signoff/$(TOP).toml --release --out build/release/$(TOP) -j $(TOP_SIGNOFF_CORES) \
+	  > build/release/$(TOP).log 2>&1; tail -1 build/release/$(TOP).log
+	grep -q "^SIGNOFF PASS" build/release/$(LANE).log && grep -q "^SIGNOFF PASS" build/release/$(TOP).log
 
 clean-flow:
 	rm -rf build/$(LANE) build/$(TOP)

@@ -318,7 +318,8 @@ Lane ports
 ----------
 
 The lane ``sondrio_lane`` is tested where it stands, as ``dut.u_lane0`` of
-the top-level testbench.
+the top-level testbench, and alone at its ports by the lane testbench
+``lane_tb``.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ timing and the scale map of the specification in plain integer Python. The
 case generator (``model/gen_cases.py``) runs it on fixed-seed traffic and
 writes the expected results into ``tests/cases/``, in the record format of
 the specification's section Test cases. The lane is checked where it stands,
-as ``dut.u_lane0``.
+as ``dut.u_lane0``, and at its own ports by the lane testbench ``lane_tb``.
 
 Reference model
 ---------------
@@ -252,25 +252,31 @@ The top's draw of control logic catches 19 of 20. Its survivor inverts bit
 visits the 512 words in another order, but still reads each word exactly 256
 slots after writing it, so no result changes.
 
-The mutant check of the lane catches 25 of its 30 drawn mutants. A mutant
-is placed in the module, so all four lanes carry it. The half-count pixels of
-run ``table`` catch a carry of the divide's compressor tree stuck at 1,
-which no other run reaches. The five survivors change nothing at the
-ports of the top that a run can show.
+The mutant check of the lane catches 28 of its 30 drawn mutants with the
+lane testbench, and 25 with the top-level testbench alone, which is the
+figure that binds at a release. A mutant is placed in the module, so all
+four lanes carry it. The half-count pixels of run ``table`` catch a carry of
+the divide's compressor tree stuck at 1, which no other run reaches. Three
+mutants are seen only by the lane testbench, because the top's ports cannot
+show them. Bit 11 of the lane input register's column and bit 5 of one tag
+store stage's column, inverted, send the request and the map write of every
+lane to the same other column, so the top's map entries are only exchanged
+between columns, while at the lane's ports ``scale_req_column`` and
+``out_column`` differ from the vector's column. The lane memory-test
+engine's done set whenever the mode bit is low raises ``bist_done`` after
+reset, which ``MBIST_STATUS`` hides because its done is the AND of the five
+engines' done. The two survivors change nothing at the lane's ports that a
+run can show.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - why no run sees it
-   * - bit 11 of the lane input register's column, or bit 5 of one tag store stage's column, inverted
-     - the request and the map write of every lane take the same other column, so the map entries are only exchanged between columns, and nothing else addresses the map
    * - one stage of the ring's slot-rate delay line of ``SCALE_SHIFT`` skipped
      - a pixel finishes with the ``k`` of the next slot of its lane, eight cycles later, which differs from its own only when ``SCALE_SHIFT`` is written while the pixel is in flight, and the result is then undefined (section Settings in flight)
    * - bit 1 of the ring's entry skew inverted in every cycle that holds it
      - the skew is compared only in even cycles after a slot, and a slot comes exactly every eight cycles, so the flips have cancelled wherever it is used
-   * - the lane memory-test engine's done set whenever the mode bit is low
-     - done of ``MBIST_STATUS`` is the AND of the five engines' done. The lane and map engines start on the same start edge and end in the same cycle. The lane engines take the mode bit one cycle sooner than the map engine, so only a mode bit that falls in the last cycle of a test leaves the map engine done and the lane engines stopped short, and no other sequence of ``MBIST_CTRL`` writes or resets does. The specification gives neither that cycle nor the outcome there. The stuck bits of run ``mbist`` change fail bits, not done
 
 The lane's draw of control logic catches 19 of 20. The stuck bits on port B
 of a lane macro and on port A of every macro catch two faults of the port
@@ -284,6 +290,58 @@ the mutant, and no operation changes.
 The saturation of ``MAR`` at 4,095 is not reached by any input, because an
 absolute residual never exceeds 16 × 4,095. ``test_mode`` is held at 0 in
 every run, so the reset synchronizers' bypass is not simulated.
+
+Lane testbench
+--------------
+
+``lane_tb`` (``tb/lane_tb.sv``) instantiates ``sondrio_lane`` as ``dut`` and
+touches only its ports. It is an ``[[extra_bench]]`` of
+``signoff/sondrio_lane.toml``, so it counts for the lane's coverage and
+mutant checks. The deal register presents the vector of stream cycle *t* on
+the ``pix_`` ports in cycle *t* + 2 (section Slots, pipeline and latency of
+the specification), so the lane's offsets are those of the top less two.
+The testbench gives the lane a slot every eighth cycle from the first valid
+vector after reset, valid or not, and drives random values on the ``pix_``
+ports outside the slot cycle. A map model answers each request with its
+column's entry and takes every ``out_scale_write``. The weight table keeps
+its reset values, ``ctl_scale_*`` are held at legal values and ``scan_en``
+is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at the lane's ports
+     - cycle, for a vector on the ``pix_`` ports in cycle *p*
+   * - ``scale_req_valid`` and ``scale_req_column``
+     - *p* + 2,040
+   * - ``scale_rsp_data`` driven by the map model
+     - *p* + 2,044
+   * - ``out_valid``, ``out_column`` and the other ``out_`` ports
+     - *p* + 2,100
+
+Every run checks, from the third cycle of reset on, that each valid vector
+gives exactly one request and one result in those cycles with its column, that
+no pulse comes in any other cycle, that ``out_scale_write`` follows the tag
+table and a tag of 3 writes ``SCALE_INIT << k``, that the ``out_`` ports are
+zero while ``out_valid`` is low, that ``bist_done`` stays low until a memory
+test is started, and that ``bist_fail`` stays 0. The three runs take about
+0.1 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+   * - ``test=stream,seed=1``
+     - 321 vectors in consecutive slots over random columns, at the reset values of the registers
+     - the checks above
+   * - ``test=stream,seed=2,gaps=40,columns=64,settings``
+     - 321 vectors with random gaps of whole slots over 64 recurring columns, with ``SCALE_SHIFT`` 4, ``SCALE_INIT`` 2,000 and ``SCALE_MIN`` 5
+     - the checks above, with map entries read back after their writes
+   * - ``test=mbist``
+     - a short stream, the memory test (``bist_mode`` high, then a rising edge of ``bist_start``) with slots still dealt, ``bist_mode`` cleared, then a second short stream
+     - ``bist_done`` set no sooner than 20 × 512 cycles after the start edge and at most 16 later, with ``bist_fail`` 0, and held through the rest of the run
 
 Model tests
 -----------

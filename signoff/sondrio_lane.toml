@@ -94,3 +94,9 @@ reason = "synthesis merges the words of these register arrays into wider memory 
 
 [power]
 workload = "test=workload,case=workload.txt"
+
+# the lane alone at its own ports, with a scale map model in place of the top
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/lane_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=stream +seed=2 +gaps=40 +columns=64 +settings", "+test=mbist"]

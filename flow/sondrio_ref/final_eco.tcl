@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
-set final_eco_buffer sg13g2_buf_4
+set final_eco_buffer sg13g2_buf_2
 set diode_reach 10.0
 
 # sign-off's slow extraction
@@ -28,12 +28,10 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/7_eco.bef
 # the stage's extraction and sign-off's differ a little (run 52 read a pin at 300.3 fF against 300 that
 # this stage read just under), so every pin over 95% of its limit counts as over
 set limit_share 0.95
-# every pin with a limit, worst first, with four digits, since two leave 3% of a 300 fF limit unread
-sta::set_cmd_unit_digits capacitance 4
-sta::set_cmd_unit_digits time 4
+# every pin with a limit, in fF and ps, since two digits of pF leave 3% of a 300 fF limit unread
+set_cmd_units -capacitance fF -time ps
 report_check_types -max_slew -max_capacitance -max_count 1000000 > $report_dir/7_eco.margin.rpt
-sta::set_cmd_unit_digits capacitance 2
-sta::set_cmd_unit_digits time 2
+set_cmd_units -capacitance pF -time ns
 
 # the metal fill goes first, and the global router keeps the routed nets' guides
 foreach fill [$block getFills] {
@@ -49,32 +47,55 @@ set margin_pins 0
 set checked_pins 0
 set report [open $report_dir/7_eco.margin.rpt]
 foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit value slack]} {
-    incr checked_pins
-    if {$value <= $limit_share * $limit} {
-      continue
-    }
-    incr margin_pins
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    if {[lsearch -exact $nets [get_full_name $net]] < 0} {
-      lappend nets [get_full_name $net]
-    }
+  if {![regexp {\((MET|VIOLATED)\)$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) } $line -> pin_name limit value slack]} {
+    error "final eco: unread line of the slew and capacitance report: $line"
+  }
+  incr checked_pins
+  if {$value <= $limit_share * $limit} {
+    continue
+  }
+  incr margin_pins
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  if {[lsearch -exact $nets [get_full_name $net]] < 0} {
+    lappend nets [get_full_name $net]
   }
 }
 close $report
 if {$checked_pins == 0} {
   error "final eco: no pin read from the slew and capacitance report"
 }
+# the buffer goes halfway between the driver and the loads' centre, so each half of the wire keeps
+# about the delay it had; beside the driver, a strong buffer sped up a map address net and left
+# 0.011 ns of hold at the macro, whose hold time is 0.29 ns (0.047 ns halfway with sg13g2_buf_4)
+set microns [expr {2.0 * [$block getDbUnitsPerMicron]}]
 set buffers 0
 foreach net_name $nets {
   set net [$block findNet $net_name]
+  set loads 0
+  set load_x 0
+  set load_y 0
   foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
     if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $final_eco_buffer -net [get_nets $net_name] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name final_eco_buffer_[incr buffers]
+      set driver_x $x
+      set driver_y $y
+    } else {
+      incr loads
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
     }
   }
+  if {$loads == 0 || ![info exists driver_x]} {
+    error "final eco: net $net_name has no driver or no load among the cells"
+  }
+  set x [expr {($driver_x + $load_x / double($loads)) / $microns}]
+  set y [expr {($driver_y + $load_y / double($loads)) / $microns}]
+  unset driver_x driver_y
+  insert_buffer -buffer_cell $final_eco_buffer -net [get_nets $net_name] -location [list $x $y] \
+    -buffer_name final_eco_buffer_[incr buffers]
 }
 puts "final eco: $buffers buffers on [llength $nets] nets over [expr {$limit_share * 100}]% of their slew or capacitance limit ($margin_pins of $checked_pins pins)"
 
