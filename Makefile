@@ -259,6 +259,7 @@ $(HANDOFF_DIR)/%/manifest.json: FORCE
 
 # sign-off of both levels from their GDS, then the own checks, ending with every verdict
 # the lane's run goes on while the top is built (make -j2), and the top's run reads the lane's report
+# and all three of the lane's timing views
 # the top's DRC decks take 7 to 17 GB each and run as many at once as the run has cores, so the top
 # runs on fewer cores than the lane unless it runs alone
 TOP_SIGNOFF_CORES ?= 2
@@ -268,7 +269,7 @@ signoff-lane: build/$(LANE)/6_final.gds
 	signoff run signoff/$(LANE).toml -j $(LANE_SIGNOFF_CORES) > build/signoff/$(LANE).log 2>&1; echo $$? > build/signoff/$(LANE).status
 	@tail -1 build/signoff/$(LANE).log
 
-signoff-top: build/$(TOP)/7_eco.gds $(VIEWS_sondrio_ref) signoff-lane
+signoff-top: build/$(TOP)/7_eco.gds $(VIEWS_sondrio_ref) $(LANE_VIEWS)/$(LANE)_typ.lib signoff-lane
 	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_CORES) > build/signoff/$(TOP).log 2>&1; echo $$? > build/signoff/$(TOP).status
 	@tail -1 build/signoff/$(TOP).log
 
