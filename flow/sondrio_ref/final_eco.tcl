@@ -178,6 +178,70 @@ while {[check_antennas] > 0 && $round < 4} {
 }
 check_antennas -report_file $report_dir/7_eco.antenna.rpt
 
+# a diode beside each gate that the rounds left over its ratio
+# repair_antennas put its diodes on another stretch of such a net, up to 35 um from the gate (run 57),
+# where they did not lower the gate's ratio
+set violations {}
+set report [open $report_dir/7_eco.antenna.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    set pin_name ""
+  } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+  } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+    if {[lsearch -exact $violations [list $net_name $inst_name]] < 0} {
+      lappend violations [list $net_name $inst_name]
+    }
+  }
+}
+close $report
+if {[llength $violations] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set gate_diodes {}
+  foreach violation $violations {
+    lassign $violation net_name inst_name
+    set gate [$block findInst [string map {\\ ""} $inst_name]]
+    if {$gate eq "NULL"} {
+      set gate [$block findInst $inst_name]
+    }
+    if {$gate eq "NULL"} {
+      error "final eco: antenna report names $inst_name, which the block does not hold"
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set diode [odb::dbInst_create $block $diode_master final_eco_gate_diode_[incr diodes]]
+    [$diode findITerm A] connect [$block findNet $net_name]
+    $diode setLocation $gate_x $gate_y
+    $diode setPlacementStatus PLACED
+    lappend gate_diodes $diode
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gate_diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach violation $violations {
+    set net [$block findNet [lindex $violation 0]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  detailed_route -output_drc $report_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  puts "final eco: [llength $violations] diodes beside gates left over the antenna ratio"
+  check_antennas -report_file $report_dir/7_eco.antenna.rpt
+}
+if {[check_antennas] > 0} {
+  error "final eco: nets over the antenna ratio remain, see $report_dir/7_eco.antenna.rpt"
+}
+
 # fill again, as the final stage does
 set fill_rules $build_dir/fill.json
 density_fill -rules $fill_rules
