@@ -123,3 +123,18 @@ the flow, not in the limits.
      - moderate
      - The GDS stage keys on the content of its inputs and writes one fixed date into every record, so the same layout streams to the same bytes.
      - run 40 (the lane streamed again from a new stamp gives the signed file, SHA-256 7e6e1b60...)
+   * - C5
+     - Stage ``7_eco`` held no margin against sign-off's extraction. It read a map address driver at 299.88 fF on its own slow extraction, and sign-off read 300.3 fF against 300 (run 52). A strong buffer beside such a driver then left 0.011 ns of hold at the map macros, whose hold time is 0.29 ns (run 55).
+     - moderate
+     - The stage treats every pin over 95% of its slew or capacitance limit as over, reads the report in fF and ps, and places an ``sg13g2_buf_2`` halfway between the driver and its loads.
+     - run 55 on the layout of run 50; the build of record, run 57
+   * - C6
+     - Three lane mutants (a column bit inverted before the map in two places, and the lane engine's done set while the mode bit is low) changed the lane's ports but nothing at the top's ports, because the top's map entries are only exchanged between columns and ``MBIST_STATUS`` ANDs the five engines' done. The lane was never checked at its own ports, so its mutant count stayed at 25 of 30 against 26 (runs 26 and 51).
+     - moderate
+     - The lane testbench ``lane_tb`` drives the lane at its own ports and checks the request and result cycles, their columns and ``bist_done``. It counts for the lane's coverage and mutants, though not at a release, where the top-level testbench alone binds.
+     - run 56 (28 of 30); run 57
+   * - C7
+     - A clean checkout built no typical view of the lane, because the top's build needs only the slow and fast ones while the top's sign-off reads all three, and the synthesis stamp hashed the whole design file, so a testbench edit there rebuilt both levels.
+     - minor
+     - ``make signoff`` builds the typical view before the top's sign-off, and the synthesis stamp takes only the top, files and include paths of the design file.
+     - run 57 (a clean checkout in a new, empty build folder)

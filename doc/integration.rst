@@ -12,14 +12,16 @@ function and registers are defined in the specification and the interface
 document.
 
 Each figure below names the run of the runs table that produced it. The
-top level's layout is that of run 50: run 46 (flow of commit 9803517, built
-from the placement of run 45 on the lane views of run 40) with the top-only
-repair stage ``7_eco`` on its filled database. Run 52 is its sign-off, and
-run 47 the sign-off of run 46 before that stage. The lanes' layout is that
-of run 24 (commit 248fdb7), signed off in run 51 with the fault-injection
-testbench (run 30 before it). Figures that only the layout of run 46 gave
-still name run 46 or 47; the project's own checks that a figure names ran on
-runs 51 and 52 unless it names runs 38 and 30.
+layouts of record are those of runs 57 and 58, built from a clean checkout.
+The lane's (run 57) is byte for byte the layout of run 24 (commit 248fdb7),
+and its GDS the file of run 40. The top level's build repeated run 46
+(flow of commit 9803517, from the placement of run 45) up to its filled
+layout, and its last repair stage ``7_eco`` ran at commit fc52032 (run 58).
+Run 57 signs the lane off and run 58 the top level, each with SIGNOFF PASS.
+Figures that only an earlier run gave still name that run (46 or 47 for
+the top level's placement and grid, 50 and 52 for the stage before its
+last change); the project's own checks that a figure names ran on runs 57
+and 58 unless it names an earlier run.
 
 Outline and origin
 ------------------
@@ -89,12 +91,12 @@ level's last stage is ``7_eco``.
      - sign-off
      - GDS SHA-256
    * - ``sondrio_ref``
-     - run 50
-     - run 52
-     - 659d5187eb3198426f0499ef6b031372975b45546848ad8d36c258c5862802f2
+     - run 58
+     - run 58
+     - 365d4179ae13418305c43a2bc2f83ef35bb6f7de3a65b6a579de5756ce741c8f
    * - ``sondrio_lane``
-     - run 24, streamed again in run 40
-     - run 51
+     - run 24, streamed again in runs 40 and 57
+     - run 57
      - 7e6e1b607c1aa268ed5fca5ae9d5dd07ecbd8fe3587d11d7bbe3d18d67f789e5
 
 Pins
@@ -219,9 +221,9 @@ common ground. Timing is signed off at 1.08 V (slow, 125 °C), 1.20 V
 
 Peak power is that of the testbench run ``workload`` (all four lanes on a
 dense-array swath with random die noise, one vector every two cycles),
-189.35 mW at 1.20 V in run 47. Of this, each lane contributes the 43.09 mW
-of its own sign-off (run 30), 172.4 mW in all, and the top level's cells and
-map SRAMs 17.0 mW. Each rail therefore carries 157.8 mA at peak power and
+189.33 mW at 1.20 V in run 58. Of this, each lane contributes the 43.09 mW
+of its own sign-off (runs 30 and 57), 172.4 mW in all, and the top level's
+cells and map SRAMs 17.0 mW. Each rail therefore carries 157.8 mA at peak power and
 197.2 mA at 1.25 times peak power. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
@@ -940,25 +942,24 @@ are undefined. The test leaves its own data in the map, so the next swath
 must begin with first-line vectors, as after reset.
 
 The testbench runs ``mbist`` and ``jtag`` pass on the final netlists of both
-levels from four starts (runs 52 and 51). They run the test through the TAP,
+levels from four starts (runs 58 and 57). They run the test through the TAP,
 again after ``trst_n`` alone, then apply ``rst_n`` alone, and read
 ``IDCODE``, Capture-IR, ``BYPASS`` and an unlisted instruction. The
 four-state simulation of the final netlists reads ``IDCODE`` 0x15D0F001 and
-``MBIST_STATUS`` 0 after reset (own checks of runs 51 and 52). The
+``MBIST_STATUS`` 0 after reset (own checks of runs 57 and 58). The
 testbench's macro model wraps the kit's and can hold a read data bit of a
 chosen macro stuck. Run ``mbist`` then reads ``MBIST_STATUS`` 0x00007 with a
 lane 0 tile-buffer macro stuck, 0x10003 with map bank 2 stuck and 0x3FFFF
 with every macro stuck, and 0x00001 after each fault is released, on the
-RTL and on both levels' final netlists (runs 48, 51 and 52).
+RTL and on both levels' final netlists (runs 48, 51, 52, 57 and 58).
 
 Not signed off
 --------------
 
-The lane's sign-off (run 51) ends SIGNOFF OPEN on its mutant count alone.
-The top level's (run 52) ended SIGNOFF FAIL on the pending row of the static
-drop, which no longer fails and has been removed (run 53 reads ``ir`` as
-passed with the current list). What stays open is listed below and in
-``signoff/pending``.
+Both levels print SIGNOFF PASS (runs 57 and 58), and the pending list is
+empty. The release bars are not all met. A release counts only the mutants
+of the design's own testbench, which for the lane is the top-level
+testbench, so the lane's release run ends SIGNOFF FAIL on that bar alone.
 
 .. list-table::
    :header-rows: 1
@@ -968,27 +969,27 @@ passed with the current list). What stays open is listed below and in
      - limit
      - run
      - state
-   * - capacitance at the slow corner, every mode
-     - 300.3 fF on ``place2368/X``
-     - 300 fF
-     - 52
-     - an ``sg13g2_buf_1`` left by the design repair drives 420 µm to a map pin-group buffer; stage ``7_eco`` read it just under the limit on its own slow extraction and is to hold a 5% margin
-   * - mutants caught, lane
+   * - lane mutants caught by the top-level testbench, at a release
      - 25 of 30
      - 26
-     - 51
-     - no input that the interface allows shows the five survivors, for the reasons in ``signoff/pending``. The top level's check of the levels stays open on it
-   * - stricter antenna deck on the GDS of run 50
+     - 57 (``--release``)
+     - the lane testbench catches 28 of 30 at the lane's own ports and counts outside a release
+   * - hold at the fast corner, top level
+     - +0.028 ns
+     - 0
+     - 58
+     - met; the map address path of ``place2380`` through the buffer of ``7_eco``
+   * - stricter antenna deck on the GDS of run 58
      - one gate inside lane 3 at 200.4
      - 200 (220 may stand)
-     - 50
+     - 58
      - sign-off's antenna check passes both levels
    * - the kit's extra DRC rules at the top level
      - not run
      -
-     - 52
-     - left out for a design over 10,000 cells. The lane passes all rules (run 51)
+     - 58
+     - left out for a design over 10,000 cells, as at a release. The lane passes all rules (run 57)
 
-The top level's mutants pass at 27 of 30 (run 52). Slew at every map macro
-input stays under 0.565 ns on the flow's extraction (0.409 ns worst, run
-50).
+The top level's mutants pass at 27 of 30 (run 58). Slew at every map macro
+input stays under 0.565 ns on the flow's extraction (0.411 ns worst, run
+58, ``runs/reports/map_pins_run58.txt``) and reads 0.427 ns at sign-off.

@@ -563,6 +563,46 @@ is in :doc:`placement`.
      - unchanged
      - not run
      - unchanged
+   * - 55
+     - 2026-12-25
+     - top ``7_eco`` tried four times in scratch folders on the filled top of run 50: pins over 95% of their limit buffered, beside the driver (55a) and halfway along the wire (55b to 55d) (``runs/final_eco.rst``)
+     - ECO on the filled top
+     - +0.442
+     - 0
+     - +0.044 (55c, 55d; 0.011 in 55a)
+     - routing clean
+     - not run
+     - not read
+   * - 56
+     - 2026-12-25
+     - lane ``--only design,bench,coverage,mutants`` with the lane testbench ``lane_tb`` as an extra bench: mutants 28 of 30 (25 by the top-level testbench alone) (``runs/reports/lane_bench_run56.txt``)
+     - signoff run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
+   * - 57
+     - 2026-12-25
+     - both levels from a clean checkout, ``make -j2 signoff`` at commit d8f0c1e: lane SIGNOFF PASS (mutants 28 of 30 with ``lane_tb``, DRC with all rules), its GDS the one of run 40; top rebuilt to ``7_eco``, its sign-off stopped after failing on one antenna net (433.1 against 200) and a stale pending row; lane ``--release`` SIGNOFF FAIL on the mutant bar alone (25 of 30 by the top-level testbench) (``runs/signoff.rst``)
+     - signoff run
+     - lane +0.497, top +0.442 on the flow's extraction
+     - 0
+     - lane +0.103
+     - routing clean
+     - lane 0 (all rules)
+     - lane 761,357
+   * - 58
+     - 2026-12-25
+     - top's ``7_eco`` again with a diode at each gate left over its antenna ratio, commit fc52032, ``make -o signoff-lane signoff`` in the checkout of run 57: top SIGNOFF PASS, then the own checks (``runs/signoff.rst``)
+     - signoff run
+     - +0.323
+     - 0
+     - +0.028
+     - routing clean
+     - main decks pass (10,089 cells)
+     - 181,032
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

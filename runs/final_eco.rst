@@ -58,3 +58,61 @@ as the repair stage does, and destroys only the wires.
 
 The worst map macro pin of run 50 reads 0.409 ns on the flow's extraction
 (``runs/reports/map_pins_runs46_50.txt``). Run 52 is the sign-off of run 50.
+
+Margin against sign-off's extraction, run 55
+--------------------------------------------
+
+Sign-off of run 50 (run 52) read one more pin over its limit::
+
+    place2368/X    capacitance 300.3 fF against 300 fF, slow corner, every mode
+
+Stage ``7_eco`` had read the same pin at 299.88 fF on its own slow
+extraction, so the stage picked no net that was not already over. It now
+lists every pin with a slew or capacitance limit, in fF and ps (two digits
+of pF hide 3% of a 300 fF limit), and treats each pin over 95% of its limit
+as over. A row of that report that does not parse stops the stage.
+
+Run 55 tried the change four times on the filled top of run 50, in scratch
+folders, each choosing the same five pins (two slew pins of the net of run
+47, and the map address drivers ``place2368``, ``place2375`` and
+``place2380`` at 299.88, 293.13 and 292.13 fF). The first try put an
+``sg13g2_buf_4`` beside each driver, as before. That sped up the map address
+nets enough to leave 0.011 ns of hold at the map macros' ``B_ADDR`` pins,
+whose hold time is 0.29 ns at the fast corner. The buffer now goes halfway
+between the driver and the centre of the loads, so each half of the wire
+keeps about its old delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - buffer and place
+     - pins picked
+     - setup / hold on the flow's extraction (ns)
+     - slew and capacitance misses on the slow extraction after
+   * - 55a
+     - ``sg13g2_buf_4`` beside the driver
+     - 5
+     - +0.445 / +0.011
+     - not read (the stage stopped at its picture, on an edit made while it ran)
+   * - 55b
+     - ``sg13g2_buf_4`` halfway
+     - 5
+     - +0.442 / +0.047
+     - 0
+   * - 55c
+     - ``sg13g2_buf_2`` halfway
+     - 5
+     - +0.442 / +0.044
+     - 0
+   * - 55d
+     - as 55c, report read in fF and ps
+     - 5
+     - +0.442 / +0.044
+     - 0
+
+The worst hold path of 55c and 55d is the map address path
+``u_merge_out.write_column[2]`` to ``B_ADDR[1]`` of banks 0 and 1, through
+``place2380``, the new buffer and the pin-group buffer. The build of record
+(run 57) runs the stage as in 55d on its own layout; run 55 was not signed
+off.

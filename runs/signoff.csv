@@ -17,18 +17,18 @@ sondrio_lane,wire_length_um,1.92868e+06
 sondrio_ref,bench_latency_cycles,2104
 sondrio_ref,bench_mac_channels,4
 sondrio_ref,bench_throughput_ppc,0.5
-sondrio_ref,cell_area_um2,180961
+sondrio_ref,cell_area_um2,181032
 sondrio_ref,core_area_um2,1.07028e+07
 sondrio_ref,die_area_um2,1.11271e+07
 sondrio_ref,excepted_endpoints,1808
 sondrio_ref,exceptions,46
-sondrio_ref,hold_slack_ns,0.098615
+sondrio_ref,hold_slack_ns,0.027756
 sondrio_ref,latency_at_channels,1052
 sondrio_ref,max_delays_ns,8.474
 sondrio_ref,period_ns,8.474
-sondrio_ref,power_mw,189.361
-sondrio_ref,setup_slack_ns,0.31435
+sondrio_ref,power_mw,189.329
+sondrio_ref,setup_slack_ns,0.322746
 sondrio_ref,synth_cells,3962
 sondrio_ref,throughput_at_channels,1
 sondrio_ref,timed_endpoints,14437
-sondrio_ref,wire_length_um,1.60801e+06
+sondrio_ref,wire_length_um,1.60535e+06

@@ -644,3 +644,114 @@ through 22 chains, the four-state runs, latency 2,104 cycles, targets
 (52.67% flat, aspect 2.000, channels 37.8 µm), flat timing in every mode and
 corner (hold +0.099 ns fast), current density (top 0.752, lane 0.788, no tap
 over 0.60 of its limit) and the trunk (0.442).
+
+Both levels from a clean checkout (run 57)
+------------------------------------------
+
+A new clone of commit fddae2a, with ``build/`` linked to a new, empty folder,
+started ``make -j2 signoff`` at 03:18. It was stopped once while the lane's
+repair stage ran and restarted as a build of both levels, and at 04:37 that
+build, now at commit d8f0c1e, handed over to ``make -j2 signoff``. Between
+these commits only the testbench, the sign-off configuration, ``7_eco`` and
+the Makefile changed, and every stage stamp of the lane read the same. The
+lane's stages gave the signed layout again: the GDS has the SHA-256 of run
+40 (7e6e1b60...), and the netlist and placement match the cache build byte
+for byte. The first clean checkout also showed that no target built the
+lane's typical view, which the top's sign-off reads (commit d8f0c1e).
+
+The lane's sign-off ran while the top was built, at ``-j 6``, for 91
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 1208 s
+    PASS  drc          3 of 3 items passed, 5598 s
+    SIGNOFF PASS sondrio_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+With ``lane_tb`` the mutant check catches 28 of 30 (93.3%), and 25 by the
+top-level testbench alone. Setup +0.497 ns, hold +0.103 ns, drop 0.13% and
+43.09 mW equal run 51's.
+
+The top's build repeated run 46 up to the filled layout (setup +0.537 ns,
+hold +0.124 ns on the flow's extraction), and ``7_eco`` chose the five pins
+of run 55. The stage then rerouted every signal wire from the kept guides,
+and this time the router left net ``net5925`` (an ``sg13g2_buf_8`` in the
+west strip driving two input registers 575 µm apart) with a Metal2 run whose
+ratio at the D pin of ``u_stream_in.pix_sample[217]`` is 433.1 against 200.
+Four antenna rounds each put one more diode on the net, all 20 to 35 µm
+north of the gate on another stretch of the wire, and none changed the
+ratio. The stage went on without an error. The top's sign-off found it
+within four minutes, and the capacitance row of run 52 had nothing left to
+fail under::
+
+    FAIL  antenna      0 of 1 items passed, 250 s
+            fail nets: 1 nets break an antenna rule: net5925 on Metal2 at u_stream_in.pix_sample[217]$_DFF_P_/D (ratio 433.13, at most 200.00)
+    FAIL  electrical   28 of 29 items passed, 566 s
+            fail pending/*: nothing fails under the pending row sondrio_ref:electrical: remove the row
+    PASS  slack        60 of 60 items passed, 566 s
+
+Slack, power, LVS, routing, placement, grid, macros and the testbench had
+passed when the run was stopped at 06:27 to rebuild the top's last stage. The
+stricter antenna reading of this GDS shows the same gate at 434.1
+(``runs/reports/strict_antenna_run57.txt``). The lane's release run
+(``signoff run --release``, 38 minutes at ``-j 3``) passes every check but
+the mutant bar, which at a release counts the top-level testbench alone::
+
+    FAIL  mutants      1 of 2 items passed, 1427 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL sondrio_lane (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+
+Top, the last stage mended (run 58)
+-----------------------------------
+
+``7_eco`` now reads its antenna report after the repair rounds, puts a
+diode at the cell of each gate still over its ratio, legalises only the new
+cells, reroutes those nets and stops if any net stays over. At commit
+fc52032, which also removes the capacitance row, ``make -o signoff-lane
+signoff`` in the checkout of run 57 found every stamp up to ``6_final``
+unchanged, ran the stage again (20 minutes; the same five pins and 57 lane
+diodes, then one gate diode, and no net over the ratio), streamed the GDS
+and signed the top off at ``-j 4`` in 21 minutes::
+
+    PASS  antenna      1 of 1 items passed, 191 s
+    PASS  electrical   28 of 28 items passed, 586 s
+    PASS  slack        60 of 60 items passed, 586 s
+    PASS  drc          3 of 3 items passed, 1201 s
+    PASS  mutants      2 of 2 items passed, 1251 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS sondrio_ref: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 52 (layout of run 50)
+     - run 58
+   * - setup slack (ns)
+     - +0.314
+     - +0.323
+   * - hold slack (ns)
+     - +0.099
+     - +0.028
+   * - worst capacitance (fF, limit 300)
+     - 300.3
+     - 287.6 (``place2359/X``)
+   * - power (mW)
+     - 189.36
+     - 189.33
+   * - static drop, VDD
+     - 0.65%
+     - 0.65%
+   * - cells, cell area (µm²)
+     - 10,077, 180,961
+     - 10,089, 181,032
+   * - mutants
+     - 27 of 30
+     - 27 of 30
+
+The hold figure fell because the buffer halfway along the map address net
+of ``place2380`` shortens that path: the worst hold path now runs from
+``u_merge_out.write_column[2]`` to ``B_ADDR[1]`` of map bank 0, at the fast
+corner in ``func`` and ``shift`` (0.044 ns on the flow's extraction). The
+stricter antenna reading of this GDS finds only the lane 3 input gate at
+200.4 (``runs/reports/strict_antenna_run58.txt``). The DRC ran the main
+decks; the extra rules are left out over 10,000 cells.
