@@ -603,6 +603,26 @@ is in :doc:`placement`.
      - routing clean
      - main decks pass (10,089 cells)
      - 181,032
+   * - 59
+     - 2026-12-25
+     - ``make handoff`` at commit fc52032 in the checkout of runs 57 and 58: HANDOFF PASS, 13 views each, the top's manifest naming sign-off verdict PASS (``runs/reports/handoff_run59.txt``)
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
+   * - 60
+     - 2026-12-25
+     - top ``signoff run --release`` at commit fc52032 on the layout of run 58: SIGNOFF PASS (the lane's release run is in run 57) (``runs/signoff.rst``)
+     - signoff run
+     - +0.323
+     - 0
+     - +0.028
+     - unchanged
+     - main decks pass
+     - unchanged
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

@@ -755,3 +755,25 @@ corner in ``func`` and ``shift`` (0.044 ns on the flow's extraction). The
 stricter antenna reading of this GDS finds only the lane 3 input gate at
 200.4 (``runs/reports/strict_antenna_run58.txt``). The DRC ran the main
 decks; the extra rules are left out over 10,000 cells.
+
+Release bars (runs 57 and 60)
+-----------------------------
+
+``signoff run --release`` on each level, each into a folder of its own
+(``build/release/LEVEL``), on the layouts that runs 57 and 58 signed off.
+The lane's ran at commit d8f0c1e during run 57 and the top's at fc52032
+after run 58, at ``-j 3``, in 38 and 33 minutes. A release counts only the
+design's own testbench for coverage and mutants, and over 10,000 cells it
+leaves out the kit's extra DRC rules::
+
+    lane  FAIL  mutants      1 of 2 items passed, 1427 s
+                  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    lane  SIGNOFF FAIL sondrio_lane (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+    top   PASS  mutants      2 of 2 items passed, 1681 s
+    top   PASS  levels       1 of 1 items passed, 0 s
+    top   SIGNOFF PASS sondrio_ref: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top meets the release bars. The lane meets all but its mutant bar,
+which the top-level testbench alone sets at 25 of 30: the three mutants that
+only the lane testbench reaches change nothing at the top's ports
+(``doc/verification.rst``).

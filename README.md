@@ -35,13 +35,15 @@ signed it off (run 58). From d8f0c1e to fc52032 only the top's last stage
 and the pending list changed, so the lane's run stands for fc52032 as
 well. The commits after fc52032 change documents and run records alone.
 
-The release bars (`signoff run --release`) are not all met. A release
-counts the mutants of the design's own testbench alone, and for the lane
-that is the top-level testbench, which catches 25 of 30 against 26. The
-lane testbench `lane_tb`, which reaches three more through the lane's own
-ports, counts only outside a release. The lane's release run (run 57)
-passes every other check and ends SIGNOFF FAIL on that bar. The RTL is
-frozen at commit a7dc1a3.
+Release 1.0 (tag `v1.0`) is the commit that adds the records of these runs
+to fc52032. The top meets the release bars (`signoff run --release`, run
+60, SIGNOFF PASS). The lane meets all of them but one: a release counts the
+mutants of the design's own testbench alone, and for the lane that is the
+top-level testbench, which catches 25 of 30 against 26. The lane testbench
+`lane_tb`, which reaches three more through the lane's own ports, counts
+only outside a release, so the lane's release run (run 57) ends SIGNOFF
+FAIL on that bar alone. The release goes on with these routed layouts. The
+RTL is frozen at commit a7dc1a3.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
@@ -120,6 +122,12 @@ density at 1.25 times peak power, and the clock trunk's current density.
 
 ## Open
 
+- The figures of record come from two `make` runs in one clean checkout
+  (runs 57 and 58), not from one uninterrupted `make -j2 signoff` at one
+  commit. Every stage stamp up to the top's last stage read the same at
+  both commits, and the lane's layout repeated run 40's bytes, so one run
+  at the release commit is expected to give the same layouts. It has not
+  been made.
 - Release bar for the lane's mutants: the top-level testbench alone catches
   25 of 30 lane mutants against 26, and a release counts no other bench
   (run 57, `signoff run --release`, SIGNOFF FAIL on this bar alone). The
