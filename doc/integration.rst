@@ -340,10 +340,10 @@ analysis fed at the ten taps, with each lane at its signed 43.09 mW and the
 top level's cells at an activity of 0.2, and ``scripts/check_em.py`` scales
 the result to 1.25 times that power. The ratio is that of the worst grid
 item leaving the tap's node against its derated limit. On the routed top
-(``scripts/check_em.py`` on run 52, sign-off's currents at 1.25 times the
-peak workload, 197.3 mA a rail) the shares are 12.4% to 25.4% a tap, the
+(``scripts/check_em.py`` on run 58, sign-off's currents at 1.25 times the
+peak workload, 197.2 mA a rail) the shares are 12.4% to 25.4% a tap, the
 largest VSS at the north tap at 2W/3 with 50.1 mA, and no tap's worst item
-exceeds 0.60 of its limit (``runs/reports/em_top_run52.txt``).
+exceeds 0.60 of its limit (``runs/reports/em_top_run58.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +454,7 @@ Static drop and current density
    * - static drop at peak power, VDD, worst
      - 0.65% (7.77 mV) in the west strip at (46.32, 1,182.63) µm
      - 1.0%
-     - 47
+     - 47 and 58
    * - static drop at peak power, VDD, average
      - 4.33 mV (0.36%)
      -
@@ -462,7 +462,7 @@ Static drop and current density
    * - static drop at peak power, VSS, worst
      - 0.56% (6.69 mV) in the west strip at (277.64, 1,103.55) µm
      - 1.0%
-     - 47
+     - 47 and 58
    * - static drop at peak power, VSS, average
      - 3.73 mV (0.31%)
      -
@@ -472,20 +472,20 @@ Static drop and current density
      - 0.6%
      - 30
    * - current density at 1.25 × peak, top level, routed
-     - 0 of 558,850 grid wires and vias over, worst 0.752 of the limit
+     - 0 of 558,911 grid wires and vias over, worst 0.753 of the limit
      - ratio 1.0
-     - ``scripts/check_em.py`` on 52
+     - ``scripts/check_em.py`` on 58
    * - current density at 1.25 × peak, lane
      - worst 0.788 of the limit (VSS Metal1)
      - ratio 1.0
-     - ``scripts/check_em.py`` on 51
+     - ``scripts/check_em.py`` on 51 and 57
 
 The worst drop of both rails lies in the west strip, at the clock buffers
 ``clk_arm_north_buffer`` (VDD) and
 ``clk_top_gates_buffer_delay_pass1_3_buffer`` (VSS). On the grid of run 36
-the drop was 4.42% on VDD and 3.72% on VSS (run 39). The current density of
-the routed top level has not been checked on the layout of run 46 and will
-come from the own checks of the final run.
+the drop was 4.42% on VDD and 3.72% on VSS (run 39). On the routed top
+level of run 58 the worst grid item carries 0.753 of its derated limit, and
+no item is over (``runs/reports/em_top_run58.txt``).
 
 Clocks
 ------
@@ -790,22 +790,22 @@ written for four channels only, so an eight-channel build is not verified.
      - final netlist of the top level, lanes as RTL
      - 4,096 vectors at one every two cycles, each result compared in its cycle, from three random starts and from all ones
      - ``FIGURE latency_cycles 2104`` at every start
-     - 47
+     - 47 and 58
    * - testbench run ``workload``, in sign-off's gate-level check
      - final netlist of the lane as each of the four lanes, top level as RTL
      - as above
      - ``FIGURE latency_cycles 2104`` at every start
-     - 30
+     - 30 and 57
    * - ``scripts/latency_count.py``
      - RTL, in Icarus
      - 273 valid vectors in eight bursts with gaps, the first in an odd cycle after reset, 40 of them in the second cycle of a slot
      - 2,104 cycles for every one of the 233 accepted vectors, no result for the 40 dropped ones, every result in pixel order
-     - own checks of run 38
+     - own checks of runs 38 and 58
    * - sign-off goal ``latency_at_channels`` (latency × channels / 8)
      -
      -
      - 1,052 against 1,100
-     - 47
+     - 47 and 58
 
 The testbench counts from the edge that samples ``dv_valid`` to the edge
 that samples ``res_valid``, and a run fails if any result is out of its

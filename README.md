@@ -139,6 +139,9 @@ density at 1.25 times peak power, and the clock trunk's current density.
 - Hold at the top is +0.028 ns at the fast corner (run 58), on the map
   address path through the buffer that stage `7_eco` puts halfway along the
   net of `place2380`; before that buffer the path had +0.099 ns (run 52).
+  The worst capacitance at sign-off is 287.6 fF against 300
+  (`place2359/X`), over the 95% that `7_eco` holds on its own extraction,
+  which reads this pin lower.
 - The top's `7_eco` reroutes every signal wire from the kept guides, so
   each run of it can leave a different net over an antenna ratio. It now
   diodes such gates and stops if any net stays over, which run 58 needed
