@@ -77,7 +77,12 @@ The block is handed over as the files that the sign-off runs checked.
 ``make handoff`` writes both levels' views from each level's last stage: the
 signed GDS, a LEF with antenna areas, Liberty and SPEF at three corners,
 netlists with and without supply pins, an SDC for each mode and a manifest
-with SHA-256 hashes and the commit. It fails on a missing or empty view. The
+with SHA-256 hashes and the commit. It fails on a missing or empty view. Each
+Liberty view is written in an OpenROAD session with its corner alone: with
+several corners loaded, the fast view takes the slow corner's clock-to-output
+and hides hold misses at the level above. The check therefore also fails
+unless the largest clock-to-output delay rises from the fast to the typical
+to the slow view, and the manifest lists the three figures. The
 GDS stage keys on the content of its inputs and writes one fixed date into
 every record, so the same layout streams to the same bytes (run 40). The GDS
 files are identified by their hashes in the sign-off reports. The top

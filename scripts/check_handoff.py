@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -15,6 +16,39 @@ def sha256(path):
         for block in iter(lambda: file.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+CORNER_ORDER = ("fast", "typ", "slow")
+
+
+def clock_to_output(path):
+    """Largest clock-to-output delay (ns) of a Liberty view: every cell_rise and cell_fall value of the
+    timing groups of type rising_edge. Raises ValueError if the view has no such value."""
+    text = path.read_text()
+    largest = None
+    for start in (match.end() for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text)):
+        depth, end = 1, start
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        body = text[start:end]
+        if not re.search(r"timing_type\s*:\s*\"?rising_edge\"?\s*;", body):
+            continue
+        for table in re.finditer(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{([^}]*)\}", body):
+            values = re.search(r"values\s*\(([^)]*)\)", table.group(1))
+            if not values:
+                raise ValueError(f"{path.name}: a clock-to-output table without values")
+            for token in re.split(r"[\s,\"\\\\]+", values.group(1)):
+                if not token:
+                    continue
+                try:
+                    number = float(token)
+                except ValueError:
+                    raise ValueError(f"{path.name}: unparsed clock-to-output value {token!r}") from None
+                largest = number if largest is None else max(largest, number)
+    if largest is None:
+        raise ValueError(f"{path.name}: no clock-to-output arc (timing_type rising_edge) read")
+    return largest
 
 
 def git(*args):
@@ -58,6 +92,23 @@ def main():
         elif (args.folder / gds[0]).is_file() and sha256(args.folder / gds[0]) != signed:
             problems.append(f"{gds[0]} is not the GDS that sign-off checked ({args.signed_gds}, {signed[:12]})")
 
+    # the timing views differ by corner: each is written in a session with its corner alone, and a view
+    # written with several corners loaded takes the slow corner's clock-to-output at the fast corner too,
+    # which hides hold misses at the level above
+    corner_views = {}
+    for name in args.views:
+        match = re.fullmatch(r".*_(fast|typ|slow)\.lib", name)
+        if match and (args.folder / name).is_file():
+            try:
+                corner_views[match.group(1)] = clock_to_output(args.folder / name)
+            except ValueError as error:
+                problems.append(str(error))
+    present = [corner for corner in CORNER_ORDER if corner in corner_views]
+    for faster, slower in zip(present, present[1:]):
+        if not corner_views[faster] < corner_views[slower]:
+            problems.append(f"clock-to-output at {faster} ({corner_views[faster]:.4f} ns) is not below "
+                            f"{slower} ({corner_views[slower]:.4f} ns): a view mixes corners")
+
     # every comment of the source constraints, the exceptions' reasons among them, handed on
     for source in map(Path, args.sdc):
         view = args.folder / source.name
@@ -84,11 +135,14 @@ def main():
         "commit": commit,
         "tree": f"dirty, differs from the commit in {', '.join(changed)}" if changed else "clean",
         "signoff": {"report": str(args.signoff_report), "verdict": verdict, "gds": args.signed_gds},
+        "clock_to_output_ns": {corner: corner_views[corner] for corner in present},
         "files": {name: {"sha256": sha256(args.folder / name), "bytes": (args.folder / name).stat().st_size}
                   for name in args.views},
     }
     (args.folder / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
-    print(f"HANDOFF PASS {len(args.views)} views in {args.folder}, commit {commit[:12]}, tree {'dirty' if changed else 'clean'}")
+    order = " < ".join(f"{corner} {corner_views[corner]:.3f}" for corner in present)
+    print(f"HANDOFF PASS {len(args.views)} views in {args.folder}, commit {commit[:12]}, tree {'dirty' if changed else 'clean'}"
+          + (f", clock-to-output ns {order}" if order else ""))
     return 0
 
 

@@ -8,9 +8,44 @@ import pytest
 
 SCRIPT = Path(__file__).resolve().parent.parent / "scripts" / "check_handoff.py"
 
-VIEWS = ["blk.gds", "blk.lef", "blk_slow.lib", "blk_slow.spef", "blk.func.sdc"]
+VIEWS = ["blk.gds", "blk.lef", "blk_slow.lib", "blk_typ.lib", "blk_fast.lib", "blk_slow.spef", "blk.func.sdc"]
+CLOCK_TO_OUTPUT = {"slow": 3.38, "typ": 2.26, "fast": 1.48}
 GDS = b"\x00\x06\x00\x02\x02\x58"
 SDC = "create_clock -name clk -period 8 [get_ports clk]\n# the chains hold in capture\nset_case_analysis 0 [get_ports scan_en]\n"
+
+
+def liberty(delay):
+    """A Liberty view with one output, its clock-to-output arc at the given delay, and a hold check."""
+    return f"""library ("blk") {{
+  cell ("blk") {{
+    pin("q") {{
+      direction : output;
+      timing() {{
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {{
+          index_1("0.00100,  0.30000");
+          values("{delay:.5f},{delay + 0.5:.5f}");
+        }}
+        cell_fall(template_1) {{
+          index_1("0.00100,  0.30000");
+          values("{delay - 0.02:.5f},{delay + 0.4:.5f}");
+        }}
+      }}
+    }}
+    pin("d") {{
+      direction : input;
+      timing() {{
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(template_2) {{
+          values("9.00000,9.00000");
+        }}
+      }}
+    }}
+  }}
+}}
+"""
 
 
 def git(repo, *args):
@@ -33,6 +68,8 @@ def repo(tmp_path):
     for name in VIEWS:
         (folder / name).write_text(f"{name}\n")
     (folder / "blk.gds").write_bytes(GDS)
+    for corner, delay in CLOCK_TO_OUTPUT.items():
+        (folder / f"blk_{corner}.lib").write_text(liberty(delay))
     (folder / "blk.func.sdc").write_text(SDC)
     (tmp_path / "signoff").mkdir()
     report = {"verdict": "OPEN", "inputs": {"build/blk/6_final.gds": hashlib.sha256(GDS).hexdigest()}}
@@ -49,12 +86,14 @@ def run(repo, views=VIEWS):
 def test_complete_views_give_a_manifest(repo):
     result = run(repo)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "HANDOFF PASS 5 views" in result.stdout
+    assert "HANDOFF PASS 7 views" in result.stdout
+    assert "clock-to-output ns fast 1.980 < typ 2.760 < slow 3.880" in result.stdout
     manifest = json.loads((repo / "out" / "manifest.json").read_text())
     head = subprocess.run(["git", "-C", str(repo), "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
     assert manifest["commit"] == head
     assert manifest["tree"] == "clean"
     assert manifest["signoff"]["verdict"] == "OPEN"
+    assert manifest["clock_to_output_ns"] == {"fast": 1.98, "typ": 2.76, "slow": 3.88}
     assert sorted(manifest["files"]) == sorted(VIEWS)
     for name in VIEWS:
         content = (repo / "out" / name).read_bytes()
@@ -105,3 +144,28 @@ def test_lost_exception_reason_fails(repo):
     result = run(repo)
     assert result.returncode == 1
     assert "blk.func.sdc: comment at line 2 of flow/blk.func.sdc is lost" in result.stdout
+
+
+def test_fast_view_with_slow_delays_fails(repo):
+    # a view written with several corners loaded takes the slow corner's clock-to-output
+    (repo / "out" / "blk_fast.lib").write_text(liberty(CLOCK_TO_OUTPUT["slow"]))
+    result = run(repo)
+    assert result.returncode == 1
+    assert "HANDOFF FAIL clock-to-output at fast (3.8800 ns) is not below typ (2.7600 ns)" in result.stdout
+    assert not (repo / "out" / "manifest.json").exists()
+
+
+def test_view_without_clock_to_output_fails(repo):
+    text = liberty(CLOCK_TO_OUTPUT["typ"]).replace("timing_type : rising_edge;", "timing_type : combinational;")
+    (repo / "out" / "blk_typ.lib").write_text(text)
+    result = run(repo)
+    assert result.returncode == 1
+    assert "HANDOFF FAIL blk_typ.lib: no clock-to-output arc (timing_type rising_edge) read" in result.stdout
+
+
+def test_unparsed_clock_to_output_value_fails(repo):
+    text = liberty(CLOCK_TO_OUTPUT["slow"]).replace('values("3.38000,', 'values("3.38ns,')
+    (repo / "out" / "blk_slow.lib").write_text(text)
+    result = run(repo)
+    assert result.returncode == 1
+    assert "HANDOFF FAIL blk_slow.lib: unparsed clock-to-output value '3.38ns'" in result.stdout

@@ -79,7 +79,7 @@ RTL is frozen at commit a7dc1a3.
 |---|---|
 | `bash .ci/run` | the test command: model and own-check tests, `signoff run --only lock,design,bench` on both levels, mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels |
 | `make final-lane`, `make views-lane`, `make final-top` | each level to GDS; the lane's LEF and Liberty views (one corner a session) feed the top |
-| `make handoff` | the hand-off views of both levels, from the final databases as they stand, into `build/handoff/LEVEL/` (`HANDOFF_DIR`): the signed GDS, the LEF abstract with antenna areas, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of each mode, and `manifest.json` with each file's SHA-256 and the commit; it fails on a missing or empty view, or a GDS other than the one in `build/signoff/LEVEL/report.json` (`SIGNOFF_DIR`) |
+| `make handoff` | the hand-off views of both levels, from the final databases as they stand, into `build/handoff/LEVEL/` (`HANDOFF_DIR`): the signed GDS, the LEF abstract with antenna areas, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of each mode, and `manifest.json` with each file's SHA-256 and the commit; it fails on a missing or empty view, a GDS other than the one in `build/signoff/LEVEL/report.json` (`SIGNOFF_DIR`), or Liberty views whose largest clock-to-output delay does not rise from fast to typical to slow |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's while the top is built), then `scripts/own_checks.sh`, ending with every verdict |
 | `make release` | after `make signoff`, `signoff run --release` on each level into `build/release/LEVEL/`, passing only if both print SIGNOFF PASS |
 | `make synth-lane`, `make gpl-lane`, ... | single stages; each stage saves `build/LEVEL/N_stage.odb` and is redone when its inputs' content changes |
