@@ -138,3 +138,8 @@ the flow, not in the limits.
      - minor
      - ``make signoff`` builds the typical view before the top's sign-off, and the synthesis stamp takes only the top, files and include paths of the design file.
      - run 57 (a clean checkout in a new, empty build folder)
+   * - C8
+     - A level's timing views written in one OpenROAD session with several corners loaded take the slow corner's clock-to-output at the fast corner too, which hides hold misses at the level above. The flow writes each of the lane's views and each hand-off view in a session with its corner alone, but no check would have caught a mixed view. The views of run 61 are not mixed: the lane's flow views read 2.311, 3.366 and 5.137 ns at the fast, typical and slow corners.
+     - minor
+     - ``make handoff`` fails unless each level's largest clock-to-output rises from the fast to the typical to the slow view, and its manifest lists the three figures; its tests show it failing on a fast view with slow delays.
+     - run 62 (lane 2.223, 3.357, 5.291 ns; top 2.103, 3.137, 4.924 ns)

@@ -21,7 +21,11 @@ Run 57 signs the lane off and run 58 the top level, each with SIGNOFF PASS.
 Figures that only an earlier run gave still name that run (46 or 47 for
 the top level's placement and grid, 50 and 52 for the stage before its
 last change); the project's own checks that a figure names ran on runs 57
-and 58 unless it names an earlier run.
+and 58 unless it names an earlier run. Run 61, one uninterrupted ``make
+-j2 signoff`` at commit f5a2640 (tag ``v1.0``) in a new clone, built both
+layouts again byte for byte (the same GDS hashes as below), signed both
+levels off again and passed every own check with the same figures, so each
+figure that names run 57 or 58 is also run 61's.
 
 Outline and origin
 ------------------
@@ -96,12 +100,12 @@ level's last stage is ``7_eco``.
      - sign-off
      - GDS SHA-256
    * - ``sondrio_ref``
-     - run 58
-     - run 58
+     - run 58, built again in run 61
+     - runs 58 and 61
      - 365d4179ae13418305c43a2bc2f83ef35bb6f7de3a65b6a579de5756ce741c8f
    * - ``sondrio_lane``
-     - run 24, streamed again in runs 40 and 57
-     - run 57
+     - run 24, streamed again in runs 40, 57 and 61
+     - runs 57 and 61
      - 7e6e1b607c1aa268ed5fca5ae9d5dd07ecbd8fe3587d11d7bbe3d18d67f789e5
 
 Pins
@@ -961,7 +965,7 @@ RTL and on both levels' final netlists (runs 48, 51, 52, 57 and 58).
 Not signed off
 --------------
 
-Both levels print SIGNOFF PASS (runs 57 and 58), and the pending list is
+Both levels print SIGNOFF PASS (runs 57 and 58, and again in run 61), and the pending list is
 empty. The release bars are not all met. A release counts only the mutants
 of the design's own testbench, which for the lane is the top-level
 testbench, so the lane's release run ends SIGNOFF FAIL on that bar alone.

@@ -623,6 +623,26 @@ is in :doc:`placement`.
      - unchanged
      - main decks pass
      - unchanged
+   * - 61
+     - 2026-12-25
+     - both levels, one uninterrupted ``make -j2 signoff`` at commit f5a2640 (tag ``v1.0``) in a new clone with ``build/`` linked to a new, empty folder: the lane and the top from the RTL, both SIGNOFF PASS, every own check PASS, exit status 0 in 3 h 18 min; both GDS byte for byte those of runs 57 and 58 (``runs/reports/confirmation_run61.txt``, ``runs/signoff.rst``)
+     - signoff run and own checks
+     - lane +0.497, top +0.323
+     - 0
+     - lane +0.103, top +0.028
+     - routing clean
+     - lane all decks pass; top main decks pass (10,089 cells)
+     - lane 761,357; top 181,032
+   * - 62
+     - 2026-12-25
+     - ``make handoff`` at commit 66d02d7 in the checkout of run 61, on its layouts: HANDOFF PASS, 13 views each; the new corner check reads the largest clock-to-output at 2.223, 3.357 and 5.291 ns (lane) and 2.103, 3.137 and 4.924 ns (top) at the fast, typical and slow corners (``runs/reports/handoff_run62.txt``)
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

@@ -777,3 +777,35 @@ The top meets the release bars. The lane meets all but its mutant bar,
 which the top-level testbench alone sets at 25 of 30: the three mutants that
 only the lane testbench reaches change nothing at the top's ports
 (``doc/verification.rst``).
+
+One ``make signoff`` at one commit (run 61)
+-------------------------------------------
+
+Runs 57 and 58 came from two ``make`` runs in one checkout at two commits.
+Run 61 is the whole sequence once, without a stop: a new clone of commit
+f5a2640 (tag ``v1.0``), ``build/`` linked to a new, empty folder, and
+``make -j2 signoff NUM_THREADS=4 LANE_SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=4``,
+from 08:28 to 11:46 (``runs/reports/confirmation_run61.txt``). The lane was
+built in 61 minutes, its sign-off ran at ``-j 6`` for 94 minutes while the
+top was built (74 minutes, ``7_eco`` 25 of them), then the top's sign-off
+ran at ``-j 4`` for 26 minutes and the own checks for 17::
+
+    PASS  drc          3 of 3 items passed, 5646 s
+    SIGNOFF PASS sondrio_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  mutants      2 of 2 items passed, 1548 s
+    SIGNOFF PASS sondrio_ref: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed: scan shift through 5 and 22 chains, the four-state
+runs on the RTL and the final netlists, latency 2,104 cycles, the targets
+(52.67% flat, aspect 2.000, channels 37.8 µm, layers), flat timing (setup
++0.323 ns slow, hold +0.028 ns fast), current density (top 0.753, lane
+0.788, no item over) and the trunk (0.442). make ended with exit status 0.
+
+The lane's GDS has the SHA-256 of runs 24, 40 and 57 (7e6e1b60...), and
+the top's that of run 58 (365d4179...). The top's databases from
+``5_3_eco`` to ``7_eco`` equal run 58's byte for byte, so at a fixed thread
+count every stage, ``7_eco``'s reroute included, repeated exactly. Every
+figure in ``runs/signoff.csv`` is the same to its six significant digits,
+and sign-off's ``record`` check passed on both levels. The top's release
+run (run 60) and the stricter antenna reading (run 58) judged this same
+GDS.
