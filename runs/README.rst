@@ -643,6 +643,16 @@ is in :doc:`placement`.
      - unchanged
      - not run
      - unchanged
+   * - 63
+     - 2026-12-25
+     - ``make handoff`` twice side by side (``NUM_THREADS=2``, two ``HANDOFF_DIR`` folders) on the layouts of run 61, with the SPEF header's date fixed: both give the same SHA-256 for all 26 views and both manifests; against run 62 only the ``*DATE`` line of the six SPEF files differs (``runs/reports/handoff_repeat_run63.txt``)
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

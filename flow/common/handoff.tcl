@@ -15,16 +15,22 @@ if {$step eq "lib"} {
 
 # a flat netlist keeps the slashes in its units' names, which a SPEF reader takes for the hierarchy divider,
 # so such a file names another divider, as sign-off's do
+# the header carries the GDS stream's fixed date in place of the write time, so the same layout gives the
+# same bytes
 proc write_flat_spef {path} {
   write_spef $path
   set file [open $path]
   set text [read $file]
   close $file
-  if {[regexp -line {^\*\d+ \S*[^\\\s]/} [string range $text 0 [string first "*D_NET" $text]]]} {
-    set file [open $path w]
-    puts -nonewline $file [regsub {\*DIVIDER /} $text {*DIVIDER |}]
-    close $file
+  if {[regsub -line {^\*DATE ".*"$} $text {*DATE "04:59:09 Thursday December 24, 2026"} text] != 1} {
+    error "$path: no single *DATE line in the SPEF header"
   }
+  if {[regexp -line {^\*\d+ \S*[^\\\s]/} [string range $text 0 [string first "*D_NET" $text]]]} {
+    set text [regsub {\*DIVIDER /} $text {*DIVIDER |}]
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
 }
 
 read_db $build_dir/$::env(FINAL_STAGE).odb
