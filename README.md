@@ -36,7 +36,8 @@ with all rules; the top's GDS and databases are byte for byte those of run
 documents and the run records, none of which a stage or a sign-off run
 reads.
 
-Release 1.0 (tag `v1.0`) is commit f5a2640. The top meets the release bars
+Release 1.0 is commit f5a2640, recorded with its runs, verdicts and hashes in
+`RELEASES.rst` (the tag `v1.0` exists only in the repository where it was made). The top meets the release bars
 (`signoff run --release`, run 60, on the layout that run 61 built again).
 The lane meets all of them but one: a release counts the mutants of the
 design's own testbench alone, and for the lane that is the top-level
