@@ -12,20 +12,19 @@ function and registers are defined in the specification and the interface
 document.
 
 Each figure below names the run of the runs table that produced it. The
-layouts of record are those of runs 57 and 58, built from a clean checkout.
-The lane's (run 57) is byte for byte the layout of run 24 (commit 248fdb7),
-and its GDS the file of run 40. The top level's build repeated run 46
-(flow of commit 9803517, from the placement of run 45) up to its filled
-layout, and its last repair stage ``7_eco`` ran at commit fc52032 (run 58).
-Run 57 signs the lane off and run 58 the top level, each with SIGNOFF PASS.
-Figures that only an earlier run gave still name that run (46 or 47 for
-the top level's placement and grid, 50 and 52 for the stage before its
-last change); the project's own checks that a figure names ran on runs 57
-and 58 unless it names an earlier run. Run 61, one uninterrupted ``make
--j2 signoff`` at commit f5a2640 (tag ``v1.0``) in a new clone, built both
-layouts again byte for byte (the same GDS hashes as below), signed both
-levels off again and passed every own check with the same figures, so each
-figure that names run 57 or 58 is also run 61's.
+released layouts are the lane of run 57 and the top level of run 58, each
+signed off with SIGNOFF PASS. The lane's is byte for byte the layout of run
+24 (commit 248fdb7), and its GDS the file of run 40. The top level was placed
+again from the placement of run 45 (flow of commit 9803517), and its last
+repair stage ``7_eco`` ran at commit fc52032 (run 58). Run 61, one
+uninterrupted ``make -j2 signoff`` at commit f5a2640 (tag ``v1.0``) in a new
+clone, built both layouts again byte for byte (the GDS hashes below) and
+signed both levels off again. The figures of the block were measured on the
+databases and sign-off reports of run 61, and so on the released layouts. A
+figure that names run 58 alone was measured on a database that run 61 built
+again to the same bytes, and earlier runs are named only where the text
+tells how the design got here. The commands and their key output are in
+``runs/reports/integration_run61.txt``.
 
 Outline and origin
 ------------------
@@ -39,7 +38,7 @@ north and the test ports on the south (see Pins). The core is inset by
 30.24 µm on every side, from (30.24, 30.24) to (4,687.20, 2,328.48) µm.
 
 The large objects inside the block are placed as below (lower-left corners
-of the placed outlines, run 46).
+of the placed outlines, run 61).
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +114,7 @@ Signal pins lie on the die edge, on Metal3 along the west and east edges and
 on Metal2 along the north and south edges. The pin placer spread each
 interface over its span by wire length, so the spacing is irregular and the
 minimum pitch is two routing tracks. The exact position of every pin is in
-the PINS section of the final DEF of run 46, where every pin stands
-where it stood in run 36.
+the PINS section of the top level's final DEF (``7_eco.def`` of run 61).
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +200,8 @@ Routing above the block
 
 The block leaves no routing resource for the chip below TopMetal2. Each
 lane's abstract obstructs Metal1 to TopMetal1 over the whole lane, the top
-level routes its signals on Metal2 to TopMetal1 (50.9 mm of TopMetal1 signal
-wire in run 47), and the top level's grid uses TopMetal1 and TopMetal2. The
+level routes its signals on Metal2 to TopMetal1 (51.3 mm of TopMetal1 signal
+wire in run 61), and the top level's grid uses TopMetal1 and TopMetal2. The
 outline must therefore be treated as a full obstruction from Metal1 to
 TopMetal1.
 
@@ -230,8 +228,8 @@ common ground. Timing is signed off at 1.08 V (slow, 125 °C), 1.20 V
 
 Peak power is that of the testbench run ``workload`` (all four lanes on a
 dense-array swath with random die noise, one vector every two cycles),
-189.33 mW at 1.20 V in run 58. Of this, each lane contributes the 43.09 mW
-of its own sign-off (runs 30 and 57), 172.4 mW in all, and the top level's
+189.33 mW at 1.20 V in run 61. Of this, each lane contributes the 43.09 mW
+of its own sign-off (run 61), 172.4 mW in all, and the top level's
 cells and map SRAMs 17.0 mW. Each rail therefore carries 157.8 mA at peak power and
 197.2 mA at 1.25 times peak power. The activity comes from a simulation
 without cell delays, so glitch power is not included.
@@ -267,7 +265,7 @@ TopMetal1 jumper under the VSS ring takes each one to the outer ring, with
 two cut columns beside the grid's own at both ends. There are no east-west
 TopMetal2 straps.
 
-The table gives the layout of run 46. Positions are the centre lines of the
+The table gives the layout of run 61. Positions are the centre lines of the
 shapes, *k* = 0, 1, 2 and so on.
 
 .. list-table::
@@ -343,16 +341,10 @@ Supply taps
 ~~~~~~~~~~~
 
 Each tap is a TopMetal2 pin of 12 µm along the edge on the 10 µm ring side.
-The currents are estimates at placement, from ``make grid-top`` on the
-placement of run 45 (flow of commit 9803517). It runs the flow's static
-analysis fed at the ten taps, with each lane at its signed 43.09 mW and the
-top level's cells at an activity of 0.2, and ``scripts/check_em.py`` scales
-the result to 1.25 times that power. The ratio is that of the worst grid
-item leaving the tap's node against its derated limit. On the routed top
-(``scripts/check_em.py`` on run 58, sign-off's currents at 1.25 times the
-peak workload, 197.2 mA a rail) the shares are 12.4% to 25.4% a tap, the
-largest VSS at the north tap at 2W/3 with 50.1 mA, and no tap's worst item
-exceeds 0.60 of its limit (``runs/reports/em_top_run58.txt``).
+The currents are those of the routed top level at 1.25 times the peak
+workload, from ``scripts/check_em.py`` on sign-off's grid currents of run
+61. The ratio is that of the worst grid item leaving the tap's node against
+its derated limit.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +354,7 @@ exceeds 0.60 of its limit (``runs/reports/em_top_run58.txt``).
      - place
      - centre (µm)
      - pin (µm)
-     - current at 1.25 × peak, placement (mA)
+     - current at 1.25 × peak (mA)
      - share
      - ratio
    * - VDD
@@ -370,85 +362,86 @@ exceeds 0.60 of its limit (``runs/reports/em_top_run58.txt``).
      - W/6
      - (786.24, 11.24)
      - x = 780.24 to 792.24, y = 6.24 to 16.24
-     - 42.3
-     - 22.0%
-     - 0.402
+     - 42.8
+     - 21.7%
+     - 0.400
    * - VDD
      - north
      - W/3
      - (1,572.48, 2,347.48)
      - x = 1,566.48 to 1,578.48, y = 2,342.48 to 2,352.48
-     - 44.1
-     - 22.9%
-     - 0.813
+     - 44.0
+     - 22.3%
+     - 0.602
    * - VDD
      - south
      - W/2
      - (2,358.72, 11.24)
      - x = 2,352.72 to 2,364.72, y = 6.24 to 16.24
-     - 40.6
-     - 21.1%
-     - 0.371
+     - 41.1
+     - 20.8%
+     - 0.374
    * - VDD
      - north
      - 2W/3
      - (3,144.96, 2,347.48)
      - x = 3,138.96 to 3,150.96, y = 2,342.48 to 2,352.48
-     - 42.4
-     - 22.0%
-     - 0.431
+     - 42.7
+     - 21.7%
+     - 0.425
    * - VDD
      - south
      - 5W/6
      - (3,931.20, 11.24)
      - x = 3,925.20 to 3,937.20, y = 6.24 to 16.24
-     - 23.2
-     - 12.1%
-     - 0.288
+     - 26.7
+     - 13.5%
+     - 0.316
    * - VSS
      - south
      - W/6
      - (786.24, 23.24)
      - x = 780.24 to 792.24, y = 18.24 to 28.24
-     - 41.1
-     - 21.3%
-     - 0.429
+     - 37.9
+     - 19.2%
+     - 0.378
    * - VSS
      - north
      - W/3
      - (1,572.48, 2,335.48)
      - x = 1,566.48 to 1,578.48, y = 2,330.48 to 2,340.48
-     - 43.7
-     - 22.7%
-     - 0.390
+     - 48.0
+     - 24.3%
+     - 0.429
    * - VSS
      - south
      - W/2
      - (2,358.72, 23.24)
      - x = 2,352.72 to 2,364.72, y = 18.24 to 28.24
-     - 40.5
-     - 21.0%
-     - 0.501
+     - 36.8
+     - 18.7%
+     - 0.327
    * - VSS
      - north
      - 2W/3
      - (3,144.96, 2,335.48)
      - x = 3,138.96 to 3,150.96, y = 2,330.48 to 2,340.48
-     - 45.7
-     - 23.7%
-     - 0.450
+     - 50.1
+     - 25.4%
+     - 0.492
    * - VSS
      - south
      - 5W/6
      - (3,931.20, 23.24)
      - x = 3,925.20 to 3,937.20, y = 18.24 to 28.24
-     - 21.6
-     - 11.2%
-     - 0.242
+     - 24.4
+     - 12.4%
+     - 0.252
 
-The taps of a rail sum to 192.6 mA at 1.25 times the placement power,
-against the 197.2 mA of sign-off's power in run 47. Every tap stays under
-the 52 mA that it was planned for.
+The taps of a rail sum to 197.2 mA. Every tap stays under the 52 mA that it
+was planned for, and the worst item at any tap is a TopVia2 cut at 0.602 of
+its limit. The estimate at placement (``make grid-top`` on run 45) gave
+11.2% to 23.7% a tap.
 
 Static drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,38 +456,36 @@ Static drop and current density
    * - static drop at peak power, VDD, worst
      - 0.65% (7.77 mV) in the west strip at (46.32, 1,182.63) µm
      - 1.0%
-     - 47 and 58
+     - 61
    * - static drop at peak power, VDD, average
-     - 4.33 mV (0.36%)
+     - 4.32 mV (0.36%)
      -
-     - 47
+     - 61
    * - static drop at peak power, VSS, worst
      - 0.56% (6.69 mV) in the west strip at (277.64, 1,103.55) µm
      - 1.0%
-     - 47 and 58
+     - 61
    * - static drop at peak power, VSS, average
      - 3.73 mV (0.31%)
      -
-     - 47
+     - 61
    * - static drop inside a lane
      - 0.13% (1.61 mV)
      - 0.6%
-     - 30
+     - 61
    * - current density at 1.25 × peak, top level, routed
      - 0 of 558,911 grid wires and vias over, worst 0.753 of the limit
      - ratio 1.0
-     - ``scripts/check_em.py`` on 58
+     - ``scripts/check_em.py`` on 61
    * - current density at 1.25 × peak, lane
      - worst 0.788 of the limit (VSS Metal1)
      - ratio 1.0
-     - ``scripts/check_em.py`` on 51 and 57
+     - ``scripts/check_em.py`` on 61
 
 The worst drop of both rails lies in the west strip, at the clock buffers
 ``clk_arm_north_buffer`` (VDD) and
 ``clk_top_gates_buffer_delay_pass1_3_buffer`` (VSS). On the grid of run 36
-the drop was 4.42% on VDD and 3.72% on VSS (run 39). On the routed top
-level of run 58 the worst grid item carries 0.753 of its derated limit, and
-no item is over (``runs/reports/em_top_run58.txt``).
+the drop was 4.42% on VDD and 3.72% on VSS (run 39).
 
 Clocks
 ------
@@ -552,33 +543,41 @@ clock pin, as the mean of early and late arrival with 5% derates and a
      - run
    * - ``clk``
      - top level (1,280)
-     - mean 3.107, range 2.764 to 3.269 on run 38
-     - mean 1.966
-     - mean 1.334, range 1.229 to 1.460 on run 38
-     - 47, ranges from ``scripts/flat_timing.py`` on 38
+     - 2.797 to 3.275, mean 3.111
+     - 1.813 to 2.133, mean 1.968
+     - 1.245 to 1.491, mean 1.335
+     - 61
    * - ``clk``
      - lanes (4 × 7,099)
-     - 2.967 to 3.453, mean 3.206 to 3.209
-     - not measured
-     - 1.307 to 1.522, mean 1.398 to 1.399
-     - ``scripts/flat_timing.py`` on 38 and 30
+     - 2.959 to 3.446, mean 3.197 to 3.201
+     - 1.905 to 2.208, mean 2.042 to 2.045
+     - 1.302 to 1.518, mean 1.393 to 1.395
+     - 61
    * - ``cfg_clk``
      - top level
      - mean 0.417
      - mean 0.266
      - mean 0.176
-     - 47
+     - 61
    * - ``tck``
      - TAP
-     - mean 0.737
-     - mean 0.462
-     - mean 0.302
-     - 47
+     - mean 0.746
+     - mean 0.469
+     - mean 0.308
+     - 61
 
-Over every ``clk`` sink of the block the spread is 0.703 ns at the slow
-corner and 0.316 ns at the fast corner (runs 38 and 30). The flat timing
-script covers the slow and fast corners only, so the lanes' arrival at the
-typical corner has no figure.
+The ``clk`` figures at the slow and fast corners come from
+``scripts/flat_timing.py`` in the own checks of run 61, and those at the
+typical corner from ``scripts/clock_report.tcl`` on the same netlists with
+the typical Liberty and parasitics. The means of ``cfg_clk`` and ``tck`` are
+sign-off's own figures. Over every ``clk`` sink of the block, the 32 SRAM
+clock pins included, the spread is 0.662 ns at the slow corner, 0.395 ns at
+the typical and 0.295 ns at the fast corner.
+
+The lane's own sign-off counts from the lane's ``clk`` pin, where its
+registers' mean arrival is 2.854, 1.777 and 1.170 ns at the slow, typical
+and fast corners (run 61). The top level's trunk therefore adds about 0.35,
+0.27 and 0.22 ns before the lane pin.
 
 What the chip supplies
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -592,9 +591,9 @@ its outputs. Any skew between them comes out of the budgets in Port timing.
 
 The constraints drive every clock pin from a ``sg13g2_buf_2``, so the
 chip's driver must give a transition at the pin no slower than that cell
-would. The ``clk`` pin loads the chip with 28.4 fF at the slow corner,
-9.8 fF of wire and 18.6 fF of the root buffer's input
-(``scripts/check_trunk.py`` on run 38). The constraints take a 50% duty
+would. The ``clk`` pin loads the chip with 28.2 fF at the slow corner,
+9.5 fF of wire and 18.6 fF of the root buffer's input
+(``scripts/check_trunk.py`` on run 61). The constraints take a 50% duty
 cycle and reserve 0.25 ns for setup and 0.05 ns for hold as clock
 uncertainty on every clock, which the chip's jitter must fit within. In mode
 ``shift`` the tester's clock reaches ``clk`` and ``cfg_clk`` at 25 MHz
@@ -670,11 +669,11 @@ what was checked. ``rst_n``, ``cfg_rst_n`` and ``trst_n`` are asynchronous
 and have no budget. ``test_mode`` and ``scan_en`` are held constant in each
 mode, so their own switching is not timed.
 
-In run 47 the constraints match the port limits (34 of 34 items of
+In run 61 the constraints match the port limits (34 of 34 items of
 sign-off's constraint check), and every path meets them in every mode at
 all three corners (60 of 60 slack items). The least output setup slack is
-+0.792 ns on ``res_reference[0]`` at the slow corner, and the clock skew
-among the 184 ``clk`` port registers is 0.308 ns against sign-off's
++0.791 ns on ``res_reference[0]`` at the slow corner, and the clock skew
+among the 184 ``clk`` port registers is 0.313 ns against sign-off's
 0.5 ns.
 
 Resets
@@ -799,22 +798,22 @@ written for four channels only, so an eight-channel build is not verified.
      - final netlist of the top level, lanes as RTL
      - 4,096 vectors at one every two cycles, each result compared in its cycle, from three random starts and from all ones
      - ``FIGURE latency_cycles 2104`` at every start
-     - 47 and 58
+     - 61
    * - testbench run ``workload``, in sign-off's gate-level check
      - final netlist of the lane as each of the four lanes, top level as RTL
      - as above
      - ``FIGURE latency_cycles 2104`` at every start
-     - 30 and 57
+     - 61
    * - ``scripts/latency_count.py``
      - RTL, in Icarus
      - 273 valid vectors in eight bursts with gaps, the first in an odd cycle after reset, 40 of them in the second cycle of a slot
      - 2,104 cycles for every one of the 233 accepted vectors, no result for the 40 dropped ones, every result in pixel order
-     - own checks of runs 38 and 58
+     - own checks of run 61
    * - sign-off goal ``latency_at_channels`` (latency × channels / 8)
      -
      -
      - 1,052 against 1,100
-     - 47 and 58
+     - 61
 
 The testbench counts from the edge that samples ``dv_valid`` to the edge
 that samples ``res_valid``, and a run fails if any result is out of its
@@ -890,8 +889,8 @@ setup.
      - 54
 
 The 22 chains hold 29,730 flip-flops. ``scripts/scan_shift.py`` shifted
-through every chain of the final netlists (top level of run 38, lane of
-run 30) at 40 ns a cycle for 4,268 cycles, and every chain passed. The
+through every chain of both levels' final netlists of run 61 at 40 ns a
+cycle for 4,268 cycles, and every chain passed. The
 testbench runs keep ``test_mode`` low, so the reset bypass is simulated only
 in that flush, which holds the resets low for its first two cycles.
 
@@ -951,24 +950,25 @@ are undefined. The test leaves its own data in the map, so the next swath
 must begin with first-line vectors, as after reset.
 
 The testbench runs ``mbist`` and ``jtag`` pass on the final netlists of both
-levels from four starts (runs 58 and 57). They run the test through the TAP,
+levels from four starts (run 61). They run the test through the TAP,
 again after ``trst_n`` alone, then apply ``rst_n`` alone, and read
 ``IDCODE``, Capture-IR, ``BYPASS`` and an unlisted instruction. The
 four-state simulation of the final netlists reads ``IDCODE`` 0x15D0F001 and
-``MBIST_STATUS`` 0 after reset (own checks of runs 57 and 58). The
+``MBIST_STATUS`` 0 after reset (own checks of run 61). The
 testbench's macro model wraps the kit's and can hold a read data bit of a
 chosen macro stuck. Run ``mbist`` then reads ``MBIST_STATUS`` 0x00007 with a
 lane 0 tile-buffer macro stuck, 0x10003 with map bank 2 stuck and 0x3FFFF
 with every macro stuck, and 0x00001 after each fault is released, on the
-RTL and on both levels' final netlists (runs 48, 51, 52, 57 and 58).
+RTL and on both levels' final netlists (run 61, first shown in run 48).
 
 Not signed off
 --------------
 
-Both levels print SIGNOFF PASS (runs 57 and 58, and again in run 61), and the pending list is
-empty. The release bars are not all met. A release counts only the mutants
-of the design's own testbench, which for the lane is the top-level
-testbench, so the lane's release run ends SIGNOFF FAIL on that bar alone.
+Both levels print SIGNOFF PASS (runs 57 and 58, and again in run 61), and
+the pending list is empty. The release bars are not all met. A release
+counts only the mutants of the design's own testbench, which for the lane is
+the top-level testbench, so the lane's release run ends SIGNOFF FAIL on that
+bar alone.
 
 .. list-table::
    :header-rows: 1
@@ -981,14 +981,14 @@ testbench, so the lane's release run ends SIGNOFF FAIL on that bar alone.
    * - lane mutants caught by the top-level testbench, at a release
      - 25 of 30
      - 26
-     - 57 (``--release``)
+     - 57 (``--release``), 61
      - the lane testbench catches 28 of 30 at the lane's own ports and counts outside a release
    * - hold at the fast corner, top level
      - +0.028 ns
      - 0
-     - 58
+     - 61
      - met; the map address path of ``place2380`` through the buffer of ``7_eco``
-   * - stricter antenna deck on the GDS of run 58
+   * - stricter antenna deck on the GDS of run 58, which run 61 streamed again byte for byte
      - one gate inside lane 3 at 200.4
      - 200 (220 may stand)
      - 58
@@ -996,9 +996,11 @@ testbench, so the lane's release run ends SIGNOFF FAIL on that bar alone.
    * - the kit's extra DRC rules at the top level
      - not run
      -
-     - 58
-     - left out for a design over 10,000 cells, as at a release. The lane passes all rules (run 57)
+     - 61
+     - left out for a design over 10,000 cells, as at a release. The lane passes all rules (run 61)
 
-The top level's mutants pass at 27 of 30 (run 58). Slew at every map macro
-input stays under 0.565 ns on the flow's extraction (0.411 ns worst, run
-58, ``runs/reports/map_pins_run58.txt``) and reads 0.427 ns at sign-off.
+The top level's mutants pass at 27 of 30 (run 61). Slew at every map macro
+input stays under 0.565 ns on the flow's extraction (0.411 ns worst,
+``make pins-top`` on the database of run 58, which run 61 built again byte
+for byte, ``runs/reports/map_pins_run58.txt``) and reads 0.427 ns at
+sign-off in run 61.

@@ -653,6 +653,16 @@ is in :doc:`placement`.
      - unchanged
      - not run
      - unchanged
+   * - 64
+     - 2026-12-25
+     - measurements on the databases and sign-off reports of run 61 for the integration notes: clock arrivals at the typical corner (``scripts/clock_report.tcl`` in ``sta``: top registers 1.813 to 2.133 ns, lanes 1.905 to 2.208 ns), placement, pins and grid from the final DEF, taps, drop and port figures from run 61's reports (``runs/reports/integration_run61.txt``)
+     - measurements
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
