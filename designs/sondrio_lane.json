@@ -30,39 +30,27 @@
     "sync": false
   },
   "bench": {
-    "top": "sondrio_tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/stream_in.sv",
-      "rtl/scale_map.sv",
-      "rtl/merge_out.sv",
-      "rtl/cfg_port.sv",
-      "rtl/reg_bank.sv",
-      "rtl/jtag_tap.sv",
-      "rtl/top_mbist.sv",
-      "rtl/sondrio_ref.sv",
-      "tb/sondrio_tb.sv"
+      "tb/lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +case=tests/cases/workload.txt",
-      "+test=gaps +case=tests/cases/gaps.txt",
-      "+test=inflight +case=tests/cases/inflight.txt",
-      "+test=extremes +case=tests/cases/extremes.txt",
-      "+test=tags +case=tests/cases/tags.txt",
-      "+test=midflight +case=tests/cases/midflight.txt",
-      "+test=phase +case=tests/cases/phase.txt",
-      "+test=table +case=tests/cases/table.txt",
-      "+test=registers",
-      "+test=resets +case=tests/cases/resets.txt",
-      "+test=mbist",
-      "+test=jtag"
+      "+test=workload +case=tests/cases/lane_workload.txt",
+      "+test=gaps +case=tests/cases/lane_gaps.txt",
+      "+test=inflight +case=tests/cases/lane_inflight.txt",
+      "+test=extremes +case=tests/cases/lane_extremes.txt",
+      "+test=tags +case=tests/cases/lane_tags.txt",
+      "+test=settings +case=tests/cases/lane_settings.txt",
+      "+test=table +case=tests/cases/lane_table.txt",
+      "+test=resets +case=tests/cases/lane_resets.txt",
+      "+test=mbist +case=tests/cases/lane_mbist.txt",
+      "+test=random +case=tests/cases/lane_random1.txt",
+      "+test=random +case=tests/cases/lane_random2.txt"
     ]
   },
   "spec": "doc/specification.rst",

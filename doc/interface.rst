@@ -317,9 +317,10 @@ While the BIST mode bit is set the data path's results are undefined.
 Lane ports
 ----------
 
-The lane ``sondrio_lane`` is tested where it stands, as ``dut.u_lane0`` of
-the top-level testbench, and alone at its ports by the lane testbench
-``lane_tb``.
+The lane ``sondrio_lane`` is a hardened block, released on what its own
+ports do. Its design testbench ``lane_tb`` drives it alone at these ports,
+and the top-level testbench tests it again where it stands, as
+``dut.u_lane0``.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +444,18 @@ the top-level testbench, and alone at its ports by the lane testbench
 
 The lane's outputs other than ``scale_req_`` and ``bist_`` are zero while
 ``out_valid`` is low.
+
+The settings reach the lane as static levels, and it reads them at fixed
+points of each vector's pipeline. For a vector on the ``pix_`` ports in
+cycle *p*, ``ctl_scale_shift`` and, for a first line, ``ctl_scale_init`` are
+read in cycle *p* + 2,044 together with ``scale_rsp_data``, and
+``ctl_scale_min`` in cycle *p* + 2,045. ``ctl_scale_init`` is read again in
+cycle *p* + 2,099 for the result and map write of a restarted column
+(tag 3). Every later use of ``k`` in the vector takes the value read in
+cycle *p* + 2,044. A change of ``ctl_`` in the cycle of a ``pix_slot``
+therefore applies to whole vectors, and every result stays defined. The
+weight table is read while a vector circles the ring, so a ``tbl_write``
+between a valid vector's slot and its result leaves that result undefined,
+though not its timing. At the top level the register port adds its own
+window around these points (section Settings in flight of the
+specification).

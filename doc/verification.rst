@@ -7,8 +7,10 @@ The block is verified at the top level by the self-checking testbench
 timing and the scale map of the specification in plain integer Python. The
 case generator (``model/gen_cases.py``) runs it on fixed-seed traffic and
 writes the expected results into ``tests/cases/``, in the record format of
-the specification's section Test cases. The lane is checked where it stands,
-as ``dut.u_lane0``, and at its own ports by the lane testbench ``lane_tb``.
+the specification's section Test cases. The lane, a hardened block, has a
+design testbench of its own, ``lane_tb``, which drives it at its ports
+against the model's lane run. The top-level testbench tests it again where
+it stands, as ``dut.u_lane0``.
 
 Reference model
 ---------------
@@ -60,7 +62,8 @@ is generated for it.
 Case files
 ----------
 
-``python3 model/gen_cases.py`` rewrites the nine files. Seeds are fixed, and
+``python3 model/gen_cases.py`` rewrites the nine files of the top level and
+the eleven of the lane (section Lane testbench). Seeds are fixed, and
 the files must be regenerated after any change to the model. Accepted
 vectors lie at even distances from the first vector of their stream, so at
 most one is accepted every two cycles. The generator checks each file before
@@ -252,40 +255,40 @@ The top's draw of control logic catches 19 of 20. Its survivor inverts bit
 visits the 512 words in another order, but still reads each word exactly 256
 slots after writing it, so no result changes.
 
-The mutant check of the lane catches 28 of its 30 drawn mutants with the
-lane testbench, and 25 with the top-level testbench alone, which is the
-figure that binds at a release. A mutant is placed in the module, so all
-four lanes carry it. The half-count pixels of run ``table`` catch a carry of
-the divide's compressor tree stuck at 1, which no other run reaches. Three
-mutants are seen only by the lane testbench, because the top's ports cannot
-show them. Bit 11 of the lane input register's column and bit 5 of one tag
-store stage's column, inverted, send the request and the map write of every
-lane to the same other column, so the top's map entries are only exchanged
-between columns, while at the lane's ports ``scale_req_column`` and
-``out_column`` differ from the vector's column. The lane memory-test
-engine's done set whenever the mode bit is low raises ``bist_done`` after
-reset, which ``MBIST_STATUS`` hides because its done is the AND of the five
-engines' done. The two survivors change nothing at the lane's ports that a
-run can show.
+The mutant check of the lane counts the lane testbench alone, at a release
+as in every run. It catches 29 of its 30 drawn mutants. A mutant is placed
+in the module, so at the top all four lanes carry it. The half-count pixels
+of run ``table`` catch a carry of the divide's compressor tree stuck at 1.
+Three mutants change nothing at the top's ports but are seen at the lane's.
+Bit 11 of the lane input register's column and bit 5 of one tag store
+stage's column, inverted, send the request and the map write of every lane
+to the same other column, so the top's map entries are only exchanged
+between columns, while at the lane's ports ``scale_req_column`` differs from
+the vector's column. The lane memory-test engine's done set whenever the
+mode bit is low raises ``bist_done`` after reset, which ``MBIST_STATUS``
+hides because its done is the AND of the five engines' done. A fourth, one
+stage of the ring's slot-rate delay line of ``SCALE_SHIFT`` skipped, makes
+a pixel finish with the ``k`` of the next slot of its lane. At the top that
+differs only when ``SCALE_SHIFT`` is written with pixels in flight, whose
+results are undefined (section Settings in flight). At the lane's ports the
+settings are read at fixed points, so runs ``tags`` and ``settings`` show it
+(``settings`` fails from its first vector, scale 10 against 11).
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - why no run sees it
-   * - one stage of the ring's slot-rate delay line of ``SCALE_SHIFT`` skipped
-     - a pixel finishes with the ``k`` of the next slot of its lane, eight cycles later, which differs from its own only when ``SCALE_SHIFT`` is written while the pixel is in flight, and the result is then undefined (section Settings in flight)
    * - bit 1 of the ring's entry skew inverted in every cycle that holds it
-     - the skew is compared only in even cycles after a slot, and a slot comes exactly every eight cycles, so the flips have cancelled wherever it is used
+     - the skew is reloaded with each slot and compared only when the phase counted from that slot is even, so the flips have cancelled wherever it is used, whatever the spacing of ``pix_slot``. A probe with slot spacings of 2 to 10 cycles, the ring's assertions off, gave the same port traces with and without the mutant (with them on, the ring's occupancy assertion fires at once in both)
 
 The lane's draw of control logic catches 19 of 20. The stuck bits on port B
 of a lane macro and on port A of every macro catch two faults of the port
 select, each of which makes one pass that reads ones through one port only.
-Done cannot show the early end, because the map engine still makes both
-passes. The survivor toggles the flag for the second operation of a word in
-the single-operation elements as well. Those elements have 512 words, an
-even number, so the flag enters every two-operation element at 0 as without
-the mutant, and no operation changes.
+The survivor leaves the ring's slot counter without its reset. The ring is
+empty after a reset, so the first count only chooses the first position
+pair, and the exit skew restores the latency. Probe cases with a reset
+after each of the four counts pass with the mutant.
 
 The saturation of ``MAR`` at 4,095 is not reached by any input, because an
 absolute residual never exceeds 16 × 4,095. ``test_mode`` is held at 0 in
@@ -294,18 +297,17 @@ every run, so the reset synchronizers' bypass is not simulated.
 Lane testbench
 --------------
 
-``lane_tb`` (``tb/lane_tb.sv``) instantiates ``sondrio_lane`` as ``dut`` and
-touches only its ports. It is an ``[[extra_bench]]`` of
-``signoff/sondrio_lane.toml``, so it counts for the lane's coverage and
-mutant checks. The deal register presents the vector of stream cycle *t* on
-the ``pix_`` ports in cycle *t* + 2 (section Slots, pipeline and latency of
-the specification), so the lane's offsets are those of the top less two.
-The testbench gives the lane a slot every eighth cycle from the first valid
-vector after reset, valid or not, and drives random values on the ``pix_``
-ports outside the slot cycle. A map model answers each request with its
-column's entry and takes every ``out_scale_write``. The weight table keeps
-its reset values, ``ctl_scale_*`` are held at legal values and ``scan_en``
-is 0.
+``lane_tb`` (``tb/lane_tb.sv``) is the lane's design testbench. It
+instantiates ``sondrio_lane`` as ``dut``, touches only its ports and
+compares every defined result with the model's. The deal register presents
+the vector of stream cycle *t* on the ``pix_`` ports in cycle *t* + 2
+(section Slots, pipeline and latency of the specification), so the lane's
+offsets are those of the top less two. The testbench raises ``pix_slot``
+every eighth cycle from the first slot of a segment, valid or not, and
+owns the scale map. It answers each request with the column's 16-bit entry
+and applies each ``out_scale_write``. A request sees every write of the same
+or an earlier cycle, so a vector sees its column's write from eight or more
+slots back, as lane 0 does at the top.
 
 .. list-table::
    :header-rows: 1
@@ -316,16 +318,34 @@ is 0.
      - *p* + 2,040
    * - ``scale_rsp_data`` driven by the map model
      - *p* + 2,044
-   * - ``out_valid``, ``out_column`` and the other ``out_`` ports
+   * - ``out_valid`` and the other ``out_`` ports
      - *p* + 2,100
 
+``model.run_lane`` gives the lane's results from a stream of lane slots,
+with the settings read at the points that the interface document gives
+(section Lane ports): ``ctl_scale_shift`` and ``ctl_scale_init`` in cycle
+*p* + 2,044, ``ctl_scale_min`` in *p* + 2,045 and ``ctl_scale_init`` again
+in *p* + 2,099 for a restarted column. A result is ``x`` where a
+``tbl_write`` falls between its slot and its result, or where its map entry
+is unknown. ``model/gen_cases.py`` writes the lane's eleven case files
+(``tests/cases/lane_*.txt``) beside the top's. Their records are ``v`` for a
+valid slot, ``i`` for an idle first slot, ``c`` for a ``ctl_`` change and
+``t`` for a table write at a lane cycle, ``reset`` with its length,
+``end``, and ``r`` for a result with its reference, weights, scale and map
+write. The generator checks that the lane's workload results equal every
+fourth result of the top's workload, and that each table sweep shows all
+32 entries.
+
 Every run checks, from the third cycle of reset on, that each valid vector
-gives exactly one request and one result in those cycles with its column, that
-no pulse comes in any other cycle, that ``out_scale_write`` follows the tag
-table and a tag of 3 writes ``SCALE_INIT << k``, that the ``out_`` ports are
-zero while ``out_valid`` is low, that ``bist_done`` stays low until a memory
-test is started, and that ``bist_fail`` stays 0. The three runs take about
-0.1 s together.
+gives exactly one request and one result in its cycles with its column,
+that no pulse comes in any other cycle, that ``out_reference``,
+``out_weight``, ``out_scale``, ``out_scale_write`` and ``out_scale_sum``
+equal the case file's, that the ``out_`` ports are zero while ``out_valid``
+is low, that ``bist_done`` stays low until a memory test is started and
+that ``bist_fail`` stays 0 outside the fault tests. Every run except
+``workload`` drives random values on the ``pix_``, ``tbl_`` and
+``scale_rsp_data`` ports outside their cycles. The eleven runs take about
+0.5 s together on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -333,15 +353,36 @@ test is started, and that ``bist_fail`` stays 0. The three runs take about
    * - run
      - drives
      - checks
-   * - ``test=stream,seed=1``
-     - 321 vectors in consecutive slots over random columns, at the reset values of the registers
-     - the checks above
-   * - ``test=stream,seed=2,gaps=40,columns=64,settings``
-     - 321 vectors with random gaps of whole slots over 64 recurring columns, with ``SCALE_SHIFT`` 4, ``SCALE_INIT`` 2,000 and ``SCALE_MIN`` 5
-     - the checks above, with map entries read back after their writes
-   * - ``test=mbist``
-     - a short stream, the memory test (``bist_mode`` high, then a rising edge of ``bist_start``) with slots still dealt, ``bist_mode`` cleared, then a second short stream
-     - ``bist_done`` set no sooner than 20 × 512 cycles after the start edge and at most 16 later, with ``bist_fail`` 0, and held through the rest of the run
+   * - ``workload``
+     - the peak workload as lane 0 sees it at the top: vectors 0, 4, 8 and so on of the top's run ``workload`` (1,024 vectors, columns 0, 4, 8 and so on of both lines), ``SCALE_INIT`` 10, one vector every slot, the ``pix_`` ports held between slots as the deal register holds them, and the top run's timeline (``rst_n`` rising in cycles 37 and 120, first slot in cycle 263, end in cycle 10,612)
+     - every result, ``FIGURE throughput_ppc`` 0.125, ``latency_cycles`` 2,100 and ``mac_channels`` 4; the run's activity gives the lane's power
+   * - ``gaps``
+     - idle slots between vectors and columns 0, 32, 2,047, 2,048, 2,080, 4,064 and 4,095, so every column bit is seen at the request and the result
+     - every result
+   * - ``inflight``
+     - one column at distances of 1 to 12, 15 to 17 and 32 slots, then random recurrences
+     - each vector sees the write from eight slots back and no nearer one
+   * - ``extremes``
+     - samples at 0 and 4,095, the zero and biweight tables, and the floor and start scale at 4,095
+     - every result
+   * - ``tags``
+     - every tag, restarted sums, and sums written at ``k`` = 4 and read at ``k`` = 0
+     - every result and map write, the scale saturating
+   * - ``settings``
+     - 209 ``ctl_`` changes in slot cycles, with ``k`` changing every slot for three lines while vectors of one column are in flight
+     - all 448 results, each with the settings read at its own points
+   * - ``table``
+     - all 32 entries in a pattern and its complement through ``tbl_``, written while traffic runs, every index reached; then every entry 1, ``k`` = 0, and eight first-line pixels with four samples at 2,048 and four at 2,049
+     - every final weight equal to the entry at its index, and the half-count pixels at reference 2,048
+   * - ``resets``
+     - ``rst_n`` alone in mid-traffic in five phases of the lane period, at the minimum length of 300 ns (36 cycles) and longer, and a vector in the first slot after each reset
+     - no result of a vector in flight, the first vector after each reset, map entries from before a reset read after it, and the weight table back at its reset values
+   * - ``mbist``
+     - traffic, a ``bist_start`` edge with ``bist_mode`` low, two clean tests, port B bit 7 of macro 0 stuck at 0, ``rst_n``, a clean test, port A bit 31 of every macro stuck at 0, ``rst_n``, a clean test and traffic again
+     - no test without the mode, ``bist_done`` 10,245 cycles after the start edge (no sooner than 20 × 512), ``bist_fail`` exactly 001 and 111 with the faults and 0 without, done and fail held after ``bist_mode`` falls and cleared by ``rst_n``, every result after the tests
+   * - ``random`` (two case files)
+     - 1,000 seeded vectors with random ``ctl_`` and ``tbl_`` writes, and a reset in the second
+     - every defined result (590 and 316)
 
 Model tests
 -----------
@@ -390,6 +431,18 @@ was seen to fail against a locally broken copy of the model.
      - a dropped vector gives no result, leaves its neighbours' results as they are without it, and writes nothing that a later vector of its column reads
    * - ``test_case_files_match_model``, ``test_case_files_regenerate_identically``
      - the committed case files agree with the model and regenerate byte for byte
+   * - ``test_lane_timing``
+     - the lane's request, response and result cycles, the top's less two
+   * - ``test_lane_sees_write_from_eight_slots_back``
+     - a lane vector sees its column's write from eight slots back and not from seven
+   * - ``test_lane_settings_read_points``
+     - a ``ctl_`` change in the cycle of a read point reaches that vector and not the one a slot earlier
+   * - ``test_lane_table_write_in_flight_marks_result``
+     - a table write between a vector's slot and its result gives ``x``, and one before its slot the new weight
+   * - ``test_lane_reset_loses_results_keeps_map_and_restores_table``
+     - a reset loses the results in flight, keeps the map writes before it and restores the reset table
+   * - ``test_lane_hold_writes_nothing_and_unknown_entry_gives_x``
+     - tag 2 writes nothing, and a vector on an unknown entry gives ``x``
 
 Note that the divide's reciprocal table is rounded down. With a single
 weight the new estimate is then up to two units below ``16 x`` near full
@@ -448,8 +501,8 @@ Sign-off's gate-level check runs every bench run, ``mbist`` and ``jtag``
 among them, on each level's synthesized netlist and on its final netlist
 (the netlist that sign-off writes from the routed database), from three
 random starts and from all ones, with cells from Liberty and no delays. At
-the lane level the bench drives the top's RTL around the lane's netlist,
-and at the top level the top's netlist around the lanes' RTL. In runs 13
+the lane level ``lane_tb`` drives the lane's netlist alone, and at the top
+level the top's netlist runs around the lanes' RTL. In runs 13
 and 15 of the runs table all 24 items passed on the lane's synthesized
 netlist and on the final netlists of runs 12 and 14. The lane of run 16 and
 the top of run 17 are in runs 18 and 19, whose results are in the sign-off
@@ -470,3 +523,13 @@ no case file is generated for it. The ``resets`` traffic does not compare a
 vector that reads a map entry written before a reset, although the map keeps
 it. A ``SCALE_SHIFT`` change without first-line pixels is covered only in two
 columns of run ``tags``, one from its case file and one from its last step.
+
+The lane testbench asserts ``rst_n`` just after a falling edge and releases
+it on one, so the release is not moved within a cycle. It changes ``ctl_``
+only in slot cycles, four cycles from every read point, so a change in the
+cycle of a read point is covered only by the model test. Run ``random``
+compares 590 and 316 of its results, because table writes in flight and
+resets leave results and map entries undefined until their columns
+restart. For an ``x`` result ``out_scale_sum`` is not compared, even for
+tag 3, whose sum is known. The write-through of a shared map word (columns
+2\ *j* and 2\ *j* + 1) is a matter of the top level, tested only there.

@@ -164,17 +164,22 @@ def inflight():
         stream.vector(noisy(rng, levels[column], sigma), column, tag, cycle)
 
     # random recurrences over 32 columns, many closer than the in-flight distance
+    recurrences(stream, rng, levels, range(3072, 3104), model.INFLIGHT_DISTANCE, 1000)
+    return stream
+
+
+# a restart of each column, a pause, then random columns and tags
+def recurrences(stream, rng, levels, columns, pause, count):
     stream.comment("random recurrences")
-    columns = list(range(3072, 3104))
+    columns = list(columns)
     for column in columns:
         levels[column] = rng.randint(100, 4000)
         stream.vector(noisy(rng, levels[column], rng.randint(1, 40)), column, FIRST)
-    stream.idle(model.INFLIGHT_DISTANCE)
-    for _ in range(1000):
+    stream.idle(pause)
+    for _ in range(count):
         column = rng.choice(columns)
         tag = rng.choice((0, 0, 0, 0, 0, HOLD, FIRST, FIRST | HOLD))
         stream.vector(noisy(rng, levels[column], rng.randint(1, 40), 0.05), column, tag)
-    return stream
 
 
 def extreme_vectors():
@@ -482,6 +487,318 @@ def check_table(name, records, results):
     assert all(reached.get((swapped, lane)) == set(range(32)) for swapped in (False, True) for lane in range(4)), name
 
 
+class LaneStream:
+    def __init__(self):
+        self.records = []
+        self.cycle = 0
+        self.started = False
+        self.end = None
+
+    def comment(self, text):
+        self.records.append(("#", text))
+
+    def control(self, name, value, cycle=None):
+        self.records.append(("c", self.cycle if cycle is None else cycle, name, value))
+
+    # one write a cycle from the cycle after the last slot, while the slots go on idle
+    def table(self, writes):
+        cycle = self.cycle - model.LANE_PERIOD + 1 if self.started else self.cycle
+        for index, data in writes:
+            self.records.append(("t", cycle, index, data))
+            cycle += 1
+        if not self.started:
+            self.cycle = cycle
+        while self.cycle < cycle:
+            self.cycle += model.LANE_PERIOD
+
+    def vector(self, samples, column, tag):
+        self.started = True
+        self.records.append(("v", self.cycle, samples, column, tag))
+        self.cycle += model.LANE_PERIOD
+
+    def idle(self, slots=1):
+        if not self.started and slots:
+            self.started = True
+            self.records.append(("i", self.cycle))
+        self.cycle += model.LANE_PERIOD * slots
+
+    # every vector has left the lane
+    def drain(self):
+        self.idle(model.LANE_OUTPUT // model.LANE_PERIOD + 1)
+
+    # vectors whose request, response or result would fall next to the reset are left out
+    def reset(self, phase, length):
+        reset_cycle = self.cycle + phase
+        first = max((i + 1 for i, record in enumerate(self.records) if record[0] == "reset"), default=0)
+        self.records[first:] = [r for r in self.records[first:] if r[0] != "v" or not near_lane_reset(r[1], reset_cycle)]
+        self.records.append(("reset", reset_cycle, length))
+        self.cycle = 0
+        self.started = False
+
+
+def near_lane_reset(cycle, reset_cycle):
+    return any(abs(cycle + delay - reset_cycle) <= 2 for delay in (model.LANE_REQUEST, model.LANE_RESPONSE, model.LANE_OUTPUT))
+
+
+# lane 0's share of the top's workload, in the cycles that the top bench gives it: its first slot
+# comes 142 cycles after the lane leaves reset and the run ends 10,491 cycles after that
+def lane_workload():
+    stream = LaneStream()
+    stream.control("init", 10, -1)
+    stream.cycle = 142
+    top = workload().records
+    for record in top:
+        if record[0] == "#":
+            stream.comment(record[1])
+        elif record[0] == "v" and record[1] % model.LANE_PERIOD == 0:
+            stream.vector(*record[2:])
+    stream.end = 10491
+    return stream
+
+
+def lane_gaps():
+    rng = random.Random(12)
+    stream = LaneStream()
+    columns = [0, 32, 2047, 2048, 2080, 4064, 4095] + rng.sample(range(4096), 57)
+    levels = {column: rng.randint(200, 3800) for column in columns}
+    for line in range(4):
+        stream.comment(f"line {line}")
+        rng.shuffle(columns)
+        for column in columns:
+            stream.vector(noisy(rng, levels[column], rng.choice((3, 10, 25)), 0.03), column, FIRST if line == 0 else 0)
+            stream.idle(gap(rng))
+        if line == 1:
+            stream.drain()
+    return stream
+
+
+def lane_inflight():
+    rng = random.Random(13)
+    stream = LaneStream()
+    stream.control("shift", 2, -1)
+    busy = {}
+
+    # prime, writer, then a reader at the distance under test in slots, and a late reader
+    distances = list(range(1, 13)) + [15, 16, 17, 32]
+    for index, distance in enumerate(distances):
+        column = 1024 + 33 * index
+        pattern = [(0, column, FIRST, 2), (8, column, index % 2, 30), (8 + distance, column, 0, 8), (16 + distance, column, 0, 4)]
+        base = 0
+        while any(base + offset in busy for offset, *_ in pattern):
+            base += 1
+        for offset, *vector in pattern:
+            busy[base + offset] = vector
+
+    levels = {}
+    for slot in range(max(busy) + 1):
+        if slot not in busy:
+            stream.idle()
+            continue
+        column, tag, sigma = busy[slot]
+        levels.setdefault(column, rng.randint(100, 4000))
+        stream.vector(noisy(rng, levels[column], sigma), column, tag)
+
+    recurrences(stream, rng, levels, range(3072, 3088), 8, 400)
+    return stream
+
+
+def lane_extremes():
+    biweight = [round(63 * (1 - (i / 8) ** 2) ** 2) for i in range(8)]
+    vectors = extreme_vectors()
+    stream = LaneStream()
+    stream.control("shift", 4, -1)
+    stream.control("init", 0, -1)
+    stream.control("min", 0, -1)
+    stream.table([(index, 0) for index in range(32)])
+
+    def block():
+        for turn in range(2):
+            for column in range(40):
+                stream.vector(vectors[(column + 7 * turn) % len(vectors)], 200 + column, FIRST if turn == 0 else 0)
+
+    stream.comment("all-zero weight table")
+    block()
+    stream.comment("biweight table over eight entries, scale floor 0")
+    stream.drain()
+    stream.table(list(enumerate(biweight)))
+    block()
+    stream.comment("scale floor and start scale 4095")
+    stream.control("min", 4095)
+    stream.control("init", 4095)
+    block()
+    return stream
+
+
+def lane_tags():
+    rng = random.Random(15)
+    stream = LaneStream()
+    stream.control("shift", 4, -1)
+    stream.control("init", 2, -1)
+    columns = range(1000, 1030)
+    levels = {column: rng.randint(200, 3800) for column in columns}
+    line_plan = [(FIRST, 2), (0, 2), (HOLD, 40), (0, 40), (FIRST | HOLD, 40), (0, 6), (None, 6), (0, 40)] + [(0, 3)] * 6
+
+    def lines(plan, shift):
+        for line, (tag, sigma) in enumerate(plan):
+            stream.comment(f"k = {shift}, line {line}")
+            for column in columns:
+                line_tag = rng.randrange(4) if tag is None else tag
+                stream.vector(noisy(rng, levels[column], sigma, 0.03), column, line_tag | (FIRST if line == 0 else 0))
+            stream.vector(settle_vector(rng), 2000, FIRST if line == 0 and shift else 0)
+            stream.vector([0, 4095] * 4, 2002, FIRST if line == 0 and shift else 0)
+
+    lines(line_plan, 4)
+
+    # the sums written at k = 4 are read at k = 0, so the scale saturates
+    stream.control("shift", 0)
+    stream.control("init", 12)
+    lines(line_plan[:8], 0)
+    return stream
+
+
+# a vector reads the settings 2,044 cycles after its slot, so a change in slot n reaches the vector
+# of slot n - 255 and every later one
+def lane_settings():
+    rng = random.Random(16)
+    stream = LaneStream()
+    stream.control("init", 12, -1)
+    columns = range(512, 544)
+    levels = {column: rng.randint(200, 3800) for column in columns}
+    values = {"shift": range(5), "init": (1, 5, 12, 40, 300, 4095), "min": (0, 1, 3, 12, 80)}
+
+    # every slot of lines 8 to 10 changes k, so neighbours in the lane finish in other units
+    for line in range(14):
+        stream.comment(f"line {line}")
+        for column in columns:
+            if 8 <= line <= 10 or rng.random() < 0.2:
+                stream.control("shift", rng.choice(values["shift"]))
+            if line > 8 and rng.random() < 0.2:
+                name = rng.choice(("init", "min"))
+                stream.control(name, rng.choice(values[name]))
+            tag = FIRST if line == 0 else rng.choice((0, 0, HOLD, FIRST | HOLD, FIRST))
+            stream.vector(noisy(rng, levels[column], rng.choice((3, 12, 30)), 0.05), column, tag)
+    return stream
+
+
+def lane_table():
+    rng = random.Random(17)
+    stream = LaneStream()
+    loaded = [(23 * index + 41) % 64 for index in range(32)]
+
+    def sweep(first_column):
+        for slot in range(32):
+            stream.vector(table_pixel(rng, slot // 4), first_column + slot, FIRST)
+
+    stream.comment("loaded table, every index")
+    stream.table(list(enumerate(loaded)))
+    sweep(600)
+    stream.drain()
+
+    stream.comment("complement table written while the stream runs on")
+    for index, weight in enumerate(loaded):
+        stream.vector(noisy(rng, rng.randint(200, 3800), 20, 0.1), 700 + rng.randrange(64), FIRST)
+        stream.idle(rng.randint(0, 3))
+        stream.records.append(("t", stream.cycle - rng.randint(1, 7), index, 63 - weight))
+    stream.drain()
+
+    stream.comment("complement table, every index")
+    sweep(800)
+
+    # with every weight 1 these pixels average half a count above 2,048, and the reciprocal
+    # rounded down keeps the reference at 2,048
+    stream.comment("half-count mean")
+    stream.drain()
+    stream.table([(index, 1) for index in range(32)])
+    stream.control("shift", 0)
+    stream.control("init", 1)
+    for pattern in (0x0F, 0x55, 0xF0, 0x33, 0xAA, 0xCC, 0x3C, 0x96):
+        stream.vector([2048 + (pattern >> d & 1) for d in range(8)], 100 + pattern % 64, FIRST)
+    return stream
+
+
+def lane_resets():
+    rng = random.Random(18)
+    stream = LaneStream()
+    stream.control("shift", 1, -1)
+    stream.control("init", 30, -1)
+    levels = {}
+
+    def traffic(columns, count, first_count):
+        for index in range(count):
+            column = columns[index % len(columns)]
+            levels.setdefault(column, rng.randint(200, 3800))
+            tag = FIRST if index < first_count else 0
+            stream.vector(noisy(rng, levels[column], rng.choice((3, 12, 30)), 0.05), column, tag)
+
+    # a loaded table before the first reset, which returns it to its reset values
+    stream.comment("stream 0")
+    stream.table([(index, 40) for index in range(4)])
+    traffic(list(range(40)), 400, 40)
+    stream.reset(3, 36)
+
+    # the first slot after each reset carries a vector, and later vectors read sums from before it
+    stream.comment("stream 1")
+    traffic([40] + list(range(40)), 300, 1)
+    stream.reset(5, 50)
+    stream.comment("stream 2, four vectors in flight at the reset")
+    traffic([41, 42, 43, 44], 4, 4)
+    stream.reset(1, 37)
+    stream.comment("stream 3, first slot idle")
+    stream.idle(1)
+    traffic(list(range(40)), 300, 0)
+    stream.reset(7, 120)
+    stream.comment("stream 4")
+    traffic([46] + list(range(40)), 330, 1)
+    stream.reset(0, 36)
+    stream.comment("stream 5")
+    traffic(list(range(40)), 80, 0)
+    return stream
+
+
+def lane_mbist():
+    rng = random.Random(19)
+    stream = LaneStream()
+    for line in range(2):
+        for column in range(3000, 3024):
+            stream.vector(noisy(rng, 1000 + column % 7 * 300, 12, 0.1), column, FIRST if line == 0 else 0)
+    return stream
+
+
+def lane_random(seed):
+    rng = random.Random(seed)
+    stream = LaneStream()
+    columns = rng.sample(range(4096), 48)
+    levels = {column: rng.randint(100, 4000) for column in columns}
+    for count in range(1000):
+        column = rng.choice(columns)
+        tag = FIRST if count < 48 else rng.choice((0, 0, 0, 0, HOLD, FIRST, FIRST | HOLD))
+        if rng.random() < 0.04:
+            name = rng.choice(("shift", "init", "min"))
+            stream.control(name, rng.randrange(5) if name == "shift" else rng.choice((0, 1, 2, 7, 30, 200, 4095)))
+        if rng.random() < 0.005:
+            stream.records.append(("t", stream.cycle + rng.randrange(8), rng.randrange(32), rng.randrange(64)))
+        stream.vector(noisy(rng, levels[column], rng.choice((1, 4, 12, 40)), 0.05), column, tag)
+        stream.idle(rng.choice((0, 0, 0, 1, 2, rng.randint(3, 20))))
+        if seed == 2 and count == 500:
+            stream.reset(rng.randrange(8), 36 + rng.randrange(30))
+    return stream
+
+
+LANE_CASE_FILES = {
+    "lane_workload": lane_workload,
+    "lane_gaps": lane_gaps,
+    "lane_inflight": lane_inflight,
+    "lane_extremes": lane_extremes,
+    "lane_tags": lane_tags,
+    "lane_settings": lane_settings,
+    "lane_table": lane_table,
+    "lane_resets": lane_resets,
+    "lane_mbist": lane_mbist,
+    "lane_random1": lambda: lane_random(1),
+    "lane_random2": lambda: lane_random(2),
+}
+
+
 CASE_FILES = {
     "workload": workload,
     "gaps": gaps,
@@ -567,12 +884,95 @@ def write_case(name, stream, folder):
     return len(results), dropped, compared, cycles
 
 
+def check_lane(name, records, results):
+    vectors = [record for record in records if record[0] == "v"]
+    assert len(results) == len(vectors), name
+    for segment in model.lane_segments(records):
+        slots = [record[1] for record in segment if record[0] in "vi"]
+        assert slots == sorted(set(slots)) and all((cycle - slots[0]) % model.LANE_PERIOD == 0 for cycle in slots), name
+        kinds = [record[0] for record in segment if record[0] in "vi"]
+        assert "i" not in kinds[1:], name
+        reset_cycle = segment[-1][1] if segment[-1][0] == "reset" else None
+        for kind, cycle, *_ in segment:
+            if kind == "c" and cycle >= 0:
+                assert slots and (cycle - slots[0]) % model.LANE_PERIOD == 0, (name, cycle)
+            if kind == "v" and reset_cycle is not None:
+                assert not near_lane_reset(cycle, reset_cycle), (name, cycle)
+        table_cycles = [record[1] for record in segment if record[0] == "t"]
+        assert len(table_cycles) == len(set(table_cycles)), name
+
+
+def check_lane_workload(records, results):
+    top = workload().records
+    top_results = model.run(top)
+    top_vectors = [record for record in top if record[0] == "v"]
+    vectors = [record for record in records if record[0] == "v"]
+    for index, result in enumerate(results):
+        assert result[:3] == tuple(top_results[4 * index]) and top_vectors[4 * index][3] == vectors[index][3], index
+
+
+# the loaded table and its complement hold 32 different weights, so each sweep shows every index
+def check_lane_table(records, results):
+    vectors = [record for record in records if record[0] == "v"]
+    reached = {}
+    for record, result in zip(vectors, results):
+        if isinstance(result, model.LaneResult) and record[3] // 100 in (6, 8):
+            reached.setdefault(record[3] // 100, set()).update(result.weights)
+    assert [len(reached.get(sweep, ())) for sweep in (6, 8)] == [32, 32], reached
+    assert all(result.reference == 2048 for result in results[-8:]), results[-8:]
+
+
+def check_lane_settings(records, results):
+    shifts = [model.control_at([(r[1], r[2], r[3]) for r in records if r[0] == "c"], "shift", r[1] + model.LANE_RESPONSE)
+              for r in records if r[0] == "v"]
+    changes = sum(a != b for a, b in zip(shifts, shifts[1:]))
+    assert changes > 60 and all(isinstance(result, model.LaneResult) for result in results), changes
+
+
+LANE_CHECKS = {"lane_workload": check_lane_workload, "lane_table": check_lane_table, "lane_settings": check_lane_settings}
+
+
+def write_lane_case(name, stream, folder):
+    records = stream.records
+    results = model.run_lane(records)
+    check_lane(name, records, results)
+    vectors = [record for record in records if record[0] == "v"]
+    if name in LANE_CHECKS:
+        LANE_CHECKS[name](records, results)
+    outcome = iter(results)
+    lines = [HEADER]
+    for record in records:
+        if record[0] == "#":
+            lines.append(f"# {record[1]}")
+        elif record[0] == "v":
+            _, cycle, samples, column, tag = record
+            lines.append(f"v {cycle} {model.pack_samples(samples)} {column} {tag:x}")
+            result = next(outcome)
+            if result is not None:
+                lines.append(model.format_lane_result(cycle, result))
+        else:
+            lines.append(" ".join(str(field) for field in record))
+    last = max(record[1] for record in records if record[0] in "vit") + model.LANE_OUTPUT
+    end = stream.end if stream.end is not None else last + 2 * model.LANE_PERIOD
+    assert end > last, name
+    lines.append(f"end {end}")
+    (folder / f"{name}.txt").write_text("\n".join(lines) + "\n")
+
+    compared = sum(isinstance(result, model.LaneResult) for result in results)
+    resets = [record for record in records if record[0] == "reset"]
+    cycles = sum(record[1] + record[2] + 1 for record in resets) + end
+    return len(results), compared, cycles
+
+
 def main():
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
     folder.mkdir(parents=True, exist_ok=True)
     for name, build in CASE_FILES.items():
         vectors, dropped, compared, cycles = write_case(name, build(), folder)
         print(f"{name:10} {vectors:5} vectors {dropped:4} dropped {compared:5} compared {cycles:6} cycles")
+    for name, build in LANE_CASE_FILES.items():
+        vectors, compared, cycles = write_lane_case(name, build(), folder)
+        print(f"{name:13} {vectors:5} vectors {compared:5} compared {cycles:6} lane cycles")
 
 
 if __name__ == "__main__":

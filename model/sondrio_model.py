@@ -239,3 +239,103 @@ def read_case(path):
             else:
                 raise ValueError(f"{path}: unknown record {words[0]}")
     return records, expected
+
+
+# lane ports, after the deal register's two cycles
+DEAL_DELAY = 2
+LANE_PERIOD = 4 * SLOT
+LANE_REQUEST = READ_DELAY - 1 - DEAL_DELAY
+LANE_RESPONSE = READ_DELAY + 3 - DEAL_DELAY
+LANE_OUTPUT = WRITE_DELAY - 1 - DEAL_DELAY
+LANE_CONTROLS = {"shift": 3, "init": 16, "min": 1}
+
+LaneResult = namedtuple("LaneResult", "reference weights scale written")
+
+
+def control_at(changes, name, cycle):
+    value = None
+    for change_cycle, change_name, change_value in changes:
+        if change_name == name and change_cycle <= cycle:
+            value = change_value
+    return value
+
+
+def lane_segments(records):
+    segment = []
+    for record in records:
+        segment.append(record)
+        if record[0] == "reset":
+            yield segment
+            segment = []
+    yield segment
+
+
+# records are ("v", cycle, samples, column, tag), ("i", cycle), ("c", cycle, name, value),
+# ("t", cycle, index, data), ("reset", cycle, length) and ("end", cycle), in lane cycles that
+# restart after each reset. The lane reads ctl_scale_shift and ctl_scale_init in the response
+# cycle, ctl_scale_min one cycle later and ctl_scale_init again for a restarted column's write
+# one cycle before out_valid. A request sees every map write whose out_valid came in the same or
+# an earlier cycle, which is the top's map seen from the lane: with slots eight cycles apart, a
+# vector sees the write of an earlier vector of its column from eight slots back. A table write
+# between a vector's slot and its result makes that result X. Each vector gives a LaneResult, X,
+# or None when a reset loses it
+def run_lane(records):
+    scale_map = [None] * COLUMNS
+    controls = dict(LANE_CONTROLS)
+    results = []
+    for segment in lane_segments(records):
+        reset_cycle = segment[-1][1] if segment[-1][0] == "reset" else None
+        changes = [(-1, name, value) for name, value in controls.items()]
+        changes += [(cycle, name, value) for kind, cycle, name, value in (r for r in segment if r[0] == "c")]
+        table_writes = [record[1:] for record in segment if record[0] == "t"]
+        pending = deque()
+
+        for kind, cycle, *fields in segment:
+            if kind != "v":
+                continue
+            samples, column, tag = fields
+            while pending and pending[0][0] <= cycle + LANE_REQUEST:
+                _, written_column, value = pending.popleft()
+                scale_map[written_column] = value
+
+            table = list(HUBER)
+            for write_cycle, index, data in table_writes:
+                if write_cycle < cycle:
+                    table[index] = data & 63
+            shift = control_at(changes, "shift", cycle + LANE_RESPONSE)
+            settings = Settings(shift, control_at(changes, "init", cycle + LANE_RESPONSE),
+                                control_at(changes, "min", cycle + LANE_RESPONSE + 1), table)
+            restart = control_at(changes, "init", cycle + LANE_OUTPUT - 1) << shift
+
+            entry = scale_map[column]
+            in_flight = any(cycle <= write_cycle <= cycle + LANE_OUTPUT for write_cycle, _, _ in table_writes)
+            if in_flight or not (entry is not None or tag & FIRST_LINE):
+                result, written = X, X
+            else:
+                outcome, written = pixel(samples, tag, entry, settings)
+                result = LaneResult(*outcome, written)
+            if tag == FIRST_LINE | HOLD_SCALE:
+                written = restart
+                if result is not X:
+                    result = result._replace(scale=min(4095, restart >> shift), written=restart)
+            elif tag == HOLD_SCALE:
+                written = None
+
+            if reset_cycle is not None and cycle + LANE_OUTPUT >= reset_cycle:
+                results.append(None)
+                continue
+            results.append(result)
+            if written is not None:
+                pending.append((cycle + LANE_OUTPUT, column, None if written is X else written))
+
+        for _, column, value in pending:
+            scale_map[column] = value
+        controls = {name: control_at(changes, name, 1 << 40) for name in controls}
+    return results
+
+
+def format_lane_result(cycle, result):
+    if result is X:
+        return f"r {cycle} x"
+    written = "-" if result.written is None else result.written
+    return f"r {cycle} {result.reference} {pack_weights(result.weights):012x} {result.scale} {written}"

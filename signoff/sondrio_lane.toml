@@ -93,10 +93,4 @@ registers = ["u_median.stage1*", "u_finish.u_sort.stage1*", "u_tag_store.column*
 reason = "synthesis merges the words of these register arrays into wider memory words and recodes exponent one-hot, so their flip-flops carry other element and bit numbers than the RTL's"
 
 [power]
-workload = "test=workload,case=workload.txt"
-
-# the lane alone at its own ports, with a scale map model in place of the top
-[[extra_bench]]
-top = "lane_tb"
-files = ["tb/lane_tb.sv"]
-plusargs = ["+test=stream +seed=1", "+test=stream +seed=2 +gaps=40 +columns=64 +settings", "+test=mbist"]
+workload = "test=workload,case=lane_workload.txt"

@@ -258,7 +258,7 @@ def test_dropped_vector_leaves_no_result_and_no_write():
 
 
 def test_case_files_match_model():
-    cases = sorted((ROOT / "tests" / "cases").glob("*.txt"))
+    cases = sorted(path for path in (ROOT / "tests" / "cases").glob("*.txt") if not path.name.startswith("lane_"))
     assert len(cases) == 9
     for path in cases:
         records, expected = model.read_case(path)
@@ -271,3 +271,70 @@ def test_case_files_regenerate_identically(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), str(tmp_path)], check=True)
     for path in sorted((ROOT / "tests" / "cases").glob("*.txt")):
         assert (tmp_path / path.name).read_bytes() == path.read_bytes(), path.name
+
+
+# lane at its own ports
+
+
+def lane_vector(cycle, column, tag, spread):
+    return ("v", cycle, [1000 + spread * (d % 2) for d in range(8)], column, tag)
+
+
+def lane_pixel(record, entry, **settings):
+    result, written = model.pixel(record[2], record[4], entry, model.Settings(**settings))
+    return model.LaneResult(*result, written)
+
+
+def test_lane_timing():
+    assert (model.LANE_REQUEST, model.LANE_RESPONSE, model.LANE_OUTPUT, model.LANE_PERIOD) == (2040, 2044, 2100, 8)
+
+
+@pytest.mark.parametrize("slots, sees", [(1, False), (7, False), (8, True), (9, True)])
+def test_lane_sees_write_from_eight_slots_back(slots, sees):
+    records = [lane_vector(0, 10, 1, 40), lane_vector(80, 10, 0, 400), lane_vector(80 + 8 * slots, 10, 0, 40)]
+    results = model.run_lane(records)
+    first = lane_pixel(records[0], None)
+    second = lane_pixel(records[1], first.written)
+    assert results[:2] == [first, second]
+    assert results[2] == lane_pixel(records[2], second.written if sees else first.written)
+
+
+def test_lane_settings_read_points():
+    vectors = [lane_vector(8 * slot, 20 + slot, 1, 40) for slot in range(4)]
+    records = vectors[:1] + [("c", 2044, "shift", 1), ("c", 2053, "min", 90)] + vectors[1:]
+    records += [lane_vector(56, 29, 3, 40), lane_vector(64, 30, 3, 40), ("c", 64 + 2099, "init", 50)]
+    results = model.run_lane(records)
+    assert results[0] == lane_pixel(vectors[0], None, shift=1)
+    assert results[1] == lane_pixel(vectors[1], None, shift=1, minimum=90)
+    assert results[2] == lane_pixel(vectors[2], None, shift=1, minimum=90)
+
+    # a restart normalizes with the start scale of the response cycle and writes that of its last cycle
+    restarted = lane_pixel(records[-2], None, shift=1, minimum=90)
+    assert results[5] == restarted._replace(scale=50, written=50 << 1)
+    assert results[4].written == 16 << 1
+
+
+def test_lane_table_write_in_flight_marks_result():
+    vectors = [lane_vector(8 * slot, slot, 1, 40) for slot in range(3)]
+    for write, expected in ((-1, [False] * 3), (0, [True, False, False]), (8 + 2100, [False, True, True]), (2117, [False] * 3)):
+        records = vectors + [("t", write, 3, 0)]
+        assert [result is model.X for result in model.run_lane(records)] == expected, write
+
+
+def test_lane_reset_loses_results_keeps_map_and_restores_table():
+    records = [("t", 0, 0, 0), ("c", -1, "init", 40), lane_vector(8, 5, 1, 40), lane_vector(400, 6, 1, 40), ("reset", 2300, 36)]
+    records += [lane_vector(0, 5, 0, 40), lane_vector(8, 6, 0, 40)]
+    results = model.run_lane(records)
+    loaded = list(model.HUBER)
+    loaded[0] = 0
+    kept = lane_pixel(records[2], None, init=40, table=loaded)
+    assert results[:2] == [kept, None]
+    assert results[2] == lane_pixel(records[5], kept.written, init=40)
+    assert results[3] is model.X
+
+
+def test_lane_hold_writes_nothing_and_unknown_entry_gives_x():
+    records = [lane_vector(0, 7, 2, 40), lane_vector(8, 8, 0, 40), lane_vector(16, 9, 1, 40), lane_vector(80, 9, 2, 40)]
+    results = model.run_lane(records)
+    assert results[0] is model.X and results[1] is model.X
+    assert results[3] == lane_pixel(records[3], results[2].written)._replace(written=None)
