@@ -143,3 +143,33 @@ the flow, not in the limits.
      - minor
      - ``make handoff`` fails unless each level's largest clock-to-output rises from the fast to the typical to the slow view, and its manifest lists the three figures; its tests show it failing on a fast view with slow delays.
      - run 62 (lane 2.223, 3.357, 5.291 ns; top 2.103, 3.137, 4.924 ns)
+   * - C9
+     - A release counts only the design's own testbench, and the lane's was the top-level testbench with the lane as ``dut.u_lane0``. Three lane mutants change the lane's ports but nothing at the top's ports (two column-bit inversions that only exchange the map's columns, and the engine's done hidden by the AND of five), so the lane's release run failed its mutant bar at 25 of 30 against 26 (run 57).
+     - moderate
+     - ``lane_tb`` became the lane's design testbench: eleven self-checking runs at the lane's own ports against the model's lane run, covering what the top-level testbench reaches inside the lane, with the workload as lane 0 sees it at the top so that the lane's power stays that of the peak. The extra bench was removed, and the top-level testbench still tests the lane where it stands.
+     - runs 65 to 67 (mutants 29 of 30 and 19 of 20, power 43.049 mW against 43.09)
+   * - C10
+     - One lane mutant, a skipped stage of the ring's delay line of ``SCALE_SHIFT``, was listed as unreachable because the top leaves results undefined while ``SCALE_SHIFT`` changes. The lane's own ports had no rule for when the settings are read, so its port behaviour under a settings change was not specified at all.
+     - minor
+     - The interface document gives the cycles in which the lane reads ``ctl_scale_shift``, ``ctl_scale_init`` and ``ctl_scale_min`` for a vector, so a change in a slot cycle applies to whole vectors. Run ``settings`` changes ``k`` every slot with every result compared, and catches the mutant.
+     - run 65; model test ``test_lane_settings_read_points``
+   * - C11
+     - Release 1.0 was named only by a git tag, which does not travel with the branch, so a reader of the repository could not find which commit, runs and GDS made the release.
+     - minor
+     - ``RELEASES.rst`` records each release: commit, runs, each level's ``--release`` verdict, GDS and hand-off manifest hashes, and what stayed open.
+     - ``RELEASES.rst`` (1.0 and 1.1)
+   * - C12
+     - The integration notes gave figures of layouts before the released ones (the top's insertion delay and spread and the ``clk`` pin load of run 38, scan shift through the netlists of runs 38 and 30, port timing of run 47, pins and grid of run 46), and no insertion delay of the lanes at the typical corner.
+     - moderate
+     - Every figure was measured again on the databases and sign-off reports of run 61, which holds the released layouts, and the typical corner was added (lanes 1.905 to 2.208 ns).
+     - run 64 (``runs/reports/integration_run61.txt``)
+   * - C13
+     - The hand-off SPEF files carried their write date, so two ``make handoff`` runs of one layout gave different bytes and manifest hashes, and a release could not be checked against its recorded hashes.
+     - minor
+     - The SPEF header takes the GDS stream's fixed date, and the step stops if the header has no date line.
+     - run 63 (two runs with identical views and manifests)
+   * - C14
+     - Release 1.0's verdicts came from runs at three commits (the lane's release run at d8f0c1e, the top's at fc52032, the hand-off at 66d02d7), and its hand-off manifests pointed at the ordinary sign-off reports, so no single commit carried every verdict of the release.
+     - minor
+     - Release 1.1 ran the lane's sign-off, both release runs, the hand-off and the own checks on the files of one commit in a clean tree, and the hand-off reads the release runs' reports (``make handoff SIGNOFF_DIR=build/release``).
+     - runs 66 to 70 at commit f786744

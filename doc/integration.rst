@@ -228,10 +228,12 @@ common ground. Timing is signed off at 1.08 V (slow, 125 °C), 1.20 V
 
 Peak power is that of the testbench run ``workload`` (all four lanes on a
 dense-array swath with random die noise, one vector every two cycles),
-189.33 mW at 1.20 V in run 61. Of this, each lane contributes the 43.09 mW
-of its own sign-off (run 61), 172.4 mW in all, and the top level's
-cells and map SRAMs 17.0 mW. Each rail therefore carries 157.8 mA at peak power and
-197.2 mA at 1.25 times peak power. The activity comes from a simulation
+189.15 mW at 1.20 V in run 68 (release 1.1). Of this, each lane contributes
+the 43.05 mW of its own sign-off on the lane's testbench (runs 66 and 67),
+172.2 mW in all, and the top level's cells and map SRAMs 17.0 mW. Each rail
+therefore carries 157.6 mA at peak power and 197.0 mA at 1.25 times peak
+power. Run 61, with the lane's power taken from the top-level testbench
+(43.09 mW), gave 189.33 mW. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
 The chip must join its grid to all five taps of each rail on TopMetal2.
@@ -438,7 +440,9 @@ its derated limit.
      - 12.4%
      - 0.252
 
-The taps of a rail sum to 197.2 mA. Every tap stays under the 52 mA that it
+The taps of a rail sum to 197.2 mA in run 61, and to 197.0 mA with release
+1.1's power (own checks of run 70, worst item 0.753 of its limit as in run
+61). Every tap stays under the 52 mA that it
 was planned for, and the worst item at any tap is a TopVia2 cut at 0.602 of
 its limit. The estimate at placement (``make grid-top`` on run 45) gave
 11.2% to 23.7% a tap.
@@ -799,11 +803,11 @@ written for four channels only, so an eight-channel build is not verified.
      - 4,096 vectors at one every two cycles, each result compared in its cycle, from three random starts and from all ones
      - ``FIGURE latency_cycles 2104`` at every start
      - 61
-   * - testbench run ``workload``, in sign-off's gate-level check
-     - final netlist of the lane as each of the four lanes, top level as RTL
-     - as above
-     - ``FIGURE latency_cycles 2104`` at every start
-     - 61
+   * - lane testbench run ``workload``, in sign-off's gate-level check
+     - final netlist of the lane, alone at its ports
+     - lane 0's 1,024 vectors of the top's workload, one every eight cycles, each result compared in its cycle, from three random starts and from all ones
+     - ``FIGURE latency_cycles 2100`` from the ``pix_`` ports at every start, two cycles less than the block's
+     - 66 and 67
    * - ``scripts/latency_count.py``
      - RTL, in Icarus
      - 273 valid vectors in eight bursts with gaps, the first in an odd cycle after reset, 40 of them in the second cycle of a slot
@@ -959,16 +963,17 @@ testbench's macro model wraps the kit's and can hold a read data bit of a
 chosen macro stuck. Run ``mbist`` then reads ``MBIST_STATUS`` 0x00007 with a
 lane 0 tile-buffer macro stuck, 0x10003 with map bank 2 stuck and 0x3FFFF
 with every macro stuck, and 0x00001 after each fault is released, on the
-RTL and on both levels' final netlists (run 61, first shown in run 48).
+RTL and on both levels' final netlists (run 61, first shown in run 48). At
+the lane's own ports ``bist_fail`` reads 001 with macro 0 stuck and 111
+with every macro stuck, on the RTL and on the lane's final netlist (runs 66
+and 67).
 
-Not signed off
---------------
+Margins and checks left out
+---------------------------
 
-Both levels print SIGNOFF PASS (runs 57 and 58, and again in run 61), and
-the pending list is empty. The release bars are not all met. A release
-counts only the mutants of the design's own testbench, which for the lane is
-the top-level testbench, so the lane's release run ends SIGNOFF FAIL on that
-bar alone.
+Both levels print SIGNOFF PASS and meet the release bars (lane runs 66 and
+67, top level run 68, release 1.1), and the pending list is empty. The
+items below are met or left out with a reason.
 
 .. list-table::
    :header-rows: 1
@@ -978,11 +983,6 @@ bar alone.
      - limit
      - run
      - state
-   * - lane mutants caught by the top-level testbench, at a release
-     - 25 of 30
-     - 26
-     - 57 (``--release``), 61
-     - the lane testbench catches 28 of 30 at the lane's own ports and counts outside a release
    * - hold at the fast corner, top level
      - +0.028 ns
      - 0
@@ -999,7 +999,8 @@ bar alone.
      - 61
      - left out for a design over 10,000 cells, as at a release. The lane passes all rules (run 61)
 
-The top level's mutants pass at 27 of 30 (run 61). Slew at every map macro
+The top level's mutants pass at 27 of 30 (run 68) and the lane's at 29 of
+30 by its own testbench (runs 66 and 67). Slew at every map macro
 input stays under 0.565 ns on the flow's extraction (0.411 ns worst,
 ``make pins-top`` on the database of run 58, which run 61 built again byte
 for byte, ``runs/reports/map_pins_run58.txt``) and reads 0.427 ns at

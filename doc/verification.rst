@@ -146,7 +146,8 @@ The testbench sets a fault through the variables of the package
 macro takes its number from its own instance path, whose names the
 synthesized and final netlists of both levels keep (``u_lane0`` or
 ``\u_u_lane0``, ``g_macro[m]``, ``bank_sram[b]``), so the same run serves
-the RTL and every netlist.
+the RTL and every netlist. Under ``lane_tb`` the path holds no lane number,
+and the single lane counts as lane 0, so its macros are 0, 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +286,17 @@ settings are read at fixed points, so runs ``tags`` and ``settings`` show it
 The lane's draw of control logic catches 19 of 20. The stuck bits on port B
 of a lane macro and on port A of every macro catch two faults of the port
 select, each of which makes one pass that reads ones through one port only.
-The survivor leaves the ring's slot counter without its reset. The ring is
-empty after a reset, so the first count only chooses the first position
-pair, and the exit skew restores the latency. Probe cases with a reset
-after each of the four counts pass with the mutant.
+Which mutant survives depends on a proof with a time limit. Mutant 101
+toggles the flag for the second operation of a word in the single-operation
+elements as well. Those elements have 512 words, an even number, so the
+flag enters every two-operation element at 0 as without the mutant, and no
+operation changes. Sign-off proved it equivalent and drew mutant 110 in its
+place in runs 65 and 67, but did not finish the proof in run 66, which ran
+beside run 67 and kept 101 as the survivor. Mutant 110 leaves the ring's
+slot counter without its reset. The ring is empty after a reset, so the
+first count only chooses the first position pair, and the exit skew
+restores the latency. Probe cases with a reset after each of the four
+counts pass with the mutant.
 
 The saturation of ``MAR`` at 4,095 is not reached by any input, because an
 absolute residual never exceeds 16 × 4,095. ``test_mode`` is held at 0 in

@@ -663,6 +663,66 @@ is in :doc:`placement`.
      - unchanged
      - not run
      - unchanged
+   * - 65
+     - 2026-12-25
+     - the lane's new design testbench ``lane_tb`` alone, each check into its own folder, on the RTL and run 61's netlists: design and bench (eleven runs, 0.5 s), coverage 100% of lines and 99.55% of branches, mutants 29 of 30 and 19 of 20, gate-level runs 22 of 22, power 43.049 mW; then ``--only bench,power --record`` renewed four lane rows of ``runs/signoff.csv`` (``runs/signoff.rst``)
+     - bench checks
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
+   * - 66
+     - 2026-12-25
+     - lane ``make signoff-lane`` at commit f786744 (release 1.1) on its own testbench: no stage rebuilt, SIGNOFF PASS with every check, DRC with all rules, power 43.049 mW, drop 0.1345% (``runs/reports/release11_runs65_70.txt``)
+     - signoff run
+     - +0.497
+     - 0
+     - +0.103
+     - routing clean
+     - all decks pass
+     - 761,357
+   * - 67
+     - 2026-12-25
+     - lane ``signoff run --release`` at commit f786744: SIGNOFF PASS, mutants 29 of 30 and 19 of 20 by ``lane_tb`` alone
+     - signoff run
+     - +0.497
+     - 0
+     - +0.103
+     - routing clean
+     - main decks pass
+     - 761,357
+   * - 68
+     - 2026-12-25
+     - top ``signoff run --release`` at commit f786744, the lane signed off by run 66: SIGNOFF PASS, power 189.15 mW, drop 0.647%, mutants 27 of 30
+     - signoff run
+     - +0.323
+     - 0
+     - +0.028
+     - routing clean
+     - main decks pass
+     - 181,032
+   * - 69
+     - 2026-12-25
+     - ``make handoff SIGNOFF_DIR=build/release`` at commit f786744, clean tree: HANDOFF PASS on both levels, every view equal to run 63's byte for byte, manifests naming the release runs
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - not run
+     - unchanged
+   * - 70
+     - 2026-12-25
+     - own checks at commit f786744 on runs 66 and 68: all ten pass (scan shift, four-state, latency 2,104, targets 52.67%, flat timing +0.323/+0.028 ns, current density lane 0.788 and top 0.753 at 1.25 times peak, trunk 0.442)
+     - own checks
+     - +0.323 (flat)
+     - 0
+     - +0.028 (flat)
+     - unchanged
+     - not run
+     - unchanged
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

@@ -22,50 +22,43 @@ built again byte for byte; run 61 drew the same picture).*
 
 ## Status
 
-Both levels are **signed off** by `signoff run`: the lane (`sondrio_lane`)
-and the top (`sondrio_ref`) each print SIGNOFF PASS, with every check
-passed and the pending list empty, and every own check passes. The figures
-come from run 61: one uninterrupted `make -j2 signoff` at commit f5a2640
-(tag `v1.0`), in a new clone with `build/` linked to a new, empty folder.
-It built both levels from the RTL, signed off the lane while the top was
-built, signed off the top, ran the own checks and ended with exit status 0
-after 3 hours 18 minutes (`runs/reports/confirmation_run61.txt`). The
-lane's GDS is byte for byte the one of runs 24, 40 and 57 and passes DRC
-with all rules; the top's GDS and databases are byte for byte those of run
-58. The commits after f5a2640 change the hand-off check, its tests, the
-documents and the run records, none of which a stage or a sign-off run
-reads.
+Both levels are **signed off** by `signoff run` and meet the release bars:
+the lane (`sondrio_lane`) and the top (`sondrio_ref`) each print SIGNOFF
+PASS under `signoff run --release`, with the pending list empty, and every
+own check passes. Release 1.1 is commit f786744, recorded with its runs,
+verdicts and hashes in `RELEASES.rst` (release 1.0, commit f5a2640, is
+there too). Its layouts are those of release 1.0: both GDS files are byte
+for byte those of runs 57, 58 and 61, and no stage was rebuilt.
 
-Release 1.0 is commit f5a2640, recorded with its runs, verdicts and hashes in
-`RELEASES.rst` (the tag `v1.0` exists only in the repository where it was made). The top meets the release bars
-(`signoff run --release`, run 60, on the layout that run 61 built again).
-The lane meets all of them but one: a release counts the mutants of the
-design's own testbench alone, and for the lane that is the top-level
-testbench, which catches 25 of 30 against 26. The lane testbench `lane_tb`,
-which reaches three more through the lane's own ports, counts only outside
-a release, so the lane's release run (run 57) ends SIGNOFF FAIL on that bar
-alone. The release goes on with these routed layouts. The RTL is frozen at
-commit a7dc1a3.
+Release 1.1 gives the lane a design testbench of its own, `lane_tb`, which
+drives it at its own ports and catches 29 of 30 lane mutants, where the
+top-level testbench that a release counted before caught 25. At commit
+f786744 the lane was signed off on that testbench (run 66), both levels
+passed `signoff run --release` (runs 67 and 68), `make handoff` wrote the
+hand-off views from the release runs (run 69) and the own checks passed
+(run 70). The lane's power on the new testbench's peak workload is
+43.049 mW, 0.1% under run 61's 43.09 mW. The figures below come from runs
+61 and 66 to 70, on the same layouts. The RTL is frozen at commit a7dc1a3.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in all three modes at all corners (setup +0.497 ns, hold +0.103 ns); top (on the lane's Liberty): met in all three modes at all corners (setup +0.323 ns, hold +0.028 ns) | run 61 |
-| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met in every mode, counted from the clock pins as the limits hold them (sdc 34 of 34), port skew 0.313 ns | run 61 |
-| flat timing across the lane boundary | met in all three modes at both corners: setup +0.323 ns slow, hold +0.332 ns slow and +0.028 ns fast | `scripts/flat_timing.py` in run 61, `runs/reports/confirmation_run61.txt` |
-| throughput, one pixel every two cycles at four channels | 0.5 results per cycle | bench run `workload` |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in all three modes at all corners (setup +0.497 ns, hold +0.103 ns); top (on the lane's Liberty): met in all three modes at all corners (setup +0.323 ns, hold +0.028 ns) | runs 61, 67 and 68 |
+| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met in every mode, counted from the clock pins as the limits hold them (sdc 34 of 34), port skew 0.313 ns | runs 61 and 68 |
+| flat timing across the lane boundary | met in all three modes at both corners: setup +0.323 ns slow, hold +0.332 ns slow and +0.028 ns fast | `scripts/flat_timing.py` in runs 61 and 70 |
+| throughput, one pixel every two cycles at four channels | 0.5 results per cycle at the top, 0.125 at each lane's output | bench run `workload` of each level (runs 67 and 68) |
 | fixed latency, at most 2,200 cycles at four channels | 2,104 cycles for every one of 233 vectors | `scripts/latency_count.py`, bench run `workload` |
 | about 86,000 cells, channels 4 to 8 | 108,274 cells without mapping buffers at four channels; after routing 39,736 cells a lane and 10,089 at the top (109,268 in all) | runs/trial_synthesis.rst, run 61 |
-| 53% flat utilization (die-area goal 52.5% to 53.5%), outline twice as wide as tall | 52.67% flat after routing; die 4,717.44 by 2,358.72 µm, 11.127 mm², inside the goal; aspect 2.000 | run 61 (`goals`, `scripts/check_targets.py`) |
-| channels between lanes at most 40 µm | 37.8 µm | `scripts/check_targets.py` in run 61 |
-| static IR drop within 2% at 1.25 times peak power (lane 0.6%, top 1.0% at peak) | lane 0.13% and top 0.65% (VDD) at the peak workload, 0.78% together, 0.98% at 1.25 times peak against 2% | run 61 |
-| supply current density under 0.7 × 0.5 of the DC limit at 1.25 times peak, each tap | lane worst 0.788 of the limit; top worst 0.753 with no item over, each tap 12.4% to 25.4% of its rail and at most 0.60 of its limit | `scripts/check_em.py` in run 61; taps in `runs/reports/em_top_run58.txt` (the same layout) |
+| 53% flat utilization (die-area goal 52.5% to 53.5%), outline twice as wide as tall | 52.67% flat after routing; die 4,717.44 by 2,358.72 µm, 11.127 mm², inside the goal; aspect 2.000 | runs 68 (`goals`) and 70 (`scripts/check_targets.py`) |
+| channels between lanes at most 40 µm | 37.8 µm | `scripts/check_targets.py` in runs 61 and 70 |
+| static IR drop within 2% at 1.25 times peak power (lane 0.6%, top 1.0% at peak) | lane 0.13% and top 0.65% (VDD) at the peak workload (lane 43.05 mW, block 189.15 mW), 0.78% together, 0.98% at 1.25 times peak against 2% | runs 66 to 68 |
+| supply current density under 0.7 × 0.5 of the DC limit at 1.25 times peak, each tap | lane worst 0.788 of the limit; top worst 0.753 with no item over, each tap 12.4% to 25.4% of its rail and at most 0.60 of its limit | `scripts/check_em.py` in runs 61 and 70; taps in `doc/integration.rst` (run 61) |
 | map macro input slew 5% under the macro's 0.595 ns | worst 0.411 ns on the flow's extraction, 0.427 ns at sign-off | `make pins-top` on run 58 (the layout that run 61 built again), `runs/reports/map_pins_run58.txt` |
-| clock trunks at double width under the same limit | worst 0.442 of the limit; drawn 0.40 µm on Metal2 to TopMetal1, not on Metal5 and TopMetal1 as planned | `scripts/check_trunk.py` in run 61 |
-| full scan, at most about 1,700 flip-flops a chain | 22 chains, 29,730 flip-flops, shift through the final netlists at 40 ns (each lane 7,099 flip-flops in five chains), the TAP's 97 flip-flops left out by design | `scripts/scan_shift.py` in run 61 |
-| no control output unknown after reset | RTL and both final netlists | `scripts/sim_four_state.py` in run 61 |
-| memory BIST and JTAG shown on the final netlists | every bench run passes on each level's synthesized and final netlists from four starts; run `mbist` sees a stuck bit in a lane macro, a map macro and every macro through `MBIST_STATUS` (0x00007, 0x10003, 0x3FFFF) and a clean run after release | run 61 (`gatesim`) |
+| clock trunks at double width under the same limit | worst 0.442 of the limit; drawn 0.40 µm on Metal2 to TopMetal1, not on Metal5 and TopMetal1 as planned | `scripts/check_trunk.py` in runs 61 and 70 |
+| full scan, at most about 1,700 flip-flops a chain | 22 chains, 29,730 flip-flops, shift through the final netlists at 40 ns (each lane 7,099 flip-flops in five chains), the TAP's 97 flip-flops left out by design | `scripts/scan_shift.py` in runs 61 and 70 |
+| no control output unknown after reset | RTL and both final netlists | `scripts/sim_four_state.py` in runs 61 and 70 |
+| memory BIST and JTAG shown on the final netlists | every bench run passes on each level's synthesized and final netlists from four starts; at the top run `mbist` sees a stuck bit in a lane macro, a map macro and every macro through `MBIST_STATUS` (0x00007, 0x10003, 0x3FFFF), at the lane `bist_fail` reads 001 and 111, and a clean run follows each release of the fault | runs 67 and 68 (`gatesim`) |
 | DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the stricter antenna reading finds only the lane 3 input gate at 200.4 against 200 (220 may stand) | run 61; the stricter reading on run 58's GDS, which run 61 streamed again byte for byte (`runs/reports/strict_antenna_run58.txt`) |
-| mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 27 of 30 at the top and 28 of 30 in the lane with the lane testbench (25 by the top-level testbench alone, which is what a release counts), against 26 | run 61 |
+| mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 27 of 30 at the top and 29 of 30 in the lane, each by its own design testbench as a release counts, against 26; control logic 19 of 20 at both levels, against 14 | runs 67 and 68 |
 
 ## What the project needs
 
@@ -124,15 +117,7 @@ density at 1.25 times peak power, and the clock trunk's current density.
 
 ## Open
 
-- Release bar for the lane's mutants: the top-level testbench alone catches
-  25 of 30 lane mutants against 26, and a release counts no other bench
-  (run 57, `signoff run --release`, SIGNOFF FAIL on this bar alone). The
-  lane testbench catches 28 of 30 outside a release. Of the two survivors,
-  one delays the scale shift by a slot, which shows only when `SCALE_SHIFT`
-  changes in flight (whose result the specification leaves open), and one
-  flips a held skew bit in cycles where it is not compared
-  (`doc/verification.rst`).
-- Hold at the top is +0.028 ns at the fast corner (runs 58 and 61), on the map
+- Hold at the top is +0.028 ns at the fast corner (runs 58, 61 and 68), on the map
   address path through the buffer that stage `7_eco` puts halfway along the
   net of `place2380`; before that buffer the path had +0.099 ns (run 52).
   The worst capacitance at sign-off is 287.6 fF against 300
@@ -153,10 +138,19 @@ density at 1.25 times peak power, and the clock trunk's current density.
   passes both levels (`runs/reports/strict_antenna_run58.txt`).
 - The kit's extra DRC rules are not run on the top, which has over 10,000
   cells, and a release leaves them out too; on run 25's smaller top they
-  had not finished in 180 minutes. The lane passes them (runs 57 and 61).
+  had not finished in 180 minutes. The lane passes them (runs 57, 61 and 66).
 - The trunk is routed on Metal2 to TopMetal1 at double width: with every
   clock net held to Metal5 and TopMetal1, global routing did not converge.
+- The lane testbench releases `rst_n` on a falling clock edge only,
+  changes `ctl_` only in slot cycles, and compares 590 and 316 results of
+  its two random runs, whose table writes and resets leave the rest
+  undefined (`doc/verification.rst`, Open items). The lane's surviving
+  mutant inverts a held bit of the ring's entry skew, which cancels
+  wherever it is read.
+- `scripts/clock_report.tcl` lists each SRAM clock pin twice, which moves
+  the mean over all `clk` sinks a little but not the range or spread of the
+  integration notes.
 - The EM check does not judge segments inside standard-cell supply pins,
   where the solver puts a cell's whole current on one node. It lists the
   worst of them: 1.33 times the limit at the top and 1.27 in the lane
-  (run 61), on Metal1 inside one cell's pin.
+  (runs 61 and 70), on Metal1 inside one cell's pin.
