@@ -723,6 +723,16 @@ is in :doc:`placement`.
      - unchanged
      - not run
      - unchanged
+   * - 71
+     - 2026-12-25
+     - ``bash .ci/run`` in a new clone of commit f786744 with an empty HOME and an empty build folder: 11 of 11 steps passed in 15.5 minutes (the lane's steps now run ``lane_tb``); a first attempt beside run 66 was stopped by hand, because its two mutant proofs of the top took 14.5 GB each and left 3 GB free
+     - CI
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
