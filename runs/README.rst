@@ -665,7 +665,7 @@ is in :doc:`placement`.
      - unchanged
    * - 65
      - 2026-12-25
-     - the lane's new design testbench ``lane_tb`` alone, each check into its own folder, on the RTL and run 61's netlists: design and bench (eleven runs, 0.5 s), coverage 100% of lines and 99.55% of branches, mutants 29 of 30 and 19 of 20, gate-level runs 22 of 22, power 43.049 mW; then ``--only bench,power --record`` renewed four lane rows of ``runs/signoff.csv`` (``runs/signoff.rst``)
+     - the lane's new design testbench ``lane_tb`` alone, each check into its own folder, on the RTL and run 61's netlists: design and bench (eleven runs, 0.5 s), coverage 100% of lines and 99.55% of branches, mutants 29 of 30 and 19 of 20, gate-level runs 22 of 22, power 43.049 mW; then ``--only bench,power --record`` wrote four lane rows of ``runs/signoff.csv``, three of them changed (``runs/signoff.rst``)
      - bench checks
      - not run
      - not run
