@@ -8,6 +8,9 @@ LANE := sondrio_lane
 TOP := sondrio_ref
 
 files_of = $(shell jq -r '.files[]' $(1))
+includes_of = $(shell jq -r '.inc[]' $(1))
+module_of = $(or $(MODULE_$(1)),$(1))
+include_files_of = $(foreach folder,$(call includes_of,$(1)),$(wildcard $(folder)/*.svh))
 DESIGN_sondrio_lane := designs/sondrio_lane.json
 DESIGN_sondrio_ref := design.json
 SDC_sondrio_lane ?= flow/sdc/sondrio_lane.func.sdc
@@ -39,7 +42,7 @@ export QT_QPA_PLATFORM := offscreen
 
 define run_openroad
 	@mkdir -p build/$*/logs
-	LEVEL=$* BUILD_DIR=build/$* SDC_FILE=$(SDC_$*) \
+	LEVEL=$(call module_of,$*) BUILD_DIR=build/$* SDC_FILE=$(SDC_$*) \
 	EXTRA_LEF="$(EXTRA_LEF_$*)" EXTRA_LIB_slow="$(EXTRA_LIB_slow_$*)" EXTRA_LIB_fast="$(EXTRA_LIB_fast_$*)" \
 	$(2) /usr/bin/time -f '%e s, %M kB' -o build/$*/logs/$(1).time \
 	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$*/$(3).tcl > build/$*/logs/$(1).log 2>&1 \
@@ -47,11 +50,12 @@ define run_openroad
 	@echo "$* $(1): $$(cat build/$*/logs/$(1).time)"
 endef
 
+# arguments: view, corner, lane level, its stage
 define run_views
-	@mkdir -p build/$(LANE)/logs
-	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) SDC_FILE=$(SDC_$(LANE)) CORNERS=$(2) VIEW=$(1) VIEW_STAGE=$(LANE_VIEW_STAGE) \
+	@mkdir -p build/$(3)/logs
+	LEVEL=$(LANE) BUILD_DIR=build/$(3) SDC_FILE=$(SDC_$(3)) CORNERS=$(2) VIEW=$(1) VIEW_STAGE=$(4) \
 	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/common/views.tcl \
-	  > build/$(LANE)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 build/$(LANE)/logs/views_$(1)_$(2).log; exit 1; }
+	  > build/$(3)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 build/$(3)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 
 .PHONY: all handoff grid-top pins-top synth-lane floorplan-lane gpl-lane place-lane views-lane cts-lane grt-lane route-lane final-lane \
@@ -83,16 +87,21 @@ route-top: build/$(TOP)/5_2_route.odb
 final-top: build/$(TOP)/7_eco.gds
 
 # synthesis, keyed on the RTL part of the design file alone, so a bench edit rebuilds nothing
-build/%/1_synth.hash: FORCE
+build/%/1_synth.key: FORCE
 	@STAMP_VALUES="$(PERIOD_PS) $(BLACKBOXES_$*) $(KEEP_UNITS_$*) $$(jq -cS '{top, files, inc}' $(DESIGN_$*))" \
-	  $(STAMP) $@ $(call files_of,$(DESIGN_$*)) flow/common/synth.tcl
+	  $(STAMP) $@ $(call files_of,$(DESIGN_$*)) $(call include_files_of,$(DESIGN_$*)) flow/common/synth.tcl
 
-build/%/1_synth.v: build/%/1_synth.hash
+# later stages read 1_synth.hash, which moves only when the netlist's content moves, so an RTL edit
+# that leaves the netlist byte for byte the same rebuilds no layout
+build/%/1_synth.v: build/%/1_synth.key
 	@mkdir -p build/$*/logs
-	LEVEL=$* BUILD_DIR=build/$* PERIOD_PS=$(PERIOD_PS) BLACKBOXES="$(BLACKBOXES_$*)" KEEP_UNITS=$(KEEP_UNITS_$*) \
-	RTL_FILES="$(call files_of,$(DESIGN_$*))" \
+	@sha256sum build/$*/1_synth.v > build/$*/1_synth.before 2>/dev/null || echo none > build/$*/1_synth.before
+	LEVEL=$(call module_of,$*) BUILD_DIR=build/$* PERIOD_PS=$(PERIOD_PS) BLACKBOXES="$(BLACKBOXES_$*)" KEEP_UNITS=$(KEEP_UNITS_$*) \
+	RTL_FILES="$(call files_of,$(DESIGN_$*))" RTL_INC="$(call includes_of,$(DESIGN_$*))" \
 	/usr/bin/time -f '%e s, %M kB' -o build/$*/logs/1_synth.time \
 	$(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/common/synth.tcl
+	@if [ -f build/$*/1_synth.hash ] && sha256sum build/$*/1_synth.v | cmp -s - build/$*/1_synth.before; then \
+	  echo "$* 1_synth: netlist unchanged"; else cp build/$*/1_synth.key build/$*/1_synth.hash; fi
 	@echo "$* 1_synth: $$(cat build/$*/logs/1_synth.time)"
 	@cat build/$*/reports/synth_cells.rpt
 
@@ -190,10 +199,10 @@ $(LANE_VIEWS)/views.hash: build/$(LANE)/$(LANE_VIEW_STAGE).odb FORCE
 	@STAMP_VALUES="$(LANE_VIEW_STAGE)" $(STAMP) $@ build/$(LANE)/$(LANE_VIEW_STAGE).hash flow/common/views.tcl scripts/lef_antenna.py
 
 $(LANE_VIEWS)/$(LANE).lef: $(LANE_VIEWS)/views.hash
-	$(call run_views,lef,slow)
+	$(call run_views,lef,slow,$(LANE),$(LANE_VIEW_STAGE))
 
 $(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIEWS)/views.hash
-	$(call run_views,lib,$*)
+	$(call run_views,lib,$*,$(LANE),$(LANE_VIEW_STAGE))
 
 # the top's supply grid on the placed database, fed at its taps with each lane at its signed power,
 # judged before routing: static drop, current density at 1.25 times peak, and each tap's share
@@ -286,6 +295,51 @@ release:
 	signoff run signoff/$(TOP).toml --release --out build/release/$(TOP) -j $(TOP_SIGNOFF_CORES) \
 	  > build/release/$(TOP).log 2>&1; tail -1 build/release/$(TOP).log
 	grep -q "^SIGNOFF PASS" build/release/$(LANE).log && grep -q "^SIGNOFF PASS" build/release/$(TOP).log
+
+# eight-channel build, beside the released four-channel one: same modules and constraints, its own
+# design files, flow scripts and build folders
+LANE_X8 := sondrio_lane_x8
+TOP_X8 := sondrio_ref_x8
+MODULE_sondrio_lane_x8 := $(LANE)
+MODULE_sondrio_ref_x8 := $(TOP)
+DESIGN_sondrio_lane_x8 := designs/sondrio_lane_x8.json
+DESIGN_sondrio_ref_x8 := designs/sondrio_ref_x8.json
+SDC_sondrio_lane_x8 ?= flow/sdc/sondrio_lane.func.sdc
+SDC_sondrio_ref_x8 ?= flow/sdc/sondrio_ref.func.sdc
+KEEP_UNITS_sondrio_lane_x8 := 1
+
+# until the eight-channel lane is routed, the top reads it from placement
+LANE_X8_VIEWS := build/$(LANE_X8)/views
+LANE_X8_VIEW_STAGE ?= 3_2_place
+BLACKBOXES_sondrio_ref_x8 := $(LANE)
+EXTRA_LEF_sondrio_ref_x8 := $(LANE_X8_VIEWS)/$(LANE).lef
+EXTRA_LIB_slow_sondrio_ref_x8 := $(LANE_X8_VIEWS)/$(LANE)_slow.lib
+EXTRA_LIB_fast_sondrio_ref_x8 := $(LANE_X8_VIEWS)/$(LANE)_fast.lib
+VIEWS_sondrio_ref_x8 := $(EXTRA_LEF_sondrio_ref_x8) $(EXTRA_LIB_slow_sondrio_ref_x8) $(EXTRA_LIB_fast_sondrio_ref_x8)
+VIEWS_HASH_sondrio_ref_x8 := $(LANE_X8_VIEWS)/views.hash
+
+.PHONY: synth-lane-x8 floorplan-lane-x8 gpl-lane-x8 place-lane-x8 views-lane-x8 \
+        synth-top-x8 floorplan-top-x8 gpl-top-x8 place-top-x8
+
+synth-lane-x8: build/$(LANE_X8)/1_synth.v
+floorplan-lane-x8: build/$(LANE_X8)/2_2_pdn.odb
+gpl-lane-x8: build/$(LANE_X8)/3_1_gpl.odb
+place-lane-x8: build/$(LANE_X8)/3_2_place.odb
+views-lane-x8: $(LANE_X8_VIEWS)/$(LANE).lef $(LANE_X8_VIEWS)/$(LANE)_slow.lib $(LANE_X8_VIEWS)/$(LANE)_typ.lib $(LANE_X8_VIEWS)/$(LANE)_fast.lib
+
+synth-top-x8: build/$(TOP_X8)/1_synth.v
+floorplan-top-x8: build/$(TOP_X8)/2_2_pdn.odb
+gpl-top-x8: build/$(TOP_X8)/3_1_gpl.odb
+place-top-x8: build/$(TOP_X8)/3_2_place.odb
+
+$(LANE_X8_VIEWS)/views.hash: build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).odb FORCE
+	@STAMP_VALUES="$(LANE_X8_VIEW_STAGE)" $(STAMP) $@ build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).hash flow/common/views.tcl scripts/lef_antenna.py
+
+$(LANE_X8_VIEWS)/$(LANE).lef: $(LANE_X8_VIEWS)/views.hash
+	$(call run_views,lef,slow,$(LANE_X8),$(LANE_X8_VIEW_STAGE))
+
+$(LANE_X8_VIEWS)/$(LANE)_%.lib: $(LANE_X8_VIEWS)/views.hash
+	$(call run_views,lib,$*,$(LANE_X8),$(LANE_X8_VIEW_STAGE))
 
 clean-flow:
 	rm -rf build/$(LANE) build/$(TOP)

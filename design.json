@@ -26,7 +26,7 @@
     "rtl/top_mbist.sv",
     "rtl/sondrio_ref.sv"
   ],
-  "inc": [],
+  "inc": ["rtl/x4"],
   "clocks": [
     {
       "port": "clk",

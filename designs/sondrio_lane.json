@@ -16,7 +16,7 @@
     "rtl/lane_finish.sv",
     "rtl/sondrio_lane.sv"
   ],
-  "inc": [],
+  "inc": ["rtl/x4"],
   "clocks": [
     {
       "port": "clk",

@@ -1,7 +1,7 @@
 package sondrio_pkg;
 
-  // channel count, 8 or 4
-  localparam int MAC_CHANNELS = 4;
+  // channel count of the build, 8 or 4
+  `include "sondrio_channels.svh"
 
   localparam int DIES = 8;
   localparam int SAMPLE_BITS = 12;

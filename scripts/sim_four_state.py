@@ -249,7 +249,8 @@ def sources(netlists=None, root=ROOT):
     if missing:
         raise RuntimeError(f"missing {', '.join(missing)}")
     clocks = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
-    return files, clocks
+    includes = [f"-I{root / folder}" for folder in design["inc"]]
+    return includes + files, clocks
 
 
 def iverilog(files, top, output, work, timeout):
@@ -314,7 +315,8 @@ def simulate(name, text, files, work, timeout):
 
 def mac_channels(root=ROOT):
     design = json.loads((root / "design.json").read_text())
-    for path in design["files"]:
+    included = [path for folder in design["inc"] for path in sorted((root / folder).glob("*.svh"))]
+    for path in design["files"] + included:
         found = re.search(r"localparam\s+int\s+MAC_CHANNELS\s*=\s*(\d+)\s*;", (root / path).read_text(errors="replace"))
         if found:
             return int(found[1])

@@ -14,6 +14,8 @@ def design_copy(folder):
     for path in ["design.json"] + design["files"]:
         (folder / path).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / path, folder / path)
+    for path in design["inc"]:
+        shutil.copytree(ROOT / path, folder / path)
     return [folder / path for path in design["files"]]
 
 

@@ -20,7 +20,11 @@ set blackboxes {}
 foreach module [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : {}}] {
   lappend blackboxes --blackboxed-module $module
 }
-read_slang --top $level --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+set includes {}
+foreach folder [expr {[info exists ::env(RTL_INC)] ? $::env(RTL_INC) : {}}] {
+  lappend includes -I $folder
+}
+read_slang --top $level --keep-hierarchy --ignore-assertions {*}$includes {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 

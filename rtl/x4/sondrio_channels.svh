@@ -1,0 +1,1 @@
+localparam int MAC_CHANNELS = 4;
