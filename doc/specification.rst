@@ -344,8 +344,9 @@ later vector normalizes with the map content from before the earlier write,
 and its own write replaces the earlier one. Columns 2*j* and 2*j* + 1 share
 a word, and at exactly 60 cycles apart the read and the write of the two
 meet in one cycle, where the write-through gives the reader the new half.
-The distance is even, as the distance between two accepted vectors always
-is.
+With two-cycle slots every distance between accepted vectors is even. At
+eight channels *D* is 54 and every vector is accepted, so any distance can
+occur, odd ones included.
 
 Lane
 ----
@@ -920,3 +921,18 @@ are at least 65 cycles apart. No vector of a stream that ends in a reset has
 its result or map write within two cycles of ``CYCLE``, and after a reset
 only first-line vectors and columns restarted by one at least 60 cycles
 earlier are compared.
+
+The eight-channel cases are written to ``tests/cases_x8/`` by
+``model/gen_cases.py --channels 8``, in the same format and with the
+eight-channel figures of the section Slots, pipeline and latency. A result
+is due in stream cycle ``CYCLE`` + 1,075, a write marks the vectors of
+cycles *c* − 1,075 to *c* + 64 with ``x``, and after a reset a column must
+have been restarted at least 54 cycles earlier to be compared. Every vector
+is accepted, so no case contains a dropped vector and there is no ``phase``
+case. The workload drives a vector in every cycle, two lines of all 4,096
+columns, where the four-channel workload drives one every two cycles over
+2,048 columns. The in-flight sweeps follow *D*, so they contain one column
+at every distance from 1 to 62 cycles and columns 2\ *j* and 2\ *j* + 1 at
+53, 54 and 55 cycles in both orders. The lane's cases have a slot every four
+cycles, and its in-flight case has one column at 13 and 14 slots (52 and 56
+cycles).

@@ -243,10 +243,15 @@ def read_case(path):
 
 # lane ports, after the deal register's two cycles
 DEAL_DELAY = 2
-LANE_PERIOD = 4 * SLOT
-LANE_REQUEST = READ_DELAY - 1 - DEAL_DELAY
-LANE_RESPONSE = READ_DELAY + 3 - DEAL_DELAY
-LANE_OUTPUT = WRITE_DELAY - 1 - DEAL_DELAY
+LaneTiming = namedtuple("LaneTiming", "period request response output")
+
+
+def lane_timing(channels):
+    slot, _, read, write = TIMING[channels]
+    return LaneTiming(4 * slot, read - 1 - DEAL_DELAY, read + 3 - DEAL_DELAY, write - 1 - DEAL_DELAY)
+
+
+LANE_PERIOD, LANE_REQUEST, LANE_RESPONSE, LANE_OUTPUT = lane_timing(MAC_CHANNELS)
 LANE_CONTROLS = {"shift": 3, "init": 16, "min": 1}
 
 LaneResult = namedtuple("LaneResult", "reference weights scale written")
@@ -275,11 +280,12 @@ def lane_segments(records):
 # restart after each reset. The lane reads ctl_scale_shift and ctl_scale_init in the response
 # cycle, ctl_scale_min one cycle later and ctl_scale_init again for a restarted column's write
 # one cycle before out_valid. A request sees every map write whose out_valid came in the same or
-# an earlier cycle, which is the top's map seen from the lane: with slots eight cycles apart, a
-# vector sees the write of an earlier vector of its column from eight slots back. A table write
-# between a vector's slot and its result makes that result X. Each vector gives a LaneResult, X,
-# or None when a reset loses it
-def run_lane(records):
+# an earlier cycle, which is the top's map seen from the lane: a vector sees the write of an
+# earlier vector of its column from the in-flight distance back, which is eight slots at four
+# channels and fourteen at eight. A table write between a vector's slot and its result makes that
+# result X. Each vector gives a LaneResult, X, or None when a reset loses it
+def run_lane(records, channels=MAC_CHANNELS):
+    _, request, response, output = lane_timing(channels)
     scale_map = [None] * COLUMNS
     controls = dict(LANE_CONTROLS)
     results = []
@@ -294,7 +300,7 @@ def run_lane(records):
             if kind != "v":
                 continue
             samples, column, tag = fields
-            while pending and pending[0][0] <= cycle + LANE_REQUEST:
+            while pending and pending[0][0] <= cycle + request:
                 _, written_column, value = pending.popleft()
                 scale_map[written_column] = value
 
@@ -302,13 +308,13 @@ def run_lane(records):
             for write_cycle, index, data in table_writes:
                 if write_cycle < cycle:
                     table[index] = data & 63
-            shift = control_at(changes, "shift", cycle + LANE_RESPONSE)
-            settings = Settings(shift, control_at(changes, "init", cycle + LANE_RESPONSE),
-                                control_at(changes, "min", cycle + LANE_RESPONSE + 1), table)
-            restart = control_at(changes, "init", cycle + LANE_OUTPUT - 1) << shift
+            shift = control_at(changes, "shift", cycle + response)
+            settings = Settings(shift, control_at(changes, "init", cycle + response),
+                                control_at(changes, "min", cycle + response + 1), table)
+            restart = control_at(changes, "init", cycle + output - 1) << shift
 
             entry = scale_map[column]
-            in_flight = any(cycle <= write_cycle <= cycle + LANE_OUTPUT for write_cycle, _, _ in table_writes)
+            in_flight = any(cycle <= write_cycle <= cycle + output for write_cycle, _, _ in table_writes)
             if in_flight or not (entry is not None or tag & FIRST_LINE):
                 result, written = X, X
             else:
@@ -321,12 +327,12 @@ def run_lane(records):
             elif tag == HOLD_SCALE:
                 written = None
 
-            if reset_cycle is not None and cycle + LANE_OUTPUT >= reset_cycle:
+            if reset_cycle is not None and cycle + output >= reset_cycle:
                 results.append(None)
                 continue
             results.append(result)
             if written is not None:
-                pending.append((cycle + LANE_OUTPUT, column, None if written is X else written))
+                pending.append((cycle + output, column, None if written is X else written))
 
         for _, column, value in pending:
             scale_map[column] = value

@@ -256,21 +256,87 @@ def test_dropped_vector_leaves_no_result_and_no_write():
 
 # case files
 
+CASES = {4: ROOT / "tests" / "cases", 8: ROOT / "tests" / "cases_x8"}
 
-def test_case_files_match_model():
-    cases = sorted(path for path in (ROOT / "tests" / "cases").glob("*.txt") if not path.name.startswith("lane_"))
-    assert len(cases) == 9
+
+@pytest.mark.parametrize("channels, count", [(4, 9), (8, 8)])
+def test_case_files_match_model(channels, count):
+    cases = sorted(path for path in CASES[channels].glob("*.txt") if not path.name.startswith("lane_"))
+    assert len(cases) == count
     for path in cases:
         records, expected = model.read_case(path)
         vectors = [record for record in records if record[0] == "v"]
-        lines = [model.format_result(v[1], r) for v, r in zip(vectors, model.run(records)) if model.has_record(r)]
+        results = model.run(records, channels)
+        lines = [model.format_result(v[1], r) for v, r in zip(vectors, results) if model.has_record(r)]
         assert lines == expected, path.name
 
 
-def test_case_files_regenerate_identically(tmp_path):
-    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), str(tmp_path)], check=True)
-    for path in sorted((ROOT / "tests" / "cases").glob("*.txt")):
-        assert (tmp_path / path.name).read_bytes() == path.read_bytes(), path.name
+# without options the generator writes the four-channel cases
+@pytest.mark.parametrize("options", [[], ["--channels", "8"]])
+def test_case_files_regenerate_identically(tmp_path, options):
+    channels = int(options[1]) if options else 4
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), *options, str(tmp_path)], check=True,
+                   stdout=subprocess.DEVNULL)
+    committed = sorted(path.name for path in CASES[channels].glob("*.txt"))
+    assert sorted(path.name for path in tmp_path.glob("*.txt")) == committed
+    assert len(committed) == (20 if channels == 4 else 19)
+    for name in committed:
+        assert (tmp_path / name).read_bytes() == (CASES[channels] / name).read_bytes(), name
+
+
+def case_vectors(path):
+    vectors = []
+    compared = set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "v":
+            vectors.append((int(words[1]), int(words[3]), int(words[4], 16)))
+        elif words and words[0] == "r" and words[2] != "x":
+            compared.add(int(words[1]))
+    return vectors, compared
+
+
+def test_eight_channel_cases_accept_every_vector():
+    assert not (CASES[8] / "phase.txt").exists()
+    for path in CASES[8].glob("*.txt"):
+        text = path.read_text()
+        assert "dropped" not in text and "SLOT_DROPS" not in text, path.name
+
+
+def test_eight_channel_workload_is_dense():
+    vectors, compared = case_vectors(CASES[8] / "workload.txt")
+    assert [cycle for cycle, _, _ in vectors] == list(range(8192))
+    assert len(compared) == 8192
+    assert [column for _, column, _ in vectors] == list(range(4096)) * 2
+    lane_vectors, _ = case_vectors(CASES[8] / "lane_workload.txt")
+    assert [column for _, column, _ in lane_vectors] == list(range(0, 4096, 4)) * 2
+
+
+# pairs of vectors of one column at each distance, the later one compared
+def column_distances(vectors, compared):
+    last = {}
+    distances = set()
+    for cycle, column, _ in vectors:
+        if column in last and cycle in compared:
+            distances.add(cycle - last[column])
+        last[column] = cycle
+    return distances
+
+
+def test_eight_channel_inflight_sweeps():
+    distance = model.TIMING[8].write - model.TIMING[8].read
+    vectors, compared = case_vectors(CASES[8] / "inflight.txt")
+    assert set(range(1, distance + 9)) <= column_distances(vectors, compared)
+
+    # columns 2j and 2j + 1 at D - 1, D and D + 1 cycles, in both orders, the later one compared
+    cycles = {cycle: column for cycle, column, _ in vectors}
+    for gap in (distance - 1, distance, distance + 1):
+        pairs = {(cycles[cycle - gap] % 2, column % 2) for cycle, column, _ in vectors
+                 if cycle in compared and cycles.get(cycle - gap, -2) // 2 == column // 2 and cycles[cycle - gap] != column}
+        assert pairs == {(0, 1), (1, 0)}, gap
+
+    lane_vectors, lane_compared = case_vectors(CASES[8] / "lane_inflight.txt")
+    assert {52, 56} <= column_distances(lane_vectors, lane_compared)
 
 
 # lane at its own ports
@@ -287,12 +353,25 @@ def lane_pixel(record, entry, **settings):
 
 def test_lane_timing():
     assert (model.LANE_REQUEST, model.LANE_RESPONSE, model.LANE_OUTPUT, model.LANE_PERIOD) == (2040, 2044, 2100, 8)
+    assert model.lane_timing(4) == (8, 2040, 2044, 2100)
+    assert model.lane_timing(8) == (4, 1017, 1021, 1071)
 
 
 @pytest.mark.parametrize("slots, sees", [(1, False), (7, False), (8, True), (9, True)])
 def test_lane_sees_write_from_eight_slots_back(slots, sees):
     records = [lane_vector(0, 10, 1, 40), lane_vector(80, 10, 0, 400), lane_vector(80 + 8 * slots, 10, 0, 40)]
     results = model.run_lane(records)
+    first = lane_pixel(records[0], None)
+    second = lane_pixel(records[1], first.written)
+    assert results[:2] == [first, second]
+    assert results[2] == lane_pixel(records[2], second.written if sees else first.written)
+
+
+# four-cycle slots: 56 cycles back is past the distance of 54, 52 is not
+@pytest.mark.parametrize("slots, sees", [(1, False), (13, False), (14, True), (15, True)])
+def test_lane_sees_write_from_fourteen_slots_back_at_eight_channels(slots, sees):
+    records = [lane_vector(0, 10, 1, 40), lane_vector(80, 10, 0, 400), lane_vector(80 + 4 * slots, 10, 0, 40)]
+    results = model.run_lane(records, 8)
     first = lane_pixel(records[0], None)
     second = lane_pixel(records[1], first.written)
     assert results[:2] == [first, second]
