@@ -7,7 +7,8 @@ The block is verified at the top level by the self-checking testbench
 timing and the scale map of the specification in plain integer Python. The
 case generator (``model/gen_cases.py``) runs it on fixed-seed traffic and
 writes the expected results into ``tests/cases/``, in the record format of
-the specification's section Test cases. The lane, a hardened block, has a
+the specification's section Test cases, and those of the eight-channel build
+into ``tests/cases_x8/``. The lane, a hardened block, has a
 design testbench of its own, ``lane_tb``, which drives it at its ports
 against the model's lane run. The top-level testbench tests it again where
 it stands, as ``dut.u_lane0``.
@@ -56,8 +57,8 @@ unwritten column.
 The timing of both configurations is in ``TIMING``, and the module's
 constants are those of ``MAC_CHANNELS`` = 4. ``run(records, 8)`` gives the
 eight-channel stream (slots of one cycle, read at *t* + 1,020, write at
-*t* + 1,074, *L* = 1,075), which the model tests keep working. No case file
-is generated for it.
+*t* + 1,074, *L* = 1,075), which the model tests keep working, and the
+generator writes the eight-channel cases with it.
 
 Case files
 ----------
@@ -179,6 +180,40 @@ matches in reference, weights and scale, every ``x`` result and every gap
 arrives in its cycle, and ``res_valid`` is never high without a due result.
 The twelve runs take about 4.5 s together on the RTL.
 
+Both testbenches serve either channel count. They import ``sondrio_pkg``,
+which takes ``MAC_CHANNELS`` from the build's include file, and read from it
+the slot length, the lane period, the port delays and the latency *L*. Each
+build's design file names its own case folder. With one-cycle slots no
+vector is dropped, so the vectors that runs ``registers`` and ``resets``
+place in the second cycle of a slot become first-line vectors with results
+of their own, and the testbench's drop count is checked only where a slot
+lasts two cycles. ``SLOT_DROPS`` is read in both builds and must stay 0 at
+eight channels. Run ``phase`` tests the slot phase, which one-cycle slots do
+not have, so the eight-channel design file leaves it out. The eleven runs of
+the eight-channel build take about 6 s together on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - four channels
+     - eight channels
+   * - ``workload``
+     - ``throughput_ppc`` 0.5, ``latency_cycles`` 2,104
+     - ``throughput_ppc`` 1.0, ``latency_cycles`` 1,075
+   * - ``registers``
+     - the vectors of cycles 11, 13 and 17 of the ``STATUS.BUSY`` stream are dropped, ``SLOT_DROPS`` reads 3
+     - the same vectors are accepted and compared, ``SLOT_DROPS`` reads 0
+   * - ``resets``
+     - the vector of cycle 20 of the last stream is dropped
+     - the same vector is accepted and compared
+   * - ``phase``
+     - run
+     - left out
+   * - the others
+     - cases from ``tests/cases/``
+     - the same checks on cases from ``tests/cases_x8/``
+
 Every run starts by asserting the three resets twice, each time for at
 least its minimum length, and the monitors are enabled only during the
 second assertion. This is needed in the gate-level runs of the top, which start
@@ -198,7 +233,7 @@ reset level, so the design is not affected.
      - checks
    * - ``workload``
      - a dense-array swath on all four lanes at the sustained maximum of one vector every two cycles: a first line of 2,048 columns of a repeating eight-column cell with die offsets, die noise and occasional defective dies, then a second line over the same columns that reads the first line's map writes
-     - every result, and the figures ``throughput_ppc`` (0.5 at four channels), ``latency_cycles`` (2,104) and ``mac_channels`` (4); its activity gives the peak power
+     - every result, and the figures ``throughput_ppc`` (0.5 at four channels, 1.0 at eight), ``latency_cycles`` (*L*) and ``mac_channels``; its activity gives the peak power
    * - ``gaps``
      - five lines over 128 columns with random gaps of whole slots in ``dv_valid`` (one slot, short runs, up to 40 slots) and an idle stretch longer than *L* with one isolated vector, all at the reset values of the registers
      - every result, the gaps in ``res_valid`` at the same distances, and the reset weight table
@@ -216,7 +251,7 @@ reset level, so the design is not affected.
      - every compared result before the writes and after their acknowledge, and the timing of every ``x`` result
    * - ``registers``
      - reads and writes of every register and of unlisted addresses, including an access in the first cycle after each reset
-     - reset values, masks, ``SCALE_SHIFT`` 5 to 7 read back as 4, read-only and unlisted addresses, ``STATUS.BUSY`` set in the cycle after a valid vector and clear 2,104 cycles after the last, ``ID`` bits 7 to 0 equal to ``MAC_CHANNELS``
+     - reset values, masks, ``SCALE_SHIFT`` 5 to 7 read back as 4, read-only and unlisted addresses, ``STATUS.BUSY`` set in the cycle after a valid vector and clear *L* cycles after the last, ``ID`` bits 7 to 0 equal to ``MAC_CHANNELS``
    * - ``resets``
      - four streams separated by three assertions of ``rst_n`` in mid-traffic, one of them with only four vectors in flight. The second stream starts in cycle 1 and the third in cycle 3, so the slot phase is taken again after a reset. Each reset is also asserted alone and all together at its minimum length, in each cycle of a register transfer and of an MBIST start
      - the results due before each reset, no ``res_valid`` from the reset to the first new result, the registers at their reset values, the map content kept, and the handshake outcomes of the interface
@@ -298,6 +333,39 @@ first count only chooses the first position pair, and the exit skew
 restores the latency. Probe cases with a reset after each of the four
 counts pass with the mutant.
 
+At eight channels the lane's design testbench alone catches 30 of the 30
+drawn mutants and 18 of 20 in control logic, and covers 99.55% of the lines
+and 99.01% of the branches. The draw is the build's own, since its ring is
+another module and its scale reciprocal splits the divide in two for slots
+four cycles apart. A carry of die 4's normalizing multiply lost at bit 8
+survived the case files. It lowers the product by 512, which moves the
+index only where the product lies less than 512 above a boundary and the
+carry is set, for 14 pairs of scale and normalized residual among the
+scales 64 to 127. The boundary pixels of run ``table`` reach each of them on
+every die and catch it. The survivors below change the lane's ports under no
+input that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor at eight channels
+     - why no run sees it
+   * - the memory-test engine's flag for the second operation of a word toggled in the single-operation elements as well
+     - as mutant 101 at four channels, the flag enters every two-operation element at 0, because the single-operation elements have 512 words
+   * - the ring's slot counter without its reset
+     - after a reset the ring is empty, and pixels entering at any count of the counter fill the positions in the same order from another start, each in the cycle it empties. The exit skew restores the latency, so no result or cycle changes
+
+Bit 15 of the scale reciprocal's divisor stuck at 1, where three times the
+divisor is formed, was proved equivalent in the last run and survived an
+earlier draw whose proof did not finish. The divisor is the clamped scale
+shifted up to bit 15, and the clamped scale is at least 16 (``SCALE_MIN`` 0
+acting as 1), so the bit is 1 from the third cycle after power-up on.
+
+The ring's saturation of a new estimate at 65,535 is not reached by any
+input either, because ``16 S / W`` never exceeds 16 × 4,095 and ``RECIP``
+is rounded down. At the top, one-cycle slots take the phase at reset, so the
+deal's branch that waits for the first valid vector is not reached.
+
 The saturation of ``MAR`` at 4,095 is not reached by any input, because an
 absolute residual never exceeds 16 × 4,095. ``test_mode`` is held at 0 in
 every run, so the reset synchronizers' bypass is not simulated.
@@ -311,23 +379,40 @@ compares every defined result with the model's. The deal register presents
 the vector of stream cycle *t* on the ``pix_`` ports in cycle *t* + 2
 (section Slots, pipeline and latency of the specification), so the lane's
 offsets are those of the top less two. The testbench raises ``pix_slot``
-every eighth cycle from the first slot of a segment, valid or not, and
-owns the scale map. It answers each request with the column's 16-bit entry
-and applies each ``out_scale_write``. A request sees every write of the same
-or an earlier cycle, so a vector sees its column's write from eight or more
-slots back, as lane 0 does at the top.
+once every lane period (8 cycles at four channels, 4 at eight) from the
+first slot of a segment, valid or not, and owns the scale map. The map
+model reads a request's entry with the edge that ends the top's read cycle,
+one cycle after the request, drives it on ``scale_rsp_data`` in the
+response cycle, and writes each ``out_scale_write`` with the edge that ends
+the top's write cycle, one cycle after ``out_valid``. A read sees a write of
+the same edge, so a vector sees its column's write from the in-flight
+distance *D* back and no nearer one, as lane 0 does at the top. That is
+eight slots at four channels (*D* = 60) and 14 slots at eight (*D* = 54,
+where 13 slots are 52 cycles). A model that read the entry in the response
+cycle would let a vector see a write from 51 cycles back at eight channels,
+and run ``inflight`` of the eight-channel cases fails with it.
 
 .. list-table::
    :header-rows: 1
 
-   * - event at the lane's ports
-     - cycle, for a vector on the ``pix_`` ports in cycle *p*
+   * - event, for a vector on the ``pix_`` ports in cycle *p*
+     - four channels
+     - eight channels
    * - ``scale_req_valid`` and ``scale_req_column``
      - *p* + 2,040
+     - *p* + 1,017
+   * - map read, clocked at the end of
+     - *p* + 2,041
+     - *p* + 1,018
    * - ``scale_rsp_data`` driven by the map model
      - *p* + 2,044
+     - *p* + 1,021
    * - ``out_valid`` and the other ``out_`` ports
      - *p* + 2,100
+     - *p* + 1,071
+   * - map write, clocked at the end of
+     - *p* + 2,101
+     - *p* + 1,072
 
 ``model.run_lane`` gives the lane's results from a stream of lane slots,
 with the settings read at the points that the interface document gives
@@ -353,7 +438,7 @@ is low, that ``bist_done`` stays low until a memory test is started and
 that ``bist_fail`` stays 0 outside the fault tests. Every run except
 ``workload`` drives random values on the ``pix_``, ``tbl_`` and
 ``scale_rsp_data`` ports outside their cycles. The eleven runs take about
-0.5 s together on the RTL.
+0.6 s together on the RTL at either count.
 
 .. list-table::
    :header-rows: 1
@@ -363,13 +448,13 @@ that ``bist_fail`` stays 0 outside the fault tests. Every run except
      - checks
    * - ``workload``
      - the peak workload as lane 0 sees it at the top: vectors 0, 4, 8 and so on of the top's run ``workload`` (1,024 vectors, columns 0, 4, 8 and so on of both lines), ``SCALE_INIT`` 10, one vector every slot, the ``pix_`` ports held between slots as the deal register holds them, and the top run's timeline (``rst_n`` rising in cycles 37 and 120, first slot in cycle 263, end in cycle 10,612)
-     - every result, ``FIGURE throughput_ppc`` 0.125, ``latency_cycles`` 2,100 and ``mac_channels`` 4; the run's activity gives the lane's power
+     - every result, ``FIGURE throughput_ppc`` 0.125, ``latency_cycles`` 2,100 and ``mac_channels`` 4, and at eight channels (2,048 vectors, one every four cycles) 0.25, 1,071 and 8; the run's activity gives the lane's power
    * - ``gaps``
      - idle slots between vectors and columns 0, 32, 2,047, 2,048, 2,080, 4,064 and 4,095, so every column bit is seen at the request and the result
      - every result
    * - ``inflight``
      - one column at distances of 1 to 12, 15 to 17 and 32 slots, then random recurrences
-     - each vector sees the write from eight slots back and no nearer one
+     - each vector sees the write from the in-flight distance back (eight slots, 14 at eight channels) and no nearer one
    * - ``extremes``
      - samples at 0 and 4,095, the zero and biweight tables, and the floor and start scale at 4,095
      - every result
@@ -380,8 +465,8 @@ that ``bist_fail`` stays 0 outside the fault tests. Every run except
      - 209 ``ctl_`` changes in slot cycles, with ``k`` changing every slot for three lines while vectors of one column are in flight
      - all 448 results, each with the settings read at its own points
    * - ``table``
-     - all 32 entries in a pattern and its complement through ``tbl_``, written while traffic runs, every index reached; then every entry 1, ``k`` = 0, and eight first-line pixels with four samples at 2,048 and four at 2,049
-     - every final weight equal to the entry at its index, and the half-count pixels at reference 2,048
+     - all 32 entries in a pattern and its complement through ``tbl_``, written while traffic runs, every index reached; then every entry 1, ``k`` = 0, and eight first-line pixels with four samples at 2,048 and four at 2,049. After the file, ``rst_n``, the table 63 − *i*, ``k`` = 0, and 4,096 first-line pixels at each ``SCALE_INIT`` from 64 to 127, whose dies *d* and *d* + 4 lie symmetric about a centre at offsets on both sides of every index boundary, each offset on every die
+     - every final weight equal to the entry at its index, the half-count pixels at reference 2,048, and every boundary pixel against the testbench's own arithmetic of the specification
    * - ``resets``
      - ``rst_n`` alone in mid-traffic in five phases of the lane period, at the minimum length of 300 ns (36 cycles) and longer, and a vector in the first slot after each reset
      - no result of a vector in flight, the first vector after each reset, map entries from before a reset read after it, and the weight table back at its reset values
@@ -526,18 +611,17 @@ A case file sets the cycle of a stream's first vector within the stream, not
 its distance from the release of ``rst_n``, which the testbench sets. The
 streams of run ``resets`` start in stream cycles 0, 1 and 3, so both
 parities against the release are driven as long as the testbench keeps one
-distance. The eight-channel timing is kept in the model and its tests, but
-no case file is generated for it. The ``resets`` traffic does not compare a
-vector that reads a map entry written before a reset, although the map keeps
-it. A ``SCALE_SHIFT`` change without first-line pixels is covered only in two
-columns of run ``tags``, one from its case file and one from its last step.
+distance. The ``resets`` traffic does not compare a vector that reads a map
+entry written before a reset, although the map keeps it. A ``SCALE_SHIFT``
+change without first-line pixels is covered only in two columns of run
+``tags``, one from its case file and one from its last step.
 
 The lane testbench asserts ``rst_n`` just after a falling edge and releases
 it on one, so the release is not moved within a cycle. It changes ``ctl_``
-only in slot cycles, four cycles from every read point, so a change in the
-cycle of a read point is covered only by the model test. Run ``random``
-compares 590 and 316 of its results, because table writes in flight and
-resets leave results and map entries undefined until their columns
-restart. For an ``x`` result ``out_scale_sum`` is not compared, even for
+only in slot cycles, which are never the cycle of a read point in either
+build, so a change in the cycle of a read point is covered only by the
+model test. Run ``random`` compares 590 and 316 of its results (580 and 314
+at eight channels), because table writes in flight and resets leave results
+and map entries undefined until their columns restart. For an ``x`` result ``out_scale_sum`` is not compared, even for
 tag 3, whose sum is known. The write-through of a shared map word (columns
 2\ *j* and 2\ *j* + 1) is a matter of the top level, tested only there.
