@@ -332,6 +332,21 @@ floorplan-top-x8: build/$(TOP_X8)/2_2_pdn.odb
 gpl-top-x8: build/$(TOP_X8)/3_1_gpl.odb
 place-top-x8: build/$(TOP_X8)/3_2_place.odb
 
+# the eight-channel top's grid on its placed database, judged as grid-top judges the released one, with each
+# lane at the eight-channel lane's power and the top's own cells at their planned peak figure
+LANE_X8_POWER_MW ?= 80.0
+TOP_X8_POWER_MW ?= 30.6
+.PHONY: grid-top-x8
+grid-top-x8: build/$(TOP_X8)/3_2_place.odb
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP_X8) SDC_FILE=$(SDC_$(TOP_X8)) CORNERS=typ \
+	LANE_POWER_MW=$(LANE_X8_POWER_MW) TOP_POWER_MW=$(TOP_X8_POWER_MW) \
+	EXTRA_LEF="$(EXTRA_LEF_$(TOP_X8))" EXTRA_LIB_typ=$(LANE_X8_VIEWS)/$(LANE)_typ.lib \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(TOP_X8)/grid_check.tcl > build/$(TOP_X8)/logs/grid.log 2>&1 \
+	  || { tail -20 build/$(TOP_X8)/logs/grid.log; exit 1; }
+	@grep "^power:" build/$(TOP_X8)/logs/grid.log
+	@grep -A9 "IR report" build/$(TOP_X8)/logs/grid.log | grep "^Net\|Percentage"
+	python3 scripts/check_em.py build/$(TOP_X8)/grid --taps-from-pins --report build/$(TOP_X8)/reports/grid.em.rpt
+
 $(LANE_X8_VIEWS)/views.hash: build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).odb FORCE
 	@STAMP_VALUES="$(LANE_X8_VIEW_STAGE)" $(STAMP) $@ build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).hash flow/common/views.tcl scripts/lef_antenna.py
 
@@ -340,6 +355,25 @@ $(LANE_X8_VIEWS)/$(LANE).lef: $(LANE_X8_VIEWS)/views.hash
 
 $(LANE_X8_VIEWS)/$(LANE)_%.lib: $(LANE_X8_VIEWS)/views.hash
 	$(call run_views,lib,$*,$(LANE_X8),$(LANE_X8_VIEW_STAGE))
+
+# the eight-channel lane's supply grid on its placed database, fed over its TopMetal1 pins, at the power of
+# its own workload: the lane testbench's run of the eight-channel workload on the placed netlist gives the
+# toggle counts, and the grid must hold the drop and current density before routing
+LANE_X8_WORKLOAD := tests/cases_x8/lane_workload.txt
+.PHONY: grid-lane-x8
+build/$(LANE_X8)/activity/lane.saif: build/$(LANE_X8)/3_2_place.odb tb/lane_tb.sv $(LANE_X8_WORKLOAD) flow/$(LANE_X8)/activity.sh
+	@mkdir -p build/$(LANE_X8)/logs
+	flow/$(LANE_X8)/activity.sh build/$(LANE_X8) 3_2_place $(LANE_X8_WORKLOAD) > build/$(LANE_X8)/logs/activity.log 2>&1 \
+	  || { rm -f $@; tail -20 build/$(LANE_X8)/logs/activity.log; exit 1; }
+	@grep "^FIGURE\|^BENCH" build/$(LANE_X8)/logs/activity.log
+
+grid-lane-x8: build/$(LANE_X8)/activity/lane.saif
+	LEVEL=$(LANE) BUILD_DIR=build/$(LANE_X8) SDC_FILE=$(SDC_$(LANE_X8)) CORNERS=typ ACTIVITY_FILE=$< \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(LANE_X8)/grid_check.tcl > build/$(LANE_X8)/logs/grid.log 2>&1 \
+	  || { tail -20 build/$(LANE_X8)/logs/grid.log; exit 1; }
+	@tail -1 build/$(LANE_X8)/reports/grid.power.rpt
+	@cat build/$(LANE_X8)/reports/grid.drop.rpt
+	python3 scripts/check_em.py build/$(LANE_X8)/grid --no-taps --report build/$(LANE_X8)/reports/grid.em.rpt
 
 clean-flow:
 	rm -rf build/$(LANE) build/$(TOP)

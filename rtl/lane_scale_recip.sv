@@ -157,42 +157,57 @@ module lane_scale_recip
         shift_t <= term_t;
       end
     end
-  end else begin : g_unrolled
-    logic [16:0] remainder [STEPS-1];
-    logic [15:0] step_divisor [1:STEPS-1];
-    logic [17:0] step_triple [1:STEPS-1];
-    logic [11:0] quotient [STEPS-1];
-    logic [3:0]  term_c [STEPS-1];
-    logic [3:0]  term_t [STEPS-1];
-    logic [18:0] step [1:STEPS-1];
+  end else begin : g_paired
+    // with slots four cycles apart the first circuit takes the first four
+    // steps and hands each divide to a second circuit for the last
+    logic [16:0] remainder;
+    logic [15:0] step_divisor;
+    logic [17:0] step_triple;
+    logic [7:0]  quotient;
+    logic [3:0]  term_c;
+    logic [3:0]  term_t;
+    logic [18:0] step;
+    logic [16:0] last_remainder;
+    logic [15:0] last_divisor;
+    logic [17:0] last_triple;
+    logic [9:0]  last_quotient;
+    logic [3:0]  last_c;
+    logic [3:0]  last_t;
+    logic [18:0] last_step;
 
-    for (genvar s = 1; s < STEPS; s++) begin : g_step
-      assign step[s] = divide_step(remainder[s-1], step_divisor[s], step_triple[s]);
-    end
+    assign step = divide_step(remainder, step_divisor, step_triple);
+    assign last_step = divide_step(last_remainder, last_divisor, last_triple);
 
     always_ff @(posedge clk) begin
-      remainder[0] <= first_remainder;
-      quotient[0] <= {10'd0, first_bits};
-      term_c[0] <= first_c;
-      term_t[0] <= first_t;
-      step_divisor[1] <= divisor;
-      step_triple[1] <= divisor_triple;
-      for (int s = 1; s < STEPS - 1; s++) begin
-        remainder[s] <= step[s][16:0];
-        quotient[s] <= {quotient[s-1][9:0], step[s][18:17]};
-        term_c[s] <= term_c[s-1];
-        term_t[s] <= term_t[s-1];
-        step_divisor[s+1] <= step_divisor[s];
-        step_triple[s+1] <= step_triple[s];
+      if (start) begin
+        remainder <= first_remainder;
+        quotient <= {6'd0, first_bits};
+        step_divisor <= divisor;
+        step_triple <= divisor_triple;
+        term_c <= first_c;
+        term_t <= first_t;
+      end else begin
+        remainder <= step[16:0];
+        quotient <= {quotient[5:0], step[18:17]};
       end
     end
 
-    // last step held for the slot, loaded as in the folded form
+    // the second circuit copies the first every cycle, so in the slot cycle it
+    // holds the first five steps of the divide started five cycles before
+    always_ff @(posedge clk) begin
+      last_remainder <= step[16:0];
+      last_quotient <= {quotient, step[18:17]};
+      last_divisor <= step_divisor;
+      last_triple <= step_triple;
+      last_c <= term_c;
+      last_t <= term_t;
+    end
+
     always_ff @(posedge clk) begin
       if (slot) begin
-        recip <= {quotient[STEPS-2][9:0], step[STEPS-1][18:17]};
-        shift_c <= term_c[STEPS-2];
-        shift_t <= term_t[STEPS-2];
+        recip <= {last_quotient, last_step[18:17]};
+        shift_c <= last_c;
+        shift_t <= last_t;
       end
     end
   end
