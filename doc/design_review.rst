@@ -173,3 +173,62 @@ the flow, not in the limits.
      - minor
      - Release 1.1 ran the lane's sign-off, both release runs, the hand-off and the own checks on the files of one commit in a clean tree, and the hand-off reads the release runs' reports (``make handoff SIGNOFF_DIR=build/release``).
      - runs 66 to 70 at commit f786744
+
+Eight-channel build
+-------------------
+
+The plan of the eight-channel build was reviewed against the requirements,
+its locked limits and the released RTL, testbenches, case generator and
+integration notes, for what fails when ``MAC_CHANNELS`` is 8 and the block
+takes one vector per cycle. The runs named below are rows of the runs
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - At eight channels every vector is accepted, but the top-level testbench's ``registers`` run adds vectors in the second cycle of a slot at cycles 11, 13 and 17 and its ``resets`` run one at cycle 20. Each then has no expected result, fails again when its result appears 1,075 cycles later, and the drop count reads 0 against 3.
+     - serious
+     - The testbench adds dropped vectors and checks the drop count only where a slot lasts two cycles; with one-cycle slots the same cycles carry first-line vectors whose results are compared, and ``SLOT_DROPS`` must read 0. Run ``phase`` alone is left out of the eight-channel design file, because one-cycle slots have no phase to take.
+     - every run of ``sondrio_tb`` at both counts on the RTL (run 73)
+   * - X2
+     - ``lane_tb`` had the slot period (8) and the request, response and output delays (2,040, 2,044, 2,100) written in, so at eight channels every lane run fails and the lane's workload gives at most 0.125 results per cycle against its goal of 0.25. Its map model answered in the response cycle, so a vector saw a write from 51 cycles back where the model and the top use 54.
+     - serious
+     - ``lane_tb`` takes the period and the delays from ``sondrio_pkg``, and its map model reads and writes with the edges of the top's read and write cycles. A copy with the old map model fails the eight-channel ``inflight`` case.
+     - every run of ``lane_tb`` at both counts (run 73); ``lane_inflight`` at eight channels with one column at 13 and 14 slots (52 and 56 cycles)
+   * - X3
+     - The released ring is written for four channels only (a pixel on two positions, exit on phase 6, ranges that reverse at eight), so the eight-channel lane does not elaborate, and an edit to it or to the package moves the synthesis stamps of both released levels, which would rebuild the released layouts.
+     - serious
+     - The eight-channel ring is a file of its own (``rtl/lane_ring_x8.sv``, module ``lane_ring``) that only the eight-channel design files name. The package takes ``MAC_CHANNELS`` from an include file in ``rtl/x4`` or ``rtl/x8``. The stages after synthesis are keyed on the netlist's content, and the four-channel netlists are compared byte for byte after every RTL edit.
+     - run 72, repeated at each RTL commit of the build; ``make final-lane views-lane final-top`` rebuilds nothing
+   * - X4
+     - The case generator built ``phase`` with dropped vectors, which one-cycle slots cannot give, so it stopped before writing ``table`` and the lane cases. Its in-flight sweeps were built around *D* = 60 (even distances only, half-word pairs at 58, 60 and 62, lane distances without 13 and 14 slots), so at *D* = 54 the write-through at exactly *D* and every odd distance were left to chance.
+     - serious
+     - ``model/gen_cases.py --channels 8`` skips ``phase`` and writes ``tests/cases_x8/``. The sweeps derive from *D*: every distance up to *D* + 8, half-word pairs at *D* and one slot either side in both orders, and lane distances that straddle *D* (13 and 14 slots at eight channels). The four-channel cases regenerate byte for byte; their sweep ends at *D* + 4 as released.
+     - model tests ``test_case_files_regenerate_identically``, ``test_case_files_match_model``, ``test_eight_channel_inflight_sweeps``; runs ``inflight`` and ``lane_inflight`` at eight channels (run 73)
+   * - X5
+     - Scaling the released current density by 1.85 puts the top's worst item, a Metal1 rail in the west strip near the clock buffers (0.753), at 1.39 of the limit. The plan's remedies covered the lanes' rails, the TopMetal2 columns, the bridges and the taps, but not the top's own rails, and the double-width trunk adds to that load.
+     - serious
+     - The strips' rails are stitched to the grid at half the released spacing, and the top's grid is judged with the current-density script at placement.
+     - ``make grid-top-x8`` with the eight-channel lane power, then the current-density script at 1.25 times peak (run 75)
+   * - X6
+     - The area estimate used too little routed growth. At the released 1.51 times from synthesis the cells and SRAMs come to about 6.4 mm², a 12.1 mm² core and a 12.6 mm² die.
+     - minor
+     - Corrected; the outline is set from the first eight-channel placement.
+     - runs 74 and 75
+   * - X7
+     - A quarter of the rail at 1.25 times 350 mW needs 27 TopVia2 cuts, not 26, and the released north VSS tap drew 25.4%, about 93 mA here.
+     - minor
+     - Each tap has 20 µm of TopMetal2 and at least 36 cuts.
+     - current-density script, each tap (run 75)
+   * - X8
+     - Stage 4 at eight channels compresses 24 radix-4 rows, seven full-adder levels against five, so the loop gains two levels, not one.
+     - minor
+     - The loop is the first path timed at placement. Stage 4 reduces the 24 rows to four and stage 5 ends the tree, so the extra levels fall into stage 5.
+     - placed timing of the eight-channel lane at the slow corner (run 74: stage 4 +2.03 ns, stage 5 +3.57 ns, worst loop stage +0.75 ns)

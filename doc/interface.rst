@@ -459,3 +459,55 @@ between a valid vector's slot and its result leaves that result undefined,
 though not its timing. At the top level the register port adds its own
 window around these points (section Settings in flight of the
 specification).
+
+Eight-channel build
+-------------------
+
+The eight-channel build has the ports, registers, JTAG instructions and
+outcomes above, with the cycle figures of the table below in place of the
+four-channel ones. Every cycle is a slot, counted from the release of
+``rst_n``, and the lanes take the slots in turn. Every valid vector gives
+exactly one result, so the block accepts one vector per cycle, no vector is
+dropped and ``SLOT_DROPS`` stays 0. The rows of section Where requests meet
+on the second cycle of a slot and on the first valid vector after ``rst_n``
+do not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four channels
+     - eight channels
+   * - ``res_valid`` after its vector (*L*)
+     - 2,104 cycles
+     - 1,075 cycles
+   * - vectors accepted
+     - one every two cycles, the slot phase taken from the first valid vector
+     - every cycle
+   * - ``STATUS.BUSY`` clears after the last accepted vector
+     - 2,104 cycles
+     - 1,075 cycles
+   * - ``ID`` bits 7 to 0
+     - 4
+     - 8
+   * - a recurring column sees the earlier vector's write from (*D*)
+     - exactly 60 cycles back
+     - exactly 54 cycles back, at any distance, odd or even
+   * - columns 2\ *j* and 2\ *j* + 1 meet on one map word
+     - at exactly 60 cycles
+     - at exactly 54 cycles
+   * - lane ``pix_slot``
+     - every eighth cycle
+     - every fourth cycle
+   * - lane ``scale_req_valid``
+     - *t* + 2,042
+     - *t* + 1,019
+   * - lane ``scale_rsp_data``
+     - *t* + 2,046
+     - *t* + 1,023
+   * - lane ``out_valid``
+     - *t* + 2,102
+     - *t* + 1,073
+   * - lane reads ``ctl_scale_shift`` and ``ctl_scale_init``, ``ctl_scale_min``, ``ctl_scale_init`` for a restarted column, for a vector on the ``pix_`` ports in cycle *p*
+     - *p* + 2,044, *p* + 2,045, *p* + 2,099
+     - *p* + 1,021, *p* + 1,022, *p* + 1,070

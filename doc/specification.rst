@@ -203,7 +203,9 @@ every vector. The stream is cut into slots, which the top deals to the lanes
 in turn, valid or not, so every pixel has the same latency and the merge
 takes the lane whose slot is leaving the pipeline.
 
-``MAC_CHANNELS`` is 4 in the built configuration. With four channels an
+``MAC_CHANNELS`` is 4 in the released build and 8 in the eight-channel
+build, each set by the include file that its design file names
+(``rtl/x4`` or ``rtl/x8``). With four channels an
 iteration takes two ring positions, a slot lasts two cycles and each lane
 sees one slot every eight cycles, so the block accepts one vector every two
 cycles. The slot phase is taken from the first valid vector after ``rst_n``
@@ -211,14 +213,16 @@ is released, which starts slot 0 (lane 0). A valid vector in the second
 cycle of a slot is dropped, gives no result and is counted in
 ``SLOT_DROPS``. With eight channels a slot is one cycle, counted from the
 release of ``rst_n``, and each lane sees one every four cycles. The two
-configurations differ in the figures below; every cycle number elsewhere in
-this document and in the interface document is given for the built one.
+builds differ in the figures below. Every cycle number elsewhere in this
+document and in the interface document is given for the four-channel build,
+and the interface document lists the eight-channel figures in a section of
+their own.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 4 channels (built)
+     - 4 channels (released)
      - 8 channels
    * - slot length, cycles
      - 2
@@ -263,7 +267,7 @@ this document and in the interface document is given for the built one.
      - 2,200
      - 1,100
 
-The stages of the built configuration are:
+The stages of the four-channel build are:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +403,7 @@ time for stage 1 of the next lap.
    * - 7 and 8
      - multiply, rounding and saturation to the new estimate
 
-With four channels (the built configuration) a pixel takes two consecutive
+With four channels (the released build) a pixel takes two consecutive
 ring positions, half A with dies 0 to 3 and half B with dies 4 to 7, and a
 lap runs as follows, counted from the cycle *c* in which half A is in
 stage 1:
@@ -458,7 +462,43 @@ in eight consecutive cycles. Pixels arrive every four cycles, which alone
 would fill only two positions (D1), so pixel *j* waits
 ``d = floor(j / 2) mod 4`` cycles before stage 1 and ``3 - d`` cycles after
 its last lap. Pixels take positions 0, 4, 1, 5, 2, 6, 3, 7 in turn, and the
-latency is 35 cycles.
+latency is 35 cycles. A pixel that waits 0 cycles enters stage 1 straight
+from the ring's inputs in its slot cycle, and the others from the ring's
+input register. In stage 8 of the last lap the new estimate, the samples
+and the final weights load the exit register, which the pixel leaves
+``3 - d`` cycles later. The arithmetic is that of the four-channel ring, and
+the stages register it as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (eight channels)
+     - work
+     - registered at its end
+   * - 1
+     - entry select, the eight residuals, three times ``ms``
+     - residuals, ``3 ms``
+   * - 2
+     - shift by ``c``, radix-4 multiply by ``ms``, carry of the low 13 bits
+     - index sum and carry, low carry, saturation
+   * - 3
+     - index add, shift by ``t``, clamp to 31, eight table reads, three times each sample
+     - weights, sample triples
+   * - 4
+     - 24 radix-4 product rows reduced to four, weight sum ``W``
+     - four rows, ``W``
+   * - 5
+     - last adder levels and the 21-bit add
+     - ``S``
+   * - 6
+     - ``3 S``, ``e`` and ``RECIP[Wn - 256]``
+     - ``S``, ``3 S``, reciprocal, ``e``
+   * - 7
+     - reciprocal rows and the rounding row reduced to two, low 24-bit add
+     - rounded low part, high rows
+   * - 8
+     - high add, shift by ``e - 1``, saturation, estimate kept where ``W`` is 0
+     - new estimate, and on the last lap the exit register
 
 The samples, the estimate, ``ms``, ``c``, ``t``, ``A_in``, ``k``, the
 column, the tags and the valid bit reach the ring's output with the pixel.

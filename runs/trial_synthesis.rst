@@ -86,10 +86,45 @@ After placement every flip-flop without a reset takes an ``sg13g2_tiehi``
 cell on its reset pin, about 7,900 a lane, which the synthesized counts do
 not include.
 
-Not checked
------------
+The eight-channel build
+-----------------------
 
-The eight-channel configuration is not verified after the change. Its ring
-stands at commit f325a0f, and the current ring is written for four channels
-only. The lane outside the ring, the top and the model still follow
-``MAC_CHANNELS = 8``, but the testbench cases are written for four channels.
+The eight-channel build has a ring of its own (``rtl/lane_ring_x8.sv``) and
+its scale reciprocal splits the divide into two step circuits. At commit
+931ee67 the same script (``make synth-lane-x8 synth-top-x8``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - channels
+     - level
+     - cells with ABC buffers
+     - cells without
+     - flip-flops
+     - cell area without buffers (µm²)
+   * - 931ee67
+     - 8
+     - ``sondrio_lane``
+     - 37,826
+     - 35,001
+     - 8,123
+     - 631,195
+   * - 931ee67
+     - 8
+     - ``sondrio_ref`` (lanes excluded)
+     - 3,807
+     - 3,578
+     - 1,404
+     - 89,132
+
+Four lanes and the top come to 143,582 cells without mapping buffers,
+against 144,888 at the trial. The lane's locked size is 36,000 cells
+(sign-off's size check allows 1.5 times that), and the top's 28,000, so
+both levels are inside it. By unit the lane has the ring 21,261, the finish
+stage 5,102, the tag store 3,872, the median 2,005 and the scale reciprocal
+1,833 cells without buffers.
+
+The trial's count of 35,207 came from the synthesis script of its day. The
+current script gives 36,850 on the trial ring of commit f325a0f, so the
+two rows of the trial and the rows above compare only roughly.

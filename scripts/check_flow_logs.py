@@ -103,9 +103,12 @@ def main():
     parser.add_argument("build", help="the level's build folder, such as build/sondrio_lane")
     parser.add_argument("stages", nargs="+", help="stage names, the last one being the database to judge")
     parser.add_argument("--lib", action="append", default=[], help="Liberty of a hardened block")
+    parser.add_argument("--constraints", help="the constraints' level where the build folder has another name, "
+                        "such as sondrio_lane for build/sondrio_lane_x8")
     args = parser.parse_args()
 
-    build, level = Path(args.build), Path(args.build).name
+    build = Path(args.build)
+    level = args.constraints or build.name
     problems = []
     for stage in args.stages:
         log = build / "logs" / f"{stage}.log"
@@ -128,7 +131,7 @@ def main():
 
     for problem in problems:
         print(f"FAIL  {problem}")
-    print(f"FLOW LOGS {'FAIL' if problems else 'PASS'} {level}: {', '.join(args.stages)}, {len(modes)} modes")
+    print(f"FLOW LOGS {'FAIL' if problems else 'PASS'} {build.name}: {', '.join(args.stages)}, {len(modes)} modes")
     return 1 if problems else 0
 
 
