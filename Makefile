@@ -332,14 +332,23 @@ floorplan-top-x8: build/$(TOP_X8)/2_2_pdn.odb
 gpl-top-x8: build/$(TOP_X8)/3_1_gpl.odb
 place-top-x8: build/$(TOP_X8)/3_2_place.odb
 
-# the eight-channel top's grid on its placed database, judged as grid-top judges the released one, with each
-# lane at the eight-channel lane's power and the top's own cells at their planned peak figure
-LANE_X8_POWER_MW ?= 80.0
-TOP_X8_POWER_MW ?= 30.6
+# the eight-channel top's grid on its placed database, judged as grid-top judges the released one: each lane at
+# the power of the eight-channel lane's own grid check, and the top's own cells from the top testbench's
+# workload on the placed netlist, with the lanes as RTL
+LANE_X8_POWER_REPORT := build/$(LANE_X8)/reports/grid.power.rpt
+TOP_X8_WORKLOAD := tests/cases_x8/workload.txt
 .PHONY: grid-top-x8
-grid-top-x8: build/$(TOP_X8)/3_2_place.odb
+build/$(TOP_X8)/activity/top.saif: build/$(TOP_X8)/3_2_place.odb tb/sondrio_tb.sv $(TOP_X8_WORKLOAD) flow/$(TOP_X8)/activity.sh \
+                                   $(call files_of,$(DESIGN_$(LANE_X8)))
+	@mkdir -p build/$(TOP_X8)/logs
+	flow/$(TOP_X8)/activity.sh build/$(TOP_X8) 3_2_place $(TOP_X8_WORKLOAD) $(EXTRA_LEF_$(TOP_X8)) \
+	  > build/$(TOP_X8)/logs/activity.log 2>&1 || { rm -f $@; tail -20 build/$(TOP_X8)/logs/activity.log; exit 1; }
+	@grep "^FIGURE\|^BENCH" build/$(TOP_X8)/logs/activity.log
+
+grid-top-x8: build/$(TOP_X8)/activity/top.saif
+	@grep -q "grid power [0-9.]* mW" $(LANE_X8_POWER_REPORT) || { echo "no lane power in $(LANE_X8_POWER_REPORT): make grid-lane-x8"; exit 1; }
 	LEVEL=$(TOP) BUILD_DIR=build/$(TOP_X8) SDC_FILE=$(SDC_$(TOP_X8)) CORNERS=typ \
-	LANE_POWER_MW=$(LANE_X8_POWER_MW) TOP_POWER_MW=$(TOP_X8_POWER_MW) \
+	LANE_POWER_MW=$$(sed -n 's/.*grid power \([0-9.]*\) mW.*/\1/p' $(LANE_X8_POWER_REPORT)) ACTIVITY_FILE=$< \
 	EXTRA_LEF="$(EXTRA_LEF_$(TOP_X8))" EXTRA_LIB_typ=$(LANE_X8_VIEWS)/$(LANE)_typ.lib \
 	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(TOP_X8)/grid_check.tcl > build/$(TOP_X8)/logs/grid.log 2>&1 \
 	  || { tail -20 build/$(TOP_X8)/logs/grid.log; exit 1; }

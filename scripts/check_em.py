@@ -23,6 +23,9 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 DERATE = 0.7 * 0.5
 PEAK_SCALE = 1.25
 TOLERANCE_UM = 0.002
+# the solver can join an array's outer cut row to a node just outside the array: 0.7 um below a
+# 20-cut TopVia2 array was seen on the eight-channel top, so a via this near the nodes still carries them
+VIA_REACH_UM = 1.0
 BUCKET_UM = 10.0
 # a feed point takes the grid nodes of its layer within a box of this half width, or else the nearest one
 TAP_REACH_UM = 2.5
@@ -274,6 +277,15 @@ class Grid:
             key = (-contains, round(gap, 4), cuts)
             if best is None or key < best[0]:
                 best = (key, cuts, box)
+        if best is None:
+            reach = (span[0] - VIA_REACH_UM, span[1] - VIA_REACH_UM, span[2] + VIA_REACH_UM, span[3] + VIA_REACH_UM)
+            for cuts, box in index.near(*reach):
+                edge_gap = math.hypot(max(box[0] - span[2], 0, span[0] - box[2]), max(box[1] - span[3], 0, span[1] - box[3]))
+                if edge_gap > VIA_REACH_UM:
+                    continue
+                key = (round(edge_gap, 4), cuts)
+                if best is None or key < best[0]:
+                    best = (key, cuts, box)
         return None if best is None else (best[1], best[2])
 
 

@@ -87,3 +87,15 @@ def test_no_tap_fails(tmp_path):
     result = run(tmp_path, 10e-3, taps=())
     assert result.returncode == 1
     assert "EM FAIL: no supply taps" in result.stdout
+
+
+def test_via_just_outside_the_nodes_carries_them(tmp_path):
+    result = run(tmp_path, 1.0e-3, "TopMetal2,50.0000,5.2000,TopMetal1,50.0000,5.2000,1.000e-04")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "EM PASS" in result.stdout
+
+
+def test_via_beyond_reach_of_the_nodes_fails(tmp_path):
+    result = run(tmp_path, 1.0e-3, "TopMetal2,50.0000,8.0000,TopMetal1,50.0000,8.0000,1.000e-04")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "no TopVia2 via joins the nodes" in result.stdout

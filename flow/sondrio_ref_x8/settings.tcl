@@ -1,0 +1,177 @@
+set lane_cell sondrio_lane
+
+# outline
+# the core is sized for 53% flat in the final layout, twice as wide as tall, and the rows that the lane
+# stack leaves free are shared between its north and south sides
+set planned_utilization 0.53
+set aspect_ratio 2.0
+# placed cell area of one lane and of the top's own cells, scan, tie and repair cells included, from the
+# first eight-channel placements of both levels
+set lane_cell_area 850511
+set top_cell_area 134443
+# growth from placement to the final layout in the released build (run 61): the lane's cells went from
+# 698,056 to 761,357 um2 with the tree and hold repair, the top's from 137,766 to 181,032
+set lane_area_growth 1.091
+set top_area_growth 1.314
+set row_height 3.78
+# the core ring is 20 um a side, so the margin grows from eight rows to thirteen
+set core_margin 49.14
+set west_strip 275.6
+# ten rows: the lanes' halos leave four rows in each channel, with grid straps of their own and room for the
+# trunk's tap buffers (eight rows left two rows whose ground rail reached no strap)
+set channel_height 37.8
+# the rows left north and south of the lane stack; under the 10 um halo they carry no cells, only the
+# bridges from the ring to the outer lanes
+set min_outer_rows_height 7.56
+
+# scale map macros, east strip
+set map_east_strip 60.0
+set map_channel_height 80.0
+set macro_halo 10.0
+set map_pin_reach 100.0
+set map_pin_buffer sg13g2_buf_4
+# macro, halo, output column and map logic
+set min_east_strip 822.16
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+# the strips' rails are stitched at least this often on each rail, half the release's 75.6 um; their straps
+# continue the lanes' pattern where it is that fine, and take an odd fraction of its pitch where it is not, so
+# that both rails stay in line with the lanes' own straps
+set rail_stitch_spacing 37.8
+set ring_width 20.0
+set ring_spacing 2.0
+set ring_offset 2.0
+# the map macros draw twice the release's current, which its 2.2 um straps and their cuts could not carry
+set sram_strap_width 4.0
+set sram_strap_pitch 20.0
+set bridge_overlap 5.0
+# the bridges across the channels and outer rows are half as wide again as the lane straps; each rail has
+# 20 um of TopMetal2 column in every 75.6 um, twice the release's, spread over every lane strap
+set bridge_width 3.3
+set column_metal_per_rail 20.0
+set column_ring_clearance 4.0
+set column_via_rows 20
+# VDD column jumpers under the VSS ring and VSS column plates under their own: seven cut columns at the
+# ring, and six at a jumper's column end
+set jumper_width 14.0
+set jumper_via_columns 7
+set jumper_via_rows 9
+
+# supply taps
+# a quarter of the rail at 1.25 times 350 mW is 91 mA, which needs 16.3 um of TopMetal2 and 27 TopVia2 cuts;
+# each tap is 20 um on a 20 um ring side; a VDD tap feeds two jumpers of 70 cuts each, a VSS tap its column
+# on TopMetal2 and the column's plate of 70 cuts
+set tap_width 20.0
+
+# clock trunk
+# root at the clk pin, north and south up the west strip on TopMetal1, east along channels 0|1 and 2|3
+# on Metal5 to a tap under each pair of lane clock pins
+set trunk_layers {Metal5 TopMetal1}
+set trunk_width {Metal5 0.40 TopMetal1 3.28}
+set trunk_spacing {Metal5 0.42 TopMetal1 3.28}
+set trunk_via_cuts 2
+set trunk_pin_stub_width 0.60
+# keep-outs for the root and tap buffers, width and height in um
+set trunk_buffer_site {40.0 11.34}
+set trunk_buffer sg13g2_buf_16
+# loads for the grid's estimate before the tree exists, in pF: a lane clock pin, a buffer input and a
+# millimetre of double-width trunk, as the release's extraction gave them
+set trunk_loads {lane_pin 0.157 buffer_input 0.0186 wire_per_mm 0.10}
+
+# pins
+set west_pins {rst_n dv_*}
+set east_pins {res_*}
+set north_pins {cfg_*}
+set jtag_pins {tck tms tdi tdo trst_n}
+set south_pins {scan_* test_mode}
+set jtag_span 60.0
+
+proc constrain_pins {} {
+  set strip_end [expr {$::core_margin + $::west_strip}]
+  set jtag_end [expr {$::core_margin + $::jtag_span}]
+  set_io_pin_constraint -pin_names [pins_matching $::west_pins] -region left:*
+  set_io_pin_constraint -pin_names [pins_matching $::east_pins] -region right:*
+  set_io_pin_constraint -pin_names [pins_matching $::jtag_pins] -region top:0-$jtag_end
+  set_io_pin_constraint -pin_names [pins_matching $::north_pins] -region top:$jtag_end-$strip_end
+  set_io_pin_constraint -pin_names [pins_matching $::south_pins] -region bottom:0-$strip_end
+}
+
+# scan chains: clock, first port bit and chain count
+set scan_chains {clk {20 1} cfg_clk {21 1}}
+set scan_excluded {tck}
+
+# placement
+set place_density 0.60
+set routing_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+
+# repair margins
+# the release closed with 0.028 ns of hold at the fast corner from a 0.06 ns margin, and 287.6 fF on a
+# 300 fF pin, so both margins are raised
+set setup_margin 0.05
+set hold_margin 0.10
+set slew_margin 10
+set cap_margin 10
+set modes {shift mbist func}
+
+# grid judgement at placement
+set supply_voltage 1.2
+# energy of the clock tree for each clock pin transition, from the routed four-channel lane, which stands in
+# for the top's own tree before it is built
+set clock_tree_energy_fj 16.09
+
+# trunk points: root, the west-strip column, each channel's run and its tap under the lane pins
+# the column sits halfway between two strip straps, so that its TopMetal1 clears the grid
+proc trunk_route {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set lanes [lmap name [lsort -dictionary [lmap inst [insts_of $::lane_cell] {$inst getName}]] {$block findInst $name}]
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set root_x [expr {[$core xMin] / double($dbu) + 10.0}]
+
+  lassign [lane_straps] first_strap strip_pitch
+  set first_strap [expr {$first_strap / double($dbu)}]
+  set half_gap [expr {$strip_pitch / 4.0}]
+  set strip_middle [expr {[$core xMin] / double($dbu) + $::west_strip / 2.0}]
+  set steps [expr {round(($first_strap - $half_gap - $strip_middle) / ($strip_pitch / 2.0))}]
+  set column_x [expr {$first_strap - $half_gap - $steps * $strip_pitch / 2.0}]
+
+  set taps {}
+  foreach {upper lower} $lanes {
+    set upper_pin [[$upper findITerm clk] getBBox]
+    set lower_pin [[$lower findITerm clk] getBBox]
+    set tap_x [expr {([$upper_pin xMin] + [$upper_pin xMax]) / 2.0 / $dbu}]
+    set channel_y [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2.0 / $dbu}]
+    # the Metal5 run keeps to the middle of a row, clear of the rails' via stacks
+    set row_base [expr {[$core yMin] / double($dbu)}]
+    set channel_y [expr {$row_base + (floor(($channel_y - $row_base) / $::row_height) + 0.5) * $::row_height}]
+    lappend taps [list $tap_x $channel_y [$upper getName] [$lower getName]]
+  }
+  return [dict create root [list $root_x $root_y] column_x $column_x taps $taps]
+}
+
+# the lanes' first ground strap (database units, placed) and the strips' strap pitch of one rail (um)
+proc lane_straps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lane [$block findInst [lindex [lsort -dictionary [lmap inst [insts_of $::lane_cell] {$inst getName}]] 0]]
+  set strap_x {}
+  foreach mpin [[[$lane getMaster] findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set strap_x [lsort -integer $strap_x]
+  set lane_pitch [expr {([lindex $strap_x 1] - [lindex $strap_x 0]) / double($dbu)}]
+  set fraction [expr {int(ceil($lane_pitch / $::rail_stitch_spacing - 1e-6))}]
+  if {$fraction % 2 == 0} {
+    incr fraction
+  }
+  return [list [expr {[[$lane getBBox] xMin] + [lindex $strap_x 0]}] [expr {$lane_pitch / $fraction}] $lane_pitch]
+}
