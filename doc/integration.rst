@@ -1005,3 +1005,57 @@ input stays under 0.565 ns on the flow's extraction (0.411 ns worst,
 ``make pins-top`` on the database of run 58, which run 61 built again byte
 for byte, ``runs/reports/map_pins_run58.txt``) and reads 0.427 ns at
 sign-off in run 61.
+
+Eight-channel build
+-------------------
+
+The eight-channel build is the block's faster speed grade. It is placed but
+not yet routed or signed off, so the figures below come from placement
+(runs 76 and 77) and will be measured again on its routed layouts. Ports,
+pin sides, clocks, resets, modes, registers and JTAG are those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four channels (release 1.1)
+     - eight channels, at placement
+   * - vectors accepted
+     - one every two cycles
+     - one every cycle
+   * - latency for the detector
+     - 2,104 cycles
+     - 1,075 cycles, the same for every vector
+   * - ``ID`` bits 7 to 0
+     - 4
+     - 8
+   * - die
+     - 4,717.44 by 2,358.72 µm, 11.127 mm²
+     - 5,019.84 by 2,509.92 µm, 12.599 mm²
+   * - lane outline
+     - 3,559.20 by 536.76 µm
+     - 3,801.12 by 567.00 µm
+   * - channels between lanes
+     - 37.8 µm
+     - 37.8 µm
+   * - supply taps
+     - five a rail, three south and two north, 12 µm
+     - five a rail at the same sixths and thirds of the width, 20 µm, within 18 µm of W/6, W/2, 5W/6 (south) and W/3, 2W/3 (north)
+   * - power at the peak workload
+     - 189.15 mW signed (lane 43.05 mW)
+     - 266.6 mW estimated at placement (lane 62.83 mW, top 14.99 mW, trunk buffers 0.28 mW), clock trees estimated
+   * - current a rail at 1.25 times peak
+     - 208 mA planned
+     - 289.7 mA, 12.0% to 22.8% a tap
+   * - static drop at peak, top and lane
+     - 0.65% and 0.13%
+     - 0.75% and 0.208% at placement
+
+The tap pins stand at x = 833.88, 2,497.08 and 4,198.08 µm on the south
+edge and x = 1,665.48 and 3,328.68 µm on the north edge, each 20 µm of
+TopMetal2, the VDD tap on the outer ring and the VSS tap on the inner ring
+at the same x. The latency
+count for the detector is taken from the top testbench's ``workload`` run
+at eight channels (1,075 cycles for every one of 8,192 vectors, run 74);
+``scripts/latency_count.py`` has not been run on this build's netlists,
+since they are not final.

@@ -882,6 +882,28 @@ and the top's cells at an activity of 0.2, fed at the ten taps, then the
 current-density script at 1.25 times that current. On the first grid this
 read 4.39% against sign-off's 4.42% on the routed layout.
 
+Eight-channel floorplan and supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-channel build keeps this arrangement and sizes it for about 1.8
+times the current. Its lane is 3,801.12 by 567.00 µm, sized from its first
+placement so that four lanes, three 37.8 µm channels and the strips make a
+2:1 core at 53% flat in the final layout, with the released build's growth
+from placement to the final layout (lane 1.091, top 1.314). The die is then
+5,019.84 by 2,509.92 µm, with a 20 µm ring a side. In the lane the
+TopMetal1 strap pairs come every 37.8 µm, half the released pitch, so that
+each via stack feeds 18.9 µm of Metal1 rail on either side. The top puts a
+10 µm TopMetal2 column over every lane strap, which doubles the columns
+and their cuts, widens the bridges to 3.3 µm, stitches the strips' rails
+every 37.8 µm, half the released spacing, and gives
+each VSS column a 14 µm TopMetal1 plate with a 70-cut array under its ring
+side. Each tap is 20 µm of TopMetal2; a VDD tap feeds two jumpers of 70
+cuts and a VSS tap its column and plate. A quarter of a rail at 1.25 times
+the planning figure of 350 mW is 91 mA, which needs 16.3 µm of TopMetal2
+and 27 TopVia2 cuts. The drop budget stays 0.6% in the lane and 1.0% at
+the top, and both grids are judged at placement with the build's own
+power before any routing.
+
 Size
 ----
 

@@ -361,6 +361,15 @@ earlier draw whose proof did not finish. The divisor is the clamped scale
 shifted up to bit 15, and the clamped scale is at least 16 (``SCALE_MIN`` 0
 acting as 1), so the bit is 1 from the third cycle after power-up on.
 
+At eight channels the top's design testbench alone catches 29 of its 30
+drawn mutants and 19 of 20 in control logic, and covers 99.73% of the lines
+and 98.90% of the branches. Its two survivors stand at places that survive
+at four channels too, for the reasons given there: the clock of lane 0's
+west tile-buffer macro inverted at its write port, and bit 2 of the
+incrementer of lane 2's tile-buffer address. At the same commit the
+four-channel figures are those released: 27 of 30 and 19 of 20 at the top,
+29 of 30 and 19 of 20 in the lane, with coverage unchanged.
+
 The ring's saturation of a new estimate at 65,535 is not reached by any
 input either, because ``16 S / W`` never exceeds 16 × 4,095 and ``RECIP``
 is rounded down. At the top, one-cycle slots take the phase at reset, so the

@@ -733,8 +733,82 @@ is in :doc:`placement`.
      - not routed
      - not run
      - not run
+   * - 72
+     - 2026-12-25
+     - four-channel levels synthesized again after the channel count moved into ``rtl/x4`` (commit 3b03638), and again at each RTL commit of the eight-channel build (931ee67): both netlists byte for byte the released ones, and ``make final-lane views-lane final-top`` ran no stage
+     - synthesis
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - 73
+     - 2026-12-25
+     - ``signoff run signoff/sondrio_lane_x8.toml --only design,bench,coverage,mutants`` at 931ee67: PASS, every run of ``lane_tb`` at eight channels, 0.25 results per cycle, latency 1,071, mutants 30 of 30 and 18 of 20, coverage 99.56% and 99.01%
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
+   * - 74
+     - 2026-12-25
+     - ``signoff run signoff/sondrio_ref_x8.toml --only design,bench,coverage,mutants`` at 931ee67: PASS, every run of ``sondrio_tb`` at eight channels but ``phase``, 1.0 results per cycle, latency 1,075, mutants 29 of 30 and 19 of 20, coverage 99.73% and 98.90% (mutants 18 minutes)
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
+   * - 75
+     - 2026-12-25
+     - four-channel levels on the testbenches that serve both counts, same RTL: lane ``design,bench,coverage,mutants`` PASS (29 of 30, 19 of 20, 100% and 99.55%); top ``design,bench,coverage`` PASS (100% and 99.48%) and ``mutants`` at 86aa4b2 PASS (27 of 30, 19 of 20), as released
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
+   * - 76
+     - 2026-12-25
+     - eight-channel lane, 3,801.12 × 567.00 µm, TopMetal1 strap pairs every 37.8 µm, repair in every mode (commit 1bef878, clean build): grid at placement on its own workload power of 62.83 mW, drop 0.208%, current density 0.642 of the limit
+     - placement
+     - +0.376
+     - 0
+     - −0.589 (ideal clock)
+     - not routed
+     - not routed
+     - 850,511
+   * - 77
+     - 2026-12-25
+     - eight-channel top, die 5,019.84 × 2,509.92 µm, 50.11% flat at placement, on the lane views of run 76 (same build): shift +0.262 ns, paths out of the lanes +4.637 ns with the view's clock-tree delay set to zero; grid at placement on 266.6 mW, drop 0.75% and 0.51%, current density 0.847 of the limit, taps at most 0.29
+     - placement
+     - +0.728
+     - 0
+     - +0.005 (ideal clock)
+     - not routed
+     - not routed
+     - 134,498
+   * - 78
+     - 2026-12-25
+     - ``bash .ci/run`` in a new clone of commit 2f02fc8 with an empty HOME: 21 of 21 steps passed in 37.6 minutes, both counts
+     - CI
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
 ``runs/reports``; the layout pictures are ``runs/lane_placed.png`` (run 9)
-and ``runs/top_placed.png`` (run 10).
+and ``runs/top_placed.png`` (run 10). The eight-channel build's placement is
+recorded in :doc:`eight_channel`, with the pictures
+``runs/lane_x8_placed.png`` (run 76), ``runs/top_x8_placed.png`` and
+``runs/top_x8_grid.png`` (run 77) and the excerpts in
+``runs/reports/x8_placement_runs76_77.txt``.

@@ -22,10 +22,16 @@ built again byte for byte; run 61 drew the same picture).*
 
 ## Status
 
-Both levels are **signed off** by `signoff run` and meet the release bars:
-the lane (`sondrio_lane`) and the top (`sondrio_ref`) each print SIGNOFF
-PASS under `signoff run --release`, with the pending list empty, and every
-own check passes. Release 1.1 is commit f786744, recorded with its runs,
+Release 1.1, with four multiply-accumulate channels a lane, is the signed
+product. The eight-channel build, the block's faster speed grade, is in
+progress: its RTL and both testbenches are complete and both of its levels
+are placed, and routing and sign-off are still to come (section
+Eight-channel build below).
+
+Both levels of release 1.1 are **signed off** by `signoff run` and meet the
+release bars: the lane (`sondrio_lane`) and the top (`sondrio_ref`) each
+print SIGNOFF PASS under `signoff run --release`, with no pending row of
+their own, and every own check passes. Release 1.1 is commit f786744, recorded with its runs,
 verdicts and hashes in `RELEASES.rst` (release 1.0, commit f5a2640, is
 there too). Its layouts are those of release 1.0: both GDS files are byte
 for byte those of runs 57, 58 and 61, and no stage was rebuilt.
@@ -60,6 +66,37 @@ hand-off views from the release runs (run 69) and the own checks passed
 | DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the stricter antenna reading finds only the lane 3 input gate at 200.4 against 200 (220 may stand) | run 61; the stricter reading on run 58's GDS, which run 61 streamed again byte for byte (`runs/reports/strict_antenna_run58.txt`) |
 | mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 27 of 30 at the top and 29 of 30 in the lane, each by its own design testbench as a release counts, against 26; control logic 19 of 20 at both levels, against 14 | runs 67 and 68 |
 
+### Eight-channel build
+
+The eight-channel build is the faster speed grade of the same
+specification: one die vector accepted in every cycle, one result per
+cycle and a fixed latency of at most 1,100 cycles. It is built beside the
+release with its own design files (`designs/sondrio_lane_x8.json`,
+`designs/sondrio_ref_x8.json`), sign-off configurations, flow scripts
+(`flow/sondrio_lane_x8`, `flow/sondrio_ref_x8`), make targets and build
+folders, and the same modules, ports, clocks and modes. The channel count
+comes from an include file (`rtl/x4` or `rtl/x8`) that each design file
+names, and the eight-channel ring is a file of its own. After each change
+for eight channels both four-channel levels were synthesized again and
+their netlists were byte for byte the released ones, so no released stage
+rebuilt and the GDS hashes stay those of release 1.1 (run 72). Its RTL
+and testbenches are complete, both levels are placed on their designed
+floorplan and supply, and the clock tree, routing and sign-off are the
+next work. The figures below are from runs 73 to 77 at commits 931ee67
+and 1bef878.
+
+| target (customer's specification, eight channels) | measured | run |
+|---|---|---|
+| one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 73, 74 |
+| fixed latency, at most 1,100 cycles | 1,075 cycles for every vector (1,071 from the lane's `pix_` ports) | 73, 74 |
+| testbenches at both counts | every run of `sondrio_tb` and `lane_tb` passes at four and eight channels on the RTL; the four-channel figures stay as released (mutants 27 of 30 and 29 of 30, control 19 of 20 each) | 73 to 75 |
+| mutants and coverage of each level's own testbench (26 of 30, 14 of 20, 90%) | lane 30 of 30 and 18 of 20, 99.56% of lines and 99.01% of branches; top 29 of 30 and 19 of 20, 99.73% and 98.90% | 73, 74 |
+| size (locked 36,000 cells a lane, 28,000 at the top) | 35,001 a lane and 3,578 at the top without mapping buffers, 143,582 in all | `runs/trial_synthesis.rst` |
+| outline twice as wide as tall at 53% flat, channels at most 40 µm | die 5,019.84 by 2,509.92 µm (12.60 mm²), lanes 3,801.12 by 567.00 µm, channels 37.8 µm; 50.11% flat at placement, about 53.1% with the released build's growth from placement to the final layout | 76, 77 |
+| clk 118 MHz at the slow corner, within about 5% of the period at placement | lane +0.376 ns (func and mbist), the eight-cycle loop +0.746 ns at its worst stage; top +0.728 ns (func and mbist), +0.262 ns (shift) | 76, 77 |
+| static drop at peak: lane 0.6%, top 1.0% | lane 0.208% on its own workload power of 62.83 mW; top 0.75% (VDD) on 266.6 mW | 76, 77 |
+| current density at 1.25 times peak, each tap | lane worst 0.642 of the limit; top worst 0.847, taps 12.0% to 22.8% of their rail and at most 0.29 of their limit | 76, 77 |
+
 ## What the project needs
 
 - `signoff`, the sign-off command installed on the machine, which judges
@@ -78,7 +115,9 @@ hand-off views from the release runs (run 69) and the own checks passed
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's while the top is built), then `scripts/own_checks.sh`, ending with every verdict |
 | `make release` | after `make signoff`, `signoff run --release` on each level into `build/release/LEVEL/`, passing only if both print SIGNOFF PASS |
 | `make synth-lane`, `make gpl-lane`, ... | single stages; each stage saves `build/LEVEL/N_stage.odb` and is redone when its inputs' content changes |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model; with `--channels 8`, `tests/cases_x8/` |
+| `make place-lane-x8 views-lane-x8 grid-lane-x8` | the eight-channel lane to placement, its LEF and Liberty from placement, and its grid judged at placement on the power of its own workload run |
+| `make place-top-x8 grid-top-x8` | the eight-channel top to placement on those views, and its grid judged at placement with each lane at that power and the top's cells at the power of the top's workload run |
 
 The flow stages are synthesis, floorplan, power grid, global placement
 (with scan stitching), detailed placement, clock tree, global route,
@@ -154,3 +193,37 @@ density at 1.25 times peak power, and the clock trunk's current density.
   where the solver puts a cell's whole current on one node. It lists the
   worst of them: 1.33 times the limit at the top and 1.27 in the lane
   (runs 61 and 70), on Metal1 inside one cell's pin.
+- The eight-channel build is placed only. Its clock trees, the double-width
+  trunk on Metal5 and TopMetal1 (whose route, rule and keep-outs are set in
+  `flow/sondrio_ref_x8/settings.tcl`), routing, extraction and sign-off
+  are the next work, and its die-area goal joins the limits at that
+  build's RTL freeze. Each open item of that build stands in
+  `signoff/pending` under a key of its own.
+- The eight-channel top reads 50.11% flat at placement (run 77), under the
+  52.5% to 53.5% that `scripts/check_targets.py` holds the final layout
+  to. The outline is sized for 53% in the final layout with the released
+  build's growth from placement (lane 1.091, top 1.314), which gives
+  53.07%; the routed layout will show it.
+- The eight-channel lane's views come from placement and carry its clock
+  net before the tree (12.7 pF, 46.9 ns), so the top times paths out of
+  the lanes 46.9 ns early and reads them at +51.6 ns. With that delay set
+  to zero in a scratch copy of the slow view, the same placement reads
+  +4.637 ns on them (run 77). The lane's views from its clock-tree stage
+  will replace these.
+- The eight-channel lane's tile-buffer read is captured two buffers away
+  from the macro pins (+0.468 ns at placement), where the plan has the
+  capture flops at the pins.
+- The eight-channel power at placement estimates the clock trees from the
+  routed four-channel lane's energy per clock edge (17.77 of the lane's
+  62.83 mW and 3.58 of the top's 14.99 mW), and the drop solver reads the
+  lane's macros about half low. The top's grid passes on the measured
+  activity of its workload; an earlier estimate that scaled a vectorless
+  reading to 30.6 mW put a west-strip Metal1 rail at 2.11 times its
+  limit. The routed top is to be judged again.
+- The eight-channel lane's floorplan and grid scripts repeat the released
+  lane's with its own settings, and the top's repeat parts of the
+  released top's, because every released stage is stamped on the content
+  of its own scripts and an edit would rebuild the released layouts.
+- CI takes about 38 minutes, over its 20-minute aim: the mutant checks of
+  both top levels take about 16 minutes each and cannot run side by side
+  in 47 GB.
