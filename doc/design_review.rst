@@ -196,12 +196,12 @@ table.
      - At eight channels every vector is accepted, but the top-level testbench's ``registers`` run adds vectors in the second cycle of a slot at cycles 11, 13 and 17 and its ``resets`` run one at cycle 20. Each then has no expected result, fails again when its result appears 1,075 cycles later, and the drop count reads 0 against 3.
      - serious
      - The testbench adds dropped vectors and checks the drop count only where a slot lasts two cycles; with one-cycle slots the same cycles carry first-line vectors whose results are compared, and ``SLOT_DROPS`` must read 0. Run ``phase`` alone is left out of the eight-channel design file, because one-cycle slots have no phase to take.
-     - every run of ``sondrio_tb`` at both counts on the RTL (run 73)
+     - every run of ``sondrio_tb`` at both counts on the RTL (runs 74 and 75)
    * - X2
      - ``lane_tb`` had the slot period (8) and the request, response and output delays (2,040, 2,044, 2,100) written in, so at eight channels every lane run fails and the lane's workload gives at most 0.125 results per cycle against its goal of 0.25. Its map model answered in the response cycle, so a vector saw a write from 51 cycles back where the model and the top use 54.
      - serious
      - ``lane_tb`` takes the period and the delays from ``sondrio_pkg``, and its map model reads and writes with the edges of the top's read and write cycles. A copy with the old map model fails the eight-channel ``inflight`` case.
-     - every run of ``lane_tb`` at both counts (run 73); ``lane_inflight`` at eight channels with one column at 13 and 14 slots (52 and 56 cycles)
+     - every run of ``lane_tb`` at both counts (runs 73 and 75); ``lane_inflight`` at eight channels with one column at 13 and 14 slots (52 and 56 cycles)
    * - X3
      - The released ring is written for four channels only (a pixel on two positions, exit on phase 6, ranges that reverse at eight), so the eight-channel lane does not elaborate, and an edit to it or to the package moves the synthesis stamps of both released levels, which would rebuild the released layouts.
      - serious
@@ -211,24 +211,24 @@ table.
      - The case generator built ``phase`` with dropped vectors, which one-cycle slots cannot give, so it stopped before writing ``table`` and the lane cases. Its in-flight sweeps were built around *D* = 60 (even distances only, half-word pairs at 58, 60 and 62, lane distances without 13 and 14 slots), so at *D* = 54 the write-through at exactly *D* and every odd distance were left to chance.
      - serious
      - ``model/gen_cases.py --channels 8`` skips ``phase`` and writes ``tests/cases_x8/``. The sweeps derive from *D*: every distance up to *D* + 8, half-word pairs at *D* and one slot either side in both orders, and lane distances that straddle *D* (13 and 14 slots at eight channels). The four-channel cases regenerate byte for byte; their sweep ends at *D* + 4 as released.
-     - model tests ``test_case_files_regenerate_identically``, ``test_case_files_match_model``, ``test_eight_channel_inflight_sweeps``; runs ``inflight`` and ``lane_inflight`` at eight channels (run 73)
+     - model tests ``test_case_files_regenerate_identically``, ``test_case_files_match_model``, ``test_eight_channel_inflight_sweeps``; runs ``inflight`` and ``lane_inflight`` at eight channels (runs 73 and 74)
    * - X5
      - Scaling the released current density by 1.85 puts the top's worst item, a Metal1 rail in the west strip near the clock buffers (0.753), at 1.39 of the limit. The plan's remedies covered the lanes' rails, the TopMetal2 columns, the bridges and the taps, but not the top's own rails, and the double-width trunk adds to that load.
      - serious
      - The strips' rails are stitched to the grid at half the released spacing, and the top's grid is judged with the current-density script at placement.
-     - ``make grid-top-x8`` with the eight-channel lane power, then the current-density script at 1.25 times peak (run 75)
+     - ``make grid-top-x8`` with the eight-channel lane power, then the current-density script at 1.25 times peak (run 77)
    * - X6
      - The area estimate used too little routed growth. At the released 1.51 times from synthesis the cells and SRAMs come to about 6.4 mm², a 12.1 mm² core and a 12.6 mm² die.
      - minor
      - Corrected; the outline is set from the first eight-channel placement.
-     - runs 74 and 75
+     - runs 76 and 77
    * - X7
      - A quarter of the rail at 1.25 times 350 mW needs 27 TopVia2 cuts, not 26, and the released north VSS tap drew 25.4%, about 93 mA here.
      - minor
-     - Each tap has 20 µm of TopMetal2 and at least 36 cuts.
-     - current-density script, each tap (run 75)
+     - Each tap is 20 µm of TopMetal2 and reaches the grid through 70-cut TopVia2 arrays, two jumpers for a VDD tap and its column's plate for a VSS tap. At placement the taps carry 12.0% to 22.8% of their rail, at most 0.29 of their limit.
+     - current-density script, each tap (run 77)
    * - X8
      - Stage 4 at eight channels compresses 24 radix-4 rows, seven full-adder levels against five, so the loop gains two levels, not one.
      - minor
      - The loop is the first path timed at placement. Stage 4 reduces the 24 rows to four and stage 5 ends the tree, so the extra levels fall into stage 5.
-     - placed timing of the eight-channel lane at the slow corner (run 74: stage 4 +2.03 ns, stage 5 +3.57 ns, worst loop stage +0.75 ns)
+     - placed timing of the eight-channel lane at the slow corner (run 76: stage 4 +2.03 ns, stage 5 +3.57 ns, worst loop stage +0.746 ns)
