@@ -280,3 +280,37 @@ since the enable that loads them on the far side comes from the synchronizer
 of the request or of the acknowledge, which starts in the same domain as the
 held data. The lane has no crossing, since its reset arrives already
 synchronized to ``clk`` and is timed as a port with its budget.
+
+Eight-channel build
+-------------------
+
+The eight-channel levels use the same constraint files as the released
+levels, because their clocks, ports, modes and budgets are the same. Their
+flows repair in every mode in turn (``shift``, ``mbist``, then ``func``),
+reading each mode's file, where the released flows repaired with the
+``func`` file alone and left the test inputs free. The repair margins are
+set from the release's results rather than the tools' defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - lane
+     - top
+     - reason
+   * - setup
+     - 0.05 ns
+     - 0.05 ns
+     - setup at sign-off came out above the flow's figure in both released levels
+   * - hold
+     - 0.08 ns
+     - 0.10 ns
+     - the top lost 0.032 ns from a 0.06 ns margin to sign-off (+0.028 ns at the fast corner), and it also takes the lanes' clock-to-output from their views; the lane closed at +0.103 ns
+   * - capacitance and slew
+     - 15% below the limit
+     - 10% below the limit
+     - the released top's worst pin read 287.6 fF of 300 at sign-off, 4% above its flow's own extraction; the lane's denser rows carry longer repair chains
+
+At placement only the setup, capacitance and slew margins act. The hold
+margins apply from the clock-tree stage, which is the next work of this
+build.
