@@ -301,15 +301,15 @@ set from the release's results rather than the tools' defaults.
    * - setup
      - 0.05 ns
      - 0.05 ns
-     - setup at sign-off came out above the flow's figure in both released levels
+     - as the released flows' tree stage used
    * - hold
      - 0.08 ns
      - 0.10 ns
-     - the top lost 0.032 ns from a 0.06 ns margin to sign-off (+0.028 ns at the fast corner), and it also takes the lanes' clock-to-output from their views; the lane closed at +0.103 ns
+     - the released flows repaired hold to 0.06 ns at the tree and routing stages (0.12 ns in the repair stage), and the top still closed at only +0.028 ns at the fast corner, with the lanes' clock-to-output taken from their views; the lane closed at +0.103 ns
    * - capacitance and slew
      - 15% below the limit
      - 10% below the limit
-     - the released top's worst pin read 287.6 fF of 300 at sign-off, 4% above its flow's own extraction; the lane's denser rows carry longer repair chains
+     - the released flows placed with the stock margins, and the top's worst pin read 287.6 fF of 300 at sign-off; the lane, whose own utilization rises, takes the wider margin
 
 At placement only the setup, capacitance and slew margins act. The hold
 margins apply from the clock-tree stage, which is the next work of this
