@@ -109,7 +109,7 @@ and 1bef878.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model and own-check tests, `signoff run --only lock,design,bench` on both levels, mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels |
+| `bash .ci/run` | the test command: model and own-check tests, then for the released levels and again for the eight-channel levels `signoff run --only lock,design,bench` with mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels (about 38 minutes) |
 | `make final-lane`, `make views-lane`, `make final-top` | each level to GDS; the lane's LEF and Liberty views (one corner a session) feed the top |
 | `make handoff` | the hand-off views of both levels, from the final databases as they stand, into `build/handoff/LEVEL/` (`HANDOFF_DIR`): the signed GDS, the LEF abstract with antenna areas, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of each mode, and `manifest.json` with each file's SHA-256 and the commit; it fails on a missing or empty view, a GDS other than the one in `build/signoff/LEVEL/report.json` (`SIGNOFF_DIR`), or Liberty views whose largest clock-to-output delay does not rise from fast to typical to slow |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's while the top is built), then `scripts/own_checks.sh`, ending with every verdict |
