@@ -368,7 +368,9 @@ at four channels too, for the reasons given there: the clock of lane 0's
 west tile-buffer macro inverted at its write port, and bit 2 of the
 incrementer of lane 2's tile-buffer address. At the same commit the
 four-channel figures are those released: 27 of 30 and 19 of 20 at the top,
-29 of 30 and 19 of 20 in the lane, with coverage unchanged.
+29 of 30 and 19 of 20 in the lane, with coverage unchanged. Every run of
+both eight-channel testbenches also passes on its level's synthesized
+netlist, from three random starts and from all ones.
 
 The ring's saturation of a new estimate at 65,535 is not reached by any
 input either, because ``16 S / W`` never exceeds 16 × 4,095 and ``RECIP``

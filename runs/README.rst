@@ -803,6 +803,16 @@ is in :doc:`placement`.
      - not routed
      - not run
      - not run
+   * - 79
+     - 2026-12-25
+     - ``signoff run --only gatesim`` on both eight-channel levels at commit 4dd0b1d (RTL of 931ee67): every run of each level's testbench passes on its synthesized netlist from three random starts and from all ones (11 of 11 each); the item of the final netlist fails, since neither level has one yet
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

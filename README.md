@@ -82,14 +82,14 @@ their netlists were byte for byte the released ones, so no released stage
 rebuilt and the GDS hashes stay those of release 1.1 (run 72). Its RTL
 and testbenches are complete, both levels are placed on their designed
 floorplan and supply, and the clock tree, routing and sign-off are the
-next work. The figures below are from runs 73 to 77 at commits 931ee67
-and 1bef878.
+next work. The figures below are from runs 73 to 79 at commits 931ee67,
+1bef878 and 4dd0b1d, which share the RTL of 931ee67.
 
 | target (customer's specification, eight channels) | measured | run |
 |---|---|---|
 | one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 73, 74 |
 | fixed latency, at most 1,100 cycles | 1,075 cycles for every vector (1,071 from the lane's `pix_` ports) | 73, 74 |
-| testbenches at both counts | every run of `sondrio_tb` and `lane_tb` passes at four and eight channels on the RTL; the four-channel figures stay as released (mutants 27 of 30 and 29 of 30, control 19 of 20 each) | 73 to 75 |
+| testbenches at both counts | every run of `sondrio_tb` and `lane_tb` passes at four and eight channels on the RTL, and at eight channels on each level's synthesized netlist from four starts; the four-channel figures stay as released (mutants 27 of 30 and 29 of 30, control 19 of 20 each) | 73 to 75, 79 |
 | mutants and coverage of each level's own testbench (26 of 30, 14 of 20, 90%) | lane 30 of 30 and 18 of 20, 99.56% of lines and 99.01% of branches; top 29 of 30 and 19 of 20, 99.73% and 98.90% | 73, 74 |
 | size (locked 36,000 cells a lane, 28,000 at the top) | 35,001 a lane and 3,578 at the top without mapping buffers, 143,582 in all | `runs/trial_synthesis.rst` |
 | outline twice as wide as tall at 53% flat, channels at most 40 µm | die 5,019.84 by 2,509.92 µm (12.60 mm²), lanes 3,801.12 by 567.00 µm, channels 37.8 µm; 50.11% flat at placement, about 53.1% with the released build's growth from placement to the final layout | 76, 77 |
