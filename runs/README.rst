@@ -813,6 +813,16 @@ is in :doc:`placement`.
      - not routed
      - not run
      - not run
+   * - 80
+     - 2026-12-26
+     - ``bash .ci/run`` in a new clone of commit 0eb48bc with an empty HOME: 21 of 21 steps passed in about 41 minutes, partly beside run 79; the later commits change documents and records only
+     - CI
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in

@@ -109,7 +109,7 @@ next work. The figures below are from runs 73 to 79 at commits 931ee67,
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model and own-check tests, then for the released levels and again for the eight-channel levels `signoff run --only lock,design,bench` with mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels (about 38 minutes) |
+| `bash .ci/run` | the test command: model and own-check tests, then for the released levels and again for the eight-channel levels `signoff run --only lock,design,bench` with mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels (38 to 41 minutes, runs 78 and 80) |
 | `make final-lane`, `make views-lane`, `make final-top` | each level to GDS; the lane's LEF and Liberty views (one corner a session) feed the top |
 | `make handoff` | the hand-off views of both levels, from the final databases as they stand, into `build/handoff/LEVEL/` (`HANDOFF_DIR`): the signed GDS, the LEF abstract with antenna areas, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of each mode, and `manifest.json` with each file's SHA-256 and the commit; it fails on a missing or empty view, a GDS other than the one in `build/signoff/LEVEL/report.json` (`SIGNOFF_DIR`), or Liberty views whose largest clock-to-output delay does not rise from fast to typical to slow |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's while the top is built), then `scripts/own_checks.sh`, ending with every verdict |
@@ -224,6 +224,6 @@ density at 1.25 times peak power, and the clock trunk's current density.
   lane's with its own settings, and the top's repeat parts of the
   released top's, because every released stage is stamped on the content
   of its own scripts and an edit would rebuild the released layouts.
-- CI takes about 38 minutes, over its 20-minute aim: the mutant checks of
+- CI takes 38 to 41 minutes (runs 78 and 80), over its 20-minute aim: the mutant checks of
   both top levels take about 16 minutes each and cannot run side by side
   in 47 GB.
