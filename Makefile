@@ -54,7 +54,7 @@ endef
 define run_views
 	@mkdir -p build/$(3)/logs
 	LEVEL=$(LANE) BUILD_DIR=build/$(3) SDC_FILE=$(SDC_$(3)) CORNERS=$(2) VIEW=$(1) VIEW_STAGE=$(4) \
-	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/common/views.tcl \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(or $(VIEWS_TCL_$(3)),flow/common/views.tcl) \
 	  > build/$(3)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 build/$(3)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 
@@ -141,13 +141,13 @@ build/%/4_cts.odb: build/%/4_cts.hash
 	$(call run_openroad,4_cts,LANE_INSERTION=$(LANE_VIEWS)/$(LANE)_slow.insertion,cts)
 
 build/%/5_1_grt.hash: build/%/4_cts.odb FORCE
-	@$(STAMP) $@ build/$*/4_cts.hash $(SETUP) flow/$*/route.tcl
+	@$(STAMP) $@ build/$*/4_cts.hash $(SETUP) flow/$*/route.tcl $(wildcard flow/$*/trunk_guides.tcl)
 
 build/%/5_1_grt.odb: build/%/5_1_grt.hash
 	$(call run_openroad,5_1_grt,ROUTE_STEP=global,route)
 
 build/%/5_2_route.hash: build/%/5_1_grt.odb FORCE
-	@$(STAMP) $@ build/$*/5_1_grt.hash flow/$*/route.tcl
+	@$(STAMP) $@ build/$*/5_1_grt.hash flow/$*/route.tcl $(wildcard flow/$*/trunk_guides.tcl)
 
 build/%/5_2_route.odb: build/%/5_2_route.hash
 	$(call run_openroad,5_2_route,ROUTE_STEP=detail,route)
@@ -384,8 +384,11 @@ grid-top-x8: build/$(TOP_X8)/activity/top.saif
 	@grep -A9 "IR report" build/$(TOP_X8)/logs/grid.log | grep "^Net\|Percentage"
 	python3 scripts/check_em.py build/$(TOP_X8)/grid --taps-from-pins --report build/$(TOP_X8)/reports/grid.em.rpt
 
+# the eight-channel lane's views are written from its extraction scaled as sign-off scales it for each corner
+VIEWS_TCL_$(LANE_X8) := flow/$(LANE_X8)/views.tcl
 $(LANE_X8_VIEWS)/views.hash: build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).odb FORCE
-	@STAMP_VALUES="$(LANE_X8_VIEW_STAGE)" $(STAMP) $@ build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).hash flow/common/views.tcl scripts/lef_antenna.py
+	@STAMP_VALUES="$(LANE_X8_VIEW_STAGE)" $(STAMP) $@ build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).hash $(VIEWS_TCL_$(LANE_X8)) \
+	  flow/common/setup.tcl scripts/scale_spef.py scripts/lef_antenna.py
 
 $(LANE_X8_VIEWS)/$(LANE).lef: $(LANE_X8_VIEWS)/views.hash
 	$(call run_views,lef,slow,$(LANE_X8),$(LANE_X8_VIEW_STAGE))
@@ -428,6 +431,42 @@ signoff-x8: signoff-lane-x8 signoff-top-x8
 	scripts/own_checks.sh x8; status=$$?; \
 	echo "=== signoff"; grep -h "^SIGNOFF" build/signoff/$(LANE_X8).log build/signoff/$(TOP_X8).log; \
 	if grep -q "^SIGNOFF PASS" build/signoff/$(LANE_X8).log && grep -q "^SIGNOFF PASS" build/signoff/$(TOP_X8).log; then exit $$status; else exit 1; fi
+
+# hand-off views of the eight-channel levels, from their final layouts as they stand, into their own folder
+# the released hand-off script writes them under the module's name; its slow and fast SPEF take the extraction
+# 1.12 and 0.88 times as sign-off does, and each corner's Liberty view is written from that corner's SPEF
+HANDOFF_X8_DIR ?= build/handoff_x8
+HANDOFF_X8_STAGE := 6_final
+HANDOFF_X8_LIBS_sondrio_ref_x8 := $(foreach corner,$(HANDOFF_CORNERS),EXTRA_LIB_$(corner)=$(HANDOFF_X8_DIR)/$(LANE_X8)/$(LANE)_$(corner).lib)
+
+define run_handoff_x8
+	LEVEL=$(call module_of,$*) BUILD_DIR=build/$* FINAL_STAGE=$(HANDOFF_X8_STAGE) HANDOFF_DIR=$(HANDOFF_X8_DIR)/$* \
+	STEP=$(1) CORNERS="$(2)" MODE=$(3) SDC_FILE=flow/sdc/$(call module_of,$*).$(3).sdc EXTRA_LEF="$(EXTRA_LEF_$*)" \
+	$(HANDOFF_X8_LIBS_$*) /usr/bin/time -f '%e s, %M kB' -o $(HANDOFF_X8_DIR)/$*/logs/$(4).time \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/common/handoff.tcl > $(HANDOFF_X8_DIR)/$*/logs/$(4).log 2>&1 \
+	  || { tail -20 $(HANDOFF_X8_DIR)/$*/logs/$(4).log; exit 1; }
+	@echo "$* handoff $(4): $$(cat $(HANDOFF_X8_DIR)/$*/logs/$(4).time)"
+endef
+
+.PHONY: handoff-x8
+handoff-x8: $(HANDOFF_X8_DIR)/$(LANE_X8)/manifest.json $(HANDOFF_X8_DIR)/$(TOP_X8)/manifest.json
+
+$(HANDOFF_X8_DIR)/$(TOP_X8)/manifest.json: $(HANDOFF_X8_DIR)/$(LANE_X8)/manifest.json
+
+$(X8_LEVELS:%=$(HANDOFF_X8_DIR)/%/manifest.json): $(HANDOFF_X8_DIR)/%/manifest.json: FORCE
+	@mkdir -p $(HANDOFF_X8_DIR)/$*/logs
+	rm -f $(addprefix $(HANDOFF_X8_DIR)/$*/,$(call handoff_views,$(call module_of,$*)) manifest.json)
+	cp build/$*/$(HANDOFF_X8_STAGE).gds $(HANDOFF_X8_DIR)/$*/$(call module_of,$*).gds
+	$(call run_handoff_x8,views,typ,func,views)
+	$(call run_handoff_x8,lib,slow,func,lib_slow)
+	$(call run_handoff_x8,lib,typ,func,lib_typ)
+	$(call run_handoff_x8,lib,fast,func,lib_fast)
+	$(call run_handoff_x8,sdc,$(HANDOFF_CORNERS),func,sdc_func)
+	$(call run_handoff_x8,sdc,$(HANDOFF_CORNERS),shift,sdc_shift)
+	$(call run_handoff_x8,sdc,$(HANDOFF_CORNERS),mbist,sdc_mbist)
+	python3 scripts/check_handoff.py $(HANDOFF_X8_DIR)/$* $(call handoff_views,$(call module_of,$*)) \
+	  --signoff-report $(SIGNOFF_DIR)/$*/report.json --signed-gds build/$*/$(HANDOFF_X8_STAGE).gds \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc flow/sdc/$(call module_of,$*).$(mode).sdc)
 
 clean-flow:
 	rm -rf build/$(LANE) build/$(TOP)

@@ -1059,3 +1059,24 @@ count for the detector is taken from the top testbench's ``workload`` run
 at eight channels (1,075 cycles for every one of 8,192 vectors, run 74);
 ``scripts/latency_count.py`` has not been run on this build's netlists,
 since they are not final.
+
+TopMetal1 boundary between top and lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's TopMetal1 straps end 3.15 µm (VSS) and 3.56 µm (VDD) inside its
+north and south edges. The top level lands on them only across those
+edges, with bridges of the strap's own width and position that reach 5 µm
+into the outline, and with TopVia2 arrays no wider than the strap over the
+straps themselves. No other top-level supply shape enters a lane outline,
+and the top's grid stage stops with an error if one does. The VDD column
+jumpers therefore end at the lane edge, and the TopVia2 arrays that join
+them to their columns take as many rows as fit between the column end and
+the edge, two arrays of three columns at each column end.
+
+The lane keeps its own TopMetal1 fill out of the 8 µm next to its north
+and south edges, the 5 µm landing depth plus the 3.0 µm that TM1Fil.c
+asks between fill and other TopMetal1. The top's fill keeps the same
+spacing from the lane's obstruction. In run 86 the top's 14 µm jumpers
+reached 8.7 µm into lane 0 beside the lane's fill, which broke TM1Fil.c
+at 101 places, and one crossed the lane's obstruction at its north-west
+corner.

@@ -1,3 +1,5 @@
+# sign-off judges clock slew at the typical corner, so this stage loads it beside the slow and fast corners
+set ::env(CORNERS) {slow typ fast}
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 
@@ -13,6 +15,51 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 300
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# the tree builder leaves a few registers on a branch net beside the next level's buffers, at the far end
+# of its wire: in run 85, u_tag_store/tag[64][1] hung on 900 um of branch wire with three leaf buffers and
+# read 167.6 ps of clock slew at the typical corner, against 150; each such register gets a leaf buffer
+# of its own beside it
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set name clkbuf_register_[incr leaf_buffers]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "cts: leaf buffer $name for [$inst getName] on branch net [$net getName]"
+  }
+}
+puts "cts: $leaf_buffers registers on branch nets given a leaf buffer"
+global_connect
 detailed_placement
 
 # port budgets count from the built tree, so the constraints are read again

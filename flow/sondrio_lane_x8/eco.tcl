@@ -1,5 +1,7 @@
 # the released eco.tcl of flow/common with this level's own settings; the released one is stamped into the released
 # stages and stays as it is
+# sign-off judges clock slew at the typical corner, so this stage loads it beside the slow and fast corners
+set ::env(CORNERS) {slow typ fast}
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 
@@ -28,6 +30,42 @@ proc read_extraction {name} {
   report_check_types -max_slew -max_capacitance -violators >> $::report_dir/5_3_eco.$name.rpt
 }
 
+# a buffer beside each weak driver (size 1) of a long wire, with an output slew of min_slew or more at the slow
+# corner, on a path short of the setup margin
+# no larger xnor2, xor2 or a22oi exists, and repair could not buffer these nets (RSZ-0075): run 84's ring
+# endpoint ended at -0.050 ns behind a nand2_1, an a22oi_1 and an xnor2_1 with output slews of 0.7 to
+# 1.5 ns at the slow corner
+proc buffer_weak_drivers {margin min_slew buffer_cell tag} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match *_1 $ref] || [regexp {^sg13g2_(buf|inv|s?df|dl|sdl|slgcp|lgcp)} $ref]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew >= $min_slew} {
+        dict set drivers [get_full_name $pin] [list $pin $ref $slew]
+      }
+    }
+  }
+  set count 0
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  dict for {name driver} $drivers {
+    lassign $driver pin ref slew
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name ${tag}_[incr count]
+    puts "eco: driver buffer ${tag}_$count at $name ($ref, [format %.3f $slew] ns)"
+  }
+  return $count
+}
+
 proc violation_count {command} {
   if {[catch {$command} count]} {
     return 1
@@ -35,8 +73,9 @@ proc violation_count {command} {
   return $count
 }
 
+# the level aims at the planned setup margin of 0.05 ns on the scaled extraction, not at zero
 proc level_is_clean {} {
-  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+  return [expr {[sta::worst_slack_cmd max] >= 0.05 && [sta::worst_slack_cmd min] >= 0
                 && [violation_count sta::max_slew_violation_count] == 0
                 && [violation_count sta::max_capacitance_violation_count] == 0}]
 }
@@ -119,6 +158,7 @@ while {!([level_is_clean] && [branches_balanced]) && $round < 2} {
     puts "eco: $resized reset buffers resized"
   }
   repair_design -slew_margin 30 -cap_margin 20
+  buffer_weak_drivers 0.05 0.5 sg13g2_buf_4 eco_driver_buffer_$round
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.12 -repair_tns 100
   # new and resized cells are placed around the routed ones, which then move only where that left an overlap
   set held {}

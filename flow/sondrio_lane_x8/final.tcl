@@ -19,6 +19,26 @@ rules["layers"] = {name: layer for name, layer in rules["layers"].items() if nam
 json.dump(rules, open(sys.argv[2], "w"), indent=2)
 } $platform_dir/fill.json $fill_rules {*}$fill_layers
 density_fill -rules $fill_rules
+
+# the top lands on this level's TopMetal1 straps from the north and south edges, with bridges of the straps'
+# own width up to 5 um into the outline (the TopMetal1 boundary rule in the integration notes); TopMetal1
+# fill keeps the rule's 3 um (TM1Fil.c) from them, so none lies within 8 um of either edge; in run 86 the
+# lane's fill stood 0.9 um from the top's shapes on lane 0's north edge
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set top_landing_depth 5.0
+set tm1_fill_space 3.0
+set band [expr {round(($top_landing_depth + $tm1_fill_space) * [$block getDbUnitsPerMicron])}]
+set removed 0
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  if {[[$fill getTechLayer] getName] eq "TopMetal1"
+      && ([$rect yMin] < [$die yMin] + $band || [$rect yMax] > [$die yMax] - $band)} {
+    odb::dbFill_destroy $fill
+    incr removed
+  }
+}
+puts "final: $removed TopMetal1 fill shapes removed within [expr {$band / double([$block getDbUnitsPerMicron])}] um of the north and south edges"
 global_connect
 check_placement -verbose
 save_stage 6_final
