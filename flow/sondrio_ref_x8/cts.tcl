@@ -214,6 +214,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist.u_mode_sync.stage1] -filter "lib_pin_name == D"]]
 unset_case_analysis [get_pins -of_objects $mode_flop -filter "lib_pin_name == Q"]
 
+tighten_lane_setup
+
 # timing repair
 # the dv_* inputs are timed from the clk pin and must be held for the whole insertion delay of the balanced
 # tree (about 4.3 ns), which takes more delay cells than the default share of the instance count

@@ -8,6 +8,7 @@ source [file dirname [info script]]/trunk_guides.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 set_propagated_clock [all_clocks]
+tighten_lane_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 # the test inputs are free, so that shift paths get hold repair too
@@ -172,6 +173,74 @@ while {!([level_is_clean] && [branches_balanced]) && $round < 2} {
     incr antenna_round
   }
   check_antennas -report_file $report_dir/5_3_eco.antenna.rpt
+
+  # a diode beside each gate that the antenna rounds left over its ratio, as in the released top's last
+  # stage; in run 84 four rounds left one reset gate at 324.7 against 200, whose diodes stood elsewhere on the net
+  set violations {}
+  set report [open $report_dir/5_3_eco.antenna.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set inst_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $inst_name ne ""} {
+      if {[lsearch -exact $violations [list $net_name $inst_name]] < 0} {
+        lappend violations [list $net_name $inst_name]
+      }
+    }
+  }
+  close $report
+  if {[llength $violations] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set gate_diodes {}
+    foreach violation $violations {
+      lassign $violation net_name inst_name
+      set gate [$block findInst [string map {\\ ""} $inst_name]]
+      if {$gate eq "NULL"} {
+        set gate [$block findInst $inst_name]
+      }
+      if {$gate eq "NULL"} {
+        error "eco: antenna report names $inst_name, which the block does not hold"
+      }
+      if {[[$gate getMaster] getType] eq "BLOCK"} {
+        puts "eco: antenna violation at a lane pin on $net_name, left to the check below"
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_gate_diode_${round}_[llength $gate_diodes]]
+      [$diode findITerm A] connect [$block findNet $net_name]
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      lappend gate_diodes $diode
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gate_diodes $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach violation $violations {
+      set net [$block findNet [lindex $violation 0]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    trunk_guides
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
+    puts "eco: [llength $violations] diodes beside gates left over the antenna ratio"
+    check_antennas -report_file $report_dir/5_3_eco.antenna.rpt
+    if {[check_antennas] > 0} {
+      error "eco: nets over the antenna ratio remain after the gate diodes, see $report_dir/5_3_eco.antenna.rpt"
+    }
+  }
 
   # extraction drops the router's patches from the session, so the database is written first
   save_stage 5_3_eco

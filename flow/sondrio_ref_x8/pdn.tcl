@@ -266,10 +266,27 @@ set ring_rows [expr {int(([$outer_south getDY] - 2 * 500 + 1060) / 1960)}]
 set ring_via [via_array jumper_ring_via_${ring_rows}x$jumper_via_columns $jumper_via_columns $ring_rows \
                 [expr {([$outer_south getDY] - $ring_rows * 1960 + 1060) / 2}]]
 set side_columns [expr {$jumper_via_columns / 2}]
-set end_via [via_array jumper_end_via_${jumper_via_rows}x$side_columns $side_columns $jumper_via_rows 500]
 set side_offset [expr {1960 * ($side_columns + 1) / 2}]
-set end_height [expr {[[$end_via getBBox] yMax] - [[$end_via getBBox] yMin]}]
 set jumper_half [expr {round($jumper_width * $dbu / 2)}]
+# no top supply shape enters a lane's outline but the bridges on its straps (the TopMetal1 boundary rule in
+# the integration notes): run 84's north jumpers reached 8.7 um into lane 0, beside its TopMetal1 fill
+# (TM1Fil.c) and across its obstruction (a short), so each end's arrays take as many rows as fit between the
+# column end and the nearest lane edge, less the jumper's 0.5 um beyond them; an array's height is
+# rows x 1.96 - 1.06 um of cuts and spacing and 0.5 um of enclosure at each side
+set lane_south [lindex $lane_spans 0 0]
+set lane_north [lindex $lane_spans end 1]
+set end_vias [dict create]
+foreach {end column_end lane_edge} [list south $via_low $lane_south north $via_high $lane_north] {
+  set room [expr {abs($column_end - $lane_edge) - 500}]
+  set rows [expr {min($jumper_via_rows, ($room + 60) / 1960)}]
+  if {$rows < 2} {
+    error "$end column ends: [expr {$room / double($dbu)}] um between the column end and the lane edge, too little for a jumper array"
+  }
+  set end_via [via_array jumper_end_via_${rows}x$side_columns $side_columns $rows 500]
+  dict set end_vias $end [list $end_via [expr {[[$end_via getBBox] yMax] - [[$end_via getBBox] yMin]}]]
+  puts [format "jumper arrays at the %s column ends: %d x %d cuts each, %.2f um from column end to lane edge" \
+          $end $rows $side_columns [expr {abs($column_end - $lane_edge) / double($dbu)}]]
+}
 set outer [$block findNet $outer_net]
 set column_ends [dict keys [dict get $columns $outer_net]]
 foreach swire [$outer getSWires] {
@@ -290,7 +307,8 @@ foreach swire [$outer getSWires] {
 }
 set swire [odb::dbSWire_create $outer ROUTED]
 foreach center $column_ends {
-  foreach {ring_box column_end direction} [list $outer_south $via_low 1 $outer_north $via_high -1] {
+  foreach {ring_box column_end direction end} [list $outer_south $via_low 1 south $outer_north $via_high -1 north] {
+    lassign [dict get $end_vias $end] end_via end_height
     set far_end [expr {$column_end + $direction * ($end_height + 500)}]
     odb::dbSBox_create $swire $strap_layer [expr {$center - $jumper_half}] \
       [expr {min([$ring_box yMin], $far_end)}] [expr {$center + $jumper_half}] \
@@ -377,5 +395,37 @@ foreach net_name {VDD VSS} {
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# the TopMetal1 boundary rule: inside a lane's outline the top's supply shapes stay on its straps' footprint
+set lane_boxes [lmap inst [insts_of $lane_cell] {$inst getBBox}]
+set strap_dbu [expr {round($strap_width * $dbu)}]
+set intruders 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "TopMetal1" && [[$via getTopLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+      } elseif {[$box getTechLayer] ne $strap_layer} {
+        continue
+      }
+      foreach lane $lane_boxes {
+        if {[$box xMax] > [$lane xMin] && [$box xMin] < [$lane xMax] && [$box yMax] > [$lane yMin]
+            && [$box yMin] < [$lane yMax] && [$box getDX] > $strap_dbu} {
+          incr intruders
+          puts "boundary: $net_name shape ([$box xMin] [$box yMin]) to ([$box xMax] [$box yMax]) enters a lane wider than its straps"
+        }
+      }
+    }
+  }
+}
+if {$intruders > 0} {
+  error "$intruders TopMetal1 supply shapes enter a lane's outline off its straps"
+}
 
 save_stage 2_2_pdn

@@ -114,6 +114,15 @@ set clock_layers Metal2-TopMetal1
 # 300 fF pin, so both margins are raised
 set setup_margin 0.05
 set hold_margin 0.10
+# setup into a lane reads up to 0.55 ns better on the lane's timing view than in flat timing (run 84's
+# reg-bank path into lane 3: +0.418 ns on the scaled view, -0.13 ns flat), since the view leaves out the
+# derates on the lane's own data and clock paths; the repairs take the lanes' clock pins with 0.6 ns of
+# setup uncertainty over the constraints' 0.25 ns
+set lane_clock_setup_uncertainty 0.85
+proc tighten_lane_setup {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == sondrio_lane" *] -filter "lib_pin_name == clk"]
+  set_clock_uncertainty -setup $::lane_clock_setup_uncertainty $pins
+}
 set slew_margin 10
 set cap_margin 10
 set modes {shift mbist func}

@@ -56,9 +56,18 @@ proc trunk_guides {} {
         [guide $net $layer $via $end_column $row] setIsConnectedToTerm [expr {$layer eq "Metal1"}]
       }
     }
-    guide $net Metal5 Metal5 [list $start_column $column] $start_row
-    guide $net Metal5 TopMetal1 $column $start_row
-    guide $net TopMetal1 TopMetal1 $column [list $start_row $end_row]
+    # the arms leave the root buffers a few um apart and turn up and down the same column, where their
+    # TopMetal1 line ends need 6.56 um; in runs 84 and 90 the south arm dropped 3.4 um to Metal4 there, so
+    # it steps one row down at its buffer's pin and climbs a row lower
+    set run_row [expr {$arm eq "south" ? $start_row - 1 : $start_row}]
+    if {$run_row != $start_row} {
+      foreach {layer via} {Metal4 Metal5 Metal5 Metal5} {
+        guide $net $layer $via $start_column [list $run_row $start_row]
+      }
+    }
+    guide $net Metal5 Metal5 [list $start_column $column] $run_row
+    guide $net Metal5 TopMetal1 $column $run_row
+    guide $net TopMetal1 TopMetal1 $column [list $run_row $end_row]
     guide $net Metal5 TopMetal1 $column $end_row
     guide $net Metal5 Metal5 [list $column {*}$end_columns] $end_row
   }
