@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Average current of the clock trunk nets, from their extracted capacitance, against the derated DC limit of their drawn wires."""
+"""Average current of the clock trunk nets, from their extracted capacitance, against the derated DC limit of their drawn wires,
+and the layers of the trunk's arms against the flow settings' trunk_layers."""
 
 import argparse
 import fnmatch
@@ -13,6 +14,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_em import DERATE, PEAK_SCALE, TECH_LEF, CELL_LEF, read_tech_lef
+from check_floorplan import read_settings
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -22,6 +24,10 @@ CELL_LIBERTY = FLOW_HOME / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m
 SUPPLY_V = 1.32
 FREQUENCY_HZ = 1.0 / 8.474e-9
 UNITS = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "UF": 1e-6}
+# the tree stage names the nets from the root's arm buffers to the tap buffers clk_arm_north and clk_arm_south
+ARM_PATTERNS = ["clk_arm_*"]
+# one database unit, below which a length is rounding
+LENGTH_TOLERANCE_UM = 0.001
 
 
 def extract(layout, out, names, patterns, lane_master, lane_pin, lefs):
@@ -40,6 +46,14 @@ def extract(layout, out, names, patterns, lane_master, lane_pin, lefs):
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     problems = []
+
+    # global-routing cell pitch, which bounds the guides at each pin
+    grid = block.getGCellGrid()
+    pitches = []
+    for lines in ((grid.getGridX(), grid.getGridY()) if grid is not None else ()):
+        steps = [second - first for first, second in zip(lines, lines[1:])]
+        if steps:
+            pitches.append(max(set(steps), key=steps.count) / dbu)
 
     # the trunk: from each lane's clock pin back through its buffers to the port
     nets = []
@@ -71,17 +85,21 @@ def extract(layout, out, names, patterns, lane_master, lane_pin, lefs):
                 if len(inputs) != 1:
                     problems.append(f"{driver.getInst().getName()} drives the trunk but has {len(inputs)} signal inputs")
 
-    facts = {"nets": [], "problems": problems}
+    facts = {"nets": [], "problems": problems, "grid_pitch": max(pitches) if pitches else None}
     for net in nets:
         entry = {"name": net.getName(), "ndr": net.getNonDefaultRule().getName() if net.getNonDefaultRule() else None,
-                 "loads": [], "driver": None, "segments": [], "vias": []}
+                 "loads": [], "driver": None, "segments": [], "vias": [], "pin_boxes": []}
         for term in net.getITerms():
             pin = [term.getInst().getName(), term.getInst().getMaster().getName(), term.getMTerm().getName()]
+            box = term.getBBox()
+            entry["pin_boxes"].append([box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu])
             if term.isOutputSignal():
                 entry["driver"] = pin
             else:
                 entry["loads"].append(pin)
         for term in net.getBTerms():
+            box = term.getBBox()
+            entry["pin_boxes"].append([box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu])
             if term.getIoType() == "INPUT":
                 entry["driver"] = ["PIN", None, term.getName()]
             else:
@@ -108,7 +126,8 @@ def extract(layout, out, names, patterns, lane_master, lane_pin, lefs):
                 point = decoder.getPoint() if code == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
                 if last is not None and tuple(point[:2]) != tuple(last[:2]):
                     length = abs(point[0] - last[0]) + abs(point[1] - last[1])
-                    entry["segments"].append([layer.getName(), width / dbu, length / dbu, last[0] / dbu, last[1] / dbu])
+                    entry["segments"].append([layer.getName(), width / dbu, length / dbu, last[0] / dbu, last[1] / dbu,
+                                              point[0] / dbu, point[1] / dbu])
                 last = point
             elif code in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
                 via = decoder.getVia() if code == odb.dbWireDecoder.VIA else decoder.getTechVia()
@@ -203,6 +222,72 @@ def read_liberty_caps(path):
     return {key: value * unit for key, value in caps.items()}
 
 
+def stub_length(segment, boxes, radius):
+    """Length of an axis-parallel segment that lies within radius of any of the boxes."""
+    x0, y0, x1, y1 = segment
+    if x0 != x1 and y0 != y1:
+        return 0.0
+    along_x = y0 == y1
+    start, end = sorted((x0, x1) if along_x else (y0, y1))
+    spans = []
+    for left, bottom, right, top in boxes:
+        low, high, across_low, across_high = (left, right, bottom, top) if along_x else (bottom, top, left, right)
+        across = y0 if along_x else x0
+        if across_low - radius <= across <= across_high + radius:
+            low, high = max(start, low - radius), min(end, high + radius)
+            if high > low:
+                spans.append((low, high))
+    covered, reach = 0.0, start
+    for low, high in sorted(spans):
+        if high > reach:
+            covered += high - max(low, reach)
+            reach = high
+    return covered
+
+
+def arm_layers(nets, trunk_layers, arm_patterns, radius):
+    """Drawn length of every trunk net on each layer and, for the arms, the part off the trunk layers beyond the pin stubs."""
+    rows, problems = [], []
+    arms = {plain(entry["name"]) for entry in nets if any(fnmatch.fnmatchcase(plain(entry["name"]), pattern) for pattern in arm_patterns)}
+    if not arms:
+        problems.append(f"no trunk net is an arm ({', '.join(arm_patterns)})")
+    for entry in nets:
+        name = plain(entry["name"])
+        judged = name in arms
+        drawn, beyond, longest = {}, {}, {}
+        for layer, width, length, x0, y0, x1, y1 in entry["segments"]:
+            drawn[layer] = drawn.get(layer, 0.0) + length
+            if judged and layer not in trunk_layers:
+                outside = max(length - stub_length((x0, y0, x1, y1), entry["pin_boxes"], radius), 0.0)
+                beyond[layer] = beyond.get(layer, 0.0) + outside
+                if outside > longest.get(layer, (0.0,))[0]:
+                    longest[layer] = (outside, x0, y0, x1, y1)
+        for layer in sorted(drawn, key=lambda layer: (layer not in trunk_layers, layer)):
+            rows.append((name, layer, drawn[layer], beyond.get(layer, 0.0) if judged else None))
+        if not judged:
+            continue
+        if entry.get("unrouted") or not entry["segments"]:
+            problems.append(f"{name} has no routed segment")
+        elif not any(layer in trunk_layers for layer in drawn):
+            problems.append(f"{name} has no wire on {' or '.join(trunk_layers)}")
+        for layer, length in sorted(beyond.items()):
+            if length > LENGTH_TOLERANCE_UM:
+                _, x0, y0, x1, y1 = longest[layer]
+                problems.append(f"{name}: {length:,.2f} um on {layer} beyond the pin stubs, "
+                                f"the longest piece on the segment ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+    return rows, problems
+
+
+def run_settings(run):
+    """The flow settings of the level that a signoff run judged, found by the run's configuration name."""
+    name = run.name
+    try:
+        name = json.loads((run / "report.json").read_text())["name"]
+    except (OSError, ValueError, KeyError, TypeError):
+        pass
+    return ROOT / "flow" / name / "settings.tcl"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", help="signoff output folder of the top; gives the layout and the slow corner's SPEF")
@@ -222,6 +307,12 @@ def main():
     parser.add_argument("--scale", type=float, default=PEAK_SCALE)
     parser.add_argument("--lef", default=str(TECH_LEF))
     parser.add_argument("--extra-lef", nargs="*", default=[str(CELL_LEF)], help="further LEF files for a DEF layout")
+    parser.add_argument("--settings", help="flow settings whose trunk_layers the arms are held to (default "
+                                           "flow/NAME/settings.tcl of the run's configuration; a level without "
+                                           "trunk_layers there is not held to layers)")
+    parser.add_argument("--arms", nargs="*", default=ARM_PATTERNS, help="trunk nets held to the trunk layers, by glob pattern")
+    parser.add_argument("--stub-radius", type=float,
+                        help="reach of a pin stub around each pin of an arm in um (default the layout's global-routing cell)")
     parser.add_argument("--report", help="report file (default RUN/trunk.rpt, or trunk.rpt)")
     args = parser.parse_args()
     if args.liberty is None:
@@ -251,10 +342,25 @@ def main():
         if not path.is_file():
             return finish(False, f"no {label} {path}")
 
+    # planned trunk layers
+    settings = Path(args.settings) if args.settings else (run_settings(run) if run else None)
+    trunk_layers = None
+    if settings is not None:
+        if not settings.is_file():
+            return finish(False, f"no flow settings {settings}")
+        trunk_layers = read_settings(settings).get("trunk_layers")
+        if isinstance(trunk_layers, str):
+            trunk_layers = [trunk_layers]
+        if args.settings and not trunk_layers:
+            return finish(False, f"{settings} gives no trunk_layers")
+
     try:
         layers, _ = read_tech_lef(args.lef)
     except (OSError, ValueError) as error:
         return finish(False, f"technology LEF: {error}")
+    unknown = [layer for layer in trunk_layers or [] if layer not in layers]
+    if unknown:
+        return finish(False, f"trunk layers {', '.join(unknown)} of {settings} are not in {args.lef}")
     try:
         facts = read_layout(layout, args.nets, args.pattern, args.lane_master, args.lane_pin, [args.lef, *args.extra_lef])
     except (RuntimeError, subprocess.TimeoutExpired, json.JSONDecodeError) as error:
@@ -303,7 +409,7 @@ def main():
 
         # every segment against its layer's limit at its drawn width, and every via per cut
         segments, vias = [], []
-        for layer, width, length, x, y in entry["segments"]:
+        for layer, width, length, x, y, *_ in entry["segments"]:
             if layer not in layers or layers[layer]["dc"] is None:
                 problems.append(f"{name}: layer {layer} has no DCCURRENTDENSITY")
                 continue
@@ -329,18 +435,53 @@ def main():
         say(f"{'':<28}{len(entry['segments'])} segments, {len(entry['vias'])} vias, driver {driver}, "
             f"narrowest at ({narrowest[3]:.3f}, {narrowest[4]:.3f})")
         drawn = {}
-        for layer, width, length, x, y in entry["segments"]:
+        for layer, width, length, *_ in entry["segments"]:
             drawn[(layer, width)] = drawn.get((layer, width), 0.0) + length
         say(f"{'':<28}drawn: " + ", ".join(f"{layer} {width:.3f} um over {length:.1f} um"
                                             for (layer, width), length in sorted(drawn.items())))
         for worst in (narrowest, via):
             if worst and worst[0] > 1.0:
                 problems.append(f"{name}: {milliamperes:.4f} mA over {worst[2]:.4f} mA on {worst[1]} at ({worst[3]:.3f}, {worst[4]:.3f})")
+
+    # arm layers
+    # an arm leaves its trunk layers only for the via stack and short wires at each pin; the routing and repair
+    # stages guide the lower layers in the routing cell of each pin alone, so one cell's pitch is the stub's reach
+    layer_problems, off_layers = [], 0.0
     say("")
-    say(f"figures: trunk_nets={len(facts['nets'])} trunk_worst_ratio={worst_ratio:.4f}")
+    if settings is None:
+        say("arm layers: not judged, neither --settings nor --run names the level's flow settings")
+    elif trunk_layers is None:
+        say(f"arm layers: not judged, {settings} plans no trunk_layers")
+    else:
+        radius = args.stub_radius if args.stub_radius is not None else facts.get("grid_pitch")
+        if radius is None:
+            layer_problems.append("the layout has no global-routing grid; give --stub-radius")
+        else:
+            rows, layer_problems = arm_layers(facts["nets"], trunk_layers, args.arms, radius)
+            say(f"arm layers: {' and '.join(trunk_layers)} planned; arms are {', '.join(args.arms)}; wire on another layer "
+                f"is a pin stub within {radius:.2f} um of a pin of its net")
+            column = max([28] + [len(row[0]) + 2 for row in rows])
+            say(f"{'net':<{column}}{'layer':<12}{'drawn um':>11}{'beyond stubs um':>17}")
+            for name, layer, drawn, beyond in rows:
+                outside = "-" if beyond is None else ("planned" if layer in trunk_layers else f"{beyond:,.2f}")
+                say(f"{name:<{column}}{layer:<12}{drawn:>11,.2f}{outside:>17}")
+                off_layers += beyond or 0.0
+
+    say("")
+    figures = f"figures: trunk_nets={len(facts['nets'])} trunk_worst_ratio={worst_ratio:.4f}"
+    if trunk_layers is not None:
+        figures += f" arm_off_layer_um={off_layers:.2f}"
+    say(figures)
+    say(f"{'PASS' if not problems else 'FAIL'}  current: worst ratio {worst_ratio:.4f} of the derated limit")
     for problem in problems:
         say(f"FAIL  {problem}")
-    return finish(not problems)
+    if trunk_layers is not None:
+        planned = " and ".join(trunk_layers)
+        say(f"FAIL  layers: arm wire off {planned} outside the pin stubs" if layer_problems
+            else f"PASS  layers: every arm stays on {planned} outside its pin stubs")
+        for problem in layer_problems:
+            say(f"FAIL  {problem}")
+    return finish(not problems and not layer_problems)
 
 
 if __name__ == "__main__":
