@@ -57,6 +57,11 @@ if {$::env(VIEW) eq "lef"} {
 
   # the model carries the latency inside the lane, not a source latency
   set_clock_latency -source 0 [all_clocks]
+  # the model is written before the clock is measured, since the arrival procedures change the timer's state
+  # and with them the model (3.537 against 3.442 ns of clock-to-output at bist_done, slow corner)
+  write_timing_model -scene $::env(CORNERS) -library_name ${level}_$::env(CORNERS) \
+    $view_dir/${level}_$::env(CORNERS).lib
+
   # the top balances its own tree to the mean insertion delay of the lane's registers
   set file [open $view_dir/${level}_$::env(CORNERS).insertion w]
   puts $file [format %.4f [mean_clock_arrival clk]]
@@ -88,7 +93,4 @@ if {$::env(VIEW) eq "lef"} {
   puts $file [format "clock slew %s: worst %.1f ps at %s, %d of %d clock pins over %.1f ps" $::env(CORNERS) \
                 [expr {$worst * 1e3}] $worst_pin $over [llength $clock_pins] [expr {$clock_slew_limit * 1e3}]]
   close $file
-
-  write_timing_model -scene $::env(CORNERS) -library_name ${level}_$::env(CORNERS) \
-    $view_dir/${level}_$::env(CORNERS).lib
 }
