@@ -354,19 +354,15 @@ $(X8_LEVELS:%=build/%/5_3_eco.hash): build/%/5_3_eco.hash: build/%/5_2_route.odb
 $(X8_LEVELS:%=build/%/5_3_eco.odb): build/%/5_3_eco.odb: build/%/5_3_eco.hash
 	$(call run_openroad,5_3_eco,LANE_INSERTION=$(LANE_X8_VIEWS)/$(LANE)_slow.insertion,eco)
 
-# the lane's last electrical repair on its repaired database, ahead of fill
+# each level's last electrical repair on its repaired database, ahead of fill
 X8_REPAIRED_$(LANE_X8) := 5_4_eco
-X8_REPAIRED_$(TOP_X8) := 5_3_eco
-build/$(LANE_X8)/5_4_eco.hash: build/$(LANE_X8)/5_3_eco.odb FORCE
-	@$(STAMP) $@ build/$(LANE_X8)/5_3_eco.hash flow/common/setup.tcl flow/$(LANE_X8)/settings.tcl \
-	  flow/$(LANE_X8)/electrical.tcl scripts/scale_spef.py
+X8_REPAIRED_$(TOP_X8) := 5_4_eco
+$(X8_LEVELS:%=build/%/5_4_eco.hash): build/%/5_4_eco.hash: build/%/5_3_eco.odb FORCE
+	@$(STAMP) $@ build/$*/5_3_eco.hash $(SETUP) flow/$*/electrical.tcl scripts/scale_spef.py \
+	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl)
 
-build/$(LANE_X8)/5_4_eco.odb: build/$(LANE_X8)/5_4_eco.hash
-	@mkdir -p build/$(LANE_X8)/logs
-	LEVEL=$(LANE) BUILD_DIR=build/$(LANE_X8) SDC_FILE=$(SDC_$(LANE_X8)) /usr/bin/time -f '%e s, %M kB' -o build/$(LANE_X8)/logs/5_4_eco.time \
-	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(LANE_X8)/electrical.tcl > build/$(LANE_X8)/logs/5_4_eco.log 2>&1 \
-	  || { tail -20 build/$(LANE_X8)/logs/5_4_eco.log; exit 1; }
-	@echo "$(LANE_X8) 5_4_eco: $$(cat build/$(LANE_X8)/logs/5_4_eco.time)"
+$(X8_LEVELS:%=build/%/5_4_eco.odb): build/%/5_4_eco.odb: build/%/5_4_eco.hash
+	$(call run_openroad,5_4_eco,,electrical)
 
 $(X8_LEVELS:%=build/%/6_final.hash): build/%/6_final.hash: build/%/$$(X8_REPAIRED_$$*).odb FORCE
 	@$(STAMP) $@ build/$*/$(X8_REPAIRED_$*).hash $(SETUP) flow/$*/final.tcl

@@ -119,5 +119,4 @@ reason = "reserved line tag bits, which the block ignores (interface, Ports)"
 
 [power]
 workload = "test=workload,case=workload.txt"
-# each lane at its own sign-off's peak-workload power (run 85), which the lane's Liberty does not carry
-macro_mw = { sondrio_lane = 66.34 }
+# each lane counts with its own sign-off run's peak-workload power, which the lane's Liberty does not carry

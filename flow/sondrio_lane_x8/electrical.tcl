@@ -1,4 +1,5 @@
-# last electrical repair on the repaired lane, on the scaled extraction
+# last electrical repair on the repaired lane, on the scaled extraction, with a buffer beside each weak driver
+# of a long wire on the slowest paths
 # the repair stage's last round is rerouted and extracted but never repaired again: in run 91 its fanout repair
 # put a buf_1 (fanout21093) on 650 um of BIST address wire to two macros, judged without wire, and sign-off
 # read 1.38 ns of slew at both macro pins against 0.595 ns
@@ -39,15 +40,45 @@ proc electrical_violations {} {
   return [expr {[violation_count sta::max_slew_violation_count] + [violation_count sta::max_capacitance_violation_count]}]
 }
 
+# a buffer beside each weak driver of a long wire on a path within the given slack, as in the repair stage
+proc buffer_weak_drivers {margin min_slew buffer_cell tag} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match *_1 $ref] || [regexp {^sg13g2_(buf|inv|s?df|dl|sdl|slgcp|lgcp)} $ref]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew >= $min_slew} {
+        dict set drivers [get_full_name $pin] [list $pin $ref $slew]
+      }
+    }
+  }
+  set count 0
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  dict for {name driver} $drivers {
+    lassign $driver pin ref slew
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name ${tag}_[incr count]
+    puts "eco: driver buffer ${tag}_$count at $name ($ref, [format %.3f $slew] ns)"
+  }
+  return $count
+}
+
 read_extraction before
 set violations [electrical_violations]
 puts "electrical: $violations slew and capacitance violations on the repaired lane"
-if {$violations == 0} {
-  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco.odb
-  return
-}
 
-# design repair alone, so that setup and hold keep the repair stage's result
+# design repair, and a buffer beside the weak drivers of long wires on every path within 0.25 ns of failing,
+# so that the reroute's changes of a few tens of ps leave setup met; after run 93's reroute a ring path
+# behind an a22oi_1 on 106 fF and an xnor2_1 on 86 fF read -0.058 ns
 set block [ord::get_db_block]
 remove_fillers
 set before_cells [dict create]
@@ -56,6 +87,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
+set drivers [buffer_weak_drivers 0.25 0.5 sg13g2_buf_4 electrical_driver_buffer]
+puts "electrical: $drivers weak drivers buffered"
 
 set held {}
 foreach inst [$block getInsts] {

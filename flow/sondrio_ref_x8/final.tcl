@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_eco
 set_propagated_clock [all_clocks]
 
 # metal fill to the density rules, on the level's own layers

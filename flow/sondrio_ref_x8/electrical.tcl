@@ -1,0 +1,105 @@
+# last electrical repair on the repaired top, on the scaled extraction, as on the lane
+# the repair stage's last round is rerouted and extracted but never repaired again: run 92 ended with a gate at
+# 2.87 ns of slew against 2.51 ns
+source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/trunk_guides.tcl
+source [file dirname [info script]]/clock_balance.tcl
+
+set ::clock_tree_built 1
+load_stage 5_3_eco
+set_propagated_clock [all_clocks]
+# new buffers drive whole nets here, so none is the weakest size
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+set_routing_layers -signal $routing_layers
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/5_4_eco.$name.spef
+  foreach corner $::corners {
+    set scaled $::build_dir/5_4_eco.$name.$corner.spef
+    exec python3 $::flow_dir/../scripts/scale_spef.py $::build_dir/5_4_eco.$name.spef $scaled \
+      [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    read_spef -corner $corner $scaled
+  }
+  report_worst_slack -max -digits 3 > $::report_dir/5_4_eco.$name.rpt
+  report_worst_slack -min -digits 3 >> $::report_dir/5_4_eco.$name.rpt
+  report_check_types -max_slew -max_capacitance -violators >> $::report_dir/5_4_eco.$name.rpt
+}
+
+proc violation_count {command} {
+  if {[catch {$command} count]} {
+    return 1
+  }
+  return $count
+}
+
+proc electrical_violations {} {
+  return [expr {[violation_count sta::max_slew_violation_count] + [violation_count sta::max_capacitance_violation_count]}]
+}
+
+read_extraction before
+set violations [electrical_violations]
+puts "electrical: $violations slew and capacitance violations on the repaired lane"
+if {$violations == 0} {
+  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco.odb
+  return
+}
+
+# design repair alone, so that setup and hold keep the repair stage's result
+set block [ord::get_db_block]
+remove_fillers
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] 1
+}
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
+# every signal wire goes and the router works from the kept guides, as in the repair stage (DRT-1010)
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+trunk_guides
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+detailed_route -output_drc $report_dir/5_4_eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < 4} {
+  remove_fillers
+  set_arms_held 0
+  repair_antennas -ratio_margin 20
+  set_arms_held 1
+  trunk_guides
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  detailed_route -output_drc $report_dir/5_4_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_round
+}
+check_antennas -report_file $report_dir/5_4_eco.antenna.rpt
+if {[check_antennas] > 0} {
+  error "electrical: nets over the antenna ratio after the reroute, see $report_dir/5_4_eco.antenna.rpt"
+}
+
+save_stage 5_4_eco
+read_extraction after
+puts "electrical: [electrical_violations] slew and capacitance violations after the repair"
