@@ -257,3 +257,33 @@ table.
      - minor
      - The top's repair stages may add buffers up to half the instance count. Hold closed with 1,727 buffers at the tree stage.
      - top tree stage (run 83)
+   * - X14
+     - The lane's repair stage could neither size nor buffer three weak gates on the ring's slowest path (an ``a22oi_1`` on 115 fF, an ``xnor2_1`` on 88 fF and a ``nand2_1`` on 75 fF; no larger size exists and the buffering moves failed, RSZ-0075), and its second round, which reroutes every wire, took the endpoint from −0.013 to −0.050 ns.
+     - serious
+     - The repair stage buffers each size-1 driver whose output slew reaches 0.5 ns on a path short of the 0.05 ns margin before timing repair, and repeats until setup reaches that margin.
+     - lane setup at sign-off +0.087 ns at the slow corner (run 91 on the repaired database), against −0.050 ns (run 85)
+   * - X15
+     - The tree builder leaves some registers on a branch net beside the next level's buffers. One of them sat at the end of 900 µm of branch wire and read 167.6 ps of clock slew at the typical corner, which no flow stage judged.
+     - serious
+     - Every register on a net that also drives clock buffers gets a leaf buffer of its own (55), the tree and repair stages load the typical corner, and the view sessions report each corner's clock slew against 135 ps.
+     - worst register clock slew 56.6 ps at typical, 90.7 ps at slow (run 91 views)
+   * - X16
+     - The top's VDD column jumpers and their TopVia2 arrays reached 8.7 µm into lane 0 and 1.2 µm into lane 3, 14 µm wide, beside the lane's TopMetal1 fill (TM1Fil.c at 101 places) and across its obstruction (a short). No rule said where the top may land on a lane.
+     - serious
+     - The TopMetal1 boundary rule in the integration notes: the top lands only on the straps' footprint, at most 5 µm in, the lane keeps its TopMetal1 fill 8 µm from its north and south edges, and the top's grid stage stops on any other supply shape inside a lane.
+     - the grid guard lists 604 shapes on run 84's grid and none on run 92's
+   * - X17
+     - The repair stage's last round is rerouted and extracted but never repaired again. In run 91 its fanout repair, judging new nets without wire, put a ``buf_1`` on 650 µm of BIST address wire to two macros (1.38 ns of slew against 0.595 ns).
+     - serious
+     - A last electrical repair stage on the lane's repaired database and scaled extraction: design repair alone, no ``buf_1``, every wire rerouted from the kept guides.
+     - lane run 93
+   * - X18
+     - The lane's timing views leave out the derates on the lane's own paths, so setup into a lane reads up to 0.55 ns better on the view than in flat timing, and the top passed sign-off while flat timing missed by 0.127 ns.
+     - serious
+     - The views are written from the scaled extraction, and the top's repairs take the lanes' clock pins with 0.6 ns more setup uncertainty than the constraints.
+     - reg-bank path into lane 3 on run 84's top: +0.574 ns on the nominal view, +0.418 ns on the scaled one, −0.13 ns flat
+   * - X19
+     - The trunk's two arms leave the root 3.4 µm apart and turn up and down the same TopMetal1 column, whose line ends need 6.56 µm, so the south arm dropped to Metal4 for 3.4 µm there.
+     - minor
+     - The south arm's guides step down one routing row at its buffer. The trunk check fails an arm with wire beyond its pin stubs on any layer but Metal5 and TopMetal1.
+     - trunk check: fails on runs 84 and 90, passes on run 92's routed top

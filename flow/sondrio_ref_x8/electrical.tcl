@@ -41,7 +41,7 @@ proc electrical_violations {} {
 
 read_extraction before
 set violations [electrical_violations]
-puts "electrical: $violations slew and capacitance violations on the repaired lane"
+puts "electrical: $violations slew and capacitance violations on the repaired top"
 if {$violations == 0} {
   file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco.odb
   return
