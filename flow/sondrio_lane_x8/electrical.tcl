@@ -76,7 +76,7 @@ read_extraction before
 set violations [electrical_violations]
 puts "electrical: $violations slew and capacitance violations on the repaired lane"
 
-# design repair, and a buffer beside the weak drivers of long wires on every path within 0.25 ns of failing,
+# design repair, and a buffer beside the weak drivers of long wires on every path within 0.3 ns of failing,
 # so that the reroute's changes of a few tens of ps leave setup met; after run 93's reroute a ring path
 # behind an a22oi_1 on 106 fF and an xnor2_1 on 86 fF read -0.058 ns
 set block [ord::get_db_block]
@@ -86,9 +86,11 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] 1
 }
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
-set drivers [buffer_weak_drivers 0.25 0.5 sg13g2_buf_4 electrical_driver_buffer]
+# the drivers are found on the extraction, before design repair changes nets that the timer then reads
+# without wire (in run 94 the ring path of run 93 looked fast enough after design repair and was left)
+set drivers [buffer_weak_drivers 0.3 0.5 sg13g2_buf_4 electrical_driver_buffer]
 puts "electrical: $drivers weak drivers buffered"
+repair_design -slew_margin 30 -cap_margin 20
 
 set held {}
 foreach inst [$block getInsts] {
