@@ -96,8 +96,73 @@ while {[check_antennas] > 0 && $antenna_round < 4} {
   incr antenna_round
 }
 check_antennas -report_file $report_dir/5_4_eco.antenna.rpt
-if {[check_antennas] > 0} {
-  error "electrical: nets over the antenna ratio after the reroute, see $report_dir/5_4_eco.antenna.rpt"
+
+# a diode beside each gate that the antenna rounds left over its ratio, as in the released top's last
+# stage; in run 84 four rounds left one reset gate at 324.7 against 200, whose diodes stood elsewhere on the net
+set violations {}
+set report [open $report_dir/5_4_eco.antenna.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    set inst_name ""
+  } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+  } elseif {[string match *VIOLATED* $line] && $inst_name ne ""} {
+    if {[lsearch -exact $violations [list $net_name $inst_name]] < 0} {
+      lappend violations [list $net_name $inst_name]
+    }
+  }
+}
+close $report
+if {[llength $violations] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set gate_diodes {}
+  foreach violation $violations {
+    lassign $violation net_name inst_name
+    set gate [$block findInst [string map {\\ ""} $inst_name]]
+    if {$gate eq "NULL"} {
+      set gate [$block findInst $inst_name]
+    }
+    if {$gate eq "NULL"} {
+      error "electrical: antenna report names $inst_name, which the block does not hold"
+    }
+    if {[[$gate getMaster] getType] eq "BLOCK"} {
+      puts "electrical: antenna violation at a lane pin on $net_name, left to the check below"
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master electrical_gate_diode_[llength $gate_diodes]]
+    [$diode findITerm A] connect [$block findNet $net_name]
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    lappend gate_diodes $diode
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gate_diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach violation $violations {
+    set net [$block findNet [lindex $violation 0]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  trunk_guides
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  detailed_route -output_drc $report_dir/5_4_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  puts "electrical: [llength $violations] diodes beside gates left over the antenna ratio"
+  check_antennas -report_file $report_dir/5_4_eco.antenna.rpt
+  if {[check_antennas] > 0} {
+    error "electrical: nets over the antenna ratio remain after the gate diodes, see $report_dir/5_4_eco.antenna.rpt"
+  }
 }
 
 save_stage 5_4_eco
