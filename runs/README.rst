@@ -923,6 +923,66 @@ is in :doc:`placement`.
      - 0
      - 0 (router), antenna 0
      - not measured
+   * - 91
+     - 2026-12-26
+     - eight-channel lane from its tree stage at commit d6d5b5a, working build, 8 threads: a leaf buffer for each of 55 registers left on clock branch nets, the typical corner in the tree and repair stages, ten driver buffers on the ring's weak gates in repair round 1, the repair aiming at 0.05 ns; TopMetal1 fill out of 8 µm at the north and south edges (402 shapes); views from the scaled extraction (worst register clock slew 56.6 ps at typical); sign-off ``--only slack,clocks``: setup +0.087 ns, hold +0.093 ns, clocks pass; the full run then failed ``electrical`` on two ``BIST_ADDR[2]`` macro pins at 1.38 ns (stopped during DRC); GDS SHA-256 ``3a63c606…``
+     - GDS
+     - +0.087
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - not measured
+   * - 92
+     - 2026-12-26
+     - eight-channel top from its grid stage at commit 18d8763 on run 91's views, as a trial: jumpers outside the lanes (no supply shape off the straps inside a lane, against 604 in run 84's grid), gate diodes after the antenna rounds, 0.6 ns more setup uncertainty at the lanes' clock pins, the south arm a row lower at the root; routed arms on Metal5 (2,162 µm) and TopMetal1 (610 and 593 µm), trunk check pass; repair rounds +0.214/+0.081 and +0.156/+0.124 ns with the tighter lanes, one gate left at 2.87 ns of slew; ``--only routing,antenna,drc``: no short, no antenna fault, main DRC decks clean (TM1Fil.c gone)
+     - GDS
+     - +0.156
+     - 0
+     - +0.124
+     - 0
+     - 0 (router), antenna 0
+     - not measured
+   * - 93
+     - 2026-12-26
+     - lane electrical stage (``5_4_eco``) at commit e6da513 on run 91's repaired database: design repair alone, no ``buf_1``: slew and capacitance clean, setup −0.058 ns at ``u_ring/stage1_residual[56]`` after the reroute (``--only slack,clocks,electrical``)
+     - GDS
+     - −0.058
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - not measured
+   * - 94
+     - 2026-12-26
+     - lane electrical stage with weak-driver buffers after design repair (eight buffers, the ring path not among them): setup −0.195 ns at the same endpoint
+     - GDS
+     - −0.195
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - not measured
+   * - 95
+     - 2026-12-26
+     - lane electrical stage at commit 4f02341, drivers found on the extraction before design repair (eleven buffers): setup +0.102 ns, hold +0.103 ns, electrical clean (``--only slack,electrical``); views: worst register clock slew 56.7 ps at typical, 90.1 ps at slow; GDS SHA-256 ``b59638c9…``
+     - GDS
+     - +0.102
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - not measured
+   * - 96
+     - 2026-12-26
+     - clean build of the eight-channel lane in a new clone of commit 544e675, 4 threads: every stage to ``5_3_eco`` byte for byte that of runs 91 (8 threads) and the working build, GDS ``3a63c606…`` as run 91
+     - GDS
+     - as run 91
+     - 0
+     - as run 91
+     - 0
+     - 0
+     - not measured
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
