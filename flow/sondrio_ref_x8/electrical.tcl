@@ -55,6 +55,81 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] 1
 }
 global_route -start_incremental
+
+# a buffer halfway along each net over 95% of its slew or capacitance limit, as the released top's last stage
+# puts them; design repair left a nand4_1 on 164 fF at 2.92 ns of slew against 2.51 in a trial on run 92
+# the stage's extraction and sign-off's differ a little (run 52 read a pin at 300.3 fF against 300 that
+# this stage read just under), so every pin over 95% of its limit counts as over
+set limit_share 0.95
+# every pin with a limit, in fF and ps, since two digits of pF leave 3% of a 300 fF limit unread
+set_cmd_units -capacitance fF -time ps
+report_check_types -max_slew -max_capacitance -max_count 1000000 > $report_dir/5_4_eco.margin.rpt
+set_cmd_units -capacitance pF -time ns
+
+# a buffer beside the driver of each net over its slew or capacitance limit, with the margin above
+# rows of the report: pin, limit, value, slack
+set nets {}
+set margin_pins 0
+set checked_pins 0
+set report [open $report_dir/5_4_eco.margin.rpt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {\((MET|VIOLATED)\)$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) } $line -> pin_name limit value slack]} {
+    error "electrical: unread line of the slew and capacitance report: $line"
+  }
+  incr checked_pins
+  if {$value <= $limit_share * $limit} {
+    continue
+  }
+  incr margin_pins
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  if {[lsearch -exact $nets [get_full_name $net]] < 0} {
+    lappend nets [get_full_name $net]
+  }
+}
+close $report
+if {$checked_pins == 0} {
+  error "electrical: no pin read from the slew and capacitance report"
+}
+# the buffer goes halfway between the driver and the loads' centre, so each half of the wire keeps
+# about the delay it had; beside the driver, a strong buffer sped up a map address net and left
+# 0.011 ns of hold at the macro, whose hold time is 0.29 ns (0.047 ns halfway with sg13g2_buf_4)
+set microns [expr {2.0 * [$block getDbUnitsPerMicron]}]
+set buffers 0
+foreach net_name $nets {
+  set net [$block findNet $net_name]
+  # the trunk arms and the clock nets are the tree's to drive
+  if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+    puts "electrical: $net_name left to the clock tree"
+    continue
+  }
+  set loads 0
+  set load_x 0
+  set load_y 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver_x $x
+      set driver_y $y
+    } else {
+      incr loads
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+    }
+  }
+  if {$loads == 0 || ![info exists driver_x]} {
+    error "electrical: net $net_name has no driver or no load among the cells"
+  }
+  set x [expr {($driver_x + $load_x / double($loads)) / $microns}]
+  set y [expr {($driver_y + $load_y / double($loads)) / $microns}]
+  unset driver_x driver_y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -location [list $x $y] \
+    -buffer_name electrical_buffer_[incr buffers]
+}
+puts "electrical: $buffers buffers on [llength $nets] nets over [expr {$limit_share * 100}]% of their slew or capacitance limit ($margin_pins of $checked_pins pins)"
+
 repair_design -slew_margin 30 -cap_margin 20
 
 set held {}
