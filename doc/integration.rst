@@ -1080,3 +1080,85 @@ spacing from the lane's obstruction. In run 86 the top's 14 µm jumpers
 reached 8.7 µm into lane 0 beside the lane's fill, which broke TM1Fil.c
 at 101 places, and one crossed the lane's obstruction at its north-west
 corner.
+
+Top-level cells
+~~~~~~~~~~~~~~~
+
+The eight-channel top synthesizes to 3,578 cells without mapping buffers
+and its routed layout of run 84 holds 10,978 standard cells besides fill
+(``scripts/cell_classes.py``, which reads the final database and the
+synthesis netlist and lists any cell it cannot place in a class). Most of
+the growth is hold delay and antenna protection at the lane boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (µm²)
+   * - synthesized logic (1,404 flip-flops, 4 clock gates, 2,168 gates)
+     - 3,576
+     - 110,145
+   * - clock tree (trunk, branch heads, tree buffers, dummy loads, branch delay cells)
+     - 393
+     - 11,026
+   * - hold cells on the die-vector inputs (seven on each of 111 inputs)
+     - 777
+     - 12,688
+   * - hold cells elsewhere (1,394 into the lanes, 75 into the map macros, 187 behind the register, JTAG and scan inputs, 37 between the top's registers)
+     - 1,693
+     - 27,530
+   * - repair buffers (port, placement, fanout, slew and capacitance buffers)
+     - 1,550
+     - 13,799
+   * - tie cells, one a load
+     - 1,506
+     - 10,930
+   * - scan stitching
+     - 2
+     - 20
+   * - antenna diodes (1,248 beside the lane pins)
+     - 1,481
+     - 8,061
+   * - taps and well cells (the kit has none)
+     - 0
+     - 0
+
+Hold at the die-vector inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die-vector inputs are constrained from the ``clk`` pin with a minimum
+input delay of zero, while their first registers (``u_stream_in.in_*``) see
+the clock only after the top's balanced tree. The fast corner binds: the
+registers' clock arrives 1.39 to 1.46 ns after the pin there, so without
+delay cells the inputs would have to stay stable for up to 1.36 ns after
+the ``clk`` edge at the pin. The flow puts seven delay cells in front of
+each of the 111 connected inputs (``dv_tag[3:2]`` are reserved and reach no
+register). With them the inputs need no hold at the pin and meet hold with
+data that changes at the ``clk`` edge, with 0.296 to 0.385 ns to spare at
+the fast corner. Six cells would leave about 0.06 ns, under the top's
+repair margin of 0.10 ns. The cells cost 777 instances and 12,688 µm², 7.1%
+of the top's cells and 6.5% of its cell area, and the 3.8 ns input budget
+keeps 2.29 ns of setup slack at the slow corner. These figures are from run
+84's layout with sign-off's extraction at each corner, one corner a
+session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock at the input registers (ns)
+     - hold needed at the pin without delay cells (ns)
+     - hold slack at the pin with them (ns)
+   * - fast
+     - 1.39 to 1.46
+     - 1.29 to 1.36
+     - +0.296 to +0.385
+   * - typical
+     - 2.06 to 2.16
+     - 1.88 to 1.98
+     - +0.440 to +0.601
+   * - slow
+     - 3.29 to 3.45
+     - 2.97 to 3.12
+     - +0.719 to +1.020

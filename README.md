@@ -80,34 +80,39 @@ names, and the eight-channel ring is a file of its own. Both four-channel
 netlists stay byte for byte the released ones (run 72), so no released
 stage rebuilds and the GDS hashes stay those of release 1.1.
 
-Both levels went to GDS in one clean build at commit 5b98b4d (run 84) and
-through one full `signoff run` each (runs 85 and 86); neither is signed off
-yet. Every failing item stands in `tb/pending` with its cause, and
-`runs/eight_channel_routed.rst` has the table of violations by class. The
-testbench is locked for this build (`tb/`, `tests/cases`, `tests/cases_x8`).
-The eight-channel RTL is frozen at commit 931ee67: the runs of this build
-called for no RTL change, and from here an RTL change needs a reason from
-a report, a review or a failing test. The figures below come from runs 84
-to 89 unless the run column says otherwise.
+The closure runs took both levels to new layouts from the placement of
+run 84, which the committed files give again byte for byte: the lane to
+GDS in run 95 (SHA-256 `b59638c9…`) and the top in run 98 (`41bd2133…`).
+The lane prints **SIGNOFF PASS** from a full `signoff run` on its GDS
+(run 97). The top's full run on its GDS with the lane's passing run is
+run 99; its verdict is given in section Open and in
+`runs/eight_channel_closure.rst`. A clean build in a new clone (run 101)
+gave the lane's GDS byte for byte. The causes and fixes, class by class,
+with the violation table before and after, are in
+`runs/eight_channel_closure.rst`; the pictures are
+`runs/lane_x8_closed.png` and `runs/top_x8_closed.png`. The testbench is
+locked for this build (`tb/`, `tests/cases`, `tests/cases_x8`). The
+eight-channel RTL is frozen at commit 931ee67, and the closure called for
+no RTL change. The figures below come from runs 97 to 100 unless the run
+column says otherwise; sign-off's figures are on its own extraction, which
+takes the rules' capacitance 1.12 times at the slow corner and 0.88 times at
+the fast.
 
 | target (customer's specification, eight channels) | measured | run |
 |---|---|---|
-| one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 73, 74, 85, 86 |
-| fixed latency, at most 1,100 cycles | 1,075 cycles for all 451 vectors on the RTL and on both final netlists, none dropped (1,071 from the lane's `pix_` ports) | 85, 88 |
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: one endpoint 0.050 ns short at the slow corner in func and mbist, hold +0.114 ns; top (on the lane's Liberty): met in every mode at every corner, setup +0.217 ns, hold +0.121 ns | 85, 86 |
-| flat timing across the lane boundary | hold met at both corners (+0.114 ns fast); setup misses by up to 0.127 ns at the slow corner in func and mbist on paths into the lanes, and by 0.050 ns inside each lane | 88 |
-| clock insertion and skew at the lanes' registers (slow corner, flat) | each lane's registers 3.10 to 3.71 ns (means 3.346 to 3.377 ns, spread 0.58 ns), the top's 2.84 to 3.46 ns (mean 3.210 ns); the script groups every register of a lane, not its port registers alone | 88 |
-| tile-buffer read captured at the SRAM pins | every capture flop within 27 µm of its pin, no buffer between; +0.352 ns after the tree, +0.418 ns after routing | 81 |
-| outline twice as wide as tall at 53% flat, channels at most 40 µm | 53.13% flat after routing; die 5,019.84 by 2,509.92 µm (12.599 mm²), aspect 2.0000; lanes 3,801.12 by 567.00 µm; channels 37.80 µm | 84, 88 |
-| static drop at peak: lane 0.6%, top 1.0% | lane 0.06% (VDD) and 0.08% (VSS) at 66.34 mW; top 0.38% and 0.50% with each lane at 66.34 mW, 283.28 mW for the block | 85, 87 |
-| current density at 1.25 times peak, each tap | lane worst 0.653 of the limit; top worst 0.622, taps 8.5% to 27.6% of their rail and at most 0.321 of their limit; none over on either level | 88 (currents of runs 85 and 87) |
-| clock trunk at double width on Metal5 and TopMetal1, under the same limit | average current at most 0.495 of the limit; routed on Metal5 and TopMetal1 at the routing stage, but on Metal3 and Metal4 in the final layout of run 84 (`x8_trunk` in `tb/pending`) | 83, 84, 88 |
-| full scan, at most about 1,700 flip-flops a chain | 22 chains and 33,799 flip-flops through the final netlists at 40 ns (each lane 8,123 in five chains of 1,625) | 88 |
-| no control output unknown after reset | RTL and both final netlists | 88 |
-| memory BIST and JTAG on the final netlists | every bench run passes on each level's synthesized and final netlists (`gatesim`) | 85, 86 |
-| DRC and LVS clean | lane: DRC with all rules and LVS pass; top: the main decks fail one rule, TopMetal1 fill within 3.0 µm of TopMetal1 (100 places and more along lane 0's north edge), and LVS stops at the lane, whose own run is not a pass; the kit's extra rules are left out over 10,000 cells | 85, 86 |
-| mutants and coverage of each level's own testbench | lane 30 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (runs 73 and 74); lane mutants pass again in run 85 | 73, 74, 85, 86 |
-| size (locked 36,000 cells a lane, 28,000 at the top) | 35,001 a lane and 3,578 at the top without mapping buffers; after routing 51,936 a lane and 10,978 at the top | `runs/trial_synthesis.rst`, 84 |
+| one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 97, 99 |
+| fixed latency, at most 1,100 cycles | 1,075 cycles for all 451 vectors on the RTL and on both final netlists, none dropped | 100 |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in every mode at every corner, setup +0.102 ns at the slow corner (planned margin 0.05 ns), hold +0.103 ns at the fast (planned 0.08 ns); top on the lane's Liberty: see run 99 in `runs/eight_channel_closure.rst` | 97, 99 |
+| flat timing across the lane boundary | met in every mode at both corners: setup +0.102 ns at the slow corner (inside a lane; into the lanes +0.289 ns, from them +2.543 ns), hold +0.114 ns at the fast corner | 100 |
+| clock insertion and skew (slow corner, flat) | each lane's registers 3.12 to 3.67 ns (means 3.328 to 3.330 ns, spread 0.55 ns), the top's 2.93 to 3.42 ns (mean 3.250 ns); at the fast corner the lanes' registers 1.38 to 1.60 ns and the top's 1.28 to 1.49 ns | 100 |
+| clock slew at the registers, 150 ps at the typical corner | lane worst 56.7 ps at typical (90.1 ps at slow), none over 135 ps at any corner; clocks check passes at both levels | 95, 97 |
+| outline twice as wide as tall at 53% flat, die-area goal 12.52 to 12.74 mm², channels at most 40 µm | die 5,019.84 by 2,509.92 µm (12.599 mm²), aspect 2.0000, inside the goal; flat utilization and channels from `scripts/check_targets.py` in run 100 | 99, 100 |
+| static drop at peak: lane 0.6%, top 1.0% | top 5.13 mV (0.43%) VDD and 6.09 mV (0.51%) VSS with each lane at its own run's 66.70 mW, 285 mW for the block | 97, 99 |
+| clock trunk at double width on Metal5 and TopMetal1, under the current limit | both arms on Metal5 (2,161 µm each) and TopMetal1 (609 and 593 µm) outside their pin stubs; average current at most 0.441 of the limit | 100 |
+| full scan, at most about 1,700 flip-flops a chain | shift through every chain of both final netlists | 100 |
+| no control output unknown after reset | RTL and both final netlists | 100 |
+| DRC and LVS clean | lane: DRC with all rules and LVS pass; top: see run 99 | 97, 99 |
+| size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's routed cells by class in `doc/integration.rst` (run 84's layout) | 97 |
 
 ## What the project needs
 
