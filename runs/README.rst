@@ -983,6 +983,66 @@ is in :doc:`placement`.
      - 0
      - 0
      - not measured
+   * - 97
+     - 2026-12-26
+     - full ``signoff run --record -j 6`` on run 95's lane (``b59638c9…``): SIGNOFF PASS, 29 checks passed, DRC with all rules, LVS and mutants among them; setup +0.102 ns, hold +0.103 ns, 66.702 mW, 930,143 µm² of cells, 2.72 m of wire
+     - sign-off
+     - +0.102
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 930,143
+   * - 98
+     - 2026-12-26
+     - eight-channel top from its grid stage at commit 194dc50 on run 95's views, working build, 8 threads: repair rounds +0.167/+0.114 and +0.106/+0.113 ns with 0.6 ns more setup uncertainty at the lanes' clock pins, then the electrical stage (three buffers halfway along nets over 95% of a limit, one gate diode): +0.180/+0.114 ns, no slew or capacitance fault; routed arms on Metal5 and TopMetal1 (trunk check pass at routing and on the final layout); GDS SHA-256 ``41bd2133…``
+     - GDS
+     - +0.180
+     - 0
+     - +0.114
+     - 0
+     - 0, antenna 0
+     - 198,386
+   * - 99
+     - 2026-12-26
+     - full ``signoff run --record -j 4`` on run 98's top with run 97's lane: SIGNOFF PASS, 30 checks passed, lock, levels, LVS, DRC main decks, die-area goal (12,599,347 µm²) among them; setup +0.180 ns, hold +0.114 ns, 284.91 mW with each lane at 66.702 mW, drop 0.43% VDD and 0.51% VSS
+     - sign-off
+     - +0.180
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 198,386
+   * - 100
+     - 2026-12-26
+     - ``scripts/own_checks.sh x8`` on runs 97 and 99: every check passes; flat timing +0.102 ns setup (into the lanes +0.289 ns) and +0.114 ns hold, 53.33% flat, current density 0.617 (lane) and 0.606 (top) of the limit, taps at most 0.323, trunk arms only on Metal5 and TopMetal1 outside the pin stubs
+     - own checks
+     - +0.102 (flat)
+     - 0
+     - +0.114 (flat)
+     - not routed
+     - not run
+     - not measured
+   * - 101
+     - 2026-12-26
+     - clean build in a new clone of commit 4f02341, 3 threads: the lane's GDS byte for byte that of run 95 (``b59638c9…``); the top built after it from commit 194dc50 was still running when this row was written
+     - GDS
+     - as run 95
+     - 0
+     - as run 95
+     - 0
+     - 0
+     - not measured
+   * - 102
+     - 2026-12-26
+     - ``bash .ci/run`` in a new clone of commit c6c1499 with an empty HOME: 21 of 21 steps passed in 40 minutes
+     - CI
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
@@ -994,4 +1054,7 @@ recorded in :doc:`eight_channel`, with the pictures
 ``runs/reports/x8_placement_runs76_77.txt``. Its routed layouts and sign-off are in
 :doc:`eight_channel_routed`, with the pictures ``runs/lane_x8_routed.png`` and
 ``runs/top_x8_routed.png`` (run 84) and the excerpts in
-``runs/reports/x8_routed_runs84_88.txt``.
+``runs/reports/x8_routed_runs84_88.txt``. The closure is in
+:doc:`eight_channel_closure`, with the pictures ``runs/lane_x8_closed.png``
+(run 95) and ``runs/top_x8_closed.png`` (run 98) and the excerpts in
+``runs/reports/x8_closure_runs97_100.txt``.

@@ -3,10 +3,75 @@ Eight-channel closure
 
 Runs 85 and 86 left both eight-channel levels short of a pass (see
 :doc:`eight_channel_routed`). Each class of violation was traced to its
-cause in the paths and logs, and every fix went into one new build of each
-level: the lane from its tree stage (run 91) and the top from its grid
-stage (run 92), both from the placed databases of run 84, which the
-committed files give again byte for byte.
+cause in the paths and logs, and the fixes went into new builds from the
+placed databases of run 84, which the committed files give again byte for
+byte: the lane from its tree stage (runs 91 to 95) and the top from its
+grid stage (trial run 92, final run 98). Both levels now print SIGNOFF
+PASS from a full ``signoff run`` on their GDS: the lane in run 97 on run
+95's GDS (SHA-256 ``b59638c9…``), the top in run 99 on run 98's GDS
+(``41bd2133…``) with the lane's passing run, the die-area goal, the lock,
+levels and LVS included. The pictures are ``runs/lane_x8_closed.png`` and
+``runs/top_x8_closed.png``.
+
+.. list-table:: violations by class, before (runs 85 to 88) and after (runs 97, 99 and 100)
+   :header-rows: 1
+
+   * - level
+     - class
+     - before
+     - after
+   * - lane
+     - setup, slow corner
+     - −0.050 ns, one ring endpoint
+     - +0.102 ns
+   * - lane
+     - clock slew, typical corner
+     - 167.6 ps at one register against 150
+     - pass (worst 56.7 ps in the views)
+   * - lane
+     - electrical
+     - pass
+     - pass (the 1.38 ns macro-pin slew of run 91 repaired)
+   * - lane
+     - record
+     - no row
+     - recorded
+   * - top
+     - routing short
+     - one VDD jumper in lane 0's obstruction
+     - pass
+   * - top
+     - antenna
+     - one reset gate at 324.7 against 200
+     - pass
+   * - top
+     - DRC TM1Fil.c
+     - 101 places along lane 0's north edge
+     - pass (main decks)
+   * - top
+     - LVS inside the lane, levels
+     - held by the lane's failing run
+     - pass
+   * - top
+     - record
+     - no row
+     - recorded
+   * - top
+     - setup and hold (sign-off)
+     - +0.217 and +0.121 ns
+     - +0.180 and +0.114 ns
+   * - both
+     - flat timing, own check
+     - setup −0.127 ns into the lanes
+     - pass: +0.102 ns (inside a lane), +0.289 ns into the lanes, hold +0.114 ns
+   * - top
+     - trunk layers, own check
+     - arms on Metal3 and Metal4 (run 84)
+     - pass: Metal5 and TopMetal1 only outside the pin stubs
+   * - top
+     - power counted once
+     - each lane stated at 66.34 mW in the configuration
+     - each lane at its own run's 66.702 mW, once a copy (``runs/reports/x8_drop_runs97_99.txt``)
 
 Lane setup
 ----------
@@ -158,3 +223,48 @@ branch is not late: its registers average 3.27 ns against the lanes'
 with 0.85 ns of setup uncertainty, 0.6 ns over the constraints' 0.25 ns;
 on run 84's top that leaves 19 endpoints into the lanes below zero, worst
 −0.286 ns, for the repair to work on.
+
+Margins on the scaled extraction
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, slow corner (planned 0.05 ns)
+     - hold, fast corner
+     - electrical
+   * - lane (run 97)
+     - +0.102 ns
+     - +0.103 ns (planned 0.08 ns)
+     - every slew and capacitance under its limit, the repair stages working to 85% of the limits and the electrical stage to 95% at the top
+   * - top (run 99)
+     - +0.180 ns
+     - +0.114 ns (planned 0.10 ns)
+     - every slew and capacitance under its limit
+
+The slew and capacitance margins of 10% and 15% under the limits were not
+read pin by pin on the final layouts in this session; the sign-off's
+``electrical`` check passes at both levels, and the last repair stages
+work to the margins given above.
+
+Power
+-----
+
+Sign-off took each of the top's four lanes at the lane's own run's peak
+power, 66.702 mW, once a copy, and the block at 284.91 mW. The top's drop is
+5.13 mV (0.43%) on VDD and 6.09 mV (0.51%) on VSS. The configuration no
+longer states a lane power.
+
+What was not done
+-----------------
+
+- The own checks' current-density and trunk items on run 99 are listed in
+  ``runs/README.rst`` with their run; the slew and capacitance margins were
+  not read pin by pin.
+- ``scripts/drop_report.py`` still calls each lane's power "a stated
+  figure" when it comes from the lane's own run, although it reports that
+  run's figure beside it.
+- The top's clean build in a new clone (run 101) was still running when
+  these records were written; the lane's clean build gave run 95's GDS
+  byte for byte.

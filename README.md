@@ -23,10 +23,14 @@ built again byte for byte; run 61 drew the same picture).*
 ## Status
 
 Release 1.1, with four multiply-accumulate channels a lane, is the signed
-product. The eight-channel build, the block's faster speed grade, has both
-levels routed to GDS from a clean build and through a full `signoff run`
-each, which is not yet a pass (section Eight-channel build below). Its RTL
-is frozen at commit 931ee67.
+product. The eight-channel build, the block's faster speed grade, is
+**signed off** at both levels: `sondrio_lane_x8` (run 97) and then
+`sondrio_ref_x8` (run 99) print SIGNOFF PASS from full `signoff run`s on
+the closure layouts, and every own check passes on them (run 100). It is
+not yet released (section Eight-channel build below). Its RTL is frozen at
+commit 931ee67. The eight-channel figures in this file come from the runs
+at commits 4f02341 (lane layout) and 194dc50 (top layout), recorded at
+commit 96e7e5b and later.
 
 Both levels of release 1.1 are **signed off** by `signoff run` and meet the
 release bars: the lane (`sondrio_lane`) and the top (`sondrio_ref`) each
@@ -84,9 +88,9 @@ The closure runs took both levels to new layouts from the placement of
 run 84, which the committed files give again byte for byte: the lane to
 GDS in run 95 (SHA-256 `b59638c9…`) and the top in run 98 (`41bd2133…`).
 The lane prints **SIGNOFF PASS** from a full `signoff run` on its GDS
-(run 97). The top's full run on its GDS with the lane's passing run is
-run 99; its verdict is given in section Open and in
-`runs/eight_channel_closure.rst`. A clean build in a new clone (run 101)
+(run 97), and the top prints **SIGNOFF PASS** from a full run on its GDS
+with the lane's passing run, the die-area goal, the lock, levels and LVS
+included (run 99). Both runs wrote their figures to `runs/signoff.csv`. A clean build in a new clone (run 101)
 gave the lane's GDS byte for byte. The causes and fixes, class by class,
 with the violation table before and after, are in
 `runs/eight_channel_closure.rst`; the pictures are
@@ -102,16 +106,17 @@ the fast.
 |---|---|---|
 | one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 97, 99 |
 | fixed latency, at most 1,100 cycles | 1,075 cycles for all 451 vectors on the RTL and on both final netlists, none dropped | 100 |
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in every mode at every corner, setup +0.102 ns at the slow corner (planned margin 0.05 ns), hold +0.103 ns at the fast (planned 0.08 ns); top on the lane's Liberty: see run 99 in `runs/eight_channel_closure.rst` | 97, 99 |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in every mode at every corner, setup +0.102 ns at the slow corner (planned margin 0.05 ns), hold +0.103 ns at the fast (planned 0.08 ns); top on the lane's Liberty: met, setup +0.180 ns, hold +0.114 ns (planned 0.10 ns) | 97, 99 |
 | flat timing across the lane boundary | met in every mode at both corners: setup +0.102 ns at the slow corner (inside a lane; into the lanes +0.289 ns, from them +2.543 ns), hold +0.114 ns at the fast corner | 100 |
 | clock insertion and skew (slow corner, flat) | each lane's registers 3.12 to 3.67 ns (means 3.328 to 3.330 ns, spread 0.55 ns), the top's 2.93 to 3.42 ns (mean 3.250 ns); at the fast corner the lanes' registers 1.38 to 1.60 ns and the top's 1.28 to 1.49 ns | 100 |
 | clock slew at the registers, 150 ps at the typical corner | lane worst 56.7 ps at typical (90.1 ps at slow), none over 135 ps at any corner; clocks check passes at both levels | 95, 97 |
-| outline twice as wide as tall at 53% flat, die-area goal 12.52 to 12.74 mm², channels at most 40 µm | die 5,019.84 by 2,509.92 µm (12.599 mm²), aspect 2.0000, inside the goal; flat utilization and channels from `scripts/check_targets.py` in run 100 | 99, 100 |
-| static drop at peak: lane 0.6%, top 1.0% | top 5.13 mV (0.43%) VDD and 6.09 mV (0.51%) VSS with each lane at its own run's 66.70 mW, 285 mW for the block | 97, 99 |
+| outline twice as wide as tall at 53% flat, die-area goal 12.52 to 12.74 mm², channels at most 40 µm | 53.33% flat after the closure repairs (52.5% to 53.5%); die 5,019.84 by 2,509.92 µm (12.599 mm²), aspect 2.0000, inside the goal; channels 37.80 µm | 99, 100 |
+| static drop at peak: lane 0.6%, top 1.0% | top 5.13 mV (0.43%) VDD and 6.09 mV (0.51%) VSS with each lane at its own run's 66.70 mW, once a copy, 284.91 mW for the block | 97, 99 |
+| current density at 1.25 times peak, each tap | lane worst 0.617 of the limit, top worst 0.606, none over; taps 8.5% to 27.6% of their rail and at most 0.323 of their limit | 100 (currents of runs 97 and 99) |
 | clock trunk at double width on Metal5 and TopMetal1, under the current limit | both arms on Metal5 (2,161 µm each) and TopMetal1 (609 and 593 µm) outside their pin stubs; average current at most 0.441 of the limit | 100 |
 | full scan, at most about 1,700 flip-flops a chain | shift through every chain of both final netlists | 100 |
 | no control output unknown after reset | RTL and both final netlists | 100 |
-| DRC and LVS clean | lane: DRC with all rules and LVS pass; top: see run 99 | 97, 99 |
+| DRC and LVS clean | lane: DRC with all rules and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the kit's extra rules left out over 10,000 cells; no short, no antenna fault | 97, 99 |
 | size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's routed cells by class in `doc/integration.rst` (run 84's layout) | 97 |
 
 ## What the project needs
@@ -155,7 +160,11 @@ failing on a bad input: scan shift through every chain of a netlist set,
 a four-state reset simulation in Icarus, the latency count, flat
 utilization with the outline, channels and routing layers, flat timing
 across the lane boundary with the flat clock arrivals, supply current
-density at 1.25 times peak power, and the clock trunk's current density.
+density at 1.25 times peak power, and the clock trunk's current density
+and, at eight channels, the layers of its arms. Reports without a verdict:
+the top's cells by class, clock arrival at each lane's port registers,
+static drop per level and net, and memory BIST and JTAG from sign-off's
+gate-level runs.
 
 ## Documents
 
@@ -215,27 +224,23 @@ density at 1.25 times peak power, and the clock trunk's current density.
   where the solver puts a cell's whole current on one node. It lists the
   worst of them: 1.33 times the limit at the top and 1.27 in the lane
   (runs 61 and 70), on Metal1 inside one cell's pin.
-- The eight-channel build is not signed off. Its first full runs (85 and
-  86) leave these items open, each in `tb/pending` with its cause: one
-  lane endpoint 0.050 ns short of setup at the slow corner, one lane clock
-  pin's slew at the typical corner, one antenna ratio, one TopMetal1
-  short and one DRC rule (TopMetal1 fill spacing at lane 0's north edge)
-  at the top, the top's LVS and levels checks (the lane's run is
-  not a pass), the top's missing record row, flat setup up to 0.127 ns
-  short on paths into the lanes, and the trunk arms, which the repair
-  stage moved off Metal5 and TopMetal1 in run 84's final layout. The
-  repair stage's fix for the trunk (commit 7b4addf) keeps the arms on
-  Metal5 and TopMetal1 in the GDS of run 90 (+0.195 ns setup, +0.099 ns
-  hold on the scaled extraction), which no sign-off has judged yet. The lane's timing views still come from its nominal extraction.
-- The lane's Liberty views carry no power, so the eight-channel top's
-  sign-off states each lane's power (66.34 mW from the lane's run) in its
-  configuration. Run 86 read the drop without it (0.18%).
-- The die-area goal of the eight-channel top is not yet in its limits.
+- The eight-channel build is signed off at both levels on the closure
+  layouts (runs 97 and 99), and its own checks ran on them (run 100). It is
+  not a release yet: `signoff run --release`, the hand-off views of the
+  release runs (`make handoff-x8`, tried only on run 84's layouts), the
+  release reports and `RELEASES.rst` are still to come. The top's clean
+  build in a new clone (run 101) had not finished when this was written;
+  the lane's gave run 95's GDS byte for byte.
+- The lane's timing views leave out the derates on its own paths, so the
+  top's repairs take the lanes' clock pins with 0.6 ns more setup
+  uncertainty than the constraints; flat timing, not the views, is the
+  measure of setup into the lanes.
 - The eight-channel flow scripts repeat the released ones with their own
-  settings (floorplan, grid, tree, routing, repair and fill), and the
-  trunk's guide procedure stands in both the top's routing and repair
-  scripts, because every released stage is stamped on the content of its
-  own scripts and an edit would rebuild the released layouts.
-- CI takes 38 to 41 minutes (runs 78, 80 and 89), over its 20-minute aim: the mutant checks of
+  settings (floorplan, grid, tree, routing, repair, electrical repair, fill
+  and views), because every released stage is stamped on the content of its
+  own scripts and an edit would rebuild the released layouts. The
+  weak-driver procedure stands in both the lane's repair and electrical
+  scripts, and the electrical stage in both levels' folders.
+- CI takes 38 to 41 minutes (runs 78, 80, 89 and 102), over its 20-minute aim: the mutant checks of
   both top levels take about 16 minutes each and cannot run side by side
   in 47 GB.
