@@ -442,6 +442,17 @@ signoff-x8: signoff-lane-x8 signoff-top-x8
 	echo "=== signoff"; grep -h "^SIGNOFF" build/signoff/$(LANE_X8).log build/signoff/$(TOP_X8).log; \
 	if grep -q "^SIGNOFF PASS" build/signoff/$(LANE_X8).log && grep -q "^SIGNOFF PASS" build/signoff/$(TOP_X8).log; then exit $$status; else exit 1; fi
 
+# the release bars on the eight-channel layouts that make signoff-x8 judged, each level in a folder of its own;
+# the top's levels check reads the lane's run under build/signoff, on the same GDS and RTL
+.PHONY: release-x8
+release-x8:
+	@mkdir -p build/release
+	signoff run signoff/$(LANE_X8).toml --release --out build/release/$(LANE_X8) -j $(LANE_SIGNOFF_CORES) \
+	  > build/release/$(LANE_X8).log 2>&1; tail -1 build/release/$(LANE_X8).log
+	signoff run signoff/$(TOP_X8).toml --release --out build/release/$(TOP_X8) -j $(TOP_SIGNOFF_CORES) \
+	  > build/release/$(TOP_X8).log 2>&1; tail -1 build/release/$(TOP_X8).log
+	grep -q "^SIGNOFF PASS" build/release/$(LANE_X8).log && grep -q "^SIGNOFF PASS" build/release/$(TOP_X8).log
+
 # hand-off views of the eight-channel levels, from their final layouts as they stand, into their own folder
 # the released hand-off script writes them under the module's name; its slow and fast SPEF take the extraction
 # 1.12 and 0.88 times as sign-off does, and each corner's Liberty view is written from that corner's SPEF

@@ -329,7 +329,8 @@ def describe_block(cell, entries, stated, own_runs):
     if max(values) == 0.0:
         lines.append(f"    no power was given to {cell}, so its current is not in this drop")
     elif any(solver - kit > 5e-4 for _, solver, kit in entries):
-        lines.append(f"    {max(values) - max(liberty):.3f} mW each above Liberty, a stated figure (power.macro_mw)")
+        lines.append(f"    {max(values) - max(liberty):.3f} mW each above Liberty, from the block's own run or from "
+                     "power.macro_mw (the lines below compare both)")
     if cell in stated:
         same = all(abs(solver - kit - stated[cell]) < 0.005 for _, solver, kit in entries)
         lines.append(f"    the configuration now states {stated[cell]} mW for {cell}; "

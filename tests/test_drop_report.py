@@ -111,7 +111,7 @@ def test_drop_of_each_net_with_its_worst_nodes(tmp_path):
     assert not any("u_cell1" in line and "Metal1" in line for line in lines)
     assert "power: 3.00 mW on the run test=workload, mode func, corner typ" in result.stdout
     assert "toy_block: 1 instances (u_block), 1.000 mW each in the solver's input" in result.stdout
-    assert "1.000 mW each above Liberty, a stated figure (power.macro_mw)" in result.stdout
+    assert "1.000 mW each above Liberty, from the block's own run or from power.macro_mw" in result.stdout
     assert "VDD fed at 2 TopMetal2 shapes" in result.stdout
     assert (tmp_path / "drop.txt").read_text() == result.stdout
 
