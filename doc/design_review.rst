@@ -287,3 +287,23 @@ table.
      - minor
      - The south arm's guides step down one routing row at its buffer. The trunk check fails an arm with wire beyond its pin stubs on any layer but Metal5 and TopMetal1.
      - trunk check: fails on runs 84 and 90, passes on run 92's routed top
+   * - X20
+     - Sign-off's electrical check names the pin with the least slack, not the one nearest its limit, so the planned margins (slew 10% and capacitance 15% under each pin's limit) were never read. Read pin by pin, the top misses the capacitance margin at the slow corner on four drivers (worst 0.923 of 300 fF) and, flat, on five lane output buffers.
+     - minor
+     - ``scripts/electrical_margins.py`` reads every pin against its limit at each corner, alone and flat, and fails inside the margin. The release layouts keep the miss; it is listed as open, since no pin is over its limit.
+     - electrical margins: fails on the top of run 104 at the slow corner, passes on the lane of run 103 (run 109)
+   * - X21
+     - The lane's Liberty views carry no slew or capacitance limits, and the lane is signed off with 20 fF on its outputs, so no sign-off judges a lane output that drives a long top-level net (up to 276 fF in the block).
+     - minor
+     - The flat reading of ``scripts/electrical_margins.py`` covers the lanes' pins in the block. Left open for the views.
+     - electrical margins, flat (run 109)
+   * - X22
+     - The integration notes gave the die-vector hold and the top's cells by class from run 84's layout; the release layout has eight delay cells an input, not seven, and 886 in all.
+     - minor
+     - ``scripts/port_hold.py`` and ``scripts/cell_classes.py`` ran on the release layouts, and the notes give their figures.
+     - port hold and cells by class (run 109)
+   * - X23
+     - A release run made where sign-off cannot find the locked limits reports the lock as not applicable and still prints SIGNOFF PASS.
+     - minor
+     - The release runs were made again where the lock is compared, and each report shows the lock passed; the clean-checkout runs compare it too.
+     - runs 103 to 106 (lock 3 of 3 in each)
