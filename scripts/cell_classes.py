@@ -64,6 +64,7 @@ REPAIR_NAMES = (
     ("load splitting buffers", r"split\d+"),
     ("gain buffers", r"gain\d+"),
     ("gate clones", r"clone_?\d+"),
+    ("electrical stage buffers", r"electrical_buffer_\d+"),
 )
 SCAN_NAMES = (
     ("chain output gates", r"scan_out\w*_gate"),

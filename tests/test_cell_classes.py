@@ -72,8 +72,8 @@ endmodule
 """
 
 
-def run(tmp_path):
-    (tmp_path / "top.def").write_text(LAYOUT)
+def run(tmp_path, layout=LAYOUT):
+    (tmp_path / "top.def").write_text(layout)
     (tmp_path / "top.v").write_text(NETLIST)
     result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "top.def"), str(tmp_path / "top.v"),
                              "--report", str(tmp_path / "cells.rpt"), "--json", str(tmp_path / "cells.json")],
@@ -111,3 +111,10 @@ def test_an_unreadable_layout_fails(tmp_path):
                             capture_output=True, text=True, timeout=300)
     assert result.returncode != 0
     assert "CELLS FAIL" in result.stdout
+
+
+def test_an_electrical_stage_buffer_is_a_repair_buffer(tmp_path):
+    result, counts = run(tmp_path, LAYOUT.replace("mystery1", "electrical_buffer_1"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert counts["classes"]["repair buffers"]["parts"]["electrical stage buffers"]["cells"] == 1
+    assert counts["classes"]["other"]["cells"] == 0
