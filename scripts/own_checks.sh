@@ -91,7 +91,8 @@ else
   # supply current density at 1.25 times peak power, and the clock trunk with the lane's own clock pin
   check em_lane python3 scripts/check_em.py "$lane_run" --no-taps --report "$out/em_lane.rpt"
   check em_top python3 scripts/check_em.py "$top_run" --taps-from-pins --report "$out/em_top.rpt"
-  check trunk python3 scripts/check_trunk.py --run "$top_run" --lane-liberty build/sondrio_lane_x8/views/sondrio_lane_fast.lib \
+  # the lane's clock pin is taken at its slow view's capacitance, the largest of the three
+  check trunk python3 scripts/check_trunk.py --run "$top_run" --lane-liberty build/sondrio_lane_x8/views/sondrio_lane_slow.lib \
     --report "$out/trunk.rpt"
 fi
 

@@ -55,7 +55,7 @@ def test_eight_channel_set_takes_the_eight_channel_inputs(tmp_path):
     assert ("python3 scripts/check_targets.py build/signoff/sondrio_ref_x8/layout/final.odb build/signoff/sondrio_lane_x8/layout/final.odb "
             "--settings flow/sondrio_ref_x8/settings.tcl flow/sondrio_lane_x8/settings.tcl") in ran
     assert ("python3 scripts/check_trunk.py --run build/signoff/sondrio_ref_x8 --lane-liberty "
-            "build/sondrio_lane_x8/views/sondrio_lane_fast.lib --report build/own_checks_x8/trunk.rpt") in ran
+            "build/sondrio_lane_x8/views/sondrio_lane_slow.lib --report build/own_checks_x8/trunk.rpt") in ran
     assert not [command for command in ran if re.search(r"build/(signoff/)?sondrio_(lane|ref)[/ ]", command + " ")]
     assert (tmp_path / "build/own_checks_x8/verdicts.txt").read_text().count("PASS") == 13
     assert not (tmp_path / "build/own_checks").exists()
