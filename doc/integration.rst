@@ -1009,56 +1009,493 @@ sign-off in run 61.
 Eight-channel build
 -------------------
 
-The eight-channel build is the block's faster speed grade. It is placed but
-not yet routed or signed off, so the figures below come from placement
-(runs 76 and 77) and will be measured again on its routed layouts. Ports,
-pin sides, clocks, resets, modes, registers and JTAG are those above.
+The eight-channel build is release 2.0, the block's faster speed grade. It
+accepts a die vector in every cycle of ``clk`` and returns each result
+exactly 1,075 cycles later, on the ports, clocks, resets, modes, registers
+and JTAG of release 1.1. The figures below are measured on the release
+layouts: the lane's GDS (SHA-256 ``b59638c9…``, release run 103) and the
+top level's (``41bd2133…``, release run 104). Figures marked flat were
+timed with both levels' netlists, each lane's parasitics under its
+instance and sign-off's extraction of each corner, which takes the rules'
+capacitance 1.12 times at the slow corner and 0.88 times at the fast, one
+corner a session, with 5% early and late derates. Unless a row says
+otherwise they come from the project's own scripts in run 109.
+
+Outline
+~~~~~~~
+
+The die is the rectangle from (0, 0) to (5,019.84, 2,509.92) µm, twice as
+wide as it is tall, with its origin at the south-west corner. The core is
+inset by 49.44 µm on the west and east and by 49.14 µm on the south and
+north. The lanes are stacked north to south with channels of 37.80 µm, and
+the west strip runs from the core edge to the lanes' west edge at
+x = 325.04 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (µm)
+     - orientation
+     - size (µm)
+   * - ``u_lane0``
+     - (325.04, 1,882.44)
+     - R0
+     - 3,801.12 × 567.00
+   * - ``u_lane1``
+     - (325.04, 1,277.64)
+     - MX
+     - 3,801.12 × 567.00
+   * - ``u_lane2``
+     - (325.04, 672.84)
+     - R0
+     - 3,801.12 × 567.00
+   * - ``u_lane3``
+     - (325.04, 68.04)
+     - MX
+     - 3,801.12 × 567.00
+   * - map banks 0 and 1
+     - (4,225.04, 2,241.01) and (4,225.04, 1,941.24)
+     - R0 and MX
+     - 685.49 × 219.77
+   * - map banks 2 and 3
+     - (4,225.04, 348.91) and (4,225.04, 49.14)
+     - R0 and MX
+     - 685.49 × 219.77
+
+Pins
+~~~~
+
+Every signal pin lies on the edge that the specification gives it, with the
+layers and shapes of release 1.1: Metal3 on the west and east edges, Metal2
+on the north and south edges, 0.20 µm along the edge and 0.72 µm deep, and
+``clk`` 0.30 by 1.00 µm. There are 115 pins on the west edge, 73 on the
+east, 90 on the north and 46 on the south, as in release 1.1. The north and
+south signal pins stay over the west strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge and layer
+     - span along the edge (µm)
+     - least pitch (µm)
+     - release 1.1 span (µm)
+   * - ``clk``
+     - 1
+     - west, Metal3
+     - y = 1,254.96, the middle of the edge
+     -
+     - y = 1,179.36
+   * - ``rst_n``
+     - 1
+     - west, Metal3
+     - y = 1,265.04
+     -
+     - y = 1,178.52
+   * - die vectors
+     - 113
+     - west, Metal3
+     - y = 851.76 to 1,383.48, and the unread ``dv_tag[3:2]`` at 2,507.40 and 2,508.24
+     - 0.84
+     - y = 418.32 to 1,867.32
+   * - results
+     - 73
+     - east, Metal3
+     - y = 782.88 to 1,690.92
+     - 0.84
+     - y = 717.36 to 1,661.52
+   * - register port, with ``cfg_clk`` and ``cfg_rst_n``
+     - 85
+     - north, Metal2
+     - x = 205.44 to 324.48
+     - 0.96
+     - x = 111.36 to 305.28
+   * - JTAG (``tck``, ``trst_n``, ``tdi``, ``tms``, ``tdo`` in that order)
+     - 5
+     - north, Metal2
+     - x = 104.64 to 108.48
+     - 0.96
+     - x = 86.40 to 90.24
+   * - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - 46
+     - south, Metal2
+     - x = 1.92 to 324.48 (``scan_in[20]`` and ``scan_in[21]`` at 1.92 and 2.88, ``scan_en`` at 85.44, the rest from 284.16)
+     - 0.96
+     - x = 1.92 to 305.28
+   * - supply (``VDD``, ``VSS``)
+     - 5 each
+     - north and south, TopMetal2
+     - see Grid, taps, drop and power
+     -
+     - 12 µm pins, now 20 µm
+
+The positions are those of the PINS section of the top level's final DEF
+(run 104), and the hand-off LEF (run 107) carries the same pins with their
+antenna areas.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+``clk`` enters the trunk's root buffer (``clk_trunk_root_buffer``, a
+``sg13g2_buf_16``) beside the pin. The trunk's arms run east in the channels
+between lanes 0 and 1 and between lanes 2 and 3 to the four lane clock pins,
+which receive the edge within 3 ps of each other. The top level's own
+branches are balanced to the lanes' registers, with the result registers
+kept earlier so that they meet their output budget.
+
+The figures are arrivals at register clock pins, counted from the edge at
+the block's ``clk`` pin, as the mean of early and late arrival, flat, in
+mode ``func`` with a ``sg13g2_buf_2`` driving the pin
+(``scripts/port_clock_report.py``). The spread is the skew among the
+registers of a row. A lane's port registers are those that capture from its
+``pix_`` inputs and those that launch onto its ``out_`` results. The four
+lanes agree within 3 ps in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - slow, 1.08 V, 125 °C (ns)
+     - typical, 1.20 V, 25 °C (ns)
+     - fast, 1.32 V, −40 °C (ns)
+   * - top-level registers (1,257)
+     - 2.926 to 3.422, mean 3.250, spread 0.497
+     - 1.867 to 2.170, mean 2.053, spread 0.303
+     - 1.277 to 1.494, mean 1.391, spread 0.217
+   * - each lane's ``clk`` pin
+     - 0.750 to 0.753
+     - 0.497 to 0.499
+     - 0.350 to 0.352
+   * - each lane's registers (4 × 8,123)
+     - 3.122 to 3.671, means 3.328 to 3.330, spread 0.547
+     - 2.012 to 2.338, means 2.127 to 2.130, spread 0.324
+     - 1.376 to 1.602, means 1.452 to 1.454, spread 0.224
+   * - each lane's input port registers (4 × 112)
+     - 3.346 to 3.638, means 3.477 to 3.480, spread 0.290
+     - 2.131 to 2.321, means 2.210 to 2.212, spread 0.188
+     - 1.457 to 1.588, means 1.503 to 1.505, spread 0.128
+   * - each lane's result port registers (4 × 102)
+     - 3.303 to 3.373, means 3.335 to 3.338, spread 0.068
+     - 2.101 to 2.141, means 2.118 to 2.120, spread 0.038
+     - 1.437 to 1.460, means 1.446 to 1.447, spread 0.021
+   * - every register of the block (33,749)
+     - 2.926 to 3.671, spread 0.745
+     - 1.867 to 2.338, spread 0.471
+     - 1.277 to 1.602, spread 0.324
+
+The timer gives no arrival at a lane's pin inside the flat netlist, so the
+lane pin row is the arrival at the lane's first clock buffer less the 4 ps
+of lane wire before it. Sign-off's means for the top level's ``clk``
+registers equal the flat ones, and its skew among the 184 ``clk`` port
+registers of the top level is 0.325, 0.186 and 0.114 ns at the slow,
+typical and fast corners, against 0.5 ns (run 104). ``cfg_clk`` reaches its
+registers at a mean of 0.457, 0.295 and 0.199 ns and ``tck`` at 0.710,
+0.443 and 0.287 ns (sign-off's figures, run 104).
+
+Inside a lane the edge takes 2.578, 1.630 and 1.102 ns on average from the
+lane's ``clk`` pin to its registers at the slow, typical and fast corners.
+The lane's Liberty views carry 2.501, 1.588 and 1.081 ns, because they are
+written with an ideal edge at the pin, while the trunk delivers the edge
+with a transition of 173 ps at the slow corner. The lanes' registers
+therefore arrive 0.076, 0.042 and 0.022 ns later than the views say. Flat
+timing takes this in and is met (run 108). The lane's own sign-off counts a
+mean of 3.076, 1.908 and 1.255 ns from the lane's pin (run 103), because its
+constraints drive the pin from a ``sg13g2_buf_2`` into the lane's 184 fF
+clock input.
+
+What the chip supplies
+~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.1, every port budget counts from the clock's edge at the
+block's own pin, so the chip must deliver ``clk``, ``cfg_clk`` and ``tck``
+to the pins as ordinary sinks with no insertion delay of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - root buffer input (fF)
+     - wire (fF)
+     - ``clk`` pin load (fF)
+     - transition at the pin from a ``sg13g2_buf_2``, rise and fall (ps)
+   * - slow
+     - 15.6 to 16.2
+     - 14.00
+     - 29.6 to 30.2
+     - 109 and 93
+   * - typical
+     - 16.8 to 17.3
+     - 12.50
+     - 29.3 to 29.8
+     - 69 and 56
+   * - fast
+     - 18.2 to 18.6
+     - 11.00
+     - 29.2 to 29.6
+     - 45 and 38
+
+The pin capacitance is the Liberty figure of each corner, whose range
+covers a rising and a falling input, and the wire is that of sign-off's
+extraction at the corner (``scripts/port_timing.py``, run 109). The constraints set no input transition and no
+source latency, so the transitions above are those that timing assumed. The
+chip's driver must give a transition no slower than these. The constraints
+take a 50% duty cycle and reserve 0.25 ns for setup and 0.05 ns for hold as
+clock uncertainty on every clock.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are those of release 1.1 (section Port timing), and sign-off's
+constraint check holds them in every mode (run 104). The table gives the
+least slack of each port group, flat, with each mode's constraints
+(``scripts/port_timing.py``, run 109, which gives the typical corner too).
+Modes ``func`` and ``mbist`` give the same figures to 0.1 ps, and every
+slack is positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` and ``mbist``, setup, slow / fast (ns)
+     - ``func`` and ``mbist``, hold, slow / fast (ns)
+     - ``shift``, setup, slow / fast (ns)
+     - ``shift``, hold, slow / fast (ns)
+   * - ``dv_*``
+     - +1.628 / +3.340
+     - +0.582 / +0.182
+     - +20.954 / +22.666
+     - +0.582 / +0.182
+   * - ``res_*``
+     - +0.493 / +3.024
+     - +3.524 / +1.473
+     - +19.419 / +21.950
+     - +3.524 / +1.473
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - +20.724 / +22.526
+     - +0.518 / +0.172
+     - as ``func``
+     - as ``func``
+   * - ``cfg_ack``, ``cfg_rdata``
+     - +22.351 / +23.174
+     - +0.916 / +0.353
+     - as ``func``
+     - as ``func``
+   * - ``tms``, ``tdi``
+     - +58.191 / +59.158
+     - +0.627 / +0.206
+     - as ``func``
+     - as ``func``
+   * - ``tdo``
+     - +8.095 / +9.110
+     - +51.400 / +50.514
+     - as ``func``
+     - as ``func``
+   * - ``scan_in``
+     - +0.289 / +3.219
+     - +0.908 / +0.269
+     - +19.205 / +22.134
+     - +0.908 / +0.269
+   * - ``scan_out``
+     - held at 0 by ``scan_en``
+     - held at 0 by ``scan_en``
+     - +16.742 / +20.843
+     - +1.788 / +0.714
+   * - ``rst_n``, ``cfg_rst_n``, ``trst_n`` (bound of 8.474 ns from the pin)
+     - +7.534 / +8.130
+     - not timed
+     - +0.452 / +5.403
+     - not timed
+
+The least output setup slack, +0.493 ns on ``res_weight[34]`` at the slow
+corner, makes the results valid 4.331 ns after the ``clk`` edge at the pin.
+Sign-off's figures on the lane's views (run 104) are the same for every
+group that ends at the top level's registers. The scan inputs go into the
+lanes' chains, where sign-off reads +0.696 ns at the slow corner on the
+views against +0.289 ns flat (``scan_in[9]`` into lane 1), because the
+views leave out the derates on the lane's own paths. In ``shift`` the
+resets reach every lane register straight from the pins through the bypass
+of ``test_mode``, with 0.452 ns to spare within their bound at the slow
+corner.
+
+Hold at the die-vector inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die-vector inputs are constrained from the ``clk`` pin with a minimum
+input delay of zero, while their first registers (``u_stream_in.in_*``) see
+the clock only after the top level's balanced tree, 1.45 to 1.52 ns after
+the pin at the fast corner. Without delay cells the inputs would have to
+stay stable for up to 1.42 ns after the ``clk`` edge at the pin. The flow
+puts eight delay cells in front of each of the 110 connected data inputs
+and six in front of ``dv_valid``, 886 cells and 14,468 µm² in all
+(``dv_tag[3:2]`` are reserved and reach no register). With them the inputs
+need no hold at the pin, and data that changes at the ``clk`` edge meets
+hold with 0.182 to 0.604 ns to spare at the fast corner, the least on
+``dv_valid``. The 3.8 ns input budget keeps 1.628 ns of setup slack at the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock at the input registers (ns)
+     - hold needed at the pin without delay cells (ns)
+     - hold slack at the pin with them (ns)
+   * - fast
+     - 1.446 to 1.524
+     - 1.321 to 1.422
+     - +0.182 to +0.604
+   * - typical
+     - 2.143 to 2.241
+     - 1.922 to 2.061
+     - +0.318 to +0.937
+   * - slow
+     - 3.425 to 3.550
+     - 3.017 to 3.216
+     - +0.582 to +1.581
+
+The figures come from ``scripts/port_hold.py``, which takes the worst hold
+path from each input pin and gives the capture clock's arrival, the slack,
+and the time after the edge until which the input must be held at the pin,
+with and without the delay cells on the path. On release 1.1's layouts the
+same script finds seven to nine delay cells a pin and +0.497 to +0.851 ns of
+hold slack at the fast corner.
+
+Grid, taps, drop and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grids follow the scheme of release 1.1 (sections Top-level grid and
+Supply taps) at the larger outline. A lane carries TopMetal1 strap pairs
+every 37.8 µm and its own supply pins on TopMetal1, and the top level joins
+every lane strap across the lane's north and south edges into supply
+columns over the full core height, under TopMetal2. Each rail has five
+taps, three on the south edge and two on the north, each a TopMetal2 pin
+20 µm along the edge.
+
+Peak power is that of the testbench run ``workload``, one vector every
+cycle on all four lanes, at 1.20 V and 25 °C. The top level's sign-off
+counts each lane copy once, at the 66.702 mW of the lane's own sign-off
+run, which the lane's Liberty does not carry.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - four channels (release 1.1)
-     - eight channels, at placement
-   * - vectors accepted
-     - one every two cycles
-     - one every cycle
-   * - latency for the detector
-     - 2,104 cycles
-     - 1,075 cycles, the same for every vector
-   * - ``ID`` bits 7 to 0
-     - 4
-     - 8
-   * - die
-     - 4,717.44 by 2,358.72 µm, 11.127 mm²
-     - 5,019.84 by 2,509.92 µm, 12.599 mm²
-   * - lane outline
-     - 3,559.20 by 536.76 µm
-     - 3,801.12 by 567.00 µm
-   * - channels between lanes
-     - 37.8 µm
-     - 37.8 µm
-   * - supply taps
-     - five a rail, three south and two north, 12 µm
-     - five a rail at the same sixths and thirds of the width, 20 µm, within 18 µm of W/6, W/2, 5W/6 (south) and W/3, 2W/3 (north)
-   * - power at the peak workload
-     - 189.15 mW signed (lane 43.05 mW)
-     - 266.6 mW estimated at placement (lane 62.83 mW, top 14.99 mW, trunk buffers 0.28 mW), clock trees estimated
-   * - current a rail at 1.25 times peak
-     - 208 mA planned
-     - 289.7 mA, 12.0% to 22.8% a tap
-   * - static drop at peak, top and lane
-     - 0.65% and 0.13%
-     - 0.75% and 0.208% at placement
+     - lane
+     - top level and block
+     - limit
+     - run
+   * - power at peak
+     - 66.70 mW
+     - 284.91 mW for the block, of which 18.10 mW the top level's cells and map SRAMs
+     -
+     - 103, 104
+   * - current a rail at peak and at 1.25 times peak
+     - 55.6 mA and 69.5 mA
+     - 237.4 mA and 296.8 mA
+     -
+     - 103, 104
+   * - static drop at peak, VDD, worst
+     - 0.061% (0.74 mV)
+     - 0.427% (5.13 mV) at the west strip's clock gate buffers, (299.5, 1,511.5) µm
+     - 0.6% lane, 1.0% top level
+     - 103, 104
+   * - static drop at peak, VSS, worst
+     - 0.080% (0.96 mV)
+     - 0.507% (6.09 mV) at ``clk_top_gates_buffer``, (301.4, 1,326.5) µm
+     - 0.6% lane, 1.0% top level
+     - 103, 104
+   * - drop of both levels together at peak and at 1.25 times peak
+     -
+     - 0.59% and 0.73% (VSS)
+     - 1.6% and 2%
+     - 103, 104
+   * - current density at 1.25 times peak, worst item
+     - 0.617 of the limit (Metal1)
+     - 0.606 of the limit (VSS Metal1 in the west strip), none of 928,343 grid wires and vias over
+     - 1.0
+     - 108
 
-The tap pins stand at x = 833.88, 2,497.08 and 4,198.08 µm on the south
-edge and x = 1,665.48 and 3,328.68 µm on the north edge, each 20 µm of
-TopMetal2, the VDD tap on the outer ring and the VSS tap on the inner ring
-at the same x. The latency
-count for the detector is taken from the top testbench's ``workload`` run
-at eight channels (1,075 cycles for every one of 8,192 vectors, run 74);
-``scripts/latency_count.py`` has not been run on this build's netlists,
-since they are not final.
+The drop was computed with an ideal supply at each tap shape, so the chip's
+own drop up to the taps adds to it. The drop of both levels together adds
+the lane's worst to the top level's worst, which overstates it, since the
+two worst points do not lie over each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - edge
+     - tap centre x (µm)
+     - current at 1.25 × peak (mA)
+     - share
+     - worst item leaving the tap, of its limit
+   * - VDD
+     - south
+     - 833.88
+     - 65.1
+     - 21.9%
+     - 0.293
+   * - VDD
+     - south
+     - 2,497.08
+     - 63.2
+     - 21.3%
+     - 0.286
+   * - VDD
+     - south
+     - 4,198.08
+     - 38.5
+     - 13.0%
+     - 0.224
+   * - VDD
+     - north
+     - 1,665.48
+     - 64.2
+     - 21.6%
+     - 0.276
+   * - VDD
+     - north
+     - 3,328.68
+     - 65.8
+     - 22.2%
+     - 0.290
+   * - VSS
+     - south
+     - 833.88
+     - 53.9
+     - 18.2%
+     - 0.210
+   * - VSS
+     - south
+     - 2,497.08
+     - 53.9
+     - 18.2%
+     - 0.210
+   * - VSS
+     - south
+     - 4,198.08
+     - 25.3
+     - 8.5%
+     - 0.104
+   * - VSS
+     - north
+     - 1,665.48
+     - 81.8
+     - 27.6%
+     - 0.323
+   * - VSS
+     - north
+     - 3,328.68
+     - 81.8
+     - 27.6%
+     - 0.323
+
+The tap currents come from ``scripts/check_em.py`` on the top level's
+release run, in the own checks of run 108. The east taps carry least, since the map SRAMs in
+the east strip draw little, and the north VSS taps most. Every tap stays
+under a third of its limit.
 
 TopMetal1 boundary between top and lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1084,11 +1521,10 @@ corner.
 Top-level cells
 ~~~~~~~~~~~~~~~
 
-The eight-channel top synthesizes to 3,578 cells without mapping buffers
-and its routed layout of run 84 holds 10,978 standard cells besides fill
-(``scripts/cell_classes.py``, which reads the final database and the
-synthesis netlist and lists any cell it cannot place in a class). Most of
-the growth is hold delay and antenna protection at the lane boundary.
+The eight-channel top synthesizes to 3,576 cells without mapping buffers,
+and its release layout holds 11,235 standard cells besides fill
+(``scripts/cell_classes.py`` on the final database, run 109). Most of the
+growth is hold delay and antenna protection at the lane boundary.
 
 .. list-table::
    :header-rows: 1
@@ -1098,67 +1534,122 @@ the growth is hold delay and antenna protection at the lane boundary.
      - area (µm²)
    * - synthesized logic (1,404 flip-flops, 4 clock gates, 2,168 gates)
      - 3,576
-     - 110,145
+     - 110,150
    * - clock tree (trunk, branch heads, tree buffers, dummy loads, branch delay cells)
-     - 393
-     - 11,026
-   * - hold cells on the die-vector inputs (seven on each of 111 inputs)
-     - 777
-     - 12,688
-   * - hold cells elsewhere (1,394 into the lanes, 75 into the map macros, 187 behind the register, JTAG and scan inputs, 37 between the top's registers)
-     - 1,693
-     - 27,530
-   * - repair buffers (port, placement, fanout, slew and capacitance buffers)
-     - 1,550
-     - 13,799
+     - 405
+     - 10,995
+   * - hold cells on the die-vector inputs (eight on each of 110 inputs, six on ``dv_valid``)
+     - 886
+     - 14,468
+   * - hold cells elsewhere (1,525 into the lanes, 73 into the map macros, 179 behind the register, JTAG and scan inputs, 32 between the top's registers)
+     - 1,809
+     - 29,442
+   * - repair buffers (port, placement, fanout, slew, capacitance, setup and last electrical stage buffers)
+     - 1,572
+     - 14,332
    * - tie cells, one a load
      - 1,506
      - 10,930
    * - scan stitching
      - 2
-     - 20
-   * - antenna diodes (1,248 beside the lane pins)
-     - 1,481
-     - 8,061
+     - 18
+   * - antenna diodes (1,237 beside the lane pins)
+     - 1,479
+     - 8,051
    * - taps and well cells (the kit has none)
      - 0
      - 0
 
-Hold at the die-vector inputs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Run 84's layout, on which the placement-time figures were taken, had seven
+delay cells on each die-vector input and 10,978 cells in all.
 
-The die-vector inputs are constrained from the ``clk`` pin with a minimum
-input delay of zero, while their first registers (``u_stream_in.in_*``) see
-the clock only after the top's balanced tree. The fast corner binds: the
-registers' clock arrives 1.39 to 1.46 ns after the pin there, so without
-delay cells the inputs would have to stay stable for up to 1.36 ns after
-the ``clk`` edge at the pin. The flow puts seven delay cells in front of
-each of the 111 connected inputs (``dv_tag[3:2]`` are reserved and reach no
-register). With them the inputs need no hold at the pin and meet hold with
-data that changes at the ``clk`` edge, with 0.296 to 0.385 ns to spare at
-the fast corner. Six cells would leave about 0.06 ns, under the top's
-repair margin of 0.10 ns. The cells cost 777 instances and 12,688 µm², 7.1%
-of the top's cells and 6.5% of its cell area, and the 3.8 ns input budget
-keeps 2.29 ns of setup slack at the slow corner. These figures are from run
-84's layout with sign-off's extraction at each corner, one corner a
-session.
+Electrical margins
+~~~~~~~~~~~~~~~~~~
+
+The plan keeps slew 10% and capacitance 15% under each pin's limit.
+``scripts/electrical_margins.py`` reads every pin against its limit, as the
+timer applies it, at each corner, on each level alone and flat (run 109).
+No pin is over its limit, and slew stays inside its margin everywhere (worst
+0.812 of the limit, at a lane SRAM data input at the slow corner). The
+lane keeps its capacitance margin (worst 0.789). The top level does not at
+the slow corner, where four of its drivers load between 0.876 and 0.923 of
+their 300 fF limit, the worst ``place2312/X`` with 277.0 fF. Flat, five lane
+output buffers that drive long top-level nets join them, the worst
+``u_lane1/output17144/X`` at 0.921. The typical and fast corners keep both
+margins.
+
+The lane's Liberty views carry no slew or capacitance limits, so the top
+level's sign-off does not judge the lanes' pins. The lane's own sign-off
+loads its outputs with 20 fF, while in the block they drive up to 276 fF
+with up to 1.74 ns of slew at the slow corner, and its inputs see up to
+1.58 ns. Only the flat reading covers those pins.
+
+Differences from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - clock at the input registers (ns)
-     - hold needed at the pin without delay cells (ns)
-     - hold slack at the pin with them (ns)
-   * - fast
-     - 1.39 to 1.46
-     - 1.29 to 1.36
-     - +0.296 to +0.385
-   * - typical
-     - 2.06 to 2.16
-     - 1.88 to 1.98
-     - +0.440 to +0.601
-   * - slow
-     - 3.29 to 3.45
-     - 2.97 to 3.12
-     - +0.719 to +1.020
+   * - item
+     - release 1.1
+     - release 2.0
+   * - vectors accepted, latency for the detector
+     - one every two cycles, 2,104 cycles
+     - one every cycle, 1,075 cycles
+   * - ``ID`` bits 7 to 0 (multiply-accumulate channels a lane)
+     - 4
+     - 8
+   * - die
+     - 4,717.44 by 2,358.72 µm, 11.127 mm²
+     - 5,019.84 by 2,509.92 µm, 12.599 mm²
+   * - core inset
+     - 30.24 µm on every side
+     - 49.44 µm west and east, 49.14 µm south and north
+   * - lane outline, west edge
+     - 3,559.20 by 536.76 µm, x = 305.84 µm
+     - 3,801.12 by 567.00 µm, x = 325.04 µm
+   * - ``clk`` and ``rst_n`` pins
+     - y = 1,179.36 and 1,178.52 µm
+     - y = 1,254.96 and 1,265.04 µm
+   * - signal pins
+     - 324
+     - 324 on the same edges, layers and shapes, in other spans (Pins)
+   * - ``clk`` at the top level's registers, slow and fast
+     - 2.797 to 3.275 and 1.245 to 1.491 ns
+     - 2.926 to 3.422 and 1.277 to 1.494 ns
+   * - ``clk`` at the lanes' registers, slow and fast
+     - 2.959 to 3.446 and 1.302 to 1.518 ns
+     - 3.122 to 3.671 and 1.376 to 1.602 ns
+   * - ``clk`` pin load at the slow corner
+     - 28.2 fF, with the root buffer's input at its fast-corner figure
+     - 29.6 to 30.2 fF
+   * - least output setup slack
+     - +0.791 ns on ``res_reference[0]``
+     - +0.493 ns on ``res_weight[34]``
+   * - skew among the top level's ``clk`` port registers, slow
+     - 0.313 ns
+     - 0.325 ns
+   * - delay cells at the die-vector inputs, hold slack at the pin, fast
+     - seven to nine a pin, +0.497 to +0.851 ns
+     - eight a pin (six on ``dv_valid``), +0.182 to +0.604 ns
+   * - power at peak, block and lane
+     - 189.15 mW and 43.05 mW
+     - 284.91 mW and 66.70 mW
+   * - worst static drop at peak, top level and lane
+     - 0.65% and 0.13%
+     - 0.51% and 0.08%
+   * - supply taps
+     - 12 µm TopMetal2 pins, 12.4% to 25.4% of a rail
+     - 20 µm TopMetal2 pins, 8.5% to 27.6% of a rail
+
+Not measured
+~~~~~~~~~~~~
+
+The ``cfg_clk``
+and ``tck`` arrivals are sign-off's, not flat. The arrival at a lane's
+``clk`` pin is derived as described in Clock arrivals. The SRAM clock pins
+are left out of the register rows, because ``scripts/clock_report.tcl``
+lists each of them twice. No chip-level timing was run. A driver weaker
+than ``sg13g2_buf_2`` or a load over 20 fF is outside what was checked, and
+any skew between the chip's clock at the block's pins and at its own
+registers comes out of the budgets.
