@@ -733,76 +733,6 @@ is in :doc:`placement`.
      - not routed
      - not run
      - not run
-   * - 103
-     - 2026-12-26
-     - ``signoff run signoff/sondrio_lane_x8.toml --release`` at commit dd533bf in a clean tree, on run 95's GDS: SIGNOFF PASS, 30 checks passed, lock 3 of 3; mutants 30 of 30 and 18 of 20, coverage 99.56% of lines and 99.01% of branches; power 66.702 mW, drop 0.080%. An earlier attempt in a checkout where sign-off found no locked limits passed with the lock not applicable and is not counted (``runs/signoff.rst``, Release 2.0)
-     - sign-off
-     - +0.102
-     - 0
-     - +0.103
-     - 0
-     - 0
-     - 930,140
-   * - 104
-     - 2026-12-26
-     - ``signoff run signoff/sondrio_ref_x8.toml --release`` at dd533bf on run 98's GDS, levels from run 97: SIGNOFF PASS, 31 checks passed, lock, levels, LVS, DRC main decks and the die-area goal among them; mutants 29 of 30 and 17 of 20, with the survivors' equivalence trial not run (Yosys killed by signal 9 under memory pressure); 284.91 mW, drop 0.51% (VSS). An attempt without the lock was stopped by hand, and the first with it was killed by the kernel for memory while clean builds ran beside it
-     - sign-off
-     - +0.180
-     - 0
-     - +0.114
-     - 0
-     - 0
-     - 198,386
-   * - 105
-     - 2026-12-26
-     - ``signoff run signoff/sondrio_lane.toml --release`` at dd533bf on release 1.1's GDS (``7e6e1b60…``): SIGNOFF PASS, 29 checks passed with the lock; 43.049 mW
-     - sign-off
-     - +0.497
-     - 0
-     - +0.103
-     - 0
-     - 0
-     - 761,357
-   * - 106
-     - 2026-12-26
-     - ``signoff run signoff/sondrio_ref.toml --release`` at dd533bf on release 1.1's GDS (``365d4179…``), levels from run 66: SIGNOFF PASS, 31 checks passed with the lock; 189.15 mW
-     - sign-off
-     - +0.323
-     - 0
-     - +0.028
-     - 0
-     - 0
-     - 181,032
-   * - 107
-     - 2026-12-26
-     - ``make handoff-x8 SIGNOFF_DIR=build/release`` twice at dd533bf, into two folders, two threads each: HANDOFF PASS at both levels both times, 14 files a level byte for byte the same, manifests ``a5200709…`` (lane) and ``938088f4…`` (top); clock-to-output 2.419, 3.655 and 5.778 ns (lane) and 2.156, 3.262 and 5.184 ns (top) at the fast, typical and slow corners
-     - hand-off
-     - not run
-     - not run
-     - not run
-     - not routed
-     - not run
-     - not run
-   * - 108
-     - 2026-12-26
-     - ``scripts/own_checks.sh x8`` at dd533bf on runs 103 and 104: every check passes; flat timing +0.102 ns setup and +0.114 ns hold, 53.33% flat, current density 0.617 (lane) and 0.606 (top) of the limit, taps at most 0.323, latency 1,075 cycles on the RTL and both final netlists
-     - own checks
-     - +0.102 (flat)
-     - 0
-     - +0.114 (flat)
-     - not routed
-     - not run
-     - not measured
-   * - 109
-     - 2026-12-26
-     - reports on runs 103 and 104 with the scripts of commit cddaa62 and later: electrical margins (lane inside both margins; top capacitance 0.923 at the slow corner, four pins over 0.85, nine flat), clock at each lane's port registers at three corners, hold at the die-vector pins (+0.182 ns at the fast corner), drop per net, trunk with the lane's slow view (0.518), top cells by class (11,235), memory BIST and JTAG (``runs/reports/release20_runs103_109.txt``)
-     - reports
-     - +0.102 (flat)
-     - 0
-     - +0.114 (flat)
-     - not routed
-     - not run
-     - not measured
    * - 72
      - 2026-12-25
      - four-channel levels synthesized again after the channel count moved into ``rtl/x4`` (commit 3b03638), and again at each RTL commit of the eight-channel build (931ee67): both netlists byte for byte the released ones, and ``make final-lane views-lane final-top`` ran no stage
@@ -1095,7 +1025,7 @@ is in :doc:`placement`.
      - not measured
    * - 101
      - 2026-12-26
-     - clean build in a new clone of commit 4f02341, 3 threads: the lane's GDS byte for byte that of run 95 (``b59638c9…``); the top built after it from commit 194dc50 was still running when this row was written
+     - clean build in a new clone of commit 4f02341, 3 threads: the lane's GDS byte for byte that of run 95 (``b59638c9…``); the top built after it from commit 194dc50 matched the working build through global route and was stopped in detailed routing when the session ended; run 110 later built both GDS byte for byte from a clean clone
      - GDS
      - as run 95
      - 0
@@ -1106,6 +1036,106 @@ is in :doc:`placement`.
    * - 102
      - 2026-12-26
      - ``bash .ci/run`` in a new clone of commit c6c1499 with an empty HOME: 21 of 21 steps passed in 40 minutes
+     - CI
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
+   * - 103
+     - 2026-12-26
+     - ``signoff run signoff/sondrio_lane_x8.toml --release`` at commit dd533bf in a clean tree, on run 95's GDS: SIGNOFF PASS, 30 checks passed, lock 3 of 3; mutants 30 of 30 and 18 of 20, coverage 99.56% of lines and 99.01% of branches; power 66.702 mW, drop 0.080%. An earlier attempt in a checkout where sign-off found no locked limits passed with the lock not applicable and is not counted (``runs/signoff.rst``, Release 2.0)
+     - sign-off
+     - +0.102
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 930,140
+   * - 104
+     - 2026-12-26
+     - ``signoff run signoff/sondrio_ref_x8.toml --release`` at dd533bf on run 98's GDS, levels from run 97: SIGNOFF PASS, 31 checks passed, lock, levels, LVS, DRC main decks and the die-area goal among them; mutants 29 of 30 and 17 of 20, with the survivors' equivalence trial not run (Yosys killed by signal 9 under memory pressure); 284.91 mW, drop 0.51% (VSS). An attempt without the lock was stopped by hand, and the first with it was killed by the kernel for memory while clean builds ran beside it
+     - sign-off
+     - +0.180
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 198,386
+   * - 105
+     - 2026-12-26
+     - ``signoff run signoff/sondrio_lane.toml --release`` at dd533bf on release 1.1's GDS (``7e6e1b60…``): SIGNOFF PASS, 29 checks passed with the lock; 43.049 mW
+     - sign-off
+     - +0.497
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 761,357
+   * - 106
+     - 2026-12-26
+     - ``signoff run signoff/sondrio_ref.toml --release`` at dd533bf on release 1.1's GDS (``365d4179…``), levels from run 66: SIGNOFF PASS, 31 checks passed with the lock; 189.15 mW
+     - sign-off
+     - +0.323
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 181,032
+   * - 107
+     - 2026-12-26
+     - ``make handoff-x8 SIGNOFF_DIR=build/release`` twice at dd533bf, into two folders, two threads each: HANDOFF PASS at both levels both times, 14 files a level byte for byte the same, manifests ``a5200709…`` (lane) and ``938088f4…`` (top); clock-to-output 2.419, 3.655 and 5.778 ns (lane) and 2.156, 3.262 and 5.184 ns (top) at the fast, typical and slow corners
+     - hand-off
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
+   * - 108
+     - 2026-12-26
+     - ``scripts/own_checks.sh x8`` at dd533bf on runs 103 and 104: every check passes; flat timing +0.102 ns setup and +0.114 ns hold, 53.33% flat, current density 0.617 (lane) and 0.606 (top) of the limit, taps at most 0.323, latency 1,075 cycles on the RTL and both final netlists
+     - own checks
+     - +0.102 (flat)
+     - 0
+     - +0.114 (flat)
+     - not routed
+     - not run
+     - not measured
+   * - 109
+     - 2026-12-26
+     - reports on runs 103 and 104 with the scripts of commit cddaa62 and later: electrical margins (lane inside both margins; top capacitance 0.923 at the slow corner, four pins over 0.85, nine flat), clock at each lane's port registers at three corners, hold at the die-vector pins (+0.182 ns at the fast corner), drop per net, trunk with the lane's slow view (0.518), top cells by class (11,235), memory BIST and JTAG (``runs/reports/release20_runs103_109.txt``)
+     - reports
+     - +0.102 (flat)
+     - 0
+     - +0.114 (flat)
+     - not routed
+     - not run
+     - not measured
+   * - 110
+     - 2026-12-26
+     - one uninterrupted ``make -j2 signoff-x8 NUM_THREADS=8`` at commit dd533bf in a new clone with ``build/`` linked to a new, empty folder: exit status 0 in 4 h 40 min, beside runs 103 to 109 and 111 and 112; both GDS byte for byte those of runs 95 and 98 (``b59638c9…``, ``41bd2133…``); SIGNOFF PASS at both levels with the lock, the lane with all DRC rules; all 13 own checks pass (``runs/reports/clean_checkout_runs110_112.txt``)
+     - sign-off
+     - +0.102
+     - 0
+     - +0.103 (lane), +0.114 (top)
+     - 0
+     - 0
+     - 930,140 and 198,386
+   * - 111
+     - 2026-12-26
+     - one ``make -j2 signoff`` of the four-channel levels at dd533bf in a new clone with an empty build folder, beside runs 110 and 112: both GDS byte for byte those of release 1.1, but both sign-off runs were killed by the kernel for memory (status 137), so the own checks that read them failed (flat timing, top current density) and make ended with status 2 after 2 h 36 min. An earlier clone of the same commit was stopped by hand after the disk filled for a moment while a swap file was being made on it, which failed the lane's rtl check
+     - GDS
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - 0
+     - 0
+     - 761,357 and 181,032
+   * - 112
+     - 2026-12-26
+     - ``bash .ci/run`` at dd533bf in a new clone with an empty HOME: 21 of 21 steps passed in 34 minutes, beside runs 110 and 111
      - CI
      - not run
      - not run

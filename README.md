@@ -20,17 +20,29 @@ and TAP logic, and the four scale-map SRAMs in the east strip. The routed
 lane alone is in runs/lane_routed.png (run 24, whose layout runs 57 and 61
 built again byte for byte; run 61 drew the same picture).*
 
+![Sondrio-REF at eight channels, release 2.0](runs/top_x8_closed.png)
+
+*The eight-channel top level of release 2.0 (layout of run 98, signed off in
+runs 99 and 104): 5,019.84 by 2,509.92 µm, the same floorplan with larger
+lanes. The lane alone is in runs/lane_x8_closed.png (layout of run 95).*
+
 ## Status
 
-Release 1.1, with four multiply-accumulate channels a lane, is the signed
-product. The eight-channel build, the block's faster speed grade, is
-**signed off** at both levels: `sondrio_lane_x8` (run 97) and then
-`sondrio_ref_x8` (run 99) print SIGNOFF PASS from full `signoff run`s on
-the closure layouts, and every own check passes on them (run 100). It is
-not yet released (section Eight-channel build below). Its RTL is frozen at
-commit 931ee67. The eight-channel figures in this file come from the runs
-at commits 4f02341 (lane layout) and 194dc50 (top layout), recorded at
-commit 96e7e5b and later.
+Release 2.0, the eight-channel build, is the block's faster speed grade and
+the current release; release 1.1, with four multiply-accumulate channels a
+lane, stays buildable and signed beside it. At commit dd533bf all four
+levels print SIGNOFF PASS under `signoff run --release`, with the lock
+compared and no pending row: `sondrio_lane_x8` (run 103), `sondrio_ref_x8`
+(run 104), and, on their released GDS, `sondrio_lane` (run 105) and
+`sondrio_ref` (run 106). The hand-off views of the eight-channel levels
+were written twice from the release runs and came out byte for byte the
+same (run 107), every own check passes on the release layouts (run 108),
+and the hand-off reports are run 109. Both releases are recorded in
+`RELEASES.rst` with their runs, verdicts and hashes. The figures in this
+file come from the runs at commit dd533bf on the layouts of runs 95 and 98
+(eight channels) and of release 1.0 (four channels); the reports of run 109
+were made on those runs with report scripts added after it (commits
+cddaa62 to 5a35d44).
 
 Both levels of release 1.1 are **signed off** by `signoff run` and meet the
 release bars: the lane (`sondrio_lane`) and the top (`sondrio_ref`) each
@@ -87,37 +99,42 @@ stage rebuilds and the GDS hashes stay those of release 1.1.
 The closure runs took both levels to new layouts from the placement of
 run 84, which the committed files give again byte for byte: the lane to
 GDS in run 95 (SHA-256 `b59638c9…`) and the top in run 98 (`41bd2133…`).
-The lane prints **SIGNOFF PASS** from a full `signoff run` on its GDS
-(run 97), and the top prints **SIGNOFF PASS** from a full run on its GDS
-with the lane's passing run, the die-area goal, the lock, levels and LVS
-included (run 99). Both runs wrote their figures to `runs/signoff.csv`. A clean build in a new clone (run 101)
-gave the lane's GDS byte for byte. The causes and fixes, class by class,
-with the violation table before and after, are in
-`runs/eight_channel_closure.rst`; the pictures are
-`runs/lane_x8_closed.png` and `runs/top_x8_closed.png`. The testbench is
-locked for this build (`tb/`, `tests/cases`, `tests/cases_x8`). The
-eight-channel RTL is frozen at commit 931ee67, and the closure called for
-no RTL change. The figures below come from runs 97 to 100 unless the run
-column says otherwise; sign-off's figures are on its own extraction, which
-takes the rules' capacitance 1.12 times at the slow corner and 0.88 times at
-the fast.
+Full `signoff run`s signed them off (runs 97 and 99), and at the release
+commit both print **SIGNOFF PASS** under `signoff run --release` (runs 103
+and 104), the top with the lane's passing run, the die-area goal, the lock,
+levels and LVS. One uninterrupted `make -j2 signoff-x8` in a new clone of
+dd533bf with an empty build folder ended with status 0 after 4 h 40 min,
+gave both GDS byte for byte, printed SIGNOFF PASS at both levels and passed
+every own check (run 110). The causes and fixes of the closure,
+class by class, are in `runs/eight_channel_closure.rst`, and the release
+runs in `runs/signoff.rst` (section Release 2.0). The testbench is locked
+for this build (`tb/`, `tests/cases`, `tests/cases_x8`). The eight-channel
+RTL is frozen at commit 931ee67. The figures below come from the release
+runs 103 and 104, the own checks of run 108 and the reports of run 109,
+unless the run column says otherwise; sign-off's figures are on its own
+extraction, which takes the rules' capacitance 1.12 times at the slow
+corner and 0.88 times at the fast.
 
 | target (customer's specification, eight channels) | measured | run |
 |---|---|---|
-| one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 97, 99 |
-| fixed latency, at most 1,100 cycles | 1,075 cycles for all 451 vectors on the RTL and on both final netlists, none dropped | 100 |
-| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in every mode at every corner, setup +0.102 ns at the slow corner (planned margin 0.05 ns), hold +0.103 ns at the fast (planned 0.08 ns); top on the lane's Liberty: met, setup +0.180 ns, hold +0.114 ns (planned 0.10 ns) | 97, 99 |
-| flat timing across the lane boundary | met in every mode at both corners: setup +0.102 ns at the slow corner (inside a lane; into the lanes +0.289 ns, from them +2.543 ns), hold +0.114 ns at the fast corner | 100 |
-| clock insertion and skew (slow corner, flat) | each lane's registers 3.12 to 3.67 ns (means 3.328 to 3.330 ns, spread 0.55 ns), the top's 2.93 to 3.42 ns (mean 3.250 ns); at the fast corner the lanes' registers 1.38 to 1.60 ns and the top's 1.28 to 1.49 ns | 100 |
-| clock slew at the registers, 150 ps at the typical corner | lane worst 56.7 ps at typical (90.1 ps at slow), none over 135 ps at any corner; clocks check passes at both levels | 95, 97 |
-| outline twice as wide as tall at 53% flat, die-area goal 12.52 to 12.74 mm², channels at most 40 µm | 53.33% flat after the closure repairs (52.5% to 53.5%); die 5,019.84 by 2,509.92 µm (12.599 mm²), aspect 2.0000, inside the goal; channels 37.80 µm | 99, 100 |
-| static drop at peak: lane 0.6%, top 1.0% | top 5.13 mV (0.43%) VDD and 6.09 mV (0.51%) VSS with each lane at its own run's 66.70 mW, once a copy, 284.91 mW for the block | 97, 99 |
-| current density at 1.25 times peak, each tap | lane worst 0.617 of the limit, top worst 0.606, none over; taps 8.5% to 27.6% of their rail and at most 0.323 of their limit | 100 (currents of runs 97 and 99) |
-| clock trunk at double width on Metal5 and TopMetal1, under the current limit | both arms on Metal5 (2,161 µm each) and TopMetal1 (609 and 593 µm) outside their pin stubs; average current at most 0.441 of the limit | 100 |
-| full scan, at most about 1,700 flip-flops a chain | shift through every chain of both final netlists | 100 |
-| no control output unknown after reset | RTL and both final netlists | 100 |
-| DRC and LVS clean | lane: DRC with all rules and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the kit's extra rules left out over 10,000 cells; no short, no antenna fault | 97, 99 |
-| size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's routed cells by class in `doc/integration.rst` (run 84's layout) | 97 |
+| one result per cycle, lane 0.25 | 1.0 results per cycle at the top, 0.25 at the lane (bench run `workload`, every result compared with the model) | 103, 104 |
+| fixed latency, at most 1,100 cycles | 1,075 cycles for all 451 vectors on the RTL and on both final netlists, none dropped | 108 |
+| clk 118 MHz at the slow corner, 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, every mode | lane: met in every mode at every corner, setup +0.102 ns at the slow corner (planned margin 0.05 ns), hold +0.103 ns at the fast (planned 0.08 ns); top on the lane's Liberty: met, setup +0.180 ns, hold +0.114 ns (planned 0.10 ns) | 103, 104 |
+| flat timing across the lane boundary | met in every mode at both corners: setup +0.102 ns at the slow corner (inside a lane; into the lanes +0.289 ns), hold +0.114 ns at the fast corner | 108 |
+| port budgets (die vectors 3.8 ns in, results 3.4 ns out, register port and JTAG at 40%) | met in every mode, counted from the clock pins (sdc 34 of 34); port skew 0.325 ns at the top, 0.312 ns in the lane; flat, the least output setup slack is +0.493 ns and the die-vector inputs need no hold at the pin (+0.182 ns at the fast corner) | 104, 109 |
+| clock insertion and skew, each lane's port registers apart | flat at the slow corner: input port registers 3.346 to 3.638 ns, result port registers 3.303 to 3.373 ns, all lane registers 3.12 to 3.67 ns, the top's 2.93 to 3.42 ns; typical and fast corners in `doc/integration.rst` | 109 |
+| clock slew at the registers, 150 ps at the typical corner | lane worst 56.7 ps at typical, none over 135 ps at any corner; clocks check passes at both levels | 103, 104 |
+| outline twice as wide as tall at 53% flat, die-area goal 12.52 to 12.74 mm², channels at most 40 µm | 53.33% flat (52.5% to 53.5%); die 5,019.84 by 2,509.92 µm (12.599 mm²), aspect 2.0000, inside the goal; channels 37.80 µm | 104, 108 |
+| static drop at peak: lane 0.6%, top 1.0%, 2% together at 1.25 times peak | lane 0.061% VDD and 0.080% VSS at 66.70 mW; top 0.43% VDD and 0.51% VSS with each lane at its own run's 66.70 mW, 284.91 mW for the block; together at most 0.73% at 1.25 times peak | 103, 104, 109 |
+| current density at 1.25 times peak, each tap | lane worst 0.617 of the limit, top worst 0.606, none over; taps 8.5% to 27.6% of their rail and at most 0.323 of their limit | 108 |
+| clock trunk at double width on Metal5 and TopMetal1, under the current limit | both arms on Metal5 and TopMetal1 outside their pin stubs; average current 0.518 of the limit with the lane's clock pin at its slow-corner capacitance (0.441 at its fast-corner one, as the release commit's own checks take it) | 108, 109 |
+| full scan, at most about 1,700 flip-flops a chain | shift through every chain of both final netlists (each lane 8,123 flip-flops in five chains) | 108 |
+| no control output unknown after reset | RTL and both final netlists | 108 |
+| memory BIST and JTAG shown on the final netlists | every bench run passes on each level's synthesized and final netlists from four starts; at the top run `mbist` reads `MBIST_STATUS` 0x00007, 0x10003 and 0x3FFFF for a stuck bit in a lane macro, a map macro and every macro, at the lane `bist_fail` reads 001 and 111, and a clean run follows each release of the fault (`scripts/mbist_report.py`) | 103, 104, 109 |
+| DRC and LVS clean | lane: DRC with all rules (run 97) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the kit's extra rules left out over 10,000 cells; no short, no antenna fault | 97, 103, 104 |
+| mutants, coverage | coverage 99.56% (lane) and 99.73% (top) of lines, 99.01% and 98.90% of branches; mutants 30 of 30 in the lane and 29 of 30 at the top, against 26; control logic 18 of 20 and 17 of 20, against 14 | 103, 104 |
+| slew and capacitance 10% and 15% under the limits (plan) | no pin over its limit; slew inside the margin everywhere (worst 0.812); capacitance inside it in the lane (0.789) but not at the top's slow corner, where four drivers load 0.876 to 0.923 of 300 fF, and flat five lane outputs up to 0.921 | 109 |
+| size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's 11,235 routed cells by class in `doc/integration.rst` | 103, 109 |
 
 ## What the project needs
 
@@ -131,7 +148,7 @@ the fast.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model and own-check tests, then for the released levels and again for the eight-channel levels `signoff run --only lock,design,bench` with mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels (38 to 41 minutes, runs 78, 80 and 89) |
+| `bash .ci/run` | the test command: model and own-check tests, then for the released levels and again for the eight-channel levels `signoff run --only lock,design,bench` with mutants and coverage, the lane through global placement with its log and floorplan checks, and `signoff run --early` on both levels (34 to 41 minutes, runs 78, 80, 89, 102 and 112; run 112 at the release 2.0 commit) |
 | `make final-lane`, `make views-lane`, `make final-top` | each level to GDS; the lane's LEF and Liberty views (one corner a session) feed the top |
 | `make handoff` | the hand-off views of both levels, from the final databases as they stand, into `build/handoff/LEVEL/` (`HANDOFF_DIR`): the signed GDS, the LEF abstract with antenna areas, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of each mode, and `manifest.json` with each file's SHA-256 and the commit; it fails on a missing or empty view, a GDS other than the one in `build/signoff/LEVEL/report.json` (`SIGNOFF_DIR`), or Liberty views whose largest clock-to-output delay does not rise from fast to typical to slow |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's while the top is built), then `scripts/own_checks.sh`, ending with every verdict |
@@ -140,6 +157,8 @@ the fast.
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model; with `--channels 8`, `tests/cases_x8/` |
 | `make final-lane-x8 views-lane-x8 final-top-x8` | the eight-channel lane to GDS, its LEF and Liberty from the final layout (one corner a session), and the eight-channel top to GDS on those views |
 | `make -j2 signoff-x8` | both eight-channel levels to GDS, `signoff run` on each into `build/signoff/LEVEL/` (the top's with the lane's three views), then `scripts/own_checks.sh x8` |
+| `make release-x8` | after `make signoff-x8`, `signoff run --release` on both eight-channel levels into `build/release/LEVEL/`, passing only if both print SIGNOFF PASS |
+| `make handoff-x8 SIGNOFF_DIR=build/release` | the hand-off views of both eight-channel levels into `build/handoff_x8/LEVEL/` (`HANDOFF_X8_DIR`), as `make handoff` writes them, the lane's Liberty from the extraction scaled as sign-off scales it, one corner a session |
 | `scripts/own_checks.sh x8` | the own checks on the eight-channel sign-off runs, into `build/own_checks_x8/` |
 | `make place-lane-x8 views-lane-x8 grid-lane-x8` | the eight-channel lane to placement and its grid judged at placement on the power of its own workload run (`LANE_X8_VIEW_STAGE=3_2_place` gives views from placement) |
 | `make place-top-x8 grid-top-x8` | the eight-channel top to placement, and its grid judged at placement with each lane at that power and the top's cells at the power of the top's workload run |
@@ -161,10 +180,13 @@ a four-state reset simulation in Icarus, the latency count, flat
 utilization with the outline, channels and routing layers, flat timing
 across the lane boundary with the flat clock arrivals, supply current
 density at 1.25 times peak power, and the clock trunk's current density
-and, at eight channels, the layers of its arms. Reports without a verdict:
-the top's cells by class, clock arrival at each lane's port registers,
-static drop per level and net, and memory BIST and JTAG from sign-off's
-gate-level runs.
+and, at eight channels, the layers of its arms. Reports for the hand-off,
+each failing on a missing file, a crash or unread output: the top's cells by
+class, clock arrival at each lane's port registers, port timing per group
+with the clk pin's load, the hold that each input needs at its pin, slew
+and capacitance against the planned margins
+pin by pin, static drop per level and net, and memory BIST and JTAG from
+sign-off's gate-level runs.
 
 ## Documents
 
@@ -179,18 +201,70 @@ gate-level runs.
 - `doc/constraints.rst`: the timing constraints, budgets and exceptions.
 - `doc/integration.rst`: for chip integration, the outline, pins, supply
   taps, clocks and insertion delay, port budgets, resets, test access and
-  the latency count for the detector.
+  the latency count for the detector, and the same for release 2.0 in its
+  section Eight-channel build, measured on the release layouts.
+- `RELEASES.rst`: each release with its commit, runs, verdicts and hashes.
 - `runs/`: the table of runs, the trial synthesis, the placement and routing
   records, the sign-off runs, report excerpts and layout pictures.
 
 ## Open
 
-- Hold at the top is +0.028 ns at the fast corner (runs 58, 61 and 68), on the map
-  address path through the buffer that stage `7_eco` puts halfway along the
-  net of `place2380`; before that buffer the path had +0.099 ns (run 52).
-  The worst capacitance at sign-off is 287.6 fF against 300
-  (`place2359/X`), over the 95% that `7_eco` holds on its own extraction,
-  which reads this pin lower.
+Release 2.0, eight channels:
+
+- The plan's capacitance margin, 15% under each pin's limit, is not met at
+  the top's slow corner: four drivers load 0.876 to 0.923 of their 300 fF
+  limit, the worst `place2312/X` with 277.0 fF, and flat five lane output
+  buffers on long top-level nets reach up to 0.921 (run 109). No pin is
+  over its limit and sign-off's electrical check passes. Meeting the margin
+  needs a top-level repair and a new layout, which this release does not
+  carry.
+- The lane's Liberty views carry no slew or capacitance limits, so the
+  top's sign-off does not judge the lanes' pins; only the flat reading of
+  run 109 does. The lane's own sign-off loads its outputs with 20 fF, while
+  in the block they drive up to 276 fF.
+- The lane's views leave out the derates on its own paths and take an ideal
+  edge at its clock pin, so the top's repairs take the lanes' clock pins
+  with 0.6 ns more setup uncertainty than the constraints, and the lanes'
+  registers arrive 0.076 ns later at the slow corner than the views say.
+  Flat timing, not the views, is the measure across the lane boundary.
+- The own checks of the release commit took the lane's clock pin at its
+  fast-corner capacitance (156.6 fF), which gives the trunk 0.441 of its
+  current limit. With the slow-corner capacitance (184.3 fF), which the own
+  checks take from commit 7a6f0e2 on, it is 0.518 (run 109), still under
+  the limit.
+- In the top's release run (run 104) the mutant check could not try its
+  survivors for equivalence, because Yosys was killed (signal 9) while the
+  machine ran short of memory. The bar was met without that step, at 29 of
+  30 and 17 of 20, and the four survivors stay unclassified.
+- The EM check does not judge segments inside standard-cell supply pins.
+  Their worst is 0.995 of the limit in the lane and 0.852 at the top
+  (run 108).
+- `scripts/port_timing.py` fails a session only if none of its port groups
+  has a timed path, so a group that lost its constraints alone would read
+  as untimed rather than fail.
+- The four-channel `make -j2 signoff` in a new clone of dd533bf (run 111)
+  gave both GDS byte for byte those of release 1.1, but ran beside the
+  eight-channel build and the CI, and the kernel killed both its sign-off
+  runs for memory, so it ended with status 2. The release bars on the same
+  GDS pass at that commit (runs 105 and 106). An earlier clone of the same
+  commit was stopped after the disk filled for a moment while a swap file
+  was being made on it. A second `make -j2 signoff` in the clone of run
+  111, which rebuilds no stage, was still running when this was written.
+- The eight-channel flow scripts repeat the released ones with their own
+  settings (floorplan, grid, tree, routing, repair, electrical repair, fill
+  and views), because every released stage is stamped on the content of its
+  own scripts and an edit would rebuild the released layouts. The
+  weak-driver procedure stands in both the lane's repair and electrical
+  scripts, and the electrical stage in both levels' folders.
+
+Release 1.1, four channels:
+
+- Hold at the top is +0.028 ns at the fast corner (runs 58, 61, 68 and
+  106), on the map address path through the buffer that stage `7_eco` puts
+  halfway along the net of `place2380`; before that buffer the path had
+  +0.099 ns (run 52). The worst capacitance at sign-off is 287.6 fF against
+  300 (`place2359/X`), over the 95% that `7_eco` holds on its own
+  extraction, which reads this pin lower.
 - The top's `7_eco` reroutes every signal wire from the kept guides, so a
   change to the stage or its inputs can leave another net over an antenna
   ratio. It now diodes such gates and stops if any net stays over, which
@@ -204,43 +278,28 @@ gate-level runs.
 - The stricter antenna reading finds the lane 3 input gate at 200.4 against
   200, inside the lane's layout (220 may stand); sign-off's antenna check
   passes both levels (`runs/reports/strict_antenna_run58.txt`).
-- The kit's extra DRC rules are not run on the top, which has over 10,000
-  cells, and a release leaves them out too; on run 25's smaller top they
-  had not finished in 180 minutes. The lane passes them (runs 57, 61 and 66).
 - The released trunk is routed on Metal2 to TopMetal1 at double width: with
   every clock net held to Metal5 and TopMetal1, global routing did not
   converge. The eight-channel top routes its arms from guides of their own
   instead.
-- The lane testbench releases `rst_n` on a falling clock edge only,
-  changes `ctl_` only in slot cycles, and compares 590 and 316 results of
-  its two random runs, whose table writes and resets leave the rest
-  undefined (`doc/verification.rst`, Open items). The lane's surviving
-  mutant inverts a held bit of the ring's entry skew, which cancels
-  wherever it is read.
-- `scripts/clock_report.tcl` lists each SRAM clock pin twice, which moves
-  the mean over all `clk` sinks a little but not the range or spread of the
-  integration notes.
 - The EM check does not judge segments inside standard-cell supply pins,
   where the solver puts a cell's whole current on one node. It lists the
   worst of them: 1.33 times the limit at the top and 1.27 in the lane
   (runs 61 and 70), on Metal1 inside one cell's pin.
-- The eight-channel build is signed off at both levels on the closure
-  layouts (runs 97 and 99), and its own checks ran on them (run 100). It is
-  not a release yet: `signoff run --release`, the hand-off views of the
-  release runs (`make handoff-x8`, tried only on run 84's layouts), the
-  release reports and `RELEASES.rst` are still to come. The top's clean
-  build in a new clone (run 101) had not finished when this was written;
-  the lane's gave run 95's GDS byte for byte.
-- The lane's timing views leave out the derates on its own paths, so the
-  top's repairs take the lanes' clock pins with 0.6 ns more setup
-  uncertainty than the constraints; flat timing, not the views, is the
-  measure of setup into the lanes.
-- The eight-channel flow scripts repeat the released ones with their own
-  settings (floorplan, grid, tree, routing, repair, electrical repair, fill
-  and views), because every released stage is stamped on the content of its
-  own scripts and an edit would rebuild the released layouts. The
-  weak-driver procedure stands in both the lane's repair and electrical
-  scripts, and the electrical stage in both levels' folders.
-- CI takes 38 to 41 minutes (runs 78, 80, 89 and 102), over its 20-minute aim: the mutant checks of
-  both top levels take about 16 minutes each and cannot run side by side
-  in 47 GB.
+
+Both:
+
+- The kit's extra DRC rules are not run on either top, which have over
+  10,000 cells, and a release leaves them out on the lanes too; on run 25's
+  smaller top they had not finished in 180 minutes. Both lanes pass them in
+  their full runs (runs 66 and 97).
+- The lane testbench releases `rst_n` on a falling clock edge only,
+  changes `ctl_` only in slot cycles, and compares only part of the
+  results of its two random runs, whose table writes and resets leave the
+  rest undefined (`doc/verification.rst`, Open items).
+- `scripts/clock_report.tcl` lists each SRAM clock pin twice, which moves
+  the mean over all `clk` sinks a little but not the range or spread of the
+  integration notes.
+- CI takes 34 to 41 minutes (runs 78, 80, 89, 102 and 112), over its
+  20-minute aim: the mutant checks of both top levels take about 16 minutes
+  each and cannot run side by side in 47 GB.
