@@ -107,7 +107,7 @@ build/%/1_synth.v: build/%/1_synth.key
 
 # floorplan and power grid
 build/%/2_1_floorplan.hash: build/%/1_synth.v $$(VIEWS_$$*) FORCE
-	@$(STAMP) $@ build/$*/1_synth.hash $(VIEWS_HASH_$*) $(SETUP) flow/$*/floorplan.tcl $(SDC_$*)
+	@$(STAMP) $@ build/$*/1_synth.hash $(VIEWS_HASH_$*) $(SETUP) flow/$*/floorplan.tcl $(SDC_$*) $(SDC_MODES_$*)
 
 build/%/2_1_floorplan.odb: build/%/2_1_floorplan.hash
 	$(call run_openroad,2_1_floorplan,,floorplan)
@@ -141,13 +141,13 @@ build/%/4_cts.odb: build/%/4_cts.hash
 	$(call run_openroad,4_cts,LANE_INSERTION=$(LANE_VIEWS)/$(LANE)_slow.insertion,cts)
 
 build/%/5_1_grt.hash: build/%/4_cts.odb FORCE
-	@$(STAMP) $@ build/$*/4_cts.hash $(SETUP) flow/$*/route.tcl $(wildcard flow/$*/trunk_guides.tcl)
+	@$(STAMP) $@ build/$*/4_cts.hash $(SETUP) flow/$*/route.tcl $(wildcard flow/$*/trunk_guides.tcl) $(REPAIR_$*)
 
 build/%/5_1_grt.odb: build/%/5_1_grt.hash
 	$(call run_openroad,5_1_grt,ROUTE_STEP=global,route)
 
 build/%/5_2_route.hash: build/%/5_1_grt.odb FORCE
-	@$(STAMP) $@ build/$*/5_1_grt.hash flow/$*/route.tcl $(wildcard flow/$*/trunk_guides.tcl)
+	@$(STAMP) $@ build/$*/5_1_grt.hash flow/$*/route.tcl $(wildcard flow/$*/trunk_guides.tcl) $(REPAIR_$*)
 
 build/%/5_2_route.odb: build/%/5_2_route.hash
 	$(call run_openroad,5_2_route,ROUTE_STEP=detail,route)
@@ -304,7 +304,10 @@ MODULE_sondrio_lane_x8 := $(LANE)
 MODULE_sondrio_ref_x8 := $(TOP)
 DESIGN_sondrio_lane_x8 := designs/sondrio_lane_x8.json
 DESIGN_sondrio_ref_x8 := designs/sondrio_ref_x8.json
-SDC_sondrio_lane_x8 ?= flow/sdc/sondrio_lane.func.sdc
+# the lane has its own constraints, which carry the lane boundary budget; each stage that reads a mode's
+# file is keyed on all three
+SDC_sondrio_lane_x8 ?= flow/sdc/sondrio_lane_x8.func.sdc
+SDC_MODES_sondrio_lane_x8 := $(foreach mode,shift mbist,flow/sdc/sondrio_lane_x8.$(mode).sdc)
 SDC_sondrio_ref_x8 ?= flow/sdc/sondrio_ref.func.sdc
 KEEP_UNITS_sondrio_lane_x8 := 1
 
@@ -342,14 +345,16 @@ route-top-x8: build/$(TOP_X8)/5_2_route.odb
 final-top-x8: build/$(TOP_X8)/6_final.gds
 
 # the eight-channel levels' repair and fill stages run their own copies of the released scripts, since
-# those are stamped into the released stages
+# those are stamped into the released stages; the procedures that both levels' repair stages use are one file
 X8_LEVELS := $(LANE_X8) $(TOP_X8)
+X8_REPAIR := flow/common_x8/repair.tcl
+REPAIR_$(LANE_X8) := $(X8_REPAIR)
 $(X8_LEVELS:%=build/%/4_cts.odb): build/%/4_cts.odb: build/%/4_cts.hash
 	$(call run_openroad,4_cts,LANE_INSERTION=$(LANE_X8_VIEWS)/$(LANE)_slow.insertion,cts)
 
 $(X8_LEVELS:%=build/%/5_3_eco.hash): build/%/5_3_eco.hash: build/%/5_2_route.odb FORCE
 	@$(STAMP) $@ build/$*/5_2_route.hash $(SETUP) flow/$*/eco.tcl scripts/scale_spef.py $(wildcard flow/$*/clock_balance.tcl) \
-	  $(wildcard flow/$*/trunk_guides.tcl)
+	  $(wildcard flow/$*/trunk_guides.tcl) $(X8_REPAIR)
 
 $(X8_LEVELS:%=build/%/5_3_eco.odb): build/%/5_3_eco.odb: build/%/5_3_eco.hash
 	$(call run_openroad,5_3_eco,LANE_INSERTION=$(LANE_X8_VIEWS)/$(LANE)_slow.insertion,eco)
@@ -359,7 +364,7 @@ X8_REPAIRED_$(LANE_X8) := 5_4_eco
 X8_REPAIRED_$(TOP_X8) := 5_4_eco
 $(X8_LEVELS:%=build/%/5_4_eco.hash): build/%/5_4_eco.hash: build/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_3_eco.hash $(SETUP) flow/$*/electrical.tcl scripts/scale_spef.py \
-	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl)
+	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl) $(X8_REPAIR)
 
 $(X8_LEVELS:%=build/%/5_4_eco.odb): build/%/5_4_eco.odb: build/%/5_4_eco.hash
 	$(call run_openroad,5_4_eco,,electrical)
@@ -398,7 +403,7 @@ grid-top-x8: build/$(TOP_X8)/activity/top.saif
 VIEWS_TCL_$(LANE_X8) := flow/$(LANE_X8)/views.tcl
 $(LANE_X8_VIEWS)/views.hash: build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).odb FORCE
 	@STAMP_VALUES="$(LANE_X8_VIEW_STAGE)" $(STAMP) $@ build/$(LANE_X8)/$(LANE_X8_VIEW_STAGE).hash $(VIEWS_TCL_$(LANE_X8)) \
-	  flow/common/setup.tcl scripts/scale_spef.py scripts/lef_antenna.py
+	  flow/common/setup.tcl scripts/scale_spef.py scripts/lef_antenna.py flow/$(LANE_X8)/budget.tcl scripts/lane_view_limits.py
 
 $(LANE_X8_VIEWS)/$(LANE).lef: $(LANE_X8_VIEWS)/views.hash
 	$(call run_views,lef,slow,$(LANE_X8),$(LANE_X8_VIEW_STAGE))
@@ -460,14 +465,30 @@ HANDOFF_X8_DIR ?= build/handoff_x8
 HANDOFF_X8_STAGE := 6_final
 HANDOFF_X8_LIBS_sondrio_ref_x8 := $(foreach corner,$(HANDOFF_CORNERS),EXTRA_LIB_$(corner)=$(HANDOFF_X8_DIR)/$(LANE_X8)/$(LANE)_$(corner).lib)
 
+# each level's constraints, handed off under the module's name
+HANDOFF_X8_SDC_$(LANE_X8) := sondrio_lane_x8
+HANDOFF_X8_SDC_$(TOP_X8) := sondrio_ref
+
 define run_handoff_x8
 	LEVEL=$(call module_of,$*) BUILD_DIR=build/$* FINAL_STAGE=$(HANDOFF_X8_STAGE) HANDOFF_DIR=$(HANDOFF_X8_DIR)/$* \
-	STEP=$(1) CORNERS="$(2)" MODE=$(3) SDC_FILE=flow/sdc/$(call module_of,$*).$(3).sdc EXTRA_LEF="$(EXTRA_LEF_$*)" \
+	STEP=$(1) CORNERS="$(2)" MODE=$(3) SDC_FILE=flow/sdc/$(HANDOFF_X8_SDC_$*).$(3).sdc EXTRA_LEF="$(EXTRA_LEF_$*)" \
 	$(HANDOFF_X8_LIBS_$*) /usr/bin/time -f '%e s, %M kB' -o $(HANDOFF_X8_DIR)/$*/logs/$(4).time \
 	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/common/handoff.tcl > $(HANDOFF_X8_DIR)/$*/logs/$(4).log 2>&1 \
 	  || { tail -20 $(HANDOFF_X8_DIR)/$*/logs/$(4).log; exit 1; }
 	@echo "$* handoff $(4): $$(cat $(HANDOFF_X8_DIR)/$*/logs/$(4).time)"
 endef
+
+# the lane's Liberty views are written as the top's own are, by the lane's view script with the budget's pin
+# limits, from the final layout's extraction scaled for the corner
+define run_lane_view_x8
+	LEVEL=$(LANE) BUILD_DIR=build/$(LANE_X8) SDC_FILE=$(SDC_$(LANE_X8)) CORNERS=$(1) VIEW=lib VIEW_STAGE=$(HANDOFF_X8_STAGE) \
+	VIEW_DIR=$(HANDOFF_X8_DIR)/$(LANE_X8)/logs/views /usr/bin/time -f '%e s, %M kB' -o $(HANDOFF_X8_DIR)/$(LANE_X8)/logs/lib_$(1).time \
+	$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) $(VIEWS_TCL_$(LANE_X8)) > $(HANDOFF_X8_DIR)/$(LANE_X8)/logs/lib_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_X8_DIR)/$(LANE_X8)/logs/lib_$(1).log; exit 1; }
+	cp $(HANDOFF_X8_DIR)/$(LANE_X8)/logs/views/$(LANE)_$(1).lib $(HANDOFF_X8_DIR)/$(LANE_X8)/
+	@echo "$(LANE_X8) handoff lib_$(1): $$(cat $(HANDOFF_X8_DIR)/$(LANE_X8)/logs/lib_$(1).time)"
+endef
+handoff_x8_lib = $(if $(filter $(LANE_X8),$*),$(call run_lane_view_x8,$(1)),$(call run_handoff_x8,lib,$(1),func,lib_$(1)))
 
 .PHONY: handoff-x8
 handoff-x8: $(HANDOFF_X8_DIR)/$(LANE_X8)/manifest.json $(HANDOFF_X8_DIR)/$(TOP_X8)/manifest.json
@@ -479,15 +500,16 @@ $(X8_LEVELS:%=$(HANDOFF_X8_DIR)/%/manifest.json): $(HANDOFF_X8_DIR)/%/manifest.j
 	rm -f $(addprefix $(HANDOFF_X8_DIR)/$*/,$(call handoff_views,$(call module_of,$*)) manifest.json)
 	cp build/$*/$(HANDOFF_X8_STAGE).gds $(HANDOFF_X8_DIR)/$*/$(call module_of,$*).gds
 	$(call run_handoff_x8,views,typ,func,views)
-	$(call run_handoff_x8,lib,slow,func,lib_slow)
-	$(call run_handoff_x8,lib,typ,func,lib_typ)
-	$(call run_handoff_x8,lib,fast,func,lib_fast)
+	$(call handoff_x8_lib,slow)
+	$(call handoff_x8_lib,typ)
+	$(call handoff_x8_lib,fast)
 	$(call run_handoff_x8,sdc,$(HANDOFF_CORNERS),func,sdc_func)
 	$(call run_handoff_x8,sdc,$(HANDOFF_CORNERS),shift,sdc_shift)
 	$(call run_handoff_x8,sdc,$(HANDOFF_CORNERS),mbist,sdc_mbist)
 	python3 scripts/check_handoff.py $(HANDOFF_X8_DIR)/$* $(call handoff_views,$(call module_of,$*)) \
 	  --signoff-report $(SIGNOFF_DIR)/$*/report.json --signed-gds build/$*/$(HANDOFF_X8_STAGE).gds \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc flow/sdc/$(call module_of,$*).$(mode).sdc)
+	  $(foreach mode,$(HANDOFF_MODES),--sdc flow/sdc/$(HANDOFF_X8_SDC_$*).$(mode).sdc=$(call module_of,$*).$(mode).sdc) \
+	  $(if $(filter $(LANE_X8),$*),--pin-limits)
 
 clean-flow:
 	rm -rf build/$(LANE) build/$(TOP)

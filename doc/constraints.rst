@@ -284,9 +284,13 @@ synchronized to ``clk`` and is timed as a port with its budget.
 Eight-channel build
 -------------------
 
-The eight-channel levels use the same constraint files as the released
-levels, because their clocks, ports, modes and budgets are the same. Their
-flows repair in every mode in turn (``shift``, ``mbist``, then ``func``),
+The eight-channel top level uses the released top level's constraint
+files, because its clocks, ports, modes and budgets are the same. The
+eight-channel lane has files of its own (``sondrio_lane_x8.func.sdc``,
+``sondrio_lane_x8.shift.sdc`` and ``sondrio_lane_x8.mbist.sdc``), which keep
+the released lane's clock, modes and port delays and replace its driver and
+load with those of the lane boundary budget (next section). Both flows
+repair in every mode in turn (``shift``, ``mbist``, then ``func``),
 reading each mode's file, where the released flows repaired with the
 ``func`` file alone and left the test inputs free. The repair margins are
 set from the release's results rather than the tools' defaults.
@@ -314,3 +318,125 @@ set from the release's results rather than the tools' defaults.
 At placement only the setup, capacitance and slew margins act. The hold
 margins apply from the clock-tree stage, which is the next work of this
 build.
+
+Lane boundary budget
+--------------------
+
+The eight-channel lane is signed off as a hard block, so the conditions at
+its pins are fixed here and both levels are built to them. The lane's
+constraints time every port under the budget, its timing views carry the
+budget as pin limits, and the top level keeps every lane pin inside those
+limits and clocks its registers at the lane pins to the arrivals given
+below. The figures are the same in all three modes. Port delays are those of
+section Lane port budgets, counted from the lane's mean clock arrival.
+
+Loads and transitions
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget at the lane pin
+     - lane constraints
+     - limit in the timing views
+   * - data inputs: ``pix_*``, ``tbl_*``, ``ctl_*``, ``scale_rsp_*``,
+       ``bist_mode``, ``bist_start``, ``rst_n``, ``scan_in``, ``scan_en``
+     - transition at most 0.40, 0.25 and 0.17 ns at the slow, typical and
+       fast corners
+     - setup from a ``sg13g2_buf_1`` through 80 fF of wire, hold from a
+       ``sg13g2_buf_8`` with no wire
+     - ``max_transition`` of the corner
+   * - outputs: ``out_*``, ``scale_req_*``, ``bist_done``, ``bist_fail``,
+       ``scan_out``
+     - load at most 60 fF and at least 3 fF
+     - ``set_load -max 0.060 -min 0.003``
+     - ``max_capacitance`` 0.060 pF
+   * - ``clk``
+     - transition at most 0.20, 0.13 and 0.09 ns
+     - driven by a ``sg13g2_buf_8``
+     - ``max_transition`` of the corner
+
+The top level buffers every lane pin. Each lane output drives only a
+``sg13g2_buf_4`` placed beside the pin, which is 3.5 fF of input and, after
+legalization, up to about 200 µm of Metal2 and Metal3 at 0.17 fF/µm, taken
+1.12 times at the slow corner. That comes to about 42 fF, and the top's repair
+keeps it within 85% of the 60 fF limit. Each lane input is driven by a buffer
+of its own beside the pin. The largest lane input is 221 fF (``pix_sample``,
+the lane's own wire to its port buffer included), which a ``sg13g2_buf_4``
+drives with 0.36 ns and a ``sg13g2_buf_8`` with 0.19 ns at the slow corner
+(rising edge, kit Liberty).
+The input figures are the slowest transitions at the smallest lane pin from
+the ``sg13g2_buf_1`` and 80 fF of the lane's constraints (0.41, 0.25 and
+0.17 ns on the falling edge), so every lane path is timed at a transition no
+faster than the top may deliver. Hold is timed at the fastest the top can
+give, a ``sg13g2_buf_8`` at the pin (0.027, 0.019 and 0.015 ns). The clock
+figures leave about 20% over the trunk's tap buffer, which delivered 0.167,
+0.103 and 0.066 ns at the lane pins in release 2.0. The ``sg13g2_buf_8`` of
+the lane's constraints, the strongest cell that signoff accepts as a driver,
+gives 0.16 ns into the lane's 184 fF clock input at the slow corner, close
+to the trunk's own transition.
+
+In release 2.0 the lane's constraints drove every input from a
+``sg13g2_buf_2`` and loaded every output with 20 fF, while the top level
+loaded lane outputs with up to 276 fF (``u_lane1/out_weight[6]``, slow
+corner) and 493 fF (``u_lane0/scan_out[1]``) and gave lane inputs up to
+1.58 ns of transition (``u_lane0/scale_rsp_data[10]``). The lane's views had
+no pin limits, so only flat timing saw the difference.
+
+The views are written one corner a session from the extraction scaled as
+signoff scales it. They take the budget's transitions at the pins in place
+of the constraints' drivers: setup constraints at the corner's slowest input
+transition, hold constraints at its fastest, and the clock at the corner's
+clock figure. Their input constraints are single values, and their output
+tables are indexed by load up to 0.3 pF, five times the output limit.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The lane's port registers are those that capture from its ``pix_*`` inputs
+(input port registers) and those that launch onto its ``out_*`` results
+(result port registers). Their arrivals count from the lane's ``clk`` pin,
+with the clock transition of the budget at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - input port registers, mean after the lane's mean
+     - 0 to 0.25
+     - 0 to 0.15
+     - 0 to 0.10
+   * - input port registers, spread
+     - at most 0.35
+     - at most 0.22
+     - at most 0.15
+   * - result port registers, mean from the lane's mean
+     - within 0.10
+     - within 0.06
+     - within 0.04
+   * - result port registers, spread
+     - at most 0.10
+     - at most 0.06
+     - at most 0.04
+
+The lane's views give these means at each corner beside the lane's mean
+insertion delay. The top level balances its own clock branches to the lanes'
+registers at the slow corner, each within 0.05 ns, and gives the deal
+registers, which launch onto ``pix_*``, a branch of their own, balanced to
+the lanes' input port registers instead of the lanes' mean. Hold between the
+two levels then has to cover only the spread of the lanes' input port
+registers, the top's own skew and the 0.05 ns hold uncertainty.
+
+In release 2.0 the top level balanced every branch to the lanes' mean, and
+took that mean from views written with an ideal clock edge at the lane pin,
+which put it 0.076, 0.042 and 0.022 ns early at the slow, typical and fast
+corners. The input port registers arrive 0.149, 0.082 and 0.051 ns after the
+lanes' mean, so the deal registers launched about 0.23 ns before the
+registers that capture from them at the slow corner and up to 0.31 ns before
+the latest of them at the fast corner. The flow mended that with 1,479 delay
+cells on the ``pix_*`` nets, of the 1,525 between the top level and the
+lanes' inputs.

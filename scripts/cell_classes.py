@@ -46,7 +46,7 @@ DIODE_NAMES = (
     ("diodes at the lane pins", r"lane_diode_\d+"),
     ("diodes at the input pins", r"input_diode_\d+"),
     ("diodes at the trunk taps", r"clk_arm_\w+_diode"),
-    ("diodes beside gates left over the ratio", r"eco_gate_diode_\w+"),
+    ("diodes beside gates left over the ratio", r"(eco|electrical)_gate_diode_\w+"),
     ("antenna repair diodes", r"ANTENNA_.*"),
 )
 REPAIR_NAMES = (
@@ -54,6 +54,8 @@ REPAIR_NAMES = (
     ("output port buffers", r"output\d+"),
     ("scan output port buffers", r".*_port_buffer"),
     ("map macro pin buffers", r"map_pin_buffer_\d+"),
+    ("lane pin buffers", r"lane_(input|output)_buffer_\d+"),
+    ("weak driver buffers", r"(eco|electrical)_driver_buffer\w*"),
     ("placement repair buffers", r"place\d+"),
     ("fanout buffers", r"fanout\d+"),
     ("long wire buffers", r"wire\d+"),
@@ -223,14 +225,16 @@ def classify(facts, netlist, vector_ports, clock_ports):
         queue, seen, sinks = outputs(name), set(), set()
         while queue:
             net = queue.pop()
-            for load, _ in loads.get(net, []):
+            for load, pin in loads.get(net, []):
                 if load in seen:
                     continue
                 seen.add(load)
                 if inserted_repeater(load):
                     queue.extend(outputs(load))
                 elif cells[load][2] == "BLOCK":
-                    sinks.add(cells[load][1])
+                    # the block's pins by group: the name up to its first underscore or bit index
+                    group = re.sub(r"(_|\[).*", "", pin) + "*" if re.search(r"_|\[", pin) else pin
+                    sinks.add(f"{cells[load][1]} {group}")
         if source is not None and cells[source][2] == "BLOCK":
             return f"behind {cells[source][1]} outputs"
         if sinks:

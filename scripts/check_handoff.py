@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from lane_view_limits import LibertyError, parse, read_pins
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -51,6 +54,25 @@ def clock_to_output(path):
     return largest
 
 
+def pin_limit_problems(path, supplies, shown=5):
+    """A problem for each kind of pin limit that a Liberty view leaves out, naming the first few pins."""
+    try:
+        pins, problems = read_pins(parse(path.read_text()))
+    except LibertyError as error:
+        return [f"{path.name}: {error}"]
+    problems = [f"{path.name}: {problem}" for problem in problems]
+    if not pins:
+        problems.append(f"{path.name}: no pin read")
+    for direction, attribute in (("input", "max_transition"), ("output", "max_capacitance")):
+        checked = [pin for pin in pins if pin.direction == direction and pin.name not in supplies]
+        missing = [pin.name for pin in checked if not pin.carries(attribute)]
+        if missing:
+            listed = ", ".join(missing[:shown]) + (f" and {len(missing) - shown} more" if len(missing) > shown else "")
+            problems.append(f"{path.name}: {len(missing)} of {len(checked)} {direction} pins without {attribute} "
+                            f"({listed})")
+    return problems
+
+
 def git(*args):
     result = subprocess.run(["git", *args], capture_output=True, text=True)
     if result.returncode != 0:
@@ -64,7 +86,11 @@ def main():
     parser.add_argument("views", nargs="+", help="file names in the folder, exactly one of them a GDS")
     parser.add_argument("--signoff-report", type=Path, required=True, help="report.json of the level's sign-off run")
     parser.add_argument("--signed-gds", required=True, help="the GDS as the sign-off report names it")
-    parser.add_argument("--sdc", action="append", default=[], help="a mode's source SDC, handed off under its own name")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="a mode's source SDC, handed off under its own name or as SOURCE=VIEW under the view's")
+    parser.add_argument("--pin-limits", action="store_true",
+                        help="timing views must carry max_transition on inputs and max_capacitance on outputs")
+    parser.add_argument("--supply", nargs="+", default=["VDD", "VSS"], help="pins that --pin-limits leaves out")
     args = parser.parse_args()
     problems = []
 
@@ -109,9 +135,21 @@ def main():
             problems.append(f"clock-to-output at {faster} ({corner_views[faster]:.4f} ns) is not below "
                             f"{slower} ({corner_views[slower]:.4f} ns): a view mixes corners")
 
+    # pin limits, without which the level above cannot judge this level's pins
+    limited = []
+    if args.pin_limits:
+        limited = [name for name in args.views
+                   if re.fullmatch(r".*_(fast|typ|slow)\.lib", name) and (args.folder / name).is_file()]
+        if not limited:
+            problems.append("no timing view to check for pin limits")
+        for name in limited:
+            problems += pin_limit_problems(args.folder / name, set(args.supply))
+
     # every comment of the source constraints, the exceptions' reasons among them, handed on
-    for source in map(Path, args.sdc):
-        view = args.folder / source.name
+    for given in args.sdc:
+        source, _, view_name = given.partition("=")
+        source = Path(source)
+        view = args.folder / (view_name or source.name)
         if not source.is_file() or not view.is_file():
             problems.append(f"{source.name}: no source or no view to compare")
             continue
@@ -142,7 +180,8 @@ def main():
     (args.folder / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
     order = " < ".join(f"{corner} {corner_views[corner]:.3f}" for corner in present)
     print(f"HANDOFF PASS {len(args.views)} views in {args.folder}, commit {commit[:12]}, tree {'dirty' if changed else 'clean'}"
-          + (f", clock-to-output ns {order}" if order else ""))
+          + (f", clock-to-output ns {order}" if order else "")
+          + (f", pin limits in {len(limited)} timing views" if limited else ""))
     return 0
 
 

@@ -94,6 +94,9 @@ else
   # the lane's clock pin is taken at its slow view's capacitance, the largest of the three
   check trunk python3 scripts/check_trunk.py --run "$top_run" --lane-liberty build/sondrio_lane_x8/views/sondrio_lane_slow.lib \
     --report "$out/trunk.rpt"
+  # clock arrivals at the lane's port registers against the lane boundary budget
+  check lane_budget python3 scripts/check_lane_budget.py build/sondrio_lane_x8/views \
+    --budget flow/sondrio_lane_x8/budget.tcl --report "$out/lane_budget.rpt"
 fi
 
 echo "=== verdicts"

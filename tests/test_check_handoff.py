@@ -77,9 +77,9 @@ def repo(tmp_path):
     return tmp_path
 
 
-def run(repo, views=VIEWS):
+def run(repo, views=VIEWS, options=()):
     return subprocess.run([sys.executable, str(SCRIPT), "out", *views, "--signoff-report", "signoff/report.json",
-                           "--signed-gds", "build/blk/6_final.gds", "--sdc", "flow/blk.func.sdc"],
+                           "--signed-gds", "build/blk/6_final.gds", "--sdc", "flow/blk.func.sdc", *options],
                           cwd=repo, capture_output=True, text=True, timeout=60)
 
 
@@ -169,3 +169,67 @@ def test_unparsed_clock_to_output_value_fails(repo):
     result = run(repo)
     assert result.returncode == 1
     assert "HANDOFF FAIL blk_slow.lib: unparsed clock-to-output value '3.38ns'" in result.stdout
+
+
+def with_limits(text):
+    """A view as the limits generator leaves it, with the supply pins that it passes over."""
+    text = text.replace("      direction : output;\n", "      direction : output;\n      max_capacitance : 0.06;\n")
+    text = text.replace("      direction : input;\n", "      direction : input;\n      max_transition : 0.4;\n")
+    supplies = '    pin("VSS") {\n      direction : input;\n    }\n    pin("VDD") {\n      direction : input;\n    }\n'
+    return text.replace('    pin("d") {', supplies + '    pin("d") {')
+
+
+def test_views_without_pin_limits_fail_only_when_asked(repo):
+    result = run(repo, options=["--pin-limits"])
+    assert result.returncode == 1
+    for corner in CLOCK_TO_OUTPUT:
+        assert f"HANDOFF FAIL blk_{corner}.lib: 1 of 1 input pins without max_transition (d)" in result.stdout
+        assert f"HANDOFF FAIL blk_{corner}.lib: 1 of 1 output pins without max_capacitance (q)" in result.stdout
+    assert not (repo / "out" / "manifest.json").exists()
+
+    result = run(repo)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "pin limits" not in result.stdout
+
+
+def test_views_with_pin_limits_pass(repo):
+    for corner, delay in CLOCK_TO_OUTPUT.items():
+        (repo / "out" / f"blk_{corner}.lib").write_text(with_limits(liberty(delay)))
+    result = run(repo, options=["--pin-limits"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.rstrip().endswith("clock-to-output ns fast 1.980 < typ 2.760 < slow 3.880, "
+                                           "pin limits in 3 timing views")
+
+
+def test_one_view_without_pin_limits_fails(repo):
+    for corner, delay in CLOCK_TO_OUTPUT.items():
+        (repo / "out" / f"blk_{corner}.lib").write_text(with_limits(liberty(delay)))
+    bus = "".join(f'    pin("a[{bit}]") {{\n      direction : input;\n    }}\n' for bit in range(7, -1, -1))
+    text = with_limits(liberty(CLOCK_TO_OUTPUT["typ"])).replace('    pin("d") {', f'    bus("a") {{\n{bus}    }}\n    pin("d") {{')
+    (repo / "out" / "blk_typ.lib").write_text(text)
+    result = run(repo, options=["--pin-limits"])
+    assert result.returncode == 1
+    assert result.stdout.splitlines() == ["HANDOFF FAIL blk_typ.lib: 8 of 9 input pins without max_transition "
+                                          "(a[7], a[6], a[5], a[4], a[3] and 3 more)"]
+
+
+def test_pin_limits_without_timing_views_fail(repo):
+    views = [name for name in VIEWS if not name.endswith(".lib")]
+    result = run(repo, views, options=["--pin-limits"])
+    assert result.returncode == 1
+    assert "HANDOFF FAIL no timing view to check for pin limits" in result.stdout
+
+
+def test_sdc_handed_off_under_another_name(repo):
+    (repo / "out" / "blk.func.sdc").rename(repo / "out" / "top.func.sdc")
+    views = [name.replace("blk.func.sdc", "top.func.sdc") for name in VIEWS]
+    result = subprocess.run([sys.executable, str(SCRIPT), "out", *views, "--signoff-report", "signoff/report.json",
+                             "--signed-gds", "build/blk/6_final.gds", "--sdc", "flow/blk.func.sdc=top.func.sdc"],
+                            cwd=repo, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    (repo / "out" / "top.func.sdc").write_text(SDC.replace("# the chains hold in capture\n", ""))
+    result = subprocess.run([sys.executable, str(SCRIPT), "out", *views, "--signoff-report", "signoff/report.json",
+                             "--signed-gds", "build/blk/6_final.gds", "--sdc", "flow/blk.func.sdc=top.func.sdc"],
+                            cwd=repo, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "top.func.sdc: comment at line 2 of flow/blk.func.sdc is lost" in result.stdout

@@ -47,7 +47,7 @@ def test_eight_channel_set_takes_the_eight_channel_inputs(tmp_path):
     result = run(tmp_path, "x8")
     assert result.returncode == 0, result.stdout + result.stderr
     ran = commands(result.stdout)
-    assert len(ran) == 13
+    assert len(ran) == 14
     netlists = "build/signoff/sondrio_ref_x8/layout/final.v build/signoff/sondrio_lane_x8/layout/final.v"
     assert f"python3 scripts/scan_shift.py {netlists} --top sondrio_ref --jobs 4" in ran
     assert f"python3 scripts/sim_four_state.py --design designs/sondrio_ref_x8.json --netlist {netlists}" in ran
@@ -56,8 +56,10 @@ def test_eight_channel_set_takes_the_eight_channel_inputs(tmp_path):
             "--settings flow/sondrio_ref_x8/settings.tcl flow/sondrio_lane_x8/settings.tcl") in ran
     assert ("python3 scripts/check_trunk.py --run build/signoff/sondrio_ref_x8 --lane-liberty "
             "build/sondrio_lane_x8/views/sondrio_lane_slow.lib --report build/own_checks_x8/trunk.rpt") in ran
+    assert ("python3 scripts/check_lane_budget.py build/sondrio_lane_x8/views --budget flow/sondrio_lane_x8/budget.tcl "
+            "--report build/own_checks_x8/lane_budget.rpt") in ran
     assert not [command for command in ran if re.search(r"build/(signoff/)?sondrio_(lane|ref)[/ ]", command + " ")]
-    assert (tmp_path / "build/own_checks_x8/verdicts.txt").read_text().count("PASS") == 13
+    assert (tmp_path / "build/own_checks_x8/verdicts.txt").read_text().count("PASS") == 14
     assert not (tmp_path / "build/own_checks").exists()
 
 

@@ -80,7 +80,7 @@ save_stage 4_cts
 
 foreach mode [lreverse $modes] {
   unset_case_analysis [get_ports {scan_en bist_mode}]
-  read_sdc $flow_dir/sdc/$level.$mode.sdc
+  read_sdc [regsub {\.func\.sdc$} $::env(SDC_FILE) .$mode.sdc]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   report_stage [expr {$mode eq "func" ? "4_cts" : "4_cts.$mode"}]

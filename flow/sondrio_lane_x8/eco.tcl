@@ -4,6 +4,7 @@
 set ::env(CORNERS) {slow typ fast}
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common_x8/repair.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_route
@@ -11,172 +12,29 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 # the test inputs are free, so that shift paths get hold repair too
-unset_case_analysis [get_ports [dict get {sondrio_lane {scan_en bist_mode} sondrio_ref {scan_en test_mode}} $level]]
+unset_case_analysis [get_ports {scan_en bist_mode}]
+relax_scan_enable
 
-# extracted parasitics of the routed level
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/5_3_eco.$name.spef
-  # sign-off takes the rules' capacitance 1.12 times for the slow corner's setup and 0.88 times for the fast
-  # corner's hold; on the nominal figures the lane's first routed pass missed setup by 0.17 ns at sign-off
-  foreach corner $::corners {
-    set scaled $::build_dir/5_3_eco.$name.$corner.spef
-    exec python3 $::flow_dir/../scripts/scale_spef.py $::build_dir/5_3_eco.$name.spef $scaled \
-      [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    read_spef -corner $corner $scaled
-  }
-  report_worst_slack -max -digits 3 > $::report_dir/5_3_eco.$name.rpt
-  report_worst_slack -min -digits 3 >> $::report_dir/5_3_eco.$name.rpt
-  report_check_types -max_slew -max_capacitance -violators >> $::report_dir/5_3_eco.$name.rpt
-}
+read_extraction 5_3_eco before
 
-# a buffer beside each weak driver (size 1) of a long wire, with an output slew of min_slew or more at the slow
-# corner, on a path short of the setup margin
-# no larger xnor2, xor2 or a22oi exists, and repair could not buffer these nets (RSZ-0075): run 84's ring
-# endpoint ended at -0.050 ns behind a nand2_1, an a22oi_1 and an xnor2_1 with output slews of 0.7 to
-# 1.5 ns at the slow corner
-proc buffer_weak_drivers {margin min_slew buffer_cell tag} {
-  set block [ord::get_db_block]
-  set drivers [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set ref [get_property [get_cells -of_objects $pin] ref_name]
-      if {![string match *_1 $ref] || [regexp {^sg13g2_(buf|inv|s?df|dl|sdl|slgcp|lgcp)} $ref]} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew >= $min_slew} {
-        dict set drivers [get_full_name $pin] [list $pin $ref $slew]
-      }
-    }
-  }
-  set count 0
-  set microns [expr {double([$block getDbUnitsPerMicron])}]
-  dict for {name driver} $drivers {
-    lassign $driver pin ref slew
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] \
-      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name ${tag}_[incr count]
-    puts "eco: driver buffer ${tag}_$count at $name ($ref, [format %.3f $slew] ns)"
-  }
-  return $count
-}
-
-proc violation_count {command} {
-  if {[catch {$command} count]} {
-    return 1
-  }
-  return $count
-}
-
-# the level aims at the planned setup margin of 0.05 ns on the scaled extraction, not at zero
-proc level_is_clean {} {
-  return [expr {[sta::worst_slack_cmd max] >= 0.05 && [sta::worst_slack_cmd min] >= 0
-                && [violation_count sta::max_slew_violation_count] == 0
-                && [violation_count sta::max_capacitance_violation_count] == 0}]
-}
-
-read_extraction before
-
-# a level with clock branches of its own balances them again on each extraction, ahead of repair
-set balance_script [file dirname [info script]]/clock_balance.tcl
-if {[file exists $balance_script]} {
-  source $balance_script
-  file delete $report_dir/5_3_eco.balance.rpt
-} else {
-  proc branches_balanced {} {
-    return 1
-  }
-}
-
-# repair, then a new detailed route
-# a net is rerouted when its pins, or the place or master of a cell on it, changed
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
-                      [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# a level that meets timing and the electrical limits on its extracted parasitics is kept as routed;
-# otherwise it is repaired, placed and routed again, and a second round takes what the new wires broke
+# a level that meets timing, with the planned setup margin of 0.05 ns on the scaled extraction, and the
+# electrical limits is kept as routed; otherwise it is repaired, placed and routed again, and a second round
+# takes what the new wires broke
 set block [ord::get_db_block]
 set round 0
-while {!([level_is_clean] && [branches_balanced]) && $round < 2} {
+while {![level_is_clean 0.05] && $round < 2} {
   incr round
   puts "eco: repair round $round"
   remove_fillers
   set before [net_signatures]
-  set before_cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] 1
-  }
+  set before_cells [cell_names]
   global_route -start_incremental
-  if {[file exists $balance_script]} {
-    puts "eco: [balance_clock_branches round$round] clock delay cells changed"
-  }
-
-  # the reset tree from an asynchronous reset port is timed by recovery checks, which timing repair
-  # leaves alone, so its buffers are made strong enough for the long wires of the level
-  set reset_port [$block findBTerm rst_n]
-  if {$level eq "sondrio_lane" && $reset_port ne "NULL"} {
-    set strong [[ord::get_db] findMaster sg13g2_buf_8]
-    set nets [list [$reset_port getNet]]
-    set resized 0
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-          continue
-        }
-        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-          $inst swapMaster $strong
-          incr resized
-        }
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-    puts "eco: $resized reset buffers resized"
-  }
+  strengthen_reset_buffers rst_n
   repair_design -slew_margin 30 -cap_margin 20
   buffer_weak_drivers 0.05 0.5 sg13g2_buf_4 eco_driver_buffer_$round
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.12 -repair_tns 100
-  # new and resized cells are placed around the routed ones, which then move only where that left an overlap
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-  check_placement -verbose
+  place_new_cells $before_cells
 
-  # every signal wire goes, and the router works from the kept guides: wires read back from the
-  # database at the macro pins stop an incremental detailed route (DRT-1010, a non-orthogonal wire)
   set touched 0
   dict for {name pins} [net_signatures] {
     if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
@@ -184,40 +42,14 @@ while {!([level_is_clean] && [branches_balanced]) && $round < 2} {
     }
   }
   puts "eco: $touched nets with new pins"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_signal_wires
   global_route -end_incremental
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  global_connect
-  detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
-
-  # rerouted nets can break antenna rules again
-  set antenna_round 0
-  while {[check_antennas] > 0 && $antenna_round < 4} {
-    remove_fillers
-    repair_antennas -ratio_margin 20
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-    global_connect
-    detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
-    incr antenna_round
-  }
-  check_antennas -report_file $report_dir/5_3_eco.antenna.rpt
+  route_and_repair_antennas 5_3_eco
+  diodes_at_gates 5_3_eco eco_gate_diode_$round
 
   # extraction drops the router's patches from the session, so the database is written first
   save_stage 5_3_eco
-  read_extraction round$round
-}
-
-if {[file exists $balance_script]} {
-  set report [open $report_dir/5_3_eco.balance.rpt a]
-  puts $report "after round $round: spread [format %.3f [expr {[balance_spread [clock_groups]] * 1e9}]] ns"
-  dict for {group arrival} [group_arrivals [clock_groups]] {
-    puts $report [format "  %-10s %.3f ns" $group [expr {$arrival * 1e9}]]
-  }
-  close $report
+  read_extraction 5_3_eco round$round
 }
 
 # a level kept as routed is the routed database itself, since this session's extraction dropped its patches

@@ -1,8 +1,9 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 
+# each mode's file lies beside the functional one that the flow is given, under the same name
 proc mode_sdc {mode} {
-  return $::flow_dir/sdc/$::level.$mode.sdc
+  return [regsub {\.func\.sdc$} $::env(SDC_FILE) .$mode.sdc]
 }
 
 # a mode's constraints replace the last mode's, whose case analysis would otherwise stay

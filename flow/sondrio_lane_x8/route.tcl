@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common_x8/repair.tcl
 
 set ::clock_tree_built 1
 
@@ -8,6 +9,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_propagated_clock [all_clocks]
   set_dont_use $dont_use_cells
   unset_case_analysis [get_ports {scan_en bist_mode}]
+  relax_scan_enable
 
   # antenna diodes at the inputs
   # the top sees only the lane's abstract, which has no antenna data, so each input net gets a diode beside its pin

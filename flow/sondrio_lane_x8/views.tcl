@@ -2,24 +2,32 @@
 # the released one is stamped into the released views and stays as it is
 source [file dirname [info script]]/../common/setup.tcl
 
-# the views leave out the clock port's driving cell, which the top's own tree replaces
+source [file dirname [info script]]/budget.tcl
+
+# the views take the budget's transitions at the pins in place of the constraints' drivers, whose own delay
+# a timing model would count into every arc that starts at an input (25 ps at the clock in an earlier build)
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports [delete_from_list [lindex $args end] [get_ports clk]]
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc set_driving_cell {args} {}
+
+# the hand-off writes its views in a folder of its own
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+file mkdir $view_dir
 
 read_db $build_dir/$::env(VIEW_STAGE).odb
 set ::clock_tree_built [expr {$::env(VIEW_STAGE) ne "3_2_place"}]
 read_sdc $::env(SDC_FILE)
+set view_corner [lindex $corners 0]
+set_input_transition -max [dict get $boundary_input_transition $view_corner] [all_inputs -no_clocks]
+set_input_transition -min [dict get $boundary_min_input_transition $view_corner] [all_inputs -no_clocks]
+set_load 0 [all_inputs -no_clocks]
+set_input_transition [dict get $boundary_clock_transition $view_corner] [get_ports clk]
 set_parasitics
 if {$::env(VIEW_STAGE) eq "6_final"} {
   # sign-off and flat timing take the rules' capacitance 1.12 times at the slow corner and 0.88 times at the
   # fast one; views from the nominal extraction let the top pass sign-off and miss flat timing by 0.127 ns
   # into the lanes (run 88)
   foreach corner $corners {
-    set scaled $build_dir/views/6_final.$::env(VIEW).$corner.spef
-    file mkdir $build_dir/views
+    set scaled $view_dir/6_final.$::env(VIEW).$corner.spef
     exec python3 $flow_dir/../scripts/scale_spef.py $build_dir/6_final.spef $scaled \
       [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
     read_spef -corner $corner $scaled
@@ -31,8 +39,6 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set view_dir $build_dir/views
-file mkdir $view_dir
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 
@@ -60,11 +66,42 @@ if {$::env(VIEW) eq "lef"} {
   # the model is written before the clock is measured, since the arrival procedures change the timer's state
   # and with them the model (3.537 against 3.442 ns of clock-to-output at bist_done, slow corner)
   write_timing_model -scene $::env(CORNERS) -library_name ${level}_$::env(CORNERS) \
-    $view_dir/${level}_$::env(CORNERS).lib
+    $view_dir/${level}_$::env(CORNERS).model.lib
+  exec python3 $flow_dir/../scripts/lane_view_limits.py $view_dir/${level}_$::env(CORNERS).model.lib \
+    $view_dir/${level}_$::env(CORNERS).lib --clock-pins clk \
+    --input-transition [dict get $boundary_input_transition $view_corner] \
+    --clock-transition [dict get $boundary_clock_transition $view_corner] \
+    --output-load $boundary_output_load >@ stdout 2>@ stderr
 
   # the top balances its own tree to the mean insertion delay of the lane's registers
   set file [open $view_dir/${level}_$::env(CORNERS).insertion w]
   puts $file [format %.4f [mean_clock_arrival clk]]
+  close $file
+
+  # and launches onto the pix_ inputs at the mean arrival of the registers that capture from them; the
+  # result registers are given for the record (mean, earliest, latest and count)
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set file [open $view_dir/${level}_$::env(CORNERS).port_insertion w]
+  foreach {group cells} [list inputs [get_fanout -from [get_ports pix_*] -endpoints_only -only_cells -flat] \
+                           results [get_fanin -to [get_ports out_*] -startpoints_only -only_cells -flat]] {
+    set names [dict create]
+    foreach cell $cells {
+      dict set names [get_full_name $cell] 1
+    }
+    set arrivals {}
+    dict for {pin corner_times} $latencies {
+      if {[dict exists $names [get_full_name [$pin instance]]]} {
+        lappend arrivals [lindex [dict values $corner_times] 0]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register behind the $group ports"
+    }
+    puts $file [format "%s %.4f %.4f %.4f %d" $group \
+                  [expr {[sta::time_sta_ui [tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}] \
+                  [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]] \
+                  [llength $arrivals]]
+  }
   close $file
 
   # clock slew at the registers' clock pins, one corner a session, against the tree's limit with its margin;

@@ -77,6 +77,15 @@ foreach cell [get_fanin -to [get_ports res_*] -startpoints_only -only_cells -fla
 if {[dict size $result_registers] == 0} {
   error "no register launches onto the result ports"
 }
+# and the deal registers, which launch onto the lanes' pix_ inputs, get a late one: the lanes' registers that
+# capture from those inputs see the clock after the lanes' mean (clock_balance.tcl)
+set deal_registers [dict create]
+foreach cell [get_fanin -to [get_pins u_lane*/pix_*] -startpoints_only -only_cells -flat] {
+  dict set deal_registers [get_full_name $cell] 1
+}
+if {[dict size $deal_registers] == 0} {
+  error "no register launches onto the lanes' pix_ inputs"
+}
 set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set branch_loads [dict create]
@@ -89,6 +98,8 @@ foreach iterm $sinks {
     set branch gates
   } elseif {[dict exists $result_registers [timer_name [$iterm getInst]]]} {
     set branch results
+  } elseif {[dict exists $deal_registers [timer_name [$iterm getInst]]]} {
+    set branch deal
   } else {
     set branch [expr {$x < $core_middle_x ? "west" : "east"}]
   }
@@ -121,7 +132,7 @@ foreach name $trunk_nets {
 
 # trees of the top's registers
 # gated nets get a tree only when they are listed
-set tree_nets [list clk_top_west clk_top_east clk_top_results clk_top_gates [[[$block findBTerm cfg_clk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
+set tree_nets [list clk_top_west clk_top_east clk_top_results clk_top_deal clk_top_gates [[[$block findBTerm cfg_clk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
 foreach gate [insts_of sg13g2_slgcp_1] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }

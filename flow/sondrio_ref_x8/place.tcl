@@ -74,6 +74,57 @@ foreach bterm [$block getBTerms] {
   $bterm connect $port_net
 }
 
+# buffers at the lane pins
+# each lane output drives only a buffer beside its pin, and each lane input is driven by one, so that the
+# lanes see no more than the load and transition of the lane boundary budget, whatever the top's wires are
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set lane_pin_buffers 0
+foreach lane [insts_of $lane_cell] {
+  foreach direction {output input} {
+    foreach iterm [$lane getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != ($direction eq "output")} {
+        continue
+      }
+      if {$direction eq "output" && [llength [$net getBTerms]]} {
+        error "lane pins: [$lane getName]/[[$iterm getMTerm] getName] drives port net [$net getName]"
+      }
+      set moved {}
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[[$other getInst] getMaster] getName]
+        } elseif {$direction eq "output" && [$other isInputSignal]} {
+          lappend moved $other
+        }
+      }
+      if {$direction eq "input"} {
+        # a lane input held by a tie cell has no transition to keep
+        if {[string match sg13g2_tie* $driver]} {
+          continue
+        }
+        set moved [list $iterm]
+      }
+      if {[llength $moved] == 0} {
+        continue
+      }
+      set name lane_${direction}_buffer_[incr lane_pin_buffers]
+      set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set buffered [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      foreach term $moved {
+        $term disconnect
+        $term connect $buffered
+      }
+    }
+  }
+}
+puts "lane pins: $lane_pin_buffers buffers"
+
 # one driver for each pin group of the map macros
 # the map's registers serve all four banks from between the pairs, hundreds of microns from the pin
 # edges, so each net gets a buffer in the channel that its pins face

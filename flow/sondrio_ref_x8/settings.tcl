@@ -123,8 +123,11 @@ proc tighten_lane_setup {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == sondrio_lane" *] -filter "lib_pin_name == clk"]
   set_clock_uncertainty -setup $::lane_clock_setup_uncertainty $pins
 }
-set slew_margin 10
-set cap_margin 10
+# release 2.0 placed and routed at 10% from each limit and closed with a driver at 0.923 of its capacitance
+# limit at sign-off's slow corner, against the plan's 0.85; placement and global routing repair to 15% of
+# slew and 20% of capacitance, and the electrical stage keeps 88% and 83% on the extraction
+set slew_margin 15
+set cap_margin 20
 set modes {shift mbist func}
 
 # grid judgement at placement
