@@ -62,7 +62,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/sdc/sondrio_lane.func.sdc"
+      "flow/sdc/sondrio_lane_x8.func.sdc"
     ]
   },
   "goal": null,

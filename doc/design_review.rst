@@ -307,3 +307,13 @@ table.
      - minor
      - The release runs were made again where the lock is compared, and each report shows the lock passed; the clean-checkout runs compare it too.
      - runs 103 to 106 (lock 3 of 3 in each)
+   * - X24
+     - The lane was signed off under conditions that the block does not give it: its constraints drove every input from a ``sg13g2_buf_2`` and loaded every output with 20 fF, while in the block its outputs drove up to 276 fF (493 fF on a chain output) and its inputs saw up to 1.58 ns of transition. Its views carried no pin limits, so the top's sign-off could not see the difference.
+     - serious
+     - The constraints document sets a lane boundary budget. The lane has its own constraints that time every input at no faster a transition than the budget allows and every output into 60 fF, its views carry the budget as ``max_transition`` and ``max_capacitance``, and the top buffers every lane pin.
+     - lane sign-off on its own constraints; the top's electrical check on the limited views; ``scripts/lane_view_limits.py`` and the hand-off check fail on a view without limits
+   * - X25
+     - 1,525 delay cells stood between the top and the lanes' inputs, 1,479 of them on the ``pix_*`` nets. The top balanced its branches to the lanes' mean insertion, which its views gave 0.076 ns early (written with an ideal clock edge), while the lanes' registers that capture from ``pix_*`` arrive 0.149 ns after that mean at the slow corner. The deal registers launched about 0.23 ns ahead of the registers that capture from them.
+     - serious
+     - The views are written with the budget's clock transition at the lane pin and give the input port registers' mean arrival apart. The top's deal registers get a branch of their own, balanced to those registers.
+     - ``scripts/cell_classes.py`` with the block's pin groups, on the release 2.0 layout and on the new one

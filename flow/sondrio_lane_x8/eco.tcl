@@ -6,16 +6,24 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common_x8/repair.tcl
 
+# the constraints are read after the extraction, since the input delays count from the register nearest the
+# mean clock arrival, which the constraints pick as they are read; picked before the extraction, that register
+# arrived at 1.174 ns at the fast corner instead of 1.062 ns, and the stage read +0.105 ns of hold at the pix_
+# inputs where a session that reads the extraction first reads -0.007 ns
 set ::clock_tree_built 1
-load_stage 5_2_route
+read_db $build_dir/5_2_route.odb
+set_parasitics
+read_extraction 5_3_eco extraction
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 # the test inputs are free, so that shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en bist_mode}]
 relax_scan_enable
-
-read_extraction 5_3_eco before
+report_worst_slack -max -digits 3 > $report_dir/5_3_eco.before.rpt
+report_worst_slack -min -digits 3 >> $report_dir/5_3_eco.before.rpt
+report_check_types -max_slew -max_capacitance -violators >> $report_dir/5_3_eco.before.rpt
 
 # a level that meets timing, with the planned setup margin of 0.05 ns on the scaled extraction, and the
 # electrical limits is kept as routed; otherwise it is repaired, placed and routed again, and a second round

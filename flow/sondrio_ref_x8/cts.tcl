@@ -226,6 +226,7 @@ set mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist
 unset_case_analysis [get_pins -of_objects $mode_flop -filter "lib_pin_name == Q"]
 
 tighten_lane_setup
+relax_lane_scan_paths
 
 # timing repair
 # the dv_* inputs are timed from the clk pin and must be held for the whole insertion delay of the balanced

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 set_propagated_clock [all_clocks]
 tighten_lane_setup
+relax_lane_scan_paths
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 # the test inputs are free, so that shift paths get hold repair too

@@ -10,6 +10,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   load_stage 4_cts
   set_propagated_clock [all_clocks]
   tighten_lane_setup
+  relax_lane_scan_paths
   set_dont_use $dont_use_cells
   unset_case_analysis [get_ports {scan_en test_mode}]
 

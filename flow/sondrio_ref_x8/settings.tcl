@@ -123,6 +123,14 @@ proc tighten_lane_setup {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == sondrio_lane" *] -filter "lib_pin_name == clk"]
   set_clock_uncertainty -setup $::lane_clock_setup_uncertainty $pins
 }
+# the repairs leave the test inputs free, so that shift paths get hold repair, but only mode shift times the
+# chains, at 40 ns; through the lanes' chain ports the functional period cost 0.32 ns of setup at the tree
+# stage on the views of the lane boundary budget (a trial on the first 2.1 lane), so setup there takes two cycles
+proc relax_lane_scan_paths {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == sondrio_lane" *] -filter "lib_pin_name =~ scan_*"]
+  set_multicycle_path -setup 2 -through $pins
+  set_multicycle_path -hold 1 -through $pins
+}
 # release 2.0 placed and routed at 10% from each limit and closed with a driver at 0.923 of its capacitance
 # limit at sign-off's slow corner, against the plan's 0.85; placement and global routing repair to 15% of
 # slew and 20% of capacitance, and the electrical stage keeps 88% and 83% on the extraction
