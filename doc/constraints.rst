@@ -362,10 +362,12 @@ The top level buffers every lane pin. Each lane output drives only a
 legalization, up to about 200 µm of Metal2 and Metal3 at 0.17 fF/µm, taken
 1.12 times at the slow corner. That comes to about 42 fF, and the top's repair
 keeps it within 85% of the 60 fF limit. Each lane input is driven by a buffer
-of its own beside the pin. The largest lane input is 221 fF (``pix_sample``,
+of its own beside the pin. The largest lane input is 96 fF (``tbl_index[3]``,
 the lane's own wire to its port buffer included), which a ``sg13g2_buf_4``
-drives with 0.36 ns and a ``sg13g2_buf_8`` with 0.19 ns at the slow corner
-(rising edge, kit Liberty).
+drives with about 0.19 ns at the slow corner (rising edge, kit Liberty,
+with 10 fF of wire). In release 2.0 a lane input reached 221 fF
+(``pix_sample``), whose port buffer stood far from its pin; the slower driver
+of the new constraints made the lane's repair keep its inputs light.
 The input figures are the slowest transitions at the smallest lane pin from
 the ``sg13g2_buf_1`` and 80 fF of the lane's constraints (0.41, 0.25 and
 0.17 ns on the falling edge), so every lane path is timed at a transition no

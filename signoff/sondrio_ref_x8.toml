@@ -1,6 +1,9 @@
 include = "signoff/sondrio_ref_x8.limits.toml"
 # the phase run is left out, because with one-cycle slots every vector is accepted and there is no slot phase to take
 design = "designs/sondrio_ref_x8.json"
+# the full run takes the kit's extra rules too, which a release of over 10,000 cells leaves out; on release
+# 2.0's top their slowest deck took over 75 minutes (run 114), so each tool gets twice its time-out
+patience = 2
 
 [vars]
 build = "build/sondrio_ref_x8"
@@ -12,11 +15,8 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# the kit's extra rules run on the lane's own GDS; on the top they did not finish in 180 minutes
-# (runs/signoff.rst, run 33), so the top asks for the main rules, as a release of over 10,000 cells
-# does; sign-off holds this only over 10,000 cells, and run 25's top had 9,314, so they ran there
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"
