@@ -1143,6 +1143,66 @@ is in :doc:`placement`.
      - not routed
      - not run
      - not run
+   * - 113
+     - 2026-12-26
+     - ``signoff run signoff/sondrio_ref_x8.toml --only mutants`` alone, on release 2.0's RTL and testbench: 695 s, 16.7 GB; survivors tried for equivalence, 29 of 30 caught and control 19 of 20 with two proved equivalent (``runs/lane_boundary.rst``)
+     - mutants
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not run
+   * - 114
+     - 2026-12-26
+     - sign-off's DRC with the kit's extra rules on release 2.0's top-level GDS (``41bd2133…``), from a copy of the configuration with ``decks.extra_rules = true``: PASS in 7,205 s, 862 rules, the latch-up deck 6,825 s
+     - DRC
+     - as run 99
+     - 0
+     - as run 99
+     - 0
+     - 0
+     - as run 98
+   * - 115
+     - 2026-12-26
+     - eight-channel lane from its floorplan with its own constraints (lane boundary budget): stopped once by hand, once by GRT-0228 in global routing while timing repair chased ``scan_en`` at the functional period; with setup from ``scan_en`` over two cycles, to GDS (``0a33b27f…``)
+     - GDS
+     - +0.274 (repair stage's extraction)
+     - 0
+     - +0.105 (repair stage's reading)
+     - 0
+     - 0
+     - not read
+   * - 116
+     - 2026-12-26
+     - ``signoff run`` of run 115's lane from a copy of the layout: hold missed by 0.175 ps at the fast corner (``pix_sample[79]``), since the repair stage picked the input delays' reference register before its extraction; stopped after the timing checks
+     - sign-off
+     - met
+     - 0
+     - −0.000175
+     - 0
+     - not run
+     - not read
+   * - 117
+     - 2026-12-26
+     - the lane rebuilt from global routing, with the repair stage reading its constraints after the extraction: GDS ``72fef6b8…``; on the views' scaled extraction +0.22 ns setup at the slow corner and +0.11 ns hold at the fast; clock-arrival budget met at every corner
+     - GDS
+     - +0.22
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - not read
+   * - 118
+     - 2026-12-26
+     - trial of the top level to its tree stage on run 115's views, in a folder of its own: 1,200 lane pin buffers, deal branch balanced to 3.703 ns against 3.540 ns, setup −0.32 ns into the lanes' ``scan_in`` at the functional period (now taken over two cycles)
+     - tree
+     - −0.319
+     - −1.268
+     - −0.027
+     - not routed
+     - not run
+     - not read
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
@@ -1157,4 +1217,5 @@ recorded in :doc:`eight_channel`, with the pictures
 ``runs/reports/x8_routed_runs84_88.txt``. The closure is in
 :doc:`eight_channel_closure`, with the pictures ``runs/lane_x8_closed.png``
 (run 95) and ``runs/top_x8_closed.png`` (run 98) and the excerpts in
-``runs/reports/x8_closure_runs97_100.txt``.
+``runs/reports/x8_closure_runs97_100.txt``. The work on the lane boundary
+towards release 2.1, from run 113 on, is in :doc:`lane_boundary`.

@@ -47,7 +47,9 @@ while {!([level_is_clean 0] && [branches_balanced]) && $round < 2} {
   }
   puts "eco: $touched nets with new pins"
   destroy_signal_wires
-  global_route -end_incremental
+  # rerouting every net left four gcells over by one track beside lane 3's west pins, which stopped the stage
+  # (GRT-0232) though detailed routing resolves so small an overflow; the router's checker and sign-off judge it
+  global_route -end_incremental -allow_congestion
   route_and_repair_antennas 5_3_eco
   diodes_at_gates 5_3_eco eco_gate_diode_$round
 

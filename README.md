@@ -28,6 +28,15 @@ lanes. The lane alone is in runs/lane_x8_closed.png (layout of run 95).*
 
 ## Status
 
+Work toward release 2.1 is under way and is not released: the
+eight-channel lane is built and signed off against a lane boundary budget
+(`doc/constraints.rst`, section Lane boundary budget), its timing views
+carry the budget as pin limits, and the top level buffers every lane pin,
+clocks its deal registers to the lanes' input port registers and repairs to
+the plan's electrical margins. The record is `runs/lane_boundary.rst`; the
+section Release 2.1 work below gives what is closed and what is open. The
+tables of this file are still those of release 2.0.
+
 Release 2.0, the eight-channel build, is the block's faster speed grade and
 the current release; release 1.1, with four multiply-accumulate channels a
 lane, stays buildable and signed beside it. At commit dd533bf all four
@@ -135,6 +144,63 @@ corner and 0.88 times at the fast.
 | mutants, coverage | coverage 99.56% (lane) and 99.73% (top) of lines, 99.01% and 98.90% of branches; mutants 30 of 30 in the lane and 29 of 30 at the top, against 26; control logic 18 of 20 and 17 of 20, against 14 | 103, 104 |
 | slew and capacitance 10% and 15% under the limits (plan) | no pin over its limit; slew inside the margin everywhere (worst 0.812); capacitance inside it in the lane (0.789) but not at the top's slow corner, where four drivers load 0.876 to 0.923 of 300 fF, and flat five lane outputs up to 0.921 | 109 |
 | size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's 11,235 routed cells by class in `doc/integration.rst` | 103, 109 |
+
+### Release 2.1 work
+
+Release 2.1 is to replace release 2.0 for the eight-channel levels, which
+keep their names. The RTL and the testbench stay as in release 2.0. The
+figures below come from the runs of `runs/lane_boundary.rst` on commits
+1634e18 to the commit that records them.
+
+Closed so far:
+
+- The lane boundary budget is in the constraints document, with a reason
+  for each figure (loads, transitions, and the clock arrival at the lane's
+  input and result port registers at each corner).
+- The lane has its own constraints (`flow/sdc/sondrio_lane_x8.*.sdc`) and
+  was taken through the flow again with them (runs 115 and 117). Its
+  layout (GDS SHA-256 `72fef6b8…`) meets the clock-arrival budget at every
+  corner (`scripts/check_lane_budget.py`), and its largest input pin fell
+  from 221 fF to 96 fF.
+- The lane's timing views carry `max_transition` on every input and
+  `max_capacitance` on every output, from the budget
+  (`scripts/lane_view_limits.py`, written with the views). Their load index
+  reaches 0.3 pF, five times the output limit; their input constraints are
+  single values, taken at the budget's slowest transition for setup and its
+  fastest for hold. The hand-off check fails on a view without limits
+  (`--pin-limits`, its test).
+- The top level buffers every lane pin (1,200 buffers) and gives the deal
+  registers a clock branch balanced to the lanes' input port registers.
+- The eight-channel repair and electrical stages share one copy of their
+  procedures (`flow/common_x8/repair.tcl`), and the electrical stage
+  buffers every net above 88% of a slew limit or 83% of a capacitance
+  limit.
+- The top level's surviving mutants were tried for equivalence in a run
+  alone (run 113): 29 of 30 caught, control 19 of 20 with two proved
+  equivalent.
+- The kit's extra DRC rules pass on release 2.0's top level (run 114,
+  7,205 s, 862 rules), and the top's configuration now runs them in every
+  full run.
+
+Open:
+
+- Release 2.1 itself is not made: the new top level, its sign-off with the
+  extra rules, the release bars on all four levels, the hand-off views
+  twice, the own checks and hand-off reports on the new layouts, the
+  integration notes, the release record, a clean-checkout `make
+  signoff-x8` run alone and CI.
+- The four-channel `make signoff` in a clean clone, alone, to a verdict was
+  not run; the machine served the eight-channel work throughout.
+- The mutant survivors 20 and 100 of the top level stand, since the
+  testbench is locked.
+- The repair stages leave `scan_en` free and take setup from it, and
+  through the lanes' chain ports at the top, over two cycles, since only
+  mode `shift` times them (flow constraints, with their reasons in
+  `flow/common_x8/repair.tcl` and `flow/sondrio_ref_x8/settings.tcl`).
+- Only the lane's repair stage reads its constraints after the extraction.
+  The lane's tree, global-route and electrical stages read them before any
+  extraction, so their hold reading at the lane's inputs can be up to
+  0.11 ns too good; the repair stage's reading and sign-off's agree.
 
 ## What the project needs
 
