@@ -139,3 +139,17 @@ latch-up rules take most of the time, each deck on one thread, so a full
 top-level run takes about two hours for DRC alone. The top level's
 configuration now asks for the extra rules in every full run, with twice
 the tools' time-outs.
+
+Run 119 is the top level from its floorplan on run 117's views. Its
+repair stage stopped in the first round, when global routing of the
+rerouted nets ended with congestion::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The same steps, run again in a folder of their own with the congestion
+allowed, left four gcells over by one track each, all beside lane 3's west
+pins at (274 to 331, 360 to 382) µm, one of them a gcell on the lane's edge
+with no vertical track. Detailed routing resolves so small an overflow, and
+its checker and sign-off's routing check judge the result, so the top's
+repair and electrical stages now let global routing finish with it. The run
+went on from the repair stage.
