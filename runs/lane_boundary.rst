@@ -149,7 +149,13 @@ rerouted nets ended with congestion::
 The same steps, run again in a folder of their own with the congestion
 allowed, left four gcells over by one track each, all beside lane 3's west
 pins at (274 to 331, 360 to 382) µm, one of them a gcell on the lane's edge
-with no vertical track. Detailed routing resolves so small an overflow, and
-its checker and sign-off's routing check judge the result, so the top's
-repair and electrical stages now let global routing finish with it. The run
-went on from the repair stage.
+with no vertical track. With the congestion allowed, global routing finished,
+but the detailed router refused the congested guides::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+A full global route of the same database with the routing stage's reserves
+and 50 congestion iterations ended with no overflow on any layer, so the
+top's repair and electrical stages now route every net globally again after
+each repair, where they rerouted only the changed nets. The run went on from
+the repair stage.

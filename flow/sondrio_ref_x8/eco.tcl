@@ -47,9 +47,15 @@ while {!([level_is_clean 0] && [branches_balanced]) && $round < 2} {
   }
   puts "eco: $touched nets with new pins"
   destroy_signal_wires
-  # rerouting every net left four gcells over by one track beside lane 3's west pins, which stopped the stage
-  # (GRT-0232) though detailed routing resolves so small an overflow; the router's checker and sign-off judge it
+  # every net is routed globally again, with the routing stage's reserves: rerouting the changed nets alone left
+  # four gcells over by one track beside lane 3's west pins, which stopped the stage (GRT-0232), and whose
+  # guides the detailed router refuses (DRT-0352)
   global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco.congestion.rpt
   route_and_repair_antennas 5_3_eco
   diodes_at_gates 5_3_eco eco_gate_diode_$round
 
