@@ -354,7 +354,7 @@ $(X8_LEVELS:%=build/%/4_cts.odb): build/%/4_cts.odb: build/%/4_cts.hash
 
 $(X8_LEVELS:%=build/%/5_3_eco.hash): build/%/5_3_eco.hash: build/%/5_2_route.odb FORCE
 	@$(STAMP) $@ build/$*/5_2_route.hash $(SETUP) flow/$*/eco.tcl scripts/scale_spef.py $(wildcard flow/$*/clock_balance.tcl) \
-	  $(wildcard flow/$*/trunk_guides.tcl) $(X8_REPAIR)
+	  $(wildcard flow/$*/trunk_guides.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl)
 
 $(X8_LEVELS:%=build/%/5_3_eco.odb): build/%/5_3_eco.odb: build/%/5_3_eco.hash
 	$(call run_openroad,5_3_eco,LANE_INSERTION=$(LANE_X8_VIEWS)/$(LANE)_slow.insertion,eco)
@@ -364,7 +364,7 @@ X8_REPAIRED_$(LANE_X8) := 5_4_eco
 X8_REPAIRED_$(TOP_X8) := 5_4_eco
 $(X8_LEVELS:%=build/%/5_4_eco.hash): build/%/5_4_eco.hash: build/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_3_eco.hash $(SETUP) flow/$*/electrical.tcl scripts/scale_spef.py \
-	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl) $(X8_REPAIR)
+	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl)
 
 $(X8_LEVELS:%=build/%/5_4_eco.odb): build/%/5_4_eco.odb: build/%/5_4_eco.hash
 	$(call run_openroad,5_4_eco,,electrical)

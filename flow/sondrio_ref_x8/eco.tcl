@@ -5,6 +5,7 @@ source [file dirname [info script]]/settings.tcl
 # the routing stage's guides for the trunk arms, which the repair stage writes again after each global route
 source [file dirname [info script]]/trunk_guides.tcl
 source [file dirname [info script]]/../common_x8/repair.tcl
+source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_route
@@ -47,15 +48,7 @@ while {!([level_is_clean 0] && [branches_balanced]) && $round < 2} {
   }
   puts "eco: $touched nets with new pins"
   destroy_signal_wires
-  # every net is routed globally again, with the routing stage's reserves: rerouting the changed nets alone left
-  # four gcells over by one track beside lane 3's west pins, which stopped the stage (GRT-0232), and whose
-  # guides the detailed router refuses (DRT-0352)
-  global_route -end_incremental -allow_congestion
-  set_routing_layers -signal $routing_layers -clock $clock_layers
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco.congestion.rpt
+  global_route -end_incremental
   route_and_repair_antennas 5_3_eco
   diodes_at_gates 5_3_eco eco_gate_diode_$round
 

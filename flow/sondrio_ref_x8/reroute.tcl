@@ -1,0 +1,19 @@
+# The top's repair and electrical stages route every net globally again after each repair, with the routing
+# stage's reserves, in place of the incremental reroute that the shared procedures ask for: the incremental
+# reroute left four gcells over by one track beside lane 3's west pins (GRT-0232), whose guides the detailed
+# router refuses (DRT-0352), and a full global route after it in the same session stopped with congestion too
+# (GRT-0116), while a full global route alone ended with no overflow.
+rename global_route global_route_command
+proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    return
+  }
+  if {"-end_incremental" ni $args} {
+    return [global_route_command {*}$args]
+  }
+  set_routing_layers -signal $::routing_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+  global_route_command -congestion_iterations 50
+}
