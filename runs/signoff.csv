@@ -17,18 +17,18 @@ sondrio_lane,wire_length_um,1.92868e+06
 sondrio_lane_x8,bench_latency_cycles,1071
 sondrio_lane_x8,bench_mac_channels,8
 sondrio_lane_x8,bench_throughput_ppc,0.25
-sondrio_lane_x8,cell_area_um2,930143
+sondrio_lane_x8,cell_area_um2,927400
 sondrio_lane_x8,core_area_um2,2.1222e+06
 sondrio_lane_x8,die_area_um2,2.15524e+06
 sondrio_lane_x8,excepted_endpoints,0
 sondrio_lane_x8,exceptions,5
-sondrio_lane_x8,hold_slack_ns,0.102634
+sondrio_lane_x8,hold_slack_ns,0.108613
 sondrio_lane_x8,period_ns,8.474
-sondrio_lane_x8,power_mw,66.7019
-sondrio_lane_x8,setup_slack_ns,0.10186
+sondrio_lane_x8,power_mw,66.1459
+sondrio_lane_x8,setup_slack_ns,0.224926
 sondrio_lane_x8,synth_cells,37826
 sondrio_lane_x8,timed_endpoints,51874
-sondrio_lane_x8,wire_length_um,2.72287e+06
+sondrio_lane_x8,wire_length_um,2.64919e+06
 sondrio_ref,bench_latency_cycles,2104
 sondrio_ref,bench_mac_channels,4
 sondrio_ref,bench_throughput_ppc,0.5
