@@ -1,8 +1,10 @@
 # The top's repair and electrical stages route every net globally again after each repair, with the routing
 # stage's reserves, in place of the incremental reroute that the shared procedures ask for: the incremental
 # reroute left four gcells over by one track beside lane 3's west pins (GRT-0232), whose guides the detailed
-# router refuses (DRT-0352), and a full global route after it in the same session stopped with congestion too
-# (GRT-0116), while a full global route alone ended with no overflow.
+# router refuses (DRT-0352). A full global route of the same database in a session of its own ended with no
+# overflow, with and without the constraints and extraction loaded, but inside the repair stage it stopped
+# with congestion (GRT-0116), so it may end congested; its report lists the gcells, the guides then count as
+# uncongested, and the detailed router's checker and sign-off's routing check judge the wires.
 rename global_route global_route_command
 proc global_route {args} {
   if {"-start_incremental" in $args} {
@@ -15,5 +17,6 @@ proc global_route {args} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-  global_route_command -congestion_iterations 50
+  global_route_command -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $::report_dir/[file rootname [file tail [info script]]].congestion.rpt
 }
