@@ -6,6 +6,8 @@
 # with congestion (GRT-0116), so it may end congested; its report lists the gcells, the guides then count as
 # uncongested, and the detailed router's checker and sign-off's routing check judge the wires.
 rename global_route global_route_command
+# the antenna repairs reroute globally as well, and would mark the guides congested again (DRT-0352)
+grt::set_allow_congestion 1
 proc global_route {args} {
   if {"-start_incremental" in $args} {
     return
@@ -19,4 +21,7 @@ proc global_route {args} {
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
   global_route_command -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::report_dir/[file rootname [file tail [info script]]].congestion.rpt
+  # the new routes drop the routing stage's antenna jumpers, so the antennas are repaired on the guides first,
+  # as the routing stage does
+  repair_antennas -iterations 5 -ratio_margin 30
 }
