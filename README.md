@@ -161,7 +161,12 @@ Closed so far:
   was taken through the flow again with them (runs 115 and 117). Its
   layout (GDS SHA-256 `72fef6b8…`) meets the clock-arrival budget at every
   corner (`scripts/check_lane_budget.py`), and its largest input pin fell
-  from 221 fF to 96 fF.
+  from 221 fF to 96 fF. Its full `signoff run` with all 862 DRC rules
+  (run 120) passed every check but the record of figures, whose wire
+  length was release 2.0's: setup +0.225 ns at the slow corner (planned
+  +0.05), hold +0.109 ns at the fast (planned +0.08), 66.15 mW. The record
+  now holds the new figures, and the same run again (run 121) was still
+  running when this was written.
 - The lane's timing views carry `max_transition` on every input and
   `max_capacitance` on every output, from the budget
   (`scripts/lane_view_limits.py`, written with the views). Their load index
@@ -184,7 +189,13 @@ Closed so far:
 
 Open:
 
-- Release 2.1 itself is not made: the new top level, its sign-off with the
+- The new top level was still in its repair stage when this was written
+  (run 119). Rerouting after each repair ended with congestion inside the
+  stage, where the same database routed clean alone, so the top's stages now
+  route every net globally again and let the route end with the few gcells
+  left over by one track (`flow/sondrio_ref_x8/reroute.tcl`); the detailed
+  router and sign-off judge the wires.
+- Release 2.1 itself is not made: the new top level's sign-off with the
   extra rules, the release bars on all four levels, the hand-off views
   twice, the own checks and hand-off reports on the new layouts, the
   integration notes, the release record, a clean-checkout `make
