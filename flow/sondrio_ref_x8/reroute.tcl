@@ -6,8 +6,6 @@
 # with congestion (GRT-0116), so it may end congested; its report lists the gcells, the guides then count as
 # uncongested, and the detailed router's checker and sign-off's routing check judge the wires.
 rename global_route global_route_command
-# the antenna repairs reroute globally as well, and would mark the guides congested again (DRT-0352)
-grt::set_allow_congestion 1
 proc global_route {args} {
   if {"-start_incremental" in $args} {
     return
@@ -16,8 +14,11 @@ proc global_route {args} {
     return [global_route_command {*}$args]
   }
   set_routing_layers -signal $::routing_layers -clock $::clock_layers
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
+  # smaller reserves than the routing stage's on Metal2 and Metal3, whose 0.65 and 0.5 left two gcells over by
+  # one track beside lane 0's west pins; the antenna repairs then reroute into congested guides, which the
+  # detailed router refuses (DRT-0352)
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.4
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
   global_route_command -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::report_dir/[file rootname [file tail [info script]]].congestion.rpt
