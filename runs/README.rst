@@ -1203,6 +1203,36 @@ is in :doc:`placement`.
      - not routed
      - not run
      - not read
+   * - 119
+     - 2026-12-26
+     - eight-channel top level from its floorplan on run 117's views: 1,200 lane pin buffers and a deal branch; the repair stage stopped four times on congestion in rerouting (GRT-0232, GRT-0116, DRT-0352 twice) and went on each time from that stage, with every net routed globally again after each repair at smaller reserves (``runs/lane_boundary.rst``); in the repair stage at the time of writing
+     - repair
+     - +0.015 (global route, with the lanes' 0.6 ns more setup uncertainty)
+     - 0
+     - +0.074 (global route)
+     - 0 at global route
+     - 0 after detailed route
+     - not read
+   * - 120
+     - 2026-12-26
+     - full ``signoff run`` of run 117's lane with all 862 DRC rules: every check passed but the record of figures (wire length 2.7% under release 2.0's, 2% allowed); the record was renewed with its figures
+     - sign-off
+     - +0.225
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 927,400
+   * - 121
+     - 2026-12-27
+     - the same full ``signoff run`` of the lane again, on the renewed record; running at the time of writing
+     - sign-off
+     - running
+     - running
+     - running
+     - 0
+     - running
+     - 927,400
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
