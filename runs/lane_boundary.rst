@@ -162,8 +162,17 @@ electrical stages now route every net globally again after each repair
 nets. Inside the repair stage that full route still ended congested
 (GRT-0116). Allowed to finish so, it left two gcells over by one track
 beside lane 0's west pins, at (310, 2045) and (274, 2196) µm, and the
-detailed router took its guides. The run went on from the repair stage each
-time.
+detailed router took its guides, but the antenna repairs after it rerouted
+into congested guides again (DRT-0352). With reserves of 0.5 on Metal2 and
+0.4 on Metal3 in place of the routing stage's 0.65 and 0.5, the full route
+ended with no overflow and the first round routed with no violation. The run
+went on from the repair stage each time. After its first round the repair
+stage read +0.252 ns of setup and −0.004 ns of hold on its extraction, with
+the lanes' clock pins taking 0.6 ns more setup uncertainty, and a few pins
+at or over their limits (``u_lane0/pix_sample[82]`` at 0.40 ns of 0.40,
+``u_lane1/bist_fail[0]`` at 0.07 pF of 0.06, three delay cells at up to
+0.34 pF of 0.30), which its second round and the electrical stage take.
+The second round was running at the time of writing.
 
 Run 120 was the lane's full ``signoff run`` on run 117's layout, with the
 kit's extra DRC rules, beside the top level's flow. Every check passed but

@@ -189,12 +189,15 @@ Closed so far:
 
 Open:
 
-- The new top level was still in its repair stage when this was written
-  (run 119). Rerouting after each repair ended with congestion inside the
-  stage, where the same database routed clean alone, so the top's stages now
-  route every net globally again and let the route end with the few gcells
-  left over by one track (`flow/sondrio_ref_x8/reroute.tcl`); the detailed
-  router and sign-off judge the wires.
+- The new top level was still in the second round of its repair stage
+  when this was written (run 119). Rerouting after each repair ended with
+  congestion inside the stage, so the top's stages now route every net
+  globally again after each repair, with smaller reserves on Metal2 and
+  Metal3 than the routing stage's (`flow/sondrio_ref_x8/reroute.tcl`); the
+  first line of that file's comment still names the routing stage's
+  reserves. After the first round the stage read +0.252 ns of setup and
+  −0.004 ns of hold, with a few pins at or over their limits for the second
+  round and the electrical stage to take.
 - Release 2.1 itself is not made: the new top level's sign-off with the
   extra rules, the release bars on all four levels, the hand-off views
   twice, the own checks and hand-off reports on the new layouts, the
