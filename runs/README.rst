@@ -1225,13 +1225,13 @@ is in :doc:`placement`.
      - 927,400
    * - 121
      - 2026-12-27
-     - the same full ``signoff run`` of the lane again, on the renewed record; running at the time of writing
+     - the same full ``signoff run`` of the lane again on the same GDS (``72fef6b8…``), on the renewed record: SIGNOFF PASS, 30 checks passed, DRC with all 862 rules in 7,044 s
      - sign-off
-     - running
-     - running
-     - running
+     - +0.225
      - 0
-     - running
+     - +0.109
+     - 0
+     - 0
      - 927,400
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack

@@ -172,7 +172,9 @@ the lanes' clock pins taking 0.6 ns more setup uncertainty, and a few pins
 at or over their limits (``u_lane0/pix_sample[82]`` at 0.40 ns of 0.40,
 ``u_lane1/bist_fail[0]`` at 0.07 pF of 0.06, three delay cells at up to
 0.34 pF of 0.30), which its second round and the electrical stage take.
-The second round was running at the time of writing.
+After the second round the stage read +0.018 ns of setup and −0.018 ns
+of hold on its extraction, which it does not repair again; the electrical
+stage was running at the time of writing.
 
 Run 120 was the lane's full ``signoff run`` on run 117's layout, with the
 kit's extra DRC rules, beside the top level's flow. Every check passed but
@@ -208,5 +210,9 @@ the record, since the new layout's wire length is 2.7% under release 2.0's
      - pass
      - pass (6,168 s)
 
-The record of figures (``runs/signoff.csv``) now holds run 120's values, and
-run 121 is the same sign-off again on the same layout.
+The record of figures (``runs/signoff.csv``) now holds run 120's values.
+Run 121, the same sign-off again on the same GDS, signed the lane off in
+7,067 s (14 GB at most)::
+
+    PASS  drc          3 of 3 items passed, 7044 s
+    SIGNOFF PASS sondrio_lane_x8: 30 passed; not applicable: frozen, rebuilt, levels, faults

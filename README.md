@@ -165,8 +165,9 @@ Closed so far:
   (run 120) passed every check but the record of figures, whose wire
   length was release 2.0's: setup +0.225 ns at the slow corner (planned
   +0.05), hold +0.109 ns at the fast (planned +0.08), 66.15 mW. The record
-  now holds the new figures, and the same run again (run 121) was still
-  running when this was written.
+  now holds the new figures, and the same run again on the same GDS
+  (run 121, 7,067 s) prints **SIGNOFF PASS** with 30 checks passed, the
+  figures unchanged.
 - The lane's timing views carry `max_transition` on every input and
   `max_capacitance` on every output, from the budget
   (`scripts/lane_view_limits.py`, written with the views). Their load index
@@ -189,15 +190,16 @@ Closed so far:
 
 Open:
 
-- The new top level was still in the second round of its repair stage
-  when this was written (run 119). Rerouting after each repair ended with
+- The new top level had finished its repair stage when this was written
+  (run 119). Rerouting after each repair ended with
   congestion inside the stage, so the top's stages now route every net
   globally again after each repair, with smaller reserves on Metal2 and
   Metal3 than the routing stage's (`flow/sondrio_ref_x8/reroute.tcl`); the
   first line of that file's comment still names the routing stage's
-  reserves. After the first round the stage read +0.252 ns of setup and
-  −0.004 ns of hold, with a few pins at or over their limits for the second
-  round and the electrical stage to take.
+  reserves. After its two rounds the repair stage read +0.018 ns of setup and
+  −0.018 ns of hold on its extraction (the lanes' clock pins with 0.6 ns
+  more setup uncertainty), for the electrical stage and sign-off to judge;
+  the electrical stage was running when this was written.
 - Release 2.1 itself is not made: the new top level's sign-off with the
   extra rules, the release bars on all four levels, the hand-off views
   twice, the own checks and hand-off reports on the new layouts, the
