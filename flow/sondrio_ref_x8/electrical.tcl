@@ -8,5 +8,4 @@ source [file dirname [info script]]/../common_x8/repair.tcl
 
 source [file dirname [info script]]/reroute.tcl
 
-set_arms_held 1
 electrical_stage {scan_en test_mode}
