@@ -173,8 +173,10 @@ at or over their limits (``u_lane0/pix_sample[82]`` at 0.40 ns of 0.40,
 ``u_lane1/bist_fail[0]`` at 0.07 pF of 0.06, three delay cells at up to
 0.34 pF of 0.30), which its second round and the electrical stage take.
 After the second round the stage read +0.018 ns of setup and −0.018 ns
-of hold on its extraction, which it does not repair again; the electrical
-stage was running at the time of writing.
+of hold on its extraction, which it does not repair again. The electrical
+stage stopped at once, since its script asked for the trunk arms before the
+stage had loaded the database; the call was removed, as the database holds
+the arms itself, and the stage was running again at the time of writing.
 
 Run 120 was the lane's full ``signoff run`` on run 117's layout, with the
 kit's extra DRC rules, beside the top level's flow. Every check passed but
