@@ -1,5 +1,4 @@
 # last electrical repair on the repaired top (common_x8/repair.tcl), with the trunk arms held and guided
-set ::env(CORNERS) {slow typ fast}
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/trunk_guides.tcl
