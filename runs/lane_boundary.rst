@@ -176,7 +176,12 @@ After the second round the stage read +0.018 ns of setup and −0.018 ns
 of hold on its extraction, which it does not repair again. The electrical
 stage stopped at once, since its script asked for the trunk arms before the
 stage had loaded the database; the call was removed, as the database holds
-the arms itself, and the stage was running again at the time of writing.
+the arms itself. Started again, it stopped on the lane's Liberty at the
+typical corner, which the flow does not give the top's stages (STA-1112),
+so it now loads the slow and fast corners alone, as the repair stage does.
+On its third start it found 7 pins over their limits and 24 above the
+margins, buffered them and one weak driver, and was rerouting 92 nets at the
+time of writing.
 
 Run 120 was the lane's full ``signoff run`` on run 117's layout, with the
 kit's extra DRC rules, beside the top level's flow. Every check passed but
