@@ -180,8 +180,14 @@ the arms itself. Started again, it stopped on the lane's Liberty at the
 typical corner, which the flow does not give the top's stages (STA-1112),
 so it now loads the slow and fast corners alone, as the repair stage does.
 On its third start it found 7 pins over their limits and 24 above the
-margins, buffered them and one weak driver, and was rerouting 92 nets at the
-time of writing.
+margins, buffered them and one weak driver, and rerouted every net. Its own
+reading afterwards is not closed: −0.926 ns of setup and −0.007 ns of hold,
+with three lane inputs over their 0.40 ns (``u_lane0/pix_sample[35]`` at
+0.55 ns), ``u_lane0/bist_fail[1]`` at 0.08 pF of 0.06 and two drivers at
+their 300 fF. The full reroute of this stage, which no timing repair
+follows, is the likely cause and has not been examined. The GDS of this
+layout (``7be621df…``) was written and its sign-off started at the time of
+writing; the layout is not taken as the new top level.
 
 Run 120 was the lane's full ``signoff run`` on run 117's layout, with the
 kit's extra DRC rules, beside the top level's flow. Every check passed but

@@ -190,16 +190,17 @@ Closed so far:
 
 Open:
 
-- The new top level had finished its repair stage when this was written
-  (run 119). Rerouting after each repair ended with
+- The new top level reached GDS but is not closed (run 119). Rerouting after each repair ended with
   congestion inside the stage, so the top's stages now route every net
   globally again after each repair, with smaller reserves on Metal2 and
   Metal3 than the routing stage's (`flow/sondrio_ref_x8/reroute.tcl`); the
   first line of that file's comment still names the routing stage's
   reserves. After its two rounds the repair stage read +0.018 ns of setup and
   −0.018 ns of hold on its extraction (the lanes' clock pins with 0.6 ns
-  more setup uncertainty), for the electrical stage and sign-off to judge;
-  the electrical stage was running when this was written.
+  more setup uncertainty). The electrical stage then rerouted every net
+  and ended at −0.926 ns of setup and −0.007 ns of hold on its own reading,
+  with three lane inputs and one lane output over their limits, so this
+  layout (GDS `7be621df…`) is not closed; its cause has not been examined.
 - Release 2.1 itself is not made: the new top level's sign-off with the
   extra rules, the release bars on all four levels, the hand-off views
   twice, the own checks and hand-off reports on the new layouts, the
