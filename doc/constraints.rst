@@ -66,7 +66,7 @@ the net ``u_top_mbist.u_mode_sync.stage1``. In the lane it is the
      - 0
    * - ``shift``
      - 1
-     - 1
+     - free
      - free
    * - ``mbist``
      - 0
@@ -76,6 +76,10 @@ the net ``u_top_mbist.u_mode_sync.stage1``. In the lane it is the
 In ``func`` the BIST multiplexers in front of the macros are switched off,
 so they are timed in ``mbist`` alone. In ``shift`` the BIST mode bit is left
 free, because its synchronizer is part of a clk chain and shifts with it.
+``scan_en`` is left free in ``shift`` too and is timed as an input, so that
+its fan-out to every scan flip-flop and clock gate, and through the lanes'
+gated ``scan_out`` ports, is checked at the 40 ns shift cycle. The same mode
+therefore also times a capture cycle at 40 ns.
 ``test_mode`` and ``scan_en`` are held at 0 in ``mbist`` because the tester
 keeps the chains in capture while the engines run. The lane has no
 ``test_mode`` port.
@@ -160,8 +164,10 @@ Every input of the register port is captured by ``cfg_clk`` registers
 (``cfg_req`` by ``u_cfg_port.request``, the other fields by
 ``u_cfg_port.request_write``, ``request_addr`` and ``request_wdata``), so all
 of them take the 40% budget of ``cfg_clk``. ``rst_n``, ``cfg_rst_n`` and
-``trst_n`` are asynchronous. ``test_mode`` and ``scan_en`` are constant in
-every mode.
+``trst_n`` are asynchronous. ``test_mode`` is constant in every mode and
+``scan_en`` in ``func`` and ``mbist``. In ``shift``, ``scan_en`` takes the
+40% budget of ``clk`` (16 ns), as the chain inputs do, and it reaches the
+``cfg_clk`` chain from that same budget.
 
 Lane port budgets
 -----------------

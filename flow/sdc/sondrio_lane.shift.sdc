@@ -10,8 +10,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# every scan flip-flop takes its scan input and the clock gates are held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its port like the chain inputs, both to the scan flip-flops'
+# enables and clock gates and through the lanes' gated chain outputs
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

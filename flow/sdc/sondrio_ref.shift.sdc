@@ -14,8 +14,8 @@ set_timing_derate -late -net_delay 1.05
 
 # scan shift bypasses the reset synchronizers and selects the scan multiplexers
 set_case_analysis 1 [get_ports test_mode]
-# every scan flip-flop takes its scan input and the clock gates are held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its port like the chain inputs, both to the scan flip-flops'
+# enables and clock gates and through the lanes' gated chain outputs
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -47,6 +47,9 @@ for {set chain 0} {$chain < 21} {incr chain} {
   lappend clk_chains "scan_in\[$chain\]"
   lappend clk_chain_ends "scan_out\[$chain\]"
 }
+# scan_en reaches the cfg_clk chain too, from the same clk budget
+set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
 set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports $clk_chains]
 set_input_delay -clock clk -min 0 [get_ports $clk_chains]
 set_input_delay -clock cfg_clk -max 16.0 [get_ports {scan_in[21]}]
