@@ -380,6 +380,11 @@ proc electrical_stage {test_inputs} {
   set_routing_layers -signal $::routing_layers
   unset_case_analysis [get_ports $test_inputs]
   relax_scan_enable
+  # the top's exceptions of its repair stage (settings.tcl), which run 119's electrical stage left out, so that
+  # it read -0.926 ns of setup where the repair stage read +0.018
+  if {[info commands level_exceptions] ne ""} {
+    level_exceptions
+  }
 
   read_extraction 5_4_eco before
   puts "electrical: [electrical_violations] slew and capacitance violations on the repaired level"
@@ -417,4 +422,24 @@ proc electrical_stage {test_inputs} {
   save_stage 5_4_eco
   read_extraction 5_4_eco after
   puts "electrical: [electrical_violations] slew and capacitance violations after the repair"
+
+  # the new wires can break timing and the limits again (run 119: lane input pins at 0.55 ns of 0.40),
+  # so the repair stage's rounds follow until the level is clean
+  set round 0
+  while {![level_is_clean 0] && $round < 2} {
+    incr round
+    puts "electrical: repair round $round"
+    remove_fillers
+    set before_cells [cell_names]
+    global_route -start_incremental
+    repair_design -slew_margin 30 -cap_margin 20
+    repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.12 -repair_tns 100 -max_buffer_percent 50
+    place_new_cells $before_cells
+    destroy_signal_wires
+    global_route -end_incremental
+    route_and_repair_antennas 5_4_eco
+    diodes_at_gates 5_4_eco electrical_gate_diode_$round
+    save_stage 5_4_eco
+    read_extraction 5_4_eco round$round
+  }
 }

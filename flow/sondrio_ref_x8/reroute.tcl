@@ -1,5 +1,5 @@
-# The top's repair and electrical stages route every net globally again after each repair, with the routing
-# stage's reserves, in place of the incremental reroute that the shared procedures ask for: the incremental
+# The top's repair and electrical stages route every net globally again after each repair, with reserves of
+# their own, in place of the incremental reroute that the shared procedures ask for: the incremental
 # reroute left four gcells over by one track beside lane 3's west pins (GRT-0232), whose guides the detailed
 # router refuses (DRT-0352). A full global route of the same database in a session of its own ended with no
 # overflow, with and without the constraints and extraction loaded, but inside the repair stage it stopped

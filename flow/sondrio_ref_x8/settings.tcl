@@ -131,6 +131,13 @@ proc relax_lane_scan_paths {} {
   set_multicycle_path -setup 2 -through $pins
   set_multicycle_path -hold 1 -through $pins
 }
+
+# the electrical stage's exceptions, the same as the repair stage's
+proc level_exceptions {} {
+  tighten_lane_setup
+  relax_lane_scan_paths
+}
+
 # release 2.0 placed and routed at 10% from each limit and closed with a driver at 0.923 of its capacitance
 # limit at sign-off's slow corner, against the plan's 0.85; placement and global routing repair to 15% of
 # slew and 20% of capacitance, and the electrical stage keeps 88% and 83% on the extraction
