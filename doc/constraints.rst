@@ -253,10 +253,20 @@ destination clock at 118 MHz, and no path is left untimed.
    * - from
      - to
      - reason
-   * - ``rst_n``, ``cfg_rst_n``, ``trst_n``
-     - everything they reach
+   * - ``rst_n``
+     - the synchronizers ``u_reset_clk``, ``u_reset_clk_in_cfg``, ``u_reset_clk_in_tck``
      - asserted asynchronously, released through a two-flop synchronizer in
-       each domain that the reset clears
+       ``clk``, ``cfg_clk`` and ``tck``
+   * - ``cfg_rst_n``
+     - the synchronizer ``u_reset_cfg``
+     - asserted asynchronously, released through a two-flop synchronizer in
+       ``cfg_clk``, which resets the ``cfg_clk`` side of the register port
+       alone; the ``clk`` side ends a transfer when its request synchronizer
+       sees the request fall
+   * - ``trst_n``
+     - the synchronizers ``u_reset_tck``, ``u_reset_tck_in_clk``
+     - asserted asynchronously, released through a two-flop synchronizer in
+       ``tck`` and ``clk``
    * - ``cfg_clk``
      - ``u_cfg_port.u_request_sync.stage1``
      - request of the four-phase handshake into its two-flop synchronizer
@@ -277,8 +287,10 @@ destination clock at 118 MHz, and no path is left untimed.
      - engine done and fail, static once the test has ended
 
 The same crossings are listed for signoff's structural check as
-``[[crossing]]`` entries in ``signoff/sondrio_ref.toml``. The reset entry
-covers ``func`` and ``mbist``. In ``shift`` the synchronizers are bypassed
+``[[crossing]]`` entries in ``signoff/sondrio_ref.toml``. Each reset has an
+entry that names the synchronizers it reaches, so a reset that reaches any
+other register fails the check. The reset entries cover ``func`` and
+``mbist``. In ``shift`` the synchronizers are bypassed
 from the reset ports, so that mode has an entry of its own, with the scheme
 ``other``. The request and acknowledge and the MBIST control and status bits
 are synchronizers. The request fields and the read data are ``qualified``,

@@ -670,8 +670,9 @@ edge on, and must not rely on an output holding beyond the pin edge.
 Every input is driven by a ``sg13g2_buf_2`` and every output loaded with
 20 fF in the sign-off runs. A weaker driver or a heavier load is outside
 what was checked. ``rst_n``, ``cfg_rst_n`` and ``trst_n`` are asynchronous
-and have no budget. ``test_mode`` and ``scan_en`` are held constant in each
-mode, so their own switching is not timed.
+and have no budget. ``test_mode`` is held constant in each mode, so its own
+switching is not timed. ``scan_en`` is held at 0 in ``func`` and ``mbist``
+and is timed in ``shift`` with 40% of the 40 ns cycle against ``clk``.
 
 In run 61 the constraints match the port limits (34 of 34 items of
 sign-off's constraint check), and every path meets them in every mode at
@@ -686,10 +687,14 @@ Resets
 The three resets are active low. Each is asserted asynchronously and
 released through a two-flop synchronizer in every domain that it clears,
 so a domain leaves reset on the second rising edge of its clock after the
-pin rises. Each end of a handshake between two clocks is cleared by the
-reset of either domain, so one reset alone never leaves the two ends out of
-step. The resets may be asserted alone or together and released in any
-order.
+pin rises, and the third rising edge is the first at which it takes an
+input. For ``clk``, a vector sampled by the second edge is ignored. Each end
+of a handshake between two clocks is cleared by the reset of either domain,
+except the ``clk`` side of the register port, which ``cfg_rst_n`` does not
+reach. A ``cfg_rst_n`` drops the request instead, and the ``clk`` side ends
+the transfer when it sees the drop, so a register write is performed in full
+or not at all. The resets may be asserted alone or together and released in
+any order.
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +709,7 @@ order.
      - 300 ns (three ``tck`` cycles)
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - both ends of the register port
+     - the ``cfg_clk`` side of the register port
      - 120 ns (three ``cfg_clk`` cycles)
    * - ``trst_n``
      - ``tck``
@@ -747,11 +752,13 @@ handshake:
    side has seen the drop.
 4. A new request may start once ``cfg_ack`` is low.
 
-A transfer takes about six ``cfg_clk`` cycles. A write takes effect in
+A transfer takes about ten ``cfg_clk`` cycles: ``cfg_ack`` rises five
+cycles after ``cfg_req`` rises and falls five cycles after it falls. A write
+takes effect in
 ``clk``, and in all four lanes, before ``cfg_ack`` rises. Every address is
 acknowledged, and an address without a register reads 0. ``cfg_ack`` stays
-low while either side of the port is in reset, and a request held through a
-reset is served once both sides are out of it. The register map and the
+low while either side of the port is in reset, and a request still held
+high when both sides are out of reset is carried out then and acknowledged. The register map and the
 outcome of a reset during a transfer are given in the interface document,
 sections Registers and Where requests meet. The scale settings and the
 weight table should be written only while ``STATUS.BUSY`` is clear, because
@@ -781,14 +788,14 @@ Nothing at run time changes the count. Gaps in ``dv_valid``, register
 writes, the weight table, the tags, the columns and a meeting of a read and
 a write on one map word all leave it as it is, and gaps in ``dv_valid``
 reappear in ``res_valid`` at the same distances. ``rst_n`` loses the vectors
-in flight without changing the count of later ones. While the BIST mode bit
-is set the results are undefined.
+in flight without changing the count of later ones. Around the BIST mode
+the results are undefined for the time that the interface document gives
+(section JTAG instructions).
 
 The count is fixed at build time by ``MAC_CHANNELS`` in ``sondrio_pkg``.
-The block is built with 4 channels, and ``ID`` bits 7 to 0 read 4. The
-specification gives 1,075 cycles for 8 channels, against a budget of 1,100,
-and 2,104 for 4 channels, against 2,200. The ring of the present RTL is
-written for four channels only, so an eight-channel build is not verified.
+The block is built with 4 or 8 channels, and ``ID`` bits 7 to 0 read that
+number. The specification gives 1,075 cycles for 8 channels, against a
+budget of 1,100, and 2,104 for 4 channels, against 2,200.
 
 .. list-table::
    :header-rows: 1
@@ -847,7 +854,7 @@ Modes
      - ``clk`` 118 MHz, ``cfg_clk`` 25 MHz, ``tck`` 10 MHz
    * - ``shift``
      - 1
-     - 1
+     - free, timed as an input
      - free
      - ``clk`` and ``cfg_clk`` 25 MHz
    * - ``mbist``
@@ -857,9 +864,9 @@ Modes
      - as ``func``
 
 The BIST mode bit is bit 1 of the JTAG register ``MBIST_CTRL``. Sign-off
-times these three modes. A capture cycle with ``test_mode`` high and
-``scan_en`` low is not a mode of the constraints and is not simulated, and
-the project has no ATPG pattern set.
+times these three modes. Because ``scan_en`` is free in ``shift``, that mode
+also times a capture cycle with ``test_mode`` high at the 40 ns cycle. Such a
+cycle is not simulated, and the project has no ATPG pattern set.
 
 Scan chains
 ~~~~~~~~~~~
@@ -944,13 +951,15 @@ A memory test runs as follows:
    about 87 µs at 118 MHz.
 5. Load the instruction ``MBIST_STATUS`` and shift out its 18 bits until
    bit 0 (done) is 1.
-6. Shift the value 0 into ``MBIST_CTRL`` to return to ``func``.
+6. Shift the value 0 into ``MBIST_CTRL``, or take the TAP through
+   Test-Logic-Reset, to return to ``func``.
 
 A passing test reads ``MBIST_STATUS`` as 1 (done set, every fail bit clear).
 Bit 2 + 3\ *n* + *m* marks SRAM *m* (0 to 2, west to east) of lane *n*, and
 bit 14 + *b* map bank *b*. ``MBIST_STATUS`` reads 0 before a test and after
-``trst_n`` or ``rst_n``. While the mode bit is set the data path's results
-are undefined. The test leaves its own data in the map, so the next swath
+``trst_n`` or ``rst_n``. Results of vectors around the BIST mode are
+undefined, as given in the interface document (section JTAG instructions).
+The test leaves its own data in the map, so the next swath
 must begin with first-line vectors, as after reset.
 
 The testbench runs ``mbist`` and ``jtag`` pass on the final netlists of both

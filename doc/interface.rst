@@ -115,7 +115,9 @@ A transfer is a four-phase handshake in ``cfg_clk``. The requester raises
 synchronized back, so ``cfg_ack`` rises in ``cfg_clk``, with ``cfg_rdata``
 valid for a read. The requester then drops ``cfg_req``, and ``cfg_ack``
 falls once the clk side has seen it drop. A new request may start once
-``cfg_ack`` is low. A transfer takes about six ``cfg_clk`` cycles.
+``cfg_ack`` is low. A transfer takes about ten ``cfg_clk`` cycles:
+``cfg_ack`` rises five cycles after ``cfg_req`` rises and falls five cycles
+after it falls.
 
 JTAG
 ~~~~
@@ -261,7 +263,7 @@ Where requests meet
    * - ``rst_n`` asserted during a register transfer
      - ``cfg_ack`` is low while either side is in reset. A transfer whose ``cfg_ack`` was seen before the reset was carried out before it (a write is then lost to the reset of the register). A request still held high when both sides are out of reset is carried out then and acknowledged
    * - ``cfg_rst_n`` asserted during a register transfer
-     - the requester's side is reset with it; the write may or may not have been performed, and no transfer takes place after the reset until ``cfg_req`` rises again
+     - the ``cfg_clk`` side of the port is reset, so ``cfg_ack`` and ``cfg_rdata`` are 0 and the request falls. ``cfg_rst_n`` does not reset the ``clk`` side, which performs the access in full in one ``clk`` cycle if it saw the request before the fall and performs none otherwise. After a write the addressed register therefore holds its old value or the written one (``SCALE_SHIFT`` as stored), and for ``WEIGHT[i]`` the register and entry *i* of every lane hold the same one of the two. No other register or table entry changes. A request still held high when both sides are out of reset is carried out then and acknowledged
    * - ``trst_n`` or ``rst_n`` during an MBIST start
      - the start is cancelled at both ends; done and fail read 0, and the engines return to idle
    * - ``rst_n`` asserted while vectors are in flight
@@ -295,7 +297,7 @@ least significant bit first. An instruction not listed selects ``BYPASS``.
      - 32 bits, 0x15D0F001 (version 1, part 0x5D0F, manufacturer field 0, bit 0 set)
    * - 1000
      - ``MBIST_CTRL``
-     - 2 bits: bit 0 start, bit 1 BIST mode. Capture-DR loads the current value, Update-DR writes it
+     - 2 bits: bit 0 start, bit 1 BIST mode. Capture-DR loads the current value, Update-DR writes it. Both bits are cleared by ``trst_n``, by ``rst_n`` and at every rising edge of ``tck`` in Test-Logic-Reset
    * - 1001
      - ``MBIST_STATUS``
      - 18 bits, read only: bit 0 done, bit 1 any fail, bits 2 to 17 the fail bit of each macro
@@ -312,7 +314,12 @@ synchronizers, and done and fail return through two-flop synchronizers into
 A memory test is run by loading ``MBIST_CTRL`` with mode 1 and start 0,
 then with mode 1 and start 1, and reading ``MBIST_STATUS`` until done is
 set. The test takes 20 × 512 ``clk`` cycles plus a few for the pipeline.
-While the BIST mode bit is set the data path's results are undefined.
+The results of vectors whose life, from entry to result, overlaps the BIST
+mode are undefined, from the Update-DR that sets the mode bit to 7 ``clk``
+cycles after the Update-DR that clears it. The figure covers the mode's
+synchronizer at any phase of ``clk`` against ``tck`` (up to three edges) and
+the tile buffer's three-cycle handover, ahead of the first access on the
+functional ports.
 
 Lane ports
 ----------
@@ -332,7 +339,7 @@ and the top-level testbench tests it again where it stands, as
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - clock, and the top's synchronized reset
+     - clock, and the top's synchronized reset; the lane takes a slot from the first rising edge of ``clk`` after ``rst_n`` rises
    * - ``pix_slot``
      - in
      - 1
@@ -392,7 +399,7 @@ and the top-level testbench tests it again where it stands, as
    * - ``out_scale_sum``
      - out
      - 16
-     - ``A_out`` or ``SCALE_INIT << k``
+     - ``A_out`` or ``SCALE_INIT << k``; free while ``out_scale_write`` is low
    * - ``tbl_write``
      - in
      - 1
@@ -424,7 +431,7 @@ and the top-level testbench tests it again where it stands, as
    * - ``bist_start``
      - in
      - 1
-     - start on a rising edge
+     - start on a rising edge; a rise of ``bist_start`` starts a test when ``bist_mode`` is high in its cycle and in the two cycles before
    * - ``bist_done``
      - out
      - 1
@@ -443,7 +450,8 @@ and the top-level testbench tests it again where it stands, as
      - the lane's five chains
 
 The lane's outputs other than ``scale_req_`` and ``bist_`` are zero while
-``out_valid`` is low.
+``out_valid`` is low, from the first rising edge of ``clk`` after ``rst_n``
+falls.
 
 The settings reach the lane as static levels, and it reads them at fixed
 points of each vector's pipeline. For a vector on the ``pix_`` ports in
@@ -453,7 +461,9 @@ read in cycle *p* + 2,044 together with ``scale_rsp_data``, and
 cycle *p* + 2,099 for the result and map write of a restarted column
 (tag 3). Every later use of ``k`` in the vector takes the value read in
 cycle *p* + 2,044. A change of ``ctl_`` in the cycle of a ``pix_slot``
-therefore applies to whole vectors, and every result stays defined. The
+therefore applies to whole vectors, except ``ctl_scale_init`` for a tag-3
+vector, which takes each of its two reads in its own cycle, and every result
+stays defined. The
 weight table is read while a vector circles the ring, so a ``tbl_write``
 between a valid vector's slot and its result leaves that result undefined,
 though not its timing. At the top level the register port adds its own

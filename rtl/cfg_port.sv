@@ -9,7 +9,7 @@ module cfg_port (
   output logic [31:0] cfg_rdata,
 
   input  logic        clk,
-  input  logic        clk_side_rst_n,
+  input  logic        clk_rst_n,
   output logic        access_valid,
   output logic        access_write,
   output logic [15:0] access_addr,
@@ -56,17 +56,17 @@ module cfg_port (
     .q     (ack_seen)
   );
 
-  // clk side
+  // clk side, reset by rst_n alone
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (clk_side_rst_n),
+    .rst_n (clk_rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
   // one access per request
-  always_ff @(posedge clk or negedge clk_side_rst_n) begin
-    if (!clk_side_rst_n) begin
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
       access_valid <= 1'b0;
       ack_state <= 1'b0;
     end else begin

@@ -120,9 +120,12 @@ module jtag_tap
     end
   end
 
-  // mbist control, also cleared by rst_n
+  // mbist control, also cleared by rst_n and in test-logic-reset
   always_ff @(posedge tck or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
+      mbist_start <= 1'b0;
+      mbist_mode <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
       mbist_start <= 1'b0;
       mbist_mode <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin

@@ -39,11 +39,9 @@ module sondrio_ref
   logic                                   cfg_own_rst_n;
   logic                                   tck_own_rst_n;
   logic                                   clk_rst_in_cfg_n;
-  logic                                   cfg_rst_in_clk_n;
   logic                                   clk_rst_in_tck_n;
   logic                                   tck_rst_in_clk_n;
   logic                                   cfg_side_rst_n;
-  logic                                   clk_side_rst_n;
   logic                                   tap_ctrl_rst_n;
   logic                                   bist_rst_n;
 
@@ -117,19 +115,14 @@ module sondrio_ref
   );
 
   // reset synchronizers, other domain
-  // either reset clears both ends of each handshake between clocks
+  // cfg_rst_n is kept out of clk, because an asynchronous clear of the port's clk side
+  // would drop access_valid part way through a clk cycle and split a register write.
+  // A cfg_clk reset drops the request instead, and the clk side ends the transfer.
   reset_sync u_reset_clk_in_cfg (
     .clk       (cfg_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (clk_rst_in_cfg_n)
-  );
-
-  reset_sync u_reset_cfg_in_clk (
-    .clk       (clk),
-    .rst_n_in  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (cfg_rst_in_clk_n)
   );
 
   reset_sync u_reset_clk_in_tck (
@@ -147,7 +140,6 @@ module sondrio_ref
   );
 
   assign cfg_side_rst_n = cfg_own_rst_n && clk_rst_in_cfg_n;
-  assign clk_side_rst_n = clk_rst_n && cfg_rst_in_clk_n;
   assign tap_ctrl_rst_n = tck_own_rst_n && clk_rst_in_tck_n;
   assign bist_rst_n = clk_rst_n && tck_rst_in_clk_n;
 
@@ -350,7 +342,7 @@ module sondrio_ref
     .cfg_ack        (cfg_ack),
     .cfg_rdata      (cfg_rdata),
     .clk            (clk),
-    .clk_side_rst_n (clk_side_rst_n),
+    .clk_rst_n      (clk_rst_n),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),

@@ -46,11 +46,27 @@ from = ["rst_n", "cfg_rst_n", "trst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode drives every reset straight from its port, and the tester holds the resets inactive"
 
+# each reset reaches only the synchronizers that its entry names
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "cfg_rst_n", "trst_n"]
+from = ["rst_n"]
+to = ["u_reset_clk.*", "u_reset_clk_in_cfg.*", "u_reset_clk_in_tck.*"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain that the reset clears"
+reason = "asserted asynchronously and released through two-flop reset synchronizers in clk, cfg_clk and tck. They reset the clk domain, the cfg_clk side of the register port, and the TAP's MBIST control with the tck side of top_mbist"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_cfg.*"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in cfg_clk, which resets the cfg_clk side of the register port alone. The clk side is not reset by it and ends a transfer once its request synchronizer sees the request fall"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_reset_tck.*", "u_reset_tck_in_clk.*"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through two-flop reset synchronizers in tck and clk. They reset the TAP, and in clk the MBIST start and mode synchronizers, the done and fail state of top_mbist and the scale map's memory test engine"
 
 # register port
 [[crossing]]

@@ -69,7 +69,7 @@ set_output_delay -clock cfg_clk -min 0 [get_ports {scan_out[21]}]
 # crossings and asynchronous inputs
 set crossing_limit 8.474
 
-# resets assert asynchronously and release through two-flop synchronizers in every domain
+# resets assert asynchronously and release through two-flop synchronizers in the domains that they clear
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n trst_n}]
 
