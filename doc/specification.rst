@@ -98,9 +98,14 @@ estimate ``mu`` and gives ``mu'``::
 
     ra[d]  = abs(16 * x[d] - mu)                       # 0 to 65,535
     q[d]   = ra[d] >> c
-    idx[d] = min(31, (q[d] * ms) >> t)                 # floor(4 |r| / s), approximately
+    p[d]   = (q[d] * ms) >> t                          # floor(4 |r| / s), approximately
+    idx[d] = min(31, p[d])
     w[d]   = TABLE[idx[d]]
-    S      = sum(w[d] * x[d])
+    E      = EDGE[(ms - 1024) >> 7] << (t + c - 13)    # U12.4, t + c - 13 = es - 5
+    xs[d]  = x[d]                  if p[d] <= 31
+             (mu + E) >> 4         if p[d] >= 32 and 16 * x[d] > mu
+             (mu - E + 15) >> 4    if p[d] >= 32 and 16 * x[d] < mu
+    S      = sum(w[d] * xs[d])
     W      = sum(w[d])
     if W == 0:
         mu' = mu                                       # every weight zero: estimate kept
@@ -110,12 +115,25 @@ estimate ``mu`` and gives ``mu'``::
         m   = RECIP[Wn - 256]                          # 16 bits
         mu' = min(65535, (S * m + 2**(10 + e)) >> (11 + e))
 
-``RECIP[j] = floor((2**24 - 1) / (256 + j))`` for *j* = 0 to 255, so that
-``RECIP[0] = 65535`` and ``RECIP[255] = 32832``. ``mu'`` is ``16 S / W``
-within about two units of the last place (1/8 count), mostly below it,
-because ``RECIP`` is rounded down. Note that ``(q * ms) >> t``
-reaches 32 whenever ``ra >= 2**(es + 3)``, so an implementation may
+``EDGE[j] = floor(1984 / (9 + j))`` for *j* = 0 to 8, which is 220, 198, 180,
+165, 152, 141, 132, 124 and 116. ``RECIP[j] = floor((2**24 - 1) / (256 + j))``
+for *j* = 0 to 255, so that ``RECIP[0] = 65535`` and ``RECIP[255] = 32832``.
+``mu'`` is ``16 S / W`` within about two units of the last place (1/8
+count), mostly below it, because ``RECIP`` is rounded down. Note that
+``p`` reaches 32 whenever ``ra >= 2**(es + 3)``, so an implementation may
 saturate on that comparison and needs a multiplier of only 10 by 12 bits.
+
+A sample whose index saturates (``p >= 32``) keeps the weight of entry 31,
+but enters ``S`` as the edge sample ``xs``, which lies on the sample's side
+of the estimate at the edge residual ``E``, rounded toward the estimate. For
+every scale ``E`` is below ``7.75 s16e`` and at least 0.88 times it, and no
+residual at index 31 is smaller than ``7.75 s16e``. A saturated sample
+therefore pulls the estimate less than any sample at index 31. ``E`` itself
+gives an index of at most 30, so ``xs[d]`` lies between ``mu / 16`` and
+``x[d]`` and needs no clamp, and an ``E`` of 2\ :sup:`16` or more leaves no
+sample beyond the table. The weights, ``W`` and the final weights are those
+of ``idx``, and a table whose entry 31 is 0 gives the same ``S`` as the
+plain samples.
 
 The weights ``w[d]`` of the fourth iteration are the pixel's final weights,
 and its estimate after the fourth iteration, ``mu4``, is its final estimate.
@@ -391,11 +409,11 @@ time for stage 1 of the next lap.
    * - 1
      - residuals ``ra[d]`` of the samples against the estimate
    * - 2
-     - normalizing multiplies ``q[d] * ms``
+     - normalizing multiplies ``q[d] * ms``, edge residual ``E``
    * - 3
-     - table index and reads of the 32-entry weight table (one read port a channel)
+     - table index and reads of the 32-entry weight table (one read port a channel), edge samples ``xs[d]``
    * - 4
-     - weighted products ``w[d] * x[d]`` on ``MAC_CHANNELS`` channels
+     - weighted products ``w[d] * xs[d]`` on ``MAC_CHANNELS`` channels
    * - 5
      - sum trees of the weighted samples (``S``) and of the weights (``W``)
    * - 6
@@ -476,14 +494,14 @@ the stages register it as below.
      - work
      - registered at its end
    * - 1
-     - entry select, the eight residuals, three times ``ms``
-     - residuals, ``3 ms``
+     - entry select, the eight residuals, three times ``ms``, ``es - 5``
+     - residuals, ``3 ms``, ``es - 5``
    * - 2
-     - shift by ``c``, radix-4 multiply by ``ms``, carry of the low 13 bits
-     - index sum and carry, low carry, saturation
+     - shift by ``c``, radix-4 multiply by ``ms``, carry of the low 13 bits, ``E``
+     - index sum and carry, low carry, saturation, ``E``
    * - 3
-     - index add, shift by ``t``, clamp to 31, eight table reads, three times each sample
-     - weights, sample triples
+     - index add, shift by ``t``, clamp to 31, eight table reads, edge samples, three times each ``xs[d]``
+     - weights, ``xs[d]`` and their triples
    * - 4
      - 24 radix-4 product rows reduced to four, weight sum ``W``
      - four rows, ``W``
@@ -586,8 +604,7 @@ are bypassed from the reset ports.
        register port and the TAP's MBIST control register
      - 300 ns (three ``tck`` cycles)
    * - ``cfg_rst_n``
-     - the cfg side of the register port and, synchronized into ``clk``, the
-       clk side of the handshake
+     - the cfg side of the register port
      - 120 ns (three ``cfg_clk`` cycles)
    * - ``trst_n``
      - the TAP and its MBIST control register and, synchronized into
@@ -596,7 +613,11 @@ are bypassed from the reset ports.
      - 300 ns (three ``tck`` cycles)
 
 Each end of a handshake between clocks is cleared by either domain's reset,
-so one reset alone never leaves the two ends out of step. ``cfg_ack`` stays
+so one reset alone never leaves the two ends out of step, except the clk side
+of the register port, which ``cfg_rst_n`` does not reach. There a
+``cfg_rst_n`` drops the request, and the clk side ends the transfer when it
+sees the drop, so a register write is performed in full or not at all and
+``access_valid`` changes only at a ``clk`` edge. ``cfg_ack`` stays
 low until both sides are out of reset, and no port accepts a transfer while
 the logic behind it is in reset. Each minimum length covers three cycles of
 the slowest clock of every handshake that the reset clears; the pipeline
@@ -617,7 +638,7 @@ Modes
      - ``test_mode`` = 0, ``scan_en`` = 0, BIST mode bit 0
      - ``clk`` 118 MHz, ``cfg_clk`` 25 MHz, ``tck`` 10 MHz
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` timed as an input
      - ``clk`` and ``cfg_clk`` at 25 MHz
    * - ``mbist``
      - BIST mode bit 1 (the lane's ``bist_mode`` port, the top's
@@ -644,7 +665,9 @@ and all-one data and every bit enabled. A read is compared in the cycle
 after it. The engine starts on a rising edge of its start input while the
 mode input is high, clears done and fail then, and holds done high from the
 end of the test until the next start or a reset. A failing macro's fail bit
-stays set until then.
+stays set until then. In the lane the engine sees the mode through the tile
+buffer's handover, so a rise of ``bist_start`` starts a test when
+``bist_mode`` is high in its cycle and in the two cycles before.
 
 Floorplan
 ---------

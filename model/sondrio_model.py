@@ -25,6 +25,7 @@ WEIGHT = 0x0040
 
 RECIP = [(2**24 - 1) // (256 + j) for j in range(256)]
 HUBER = [32] * 7 + [(192 + i // 2) // i for i in range(7, 32)]
+EDGE = [1984 // (9 + j) for j in range(9)]
 
 Result = namedtuple("Result", "reference weights scale")
 
@@ -80,11 +81,22 @@ def weighted_mean(total, weight_sum):
 
 def iterate(samples, mu, terms, table):
     ms, c, t = terms
-    weights = [table[min(31, ((abs(16 * x - mu) >> c) * ms) >> t)] for x in samples]
+    edge = EDGE[(ms - 1024) >> 7] << (t + c - 13)
+    weights = []
+    clipped = []
+    for x in samples:
+        index = ((abs(16 * x - mu) >> c) * ms) >> t
+        weights.append(table[min(31, index)])
+        if index < 32:
+            clipped.append(x)
+        elif 16 * x > mu:
+            clipped.append((mu + edge) >> 4)
+        else:
+            clipped.append((mu - edge + 15) >> 4)
     weight_sum = sum(weights)
     if weight_sum == 0:
         return mu, weights
-    total = sum(w * x for w, x in zip(weights, samples))
+    total = sum(w * x for w, x in zip(weights, clipped))
     return weighted_mean(total, weight_sum), weights
 
 

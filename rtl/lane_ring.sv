@@ -150,10 +150,13 @@ module lane_ring
 
   logic [MAC_CHANNELS-1:0][15:0] stage1_residual;
   logic [12:0] stage1_recip3;
+  logic [3:0]  stage1_edge_shift;
 
   always_ff @(posedge clk) begin
     stage1_residual <= residual;
     stage1_recip3 <= {1'b0, source_recip} + {source_recip, 1'b0};
+    // c drives the critical shifts of stage 2, so the edge residual's shift, es - 5, is formed here
+    stage1_edge_shift <= 4'(source_shift_t) + source_shift_c - 4'd1;
   end
 
   // stage 2, normalizing multiplies
@@ -219,9 +222,31 @@ module lane_ring
     stage2_saturated <= saturated;
   end
 
+  // edge residual, a stage ahead of its use to keep the shift out of stage 3
+  logic [7:0] edge_entry [9];
+  logic [3:0] edge_index;
+  logic [15:0] edge_residual;
+
+  for (genvar j = 0; j < 9; j++) begin : g_edge
+    assign edge_entry[j] = 8'(1984 / (9 + j));
+  end
+
+  // only a reciprocal of exactly 2048 sets bit 11
+  assign edge_index = ring_recip[1][11] ? 4'd8 : {1'b0, ring_recip[1][9:7]};
+
+  // an edge residual of 2^16 or more leaves no sample beyond the table, so its upper bits are dropped
+  assign edge_residual = 16'(20'(edge_entry[edge_index]) << stage1_edge_shift);
+
+  logic [15:0] stage2_edge_residual;
+
+  always_ff @(posedge clk) begin
+    stage2_edge_residual <= edge_residual;
+  end
+
   // stage 3, table index and weight reads
   logic [MAC_CHANNELS-1:0][INDEX_BITS-1:0] table_index;
   logic [MAC_CHANNELS-1:0][WEIGHT_BITS-1:0] weight;
+  logic [MAC_CHANNELS-1:0] beyond_table;
 
   for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_index
     logic [7:0] scaled_high;
@@ -238,7 +263,8 @@ module lane_ring
       endcase
     end
 
-    assign table_index[d] = stage2_saturated[d] || shifted >= 8'd32 ? INDEX_BITS'(TABLE_ENTRIES - 1) : shifted[INDEX_BITS-1:0];
+    assign beyond_table[d] = stage2_saturated[d] || shifted >= 8'd32;
+    assign table_index[d] = beyond_table[d] ? INDEX_BITS'(TABLE_ENTRIES - 1) : shifted[INDEX_BITS-1:0];
   end
 
   weight_table u_table (
@@ -250,6 +276,39 @@ module lane_ring
     .read_index  (table_index),
     .read_weight (weight)
   );
+
+  // edge sample choice, beside the table reads to keep it out of stage 4
+  // a sample beyond the table enters the weighted sum as the edge sample on its own side of the
+  // estimate, while the stored sample stays as it is for the later laps
+  logic [11:0] edge_above;
+  logic [11:0] edge_below;
+  logic [MAC_CHANNELS-1:0][SAMPLE_BITS-1:0] product_sample;
+
+  assign edge_above = 12'((ring_estimate[2] + stage2_edge_residual) >> 4);
+  assign edge_below = 12'((ring_estimate[2] - stage2_edge_residual + 16'd15) >> 4);
+
+  for (genvar d = 0; d < MAC_CHANNELS; d++) begin : g_edge_sample
+    logic [11:0] sample;
+    logic        above;
+
+    assign sample = ring_sample[2][SAMPLE_BITS * d +: SAMPLE_BITS];
+    assign above = {sample, 4'b0} > ring_estimate[2];
+
+    always_comb begin
+      if (!beyond_table[d])
+        product_sample[d] = sample;
+      else if (above)
+        product_sample[d] = edge_above;
+      else
+        product_sample[d] = edge_below;
+    end
+  end
+
+  logic [MAC_CHANNELS-1:0][SAMPLE_BITS-1:0] stage3_sample;
+
+  always_ff @(posedge clk) begin
+    stage3_sample <= product_sample;
+  end
 
   // stage 4, weighted products and weight sum
   // half B is in stage 4 while phase is even and adds the weight sum of half A
@@ -266,7 +325,7 @@ module lane_ring
     logic [13:0] sample;
     logic [13:0] sample3;
 
-    assign sample = 14'(ring_sample[3][SAMPLE_BITS * d +: SAMPLE_BITS]);
+    assign sample = 14'(stage3_sample[d]);
     assign sample3 = sample + (sample << 1);
 
     // radix-4 digits of the weight pick 0, 1, 2 or 3 times the sample
