@@ -50,7 +50,8 @@
       "+test=resets +case=tests/cases/lane_resets.txt",
       "+test=mbist +case=tests/cases/lane_mbist.txt",
       "+test=random +case=tests/cases/lane_random1.txt",
-      "+test=random +case=tests/cases/lane_random2.txt"
+      "+test=random +case=tests/cases/lane_random2.txt",
+      "+test=outlier"
     ]
   },
   "spec": "doc/specification.rst",
