@@ -317,3 +317,23 @@ table.
      - serious
      - The views are written with the budget's clock transition at the lane pin and give the input port registers' mean arrival apart. The top's deal registers get a branch of their own, balanced to those registers.
      - ``scripts/cell_classes.py`` with the block's pin groups, on the release 2.0 layout and on the new one
+   * - X26
+     - Under the reset Huber table one defective die pulled the reference toward the plain mean. The index saturates at 31 (7.75 scales), where the table still holds 6 of 32, so a residual of any size beyond kept that weight and pulled with its full size. From about 200 counts of defect on a settled column every weight read 6, and the reference was the mean of the eight dies.
+     - serious
+     - A sample whose index saturates enters the weighted sum at the edge residual on its own side of the estimate (specification, One iteration), in the model, both rings and the case files.
+     - testbench run ``outlier`` at the lane and inside ``table`` at the top, at both channel counts; it fails on the RTL before the mend
+   * - X27
+     - ``cfg_rst_n`` reached the ``clk`` side of the register port through an asynchronous clear, so ``access_valid`` could fall part way through a ``clk`` cycle while the registers that it enables are reset by ``rst_n`` only. A write could be taken by some of the bank, the table broadcast and the settings and not by others, or resolved differently by the four lanes.
+     - serious
+     - ``cfg_rst_n`` resets the ``cfg_clk`` side alone; the ``clk`` side ends the transfer when it sees the request fall. The reset crossing entries name only the synchronizers that each reset reaches.
+     - sign-off's crossing check with the narrowed entries, which fails on the RTL before the mend (``cfg_rst_n`` to ``u_reset_cfg_in_clk``)
+   * - X28
+     - The TAP kept ``MBIST_CTRL`` through Test-Logic-Reset, so the data path could stay in BIST after the state in which IEEE 1149.1 (TAP controller states) disables the test logic.
+     - minor
+     - Both bits are cleared at every ``tck`` edge in Test-Logic-Reset.
+     - testbench run ``jtag`` (test ``tap_reset``); it reads 2, 3 and 1 on the RTL before the mend
+   * - X29
+     - Every mode held ``scan_en`` by case analysis, so no path from it was timed: neither its fan-out to every scan flip-flop and clock gate nor the lanes' gated ``scan_out``.
+     - minor
+     - Mode ``shift`` leaves ``scan_en`` free and times it as an input against ``clk``.
+     - sign-off's slack check in mode ``shift`` at each level

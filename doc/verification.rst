@@ -260,13 +260,13 @@ reset level, so the design is not affected.
      - no result for a dropped vector, every other result in its cycle, and ``SLOT_DROPS`` at 81 after the stream
    * - ``table``
      - a weight table whose 32 entries set every bit, then its complement written while traffic runs; in each lane and with each table, pixels whose die pairs are symmetric about a fixed estimate reach every index 0 to 31. After the file, every entry is written as 1 with ``SCALE_SHIFT`` 0, and eight first-line pixels one slot apart have four samples at 2,048 and four at 2,049
-     - every compared final weight equals the table entry at its index, so every bit of every entry is seen in every lane. The eight pixels average exactly half a count above 2,048, where the reciprocal rounded down gives the estimate 32,775 and the reference 2,048, so a carry lost or added in the product of the divide moves the reference
+     - every compared final weight equals the table entry at its index, so every bit of every entry is seen in every lane. The eight pixels average exactly half a count above 2,048, where the reciprocal rounded down gives the estimate 32,775 and the reference 2,048, so a carry lost or added in the product of the divide moves the reference. Then test ``outlier``, as in the lane testbench, from a reset of its own
    * - ``mbist``
      - the memory test through the TAP, ``MBIST_CTRL`` mode 1 then start; after it, ``trst_n`` alone, the test again, and ``rst_n`` alone. Then the test with stuck read data bits of the macro model: bit 7 of port B of lane 0's west macro at 0, followed by ``trst_n`` alone and the test with the fault released; bit 20 of port A of map bank 2 at 1, followed by ``rst_n`` alone; bit 31 of port A of every macro at 0, then the test with the fault released, and a short stream
      - ``MBIST_STATUS`` done with no fail bit within 20 × 512 ``clk`` cycles and a few more, and 0 after each reset. With the faults it reads exactly 0x00007, 0x10003 and 0x3FFFF at done, with no other fail bit before, keeps done and the fail bit after the mode bit is cleared, and reads 0 after ``trst_n`` alone although the lane engines keep their fail bits. Each test after a release reads 0x00001, and every result of the stream is compared
    * - ``jtag``
      - TAP reset, instruction scans and data scans of every instruction, an instruction scan that passes Pause-IR twice (once straight from Capture-IR, once after two bits) and an ``IDCODE`` scan paused after 16 bits, so that the runs together take every arc of the TAP state diagram
-     - ``IDCODE`` 0x15D0F001, Capture-IR 0001, ``BYPASS`` one bit and an unlisted instruction as ``BYPASS``, ``tdo`` low outside Shift-IR and Shift-DR, and the paused scans giving 0001 and ``IDCODE`` whole
+     - ``IDCODE`` 0x15D0F001, Capture-IR 0001, ``BYPASS`` one bit and an unlisted instruction as ``BYPASS``, ``tdo`` low outside Shift-IR and Shift-DR, and the paused scans giving 0001 and ``IDCODE`` whole. Then test ``tap_reset``: ``MBIST_CTRL`` loaded with 2, with 3 after a finished memory test, and with 1, then five ``tck`` edges with ``tms`` high; the register must read 0 (read with ``tdo`` fed back to ``tdi``, so the read writes back what it captured) and a following swath of three lines must be exact
 
 The mutant check of the top catches 27 of its 30 drawn mutants. The faulty
 tests of run ``mbist`` catch two that no other run reaches: the fail
@@ -448,7 +448,7 @@ equal the case file's, that the ``out_`` ports are zero while ``out_valid``
 is low, that ``bist_done`` stays low until a memory test is started and
 that ``bist_fail`` stays 0 outside the fault tests. Every run except
 ``workload`` drives random values on the ``pix_``, ``tbl_`` and
-``scale_rsp_data`` ports outside their cycles. The eleven runs take about
+``scale_rsp_data`` ports outside their cycles. The twelve runs take about
 0.6 s together on the RTL at either count.
 
 .. list-table::
@@ -487,6 +487,9 @@ that ``bist_fail`` stays 0 outside the fault tests. Every run except
    * - ``random`` (two case files)
      - 1,000 seeded vectors with random ``ctl_`` and ``tbl_`` writes, and a reset in the second
      - every defined result (590 and 316)
+   * - ``outlier``
+     - the reset settings and table; one first-line vector with die 5 at 3,500 among dies near 2,000, then 20 lines of 128 columns at 2,000 with noise of 2 counts and a defect line with die 5 at 3,500 on 64 columns and defects of ±50 to ±1,500 counts on each die elsewhere
+     - each reference within the good dies' range widened by 1 + *s*/4 counts (one die's pull under the reset table is at most 1.75 *s* / 7), and the defective die alone at the lowest weight
 
 Model tests
 -----------
