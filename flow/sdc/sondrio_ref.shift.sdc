@@ -78,8 +78,11 @@ set_max_delay $crossing_limit -ignore_clock_latency -from $request_fields -to $a
 set_false_path -hold -from $request_fields -to $access_fields
 
 # acknowledge into cfg_clk, and the read data that it qualifies, held in clk until the next request
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
-set_false_path -hold -from [get_clocks clk] -to [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
+# from the clk registers alone, since scan_en, timed against clk here, reaches the read data flops' scan enables
+# and is timed there as any other path of the cfg_clk chain
+set ack_sources [all_registers -clock clk]
+set_max_delay $crossing_limit -ignore_clock_latency -from $ack_sources -to [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
+set_false_path -hold -from $ack_sources -to [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
 
 # MBIST start and mode from the TAP into clk, static while the engines sample them
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks tck] -to [get_cells {u_top_mbist.u_start_sync.stage1* u_top_mbist.u_mode_sync.stage1*}]
