@@ -99,6 +99,25 @@ foreach net_name $nets {
 }
 puts "final eco: $buffers buffers on [llength $nets] nets over [expr {$limit_share * 100}]% of their slew or capacitance limit ($margin_pins of $checked_pins pins)"
 
+# setup in mode shift, on the slow extraction
+# scan_en runs into each lane and back out through its gated chain output to the south edge, a path that the
+# repair stages, timed in func with the lanes' chain outputs held at 0, never see (-1.97 ns at placement)
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist.u_mode_sync.stage1] -filter "lib_pin_name == D"]]
+set held_pins [concat [get_ports {scan_en test_mode}] [get_pins u_lane*/scan_out*] \
+                 [get_pins -of_objects $mode_flop -filter "lib_pin_name == Q"]]
+unset_case_analysis $held_pins
+read_sdc $flow_dir/sdc/$level.shift.sdc
+puts "final eco: shift setup [format %.3f [sta::worst_slack_cmd max]] ns before repair"
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 5
+puts "final eco: shift setup [format %.3f [sta::worst_slack_cmd max]] ns after repair"
+unset_case_analysis $held_pins
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # a diode beside every gate that a lane output drives
 # hold repair put new cells on these nets after the diodes were placed, and the kit's stricter antenna
 # reading counts a diode only where the lower metals join it to the gate
@@ -141,10 +160,12 @@ foreach lane [insts_of $lane_cell] {
 }
 puts "final eco: $diodes diodes beside gates that lanes drive"
 
-# new cells go into the gaps of the fill cells, and the rest of the placement stays
+# new and resized cells go into the gaps of the fill cells, and the rest of the placement stays
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match final_eco_* [$inst getName]]} {
+  set name [$inst getName]
+  set kept [expr {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]}]
+  if {[$inst getPlacementStatus] eq "PLACED" && $kept && ![string match final_eco_* $name]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
