@@ -400,6 +400,9 @@ proc electrical_stage {test_inputs} {
   set drivers [buffer_weak_drivers 0.3 0.5 sg13g2_buf_4 electrical_driver_buffer]
   puts "electrical: $drivers weak drivers buffered"
   buffer_margin_nets 0.88 0.83 $::report_dir/5_4_eco.margin.rpt electrical_buffer
+  if {[info commands level_buffers] ne ""} {
+    level_buffers
+  }
   repair_design -slew_margin 30 -cap_margin 20
   place_new_cells $before_cells
 

@@ -123,26 +123,6 @@ unset_case_analysis [get_ports {scan_en bist_mode}]
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 buffer_ports
-
-# the input port buffers are kept beside their pins for the rest of the flow; left free, timing repair removed
-# them and rst_n reached its first buffer through 700 um of wire, 176 fF at the pin, which no top-level buffer
-# drives within the budget's 0.17 ns at the fast corner (RSZ-0090 at the top's tree stage)
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "place: $port_buffers input port buffers kept"
-
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
