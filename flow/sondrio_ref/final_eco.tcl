@@ -111,11 +111,13 @@ set held_pins [concat [get_ports {scan_en test_mode}] [get_pins u_lane*/scan_out
                  [get_pins -of_objects $mode_flop -filter "lib_pin_name == Q"]]
 unset_case_analysis $held_pins
 read_sdc $flow_dir/sdc/$level.shift.sdc
-puts "final eco: shift setup [format %.3f [sta::worst_slack_cmd max]] ns before repair"
+set_propagated_clock [all_clocks]
+puts "final eco: shift setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns before repair"
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 5
-puts "final eco: shift setup [format %.3f [sta::worst_slack_cmd max]] ns after repair"
+puts "final eco: shift setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns after repair"
 unset_case_analysis $held_pins
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # a diode beside every gate that a lane output drives
