@@ -99,9 +99,11 @@ foreach net_name $nets {
 }
 puts "final eco: $buffers buffers on [llength $nets] nets over [expr {$limit_share * 100}]% of their slew or capacitance limit ($margin_pins of $checked_pins pins)"
 
-# setup in mode shift, on the slow extraction
+# setup and hold in mode shift, on the slow extraction
 # scan_en runs into each lane and back out through its gated chain output to the south edge, a path that the
-# repair stages, timed in func with the lanes' chain outputs held at 0, never see (-1.97 ns at placement)
+# repair stages, timed in func with the lanes' chain outputs held at 0, never see (-1.97 ns at placement);
+# and with no hold allowance at the clk pin it reaches the top's own scan enables 2.26 ns early, since no
+# repair stage gives it an input delay
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -113,7 +115,8 @@ unset_case_analysis $held_pins
 read_sdc $flow_dir/sdc/$level.shift.sdc
 set_propagated_clock [all_clocks]
 puts "final eco: shift setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns before repair"
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 5
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -max_buffer_percent 10
 puts "final eco: shift setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns after repair"
 unset_case_analysis $held_pins
 read_sdc $::env(SDC_FILE)

@@ -125,11 +125,19 @@ proc tighten_lane_setup {} {
 }
 # the repairs leave the test inputs free, so that shift paths get hold repair, but only mode shift times the
 # chains, at 40 ns; through the lanes' chain ports the functional period cost 0.32 ns of setup at the tree
-# stage on the views of the lane boundary budget (a trial on the first 2.1 lane), so setup there takes two cycles
+# stage on the views of the lane boundary budget, so setup there takes two cycles
+# scan_en is timed as mode shift times it, from 40% of the period against the clk pin with no hold
+# allowance, so that hold repair delays it into the top's own scan enables (the four-channel top's last
+# stage read -2.263 ns there in shift, where no repair had timed it); setup from it takes two cycles
 proc relax_lane_scan_paths {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == sondrio_lane" *] -filter "lib_pin_name =~ scan_*"]
   set_multicycle_path -setup 2 -through $pins
   set_multicycle_path -hold 1 -through $pins
+  set period [get_property [get_clocks clk] period]
+  set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports scan_en]
+  set_input_delay -clock clk -min 0 [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # the electrical stage's exceptions, the same as the repair stage's
