@@ -4,12 +4,12 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common_x8/repair.tcl
 
-# a buffer at each input pin whose net runs far into the lane
+# a buffer at each input pin whose net reaches a load more than 150 um away
 # timing repair removes the placement stage's port buffers, and on the first lane of the mended RTL rst_n then
 # reached its first buffer through 700 um of wire (176 fF at the pin), which no top-level buffer drives within
 # the budget's 0.17 ns at the fast corner (RSZ-0090 at the top's tree stage); don't-touch port buffers stop
 # hold repair instead (RSZ-3009)
-set pin_buffer_reach 40.0
+set pin_buffer_reach 150.0
 proc level_buffers {} {
   set block [ord::get_db_block]
   set reach [expr {$::pin_buffer_reach * [$block getDbUnitsPerMicron]}]
