@@ -380,12 +380,14 @@ The top level buffers every lane pin. Each lane output drives only a
 legalization, up to about 200 µm of Metal2 and Metal3 at 0.17 fF/µm, taken
 1.12 times at the slow corner. That comes to about 42 fF, and the top's repair
 keeps it within 85% of the 60 fF limit. Each lane input is driven by a buffer
-of its own beside the pin. The largest lane input is 96 fF (``tbl_index[3]``,
-the lane's own wire to its port buffer included), which a ``sg13g2_buf_4``
-drives with about 0.19 ns at the slow corner (rising edge, kit Liberty,
-with 10 fF of wire). In release 2.0 a lane input reached 221 fF
-(``pix_sample``), whose port buffer stood far from its pin; the slower driver
-of the new constraints made the lane's repair keep its inputs light.
+of its own beside the pin. The lane keeps its inputs light in turn: its
+electrical stage puts a ``sg13g2_buf_4`` beside every input pin whose net
+reaches a load more than 150 µm away, about 25 fF of wire. Timing repair
+removes the placement stage's port buffers, so without that step an input
+can reach its first buffer far inside the lane. In release 2.0 a lane input
+reached 221 fF (``pix_sample``), and on the first lane of the mended RTL
+``rst_n`` reached 176 fF through 700 µm of wire, 143 fF at the fast corner,
+which no top-level buffer drives within 0.17 ns.
 The input figures are the slowest transitions at the smallest lane pin from
 the ``sg13g2_buf_1`` and 80 fF of the lane's constraints (0.41, 0.25 and
 0.17 ns on the falling edge), so every lane path is timed at a transition no

@@ -112,6 +112,10 @@ set mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist
 set held_pins [concat [get_ports {scan_en test_mode}] [get_pins u_lane*/scan_out*] \
                  [get_pins -of_objects $mode_flop -filter "lib_pin_name == Q"]]
 unset_case_analysis $held_pins
+# the functional file's acknowledge exception starts at clock clk and so would hold scan_en to 8.474 ns,
+# which the shift file's own exception leaves out (-12.457 ns read with both)
+set ack_ends [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
+unset_path_exceptions -from [get_clocks clk] -to $ack_ends
 read_sdc $flow_dir/sdc/$level.shift.sdc
 set_propagated_clock [all_clocks]
 puts "final eco: shift setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns before repair"
@@ -122,6 +126,7 @@ unset_case_analysis $held_pins
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_input_delay -clock clk [get_ports scan_en]
 
 # a diode beside every gate that a lane output drives
 # hold repair put new cells on these nets after the diodes were placed, and the kit's stricter antenna
