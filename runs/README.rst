@@ -1233,6 +1233,106 @@ is in :doc:`placement`.
      - 0
      - 0
      - 927,400
+   * - 122
+     - 2026-12-27
+     - eight-channel lane on the mended RTL, from synthesis at eight threads: rst_n pin at 176 fF after repair removed its port buffer, clock-arrival budget missed at the fast corner by 1.5 ps; superseded by run 128
+     - electrical stage (own extraction)
+     - +0.091
+     - 0
+     - +0.112
+     - not read
+     - not read
+     - not read
+   * - 123
+     - 2026-12-27
+     - four-channel lane on the mended RTL, from synthesis at four threads, to GDS (``778fd62e…``)
+     - repair stage (own extraction)
+     - +0.070
+     - 0
+     - +0.118
+     - not read
+     - not read
+     - not read
+   * - 124
+     - 2026-12-27
+     - eight-channel top on run 122's lane: shift read −9.457 ns at placement through the acknowledge crossing exception (constraints mended); the tree stage stopped on RSZ-0090 at the lane's rst_n pin
+     - placement
+     - +0.567
+     - 0
+     - −0.704
+     - not routed
+     - not routed
+     - not read
+   * - 125
+     - 2026-12-27
+     - partial ``signoff run`` of run 123's lane for the record's figures (bench, size, placement, routing, slack, constrained, exceptions, power): slack 63 of 63, bench failed run ``table`` on the testbench's old arithmetic; record renewed
+     - sign-off
+     - +0.439
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 775,900
+   * - 126
+     - 2026-12-27
+     - full ``signoff run`` of run 123's lane: a first start was stopped once the bench had failed on the testbench's old arithmetic; the second, on the committed testbench, had passed 27 of its checks when this row was written and was still in DRC with the extra rules
+     - sign-off
+     - +0.439
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 775,900
+   * - 127
+     - 2026-12-27
+     - full ``signoff run`` of run 122's lane, stopped without a verdict once its ``rst_n`` pin was found
+     - sign-off (stopped)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 128
+     - 2026-12-27
+     - eight-channel lane again from global placement: with don't-touch port buffers the tree stage stopped (RSZ-3009); with pin buffers at a reach of 40 µm (156 pins) the electrical stage's reroute stopped (GRT-0232)
+     - electrical stage (stopped)
+     - −0.011 (repair stage)
+     - not read
+     - +0.103 (repair stage)
+     - congested in the electrical stage
+     - not read
+     - not read
+   * - 129
+     - 2026-12-27
+     - four-channel top on run 123's lane to the filled layout; shift −0.376 ns setup and −2.263 ns hold from ``scan_en``; two starts of the last stage were stopped (shift repair on ideal clocks, then on the functional acknowledge exception)
+     - fill (``6_final``)
+     - +0.498 (repair stage)
+     - not read
+     - +0.090 (repair stage)
+     - not read
+     - not read
+     - not read
+   * - 130
+     - 2026-12-27
+     - eight-channel lane, electrical stage again with pin buffers at 150 µm (15 pins), then sign-off and the top: running when this row was written
+     - electrical stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 131
+     - 2026-12-27
+     - four-channel top, last stage again with setup and hold repair in mode ``shift``: shift setup −0.953 ns before and +0.309 ns after its repair on the slow extraction; running when this row was written
+     - last stage (``7_eco``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Report excerpts of runs 9 and 10 (synthesized cell counts, the slack
 summary and the worst ``clk`` endpoints at placement) are in
@@ -1248,4 +1348,7 @@ recorded in :doc:`eight_channel`, with the pictures
 :doc:`eight_channel_closure`, with the pictures ``runs/lane_x8_closed.png``
 (run 95) and ``runs/top_x8_closed.png`` (run 98) and the excerpts in
 ``runs/reports/x8_closure_runs97_100.txt``. The work on the lane boundary
-towards release 2.1, from run 113 on, is in :doc:`lane_boundary`.
+towards release 2.1, from run 113 on, is in :doc:`lane_boundary`, and the
+repairs after release 2.0, from run 122 on, in :doc:`repairs`, with the
+pictures ``runs/lane_repaired.png`` (run 123) and ``runs/top_repaired.png``
+(run 129, filled layout).

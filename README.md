@@ -28,14 +28,18 @@ lanes. The lane alone is in runs/lane_x8_closed.png (layout of run 95).*
 
 ## Status
 
-Work toward release 2.1 is under way and is not released: the
-eight-channel lane is built and signed off against a lane boundary budget
-(`doc/constraints.rst`, section Lane boundary budget), its timing views
-carry the budget as pin limits, and the top level buffers every lane pin,
-clocks its deal registers to the lanes' input port registers and repairs to
-the plan's electrical margins. The record is `runs/lane_boundary.rst`; the
-section Release 2.1 work below gives what is closed and what is open. The
-tables of this file are still those of release 2.0.
+Both releases carry four faults that were found after release 2.0 (design
+review rows X26 to X29, record `runs/repairs.rst`): one defective die could
+pull the reference toward the plain mean under the reset weight table,
+`cfg_rst_n` could split a register write, `MBIST_CTRL` kept its bits through
+Test-Logic-Reset, and no mode timed `scan_en`. The RTL, model, case files,
+constraints, testbench and documents are mended at both channel counts, and
+each new test fails on the old RTL and passes on the new. The layouts of all
+four levels are being built again on the mended RTL, together with the lane
+boundary budget of release 2.1 at eight channels; none of them is signed
+off yet, and no new release is made. The section Repairs and release 2.1
+work below gives what is closed and what is open. The tables of this file
+are still those of releases 1.1 and 2.0, measured on the released RTL.
 
 Release 2.0, the eight-channel build, is the block's faster speed grade and
 the current release; release 1.1, with four multiply-accumulate channels a
@@ -145,75 +149,84 @@ corner and 0.88 times at the fast.
 | slew and capacitance 10% and 15% under the limits (plan) | no pin over its limit; slew inside the margin everywhere (worst 0.812); capacitance inside it in the lane (0.789) but not at the top's slow corner, where four drivers load 0.876 to 0.923 of 300 fF, and flat five lane outputs up to 0.921 | 109 |
 | size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's 11,235 routed cells by class in `doc/integration.rst` | 103, 109 |
 
-### Release 2.1 work
+### Repairs and release 2.1 work
 
 Release 2.1 is to replace release 2.0 for the eight-channel levels, which
-keep their names. The RTL and the testbench stay as in release 2.0. The
-figures below come from the runs of `runs/lane_boundary.rst` on commits
-1634e18 to the commit that records them.
+keep their names, and the repairs apply to both builds. The figures below
+come from the runs of `runs/lane_boundary.rst` (runs 113 to 121, on the
+release RTL) and `runs/repairs.rst` (runs 122 on, on the mended RTL).
 
-Closed so far:
+Closed:
 
+- The four faults are mended at their cause at both channel counts, with a
+  test for each that fails before the mend: testbench run `outlier` (lane,
+  and inside `table` at the top), test `tap_reset` inside run `jtag`, and
+  sign-off's crossing check with one reset entry a reset. Mode `shift` times
+  `scan_en` as an input against `clk` at 40 ns at both levels; on the
+  four-channel lane of run 123 its worst paths have +19.04 ns into a scan
+  enable and +6.33 ns through `scan_out[2]` at the slow corner (run 125).
 - The lane boundary budget is in the constraints document, with a reason
   for each figure (loads, transitions, and the clock arrival at the lane's
-  input and result port registers at each corner).
-- The lane has its own constraints (`flow/sdc/sondrio_lane_x8.*.sdc`) and
-  was taken through the flow again with them (runs 115 and 117). Its
-  layout (GDS SHA-256 `72fef6b8…`) meets the clock-arrival budget at every
-  corner (`scripts/check_lane_budget.py`), and its largest input pin fell
-  from 221 fF to 96 fF. Its full `signoff run` with all 862 DRC rules
-  (run 120) passed every check but the record of figures, whose wire
-  length was release 2.0's: setup +0.225 ns at the slow corner (planned
-  +0.05), hold +0.109 ns at the fast (planned +0.08), 66.15 mW. The record
-  now holds the new figures, and the same run again on the same GDS
-  (run 121, 7,067 s) prints **SIGNOFF PASS** with 30 checks passed, the
-  figures unchanged.
+  input and result port registers at each corner), and the eight-channel
+  lane has its own constraints (`flow/sdc/sondrio_lane_x8.*.sdc`).
+- On the release RTL, the eight-channel lane built to the budget (GDS
+  `72fef6b8…`) printed **SIGNOFF PASS** with all 862 DRC rules (run 121),
+  setup +0.225 ns and hold +0.109 ns; that layout is superseded by the
+  mended RTL.
 - The lane's timing views carry `max_transition` on every input and
   `max_capacitance` on every output, from the budget
-  (`scripts/lane_view_limits.py`, written with the views). Their load index
-  reaches 0.3 pF, five times the output limit; their input constraints are
-  single values, taken at the budget's slowest transition for setup and its
-  fastest for hold. The hand-off check fails on a view without limits
-  (`--pin-limits`, its test).
-- The top level buffers every lane pin (1,200 buffers) and gives the deal
-  registers a clock branch balanced to the lanes' input port registers.
-- The eight-channel repair and electrical stages share one copy of their
-  procedures (`flow/common_x8/repair.tcl`), and the electrical stage
-  buffers every net above 88% of a slew limit or 83% of a capacitance
-  limit.
+  (`scripts/lane_view_limits.py`); the hand-off check fails on a view
+  without limits (`--pin-limits`, its test).
+- The top level buffers every lane pin and gives the deal registers a clock
+  branch balanced to the lanes' input port registers. The eight-channel
+  repair and electrical stages share one copy of their procedures
+  (`flow/common_x8/repair.tcl`); the electrical stage buffers every net
+  above 88% of a slew limit or 83% of a capacitance limit, takes the top's
+  own exceptions, and repairs again after its reroute until the level is
+  clean.
 - The top level's surviving mutants were tried for equivalence in a run
-  alone (run 113): 29 of 30 caught, control 19 of 20 with two proved
-  equivalent.
-- The kit's extra DRC rules pass on release 2.0's top level (run 114,
-  7,205 s, 862 rules), and the top's configuration now runs them in every
-  full run.
+  alone (run 113), and the kit's extra DRC rules pass on release 2.0's top
+  level (run 114, 7,205 s, 862 rules); the top's configuration runs them in
+  every full run.
 
 Open:
 
-- The new top level reached GDS but is not closed (run 119). Rerouting after each repair ended with
-  congestion inside the stage, so the top's stages now route every net
-  globally again after each repair, with smaller reserves on Metal2 and
-  Metal3 than the routing stage's (`flow/sondrio_ref_x8/reroute.tcl`); the
-  first line of that file's comment still names the routing stage's
-  reserves. After its two rounds the repair stage read +0.018 ns of setup and
-  −0.018 ns of hold on its extraction (the lanes' clock pins with 0.6 ns
-  more setup uncertainty). The electrical stage then rerouted every net
-  and ended at −0.926 ns of setup and −0.007 ns of hold on its own reading,
-  with three lane inputs and one lane output over their limits, so this
-  layout (GDS `7be621df…`) is not closed; its cause has not been examined.
-- Release 2.1 itself is not made: the new top level's sign-off with the
-  extra rules, the release bars on all four levels, the hand-off views
-  twice, the own checks and hand-off reports on the new layouts, the
-  integration notes, the release record, a clean-checkout `make
-  signoff-x8` run alone and CI.
-- The four-channel `make signoff` in a clean clone, alone, to a verdict was
-  not run; the machine served the eight-channel work throughout.
-- The mutant survivors 20 and 100 of the top level stand, since the
-  testbench is locked.
+- No level of the mended RTL is signed off yet. When this was written, the
+  four-channel lane of run 123 (GDS `778fd62e…`) had passed 27 checks of its
+  full sign-off, DRC with the extra rules still running (run 126); the
+  four-channel top was in its last stage again with setup and hold repair
+  in mode `shift` (run 131); the eight-channel lane was in its electrical
+  stage with 15 pin buffers (run 130), and the eight-channel top had not
+  started. None of these has a verdict.
+- The eight-channel lane of run 122 misses its own clock-arrival budget at
+  the fast corner by 1.5 ps (input port registers 0.1015 ns after the mean,
+  against 0.10); slow and typical pass. It was not rebuilt for that, and
+  the rebuilt lane has not been judged yet.
+- The eight-channel top has not been laid out on the mended RTL, so its
+  electrical margins, hold cells into the lanes, flat timing, sign-off with
+  the extra rules and utilization are not measured. Run 119's electrical
+  stage (release RTL) ended at −0.926 ns of setup; the likely causes, the
+  top's exceptions left out of that stage and no repair after its reroute,
+  are fixed in the scripts but not yet tried.
+- The `scan_en` path into each lane and back out through its gated chain
+  output is the tightest path of mode `shift` at the top: −1.97 ns on the
+  four-channel top's placement, where no stage repaired that mode, and
+  +1.40 ns on the eight-channel placement of run 124, which repairs every
+  mode at placement. The four-channel top's last stage now repairs it; the
+  eight-channel top's later stages do not time that mode.
+- Release 2.1 itself is not made: the release bars on all four levels, the
+  hand-off views twice, the own checks and hand-off reports on the new
+  layouts, the integration notes' measured figures, the release record, a
+  clean-checkout `make signoff-x8` run alone and CI.
+- The four-channel `make signoff` in a clean clone, alone, to a verdict has
+  not been run.
+- The top level's mutant survivors 20 and 100 (run 113) have not been
+  tried against the new tests.
 - The repair stages leave `scan_en` free and take setup from it, and
-  through the lanes' chain ports at the top, over two cycles, since only
-  mode `shift` times them (flow constraints, with their reasons in
-  `flow/common_x8/repair.tcl` and `flow/sondrio_ref_x8/settings.tcl`).
+  through the lanes' chain ports at the top, over two cycles (flow
+  constraints only, with their reasons in `flow/common_x8/repair.tcl` and
+  `flow/sondrio_ref_x8/settings.tcl`); mode `shift` times those paths at
+  40 ns in sign-off.
 - Only the lane's repair stage reads its constraints after the extraction.
   The lane's tree, global-route and electrical stages read them before any
   extraction, so their hold reading at the lane's inputs can be up to
