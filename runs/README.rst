@@ -1325,11 +1325,11 @@ is in :doc:`placement`.
      - not read
    * - 131
      - 2026-12-27
-     - four-channel top, last stage again with setup and hold repair in mode ``shift``: shift setup −0.953 ns before and +0.309 ns after its repair on the slow extraction; running when this row was written
+     - four-channel top, last stage again with setup and hold repair in mode ``shift``: shift setup −0.953 ns before and +0.309 ns after its repair on the slow extraction; on the routed result (nominal extraction) func +0.543/+0.086 ns and shift −0.175 ns setup (``scan_en`` through a lane's chain output) and +0.085 ns hold; not signed off
      - last stage (``7_eco``)
+     - −0.175 (shift)
      - not read
-     - not read
-     - not read
+     - +0.085 (shift)
      - not read
      - not read
      - not read

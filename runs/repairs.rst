@@ -127,7 +127,18 @@ own scan enables 0.65 ns after the edge while their clock arrives 3.17 ns
 after it (``u_stream_in.in_column[0]``). No repair stage had given
 ``scan_en`` an input delay. The last stage now repairs hold in that mode as
 well and is run again (run 131); the eight-channel top's repair stages give
-``scan_en`` the shift budget with setup over two cycles.
+``scan_en`` the shift budget with setup over two cycles. A second start of
+that stage read the shift constraints on top of the functional ones, whose
+acknowledge exception starts at clock ``clk`` and so held ``scan_en`` to
+8.474 ns (−12.457 ns); that exception is now removed first, and the mixed
+session then reads the same −0.376 ns as the shift file alone. The third
+start read −0.953 ns before and +0.309 ns after its shift repair on the slow
+extraction. On its routed result, read on the stage's nominal extraction in
+a session of its own, func has +0.543 ns of setup and +0.086 ns of hold and
+shift +0.085 ns of hold, but shift setup is −0.175 ns on the ``scan_en``
+path through a lane's gated chain output: the reroute after the repair took
+back 0.48 ns. That is a miss of mode ``shift``; the layout is not signed
+off.
 
 Runs still open
 ---------------

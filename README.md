@@ -194,8 +194,11 @@ Open:
 - No level of the mended RTL is signed off yet. When this was written, the
   four-channel lane of run 123 (GDS `778fd62e…`) had passed 27 checks of its
   full sign-off, DRC with the extra rules still running (run 126); the
-  four-channel top was in its last stage again with setup and hold repair
-  in mode `shift` (run 131); the eight-channel lane was in its electrical
+  four-channel top's last stage, run again with setup and hold repair in
+  mode `shift`, gave a layout that reads +0.543 ns of setup and +0.086 ns of
+  hold in func and +0.085 ns of hold in shift, but −0.175 ns of setup in
+  shift at the `scan_en` path through a lane's gated chain output (run 131,
+  on the stage's nominal extraction, not sign-off's); the eight-channel lane was in its electrical
   stage with 15 pin buffers (run 130), and the eight-channel top had not
   started. None of these has a verdict.
 - The eight-channel lane of run 122 misses its own clock-arrival budget at
@@ -208,12 +211,14 @@ Open:
   stage (release RTL) ended at −0.926 ns of setup; the likely causes, the
   top's exceptions left out of that stage and no repair after its reroute,
   are fixed in the scripts but not yet tried.
-- The `scan_en` path into each lane and back out through its gated chain
-  output is the tightest path of mode `shift` at the top: −1.97 ns on the
-  four-channel top's placement, where no stage repaired that mode, and
-  +1.40 ns on the eight-channel placement of run 124, which repairs every
-  mode at placement. The four-channel top's last stage now repairs it; the
-  eight-channel top's later stages do not time that mode.
+- Mode `shift` is not met on the four-channel top: the `scan_en` path into
+  each lane and back out through its gated chain output reads −0.175 ns of
+  setup after the last stage's shift repair and reroute (run 131, nominal
+  extraction; −1.97 ns at placement, where no stage repaired that mode).
+  Shift hold from `scan_en`, −2.263 ns before that repair, reads +0.085 ns.
+  The eight-channel placement of run 124, which repairs every mode at
+  placement, read +1.40 ns there; its later stages do not time mode
+  `shift`.
 - Release 2.1 itself is not made: the release bars on all four levels, the
   hand-off views twice, the own checks and hand-off reports on the new
   layouts, the integration notes' measured figures, the release record, a
