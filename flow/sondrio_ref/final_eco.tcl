@@ -99,6 +99,34 @@ foreach net_name $nets {
 }
 puts "final eco: $buffers buffers on [llength $nets] nets over [expr {$limit_share * 100}]% of their slew or capacitance limit ($margin_pins of $checked_pins pins)"
 
+# a strong buffer beside each lane's chain output
+# the lane drives its chain output through a small cell, and the wire to the south edge loaded
+# u_lane0/scan_out[0] with 0.411 pF: 3.056 ns from the lane's scan_en and 2.64 ns of slew at the port
+# buffer against 2.51 (run 131), which no repair stage saw since func holds the chain outputs at 0
+set chain_buffer sg13g2_buf_8
+set dbu [$block getDbUnitsPerMicron]
+set chain_buffers 0
+foreach lane [insts_of $lane_cell] {
+  foreach lane_pin [$lane getITerms] {
+    set net [$lane_pin getNet]
+    if {![string match scan_out* [[$lane_pin getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$lane_pin getAvgXY] found x y
+    if {!$found} {
+      error "final eco: [$lane getName]/[[$lane_pin getMTerm] getName] has no pin shape"
+    }
+    insert_buffer -buffer_cell $chain_buffer -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name final_eco_chain_buffer
+    incr chain_buffers
+  }
+}
+if {$chain_buffers == 0} {
+  error "final eco: no lane chain output found"
+}
+puts "final eco: $chain_buffers buffers beside the lanes' chain outputs"
+
 # setup and hold in mode shift, on the slow extraction
 # scan_en runs into each lane and back out through its gated chain output to the south edge, a path that the
 # repair stages, timed in func with the lanes' chain outputs held at 0, never see (-1.97 ns at placement);
@@ -209,23 +237,30 @@ while {[check_antennas] > 0 && $round < 4} {
 }
 check_antennas -report_file $report_dir/7_eco.antenna.rpt
 
-# a diode beside each gate that the rounds left over its ratio
+# a diode beside each gate that the rounds left over its ratio, in up to three rounds
 # repair_antennas put its diodes on another stretch of such a net, up to 35 um from the gate (run 57),
-# where they did not lower the gate's ratio
-set violations {}
-set report [open $report_dir/7_eco.antenna.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^Net: (\S+)} $line -> net_name]} {
-    set pin_name ""
-  } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
-  } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
-    if {[lsearch -exact $violations [list $net_name $inst_name]] < 0} {
-      lappend violations [list $net_name $inst_name]
+# where they did not lower the gate's ratio; in run 134 one round of these diodes left both nets over the
+# ratio (282.8 and 260.6 against 200 on Metal2 at two sample registers' D pins), so a gate still over it
+# after the reroute gets another diode
+set gate_round 0
+while {$gate_round < 3} {
+  set violations {}
+  set report [open $report_dir/7_eco.antenna.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      if {[lsearch -exact $violations [list $net_name $inst_name]] < 0} {
+        lappend violations [list $net_name $inst_name]
+      }
     }
   }
-}
-close $report
-if {[llength $violations] > 0} {
+  close $report
+  if {[llength $violations] == 0} {
+    break
+  }
+  incr gate_round
   remove_fillers
   global_route -start_incremental
   set gate_diodes {}
@@ -243,11 +278,11 @@ if {[llength $violations] > 0} {
     [$diode findITerm A] connect [$block findNet $net_name]
     $diode setLocation $gate_x $gate_y
     $diode setPlacementStatus PLACED
-    lappend gate_diodes $diode
+    lappend gate_diodes [list $diode $gate_x $gate_y]
   }
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gate_diodes $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -index 0 $gate_diodes $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -255,6 +290,11 @@ if {[llength $violations] > 0} {
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  foreach gate_diode $gate_diodes {
+    lassign $gate_diode diode gate_x gate_y
+    lassign [$diode getLocation] x y
+    puts "final eco: round $gate_round diode [$diode getName] [format %.2f [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]] um from its gate"
   }
   foreach violation $violations {
     set net [$block findNet [lindex $violation 0]]
@@ -266,7 +306,7 @@ if {[llength $violations] > 0} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   detailed_route -output_drc $report_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
-  puts "final eco: [llength $violations] diodes beside gates left over the antenna ratio"
+  puts "final eco: round $gate_round, [llength $violations] diodes beside gates left over the antenna ratio"
   check_antennas -report_file $report_dir/7_eco.antenna.rpt
 }
 if {[check_antennas] > 0} {
