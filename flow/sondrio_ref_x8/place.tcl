@@ -33,8 +33,13 @@ set_global_routing_layer_adjustment $routing_layers 0.3
 set bist_mode_flop [get_cells -of_objects [get_pins -of_objects [get_nets u_top_mbist.u_mode_sync.stage1] -filter "lib_pin_name == D"]]
 set held_pins [concat [get_ports {scan_en test_mode}] [get_pins u_lane*/scan_out*] \
                  [get_pins -of_objects $bist_mode_flop -filter "lib_pin_name == Q"]]
+# read_sdc adds to what an earlier file set, and the functional and BIST files' acknowledge exception
+# starts at clock clk, so it would hold the shift file's scan_en to the crossing limit there (run 124:
+# -9.457 ns at the read data flip-flops' scan enables; run 136 -9.506); each file sets its own again
+set ack_ends [get_cells {u_cfg_port.u_ack_sync.stage1* u_cfg_port.cfg_rdata*}]
 proc read_mode {mode} {
   unset_case_analysis $::held_pins
+  unset_path_exceptions -from [get_clocks clk] -to $::ack_ends
   read_sdc $::flow_dir/sdc/$::level.$mode.sdc
 }
 
