@@ -125,19 +125,33 @@ proc tighten_lane_setup {} {
 }
 # the repairs leave the test inputs free, so that shift paths get hold repair, but only mode shift times the
 # chains, at 40 ns; through the lanes' chain ports the functional period cost 0.32 ns of setup at the tree
-# stage on the views of the lane boundary budget, so setup there takes two cycles
+# stage on the views of the lane boundary budget, so setup there takes two cycles, and so it does into the
+# top's own clk chain outputs, whose last flip-flop the functional period timed at -1.204 ns (scan_out[20],
+# tree stage of run 136)
 # scan_en is timed as mode shift times it, from 40% of the period against the clk pin with no hold
 # allowance, so that hold repair delays it into the top's own scan enables (the four-channel top's last
-# stage read -2.263 ns there in shift, where no repair had timed it); setup from it takes two cycles
+# stage read -2.263 ns there in shift, where no repair had timed it); setup from it into clk registers and
+# ports takes two cycles
+# into the cfg_clk chain the two periods meet at no edge, and two cfg_clk cycles of setup came with one
+# 40 ns cycle of hold (-31.027 ns at scan_out[21] and 224 hold cells at the tree stage of run 136), so
+# there scan_en has mode shift's own budget: 24 ns after its shift input delay of 16 ns, and hold at the
+# same edge
 proc relax_lane_scan_paths {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == sondrio_lane" *] -filter "lib_pin_name =~ scan_*"]
   set_multicycle_path -setup 2 -through $pins
   set_multicycle_path -hold 1 -through $pins
+  set clk_chain_ends [delete_from_list [get_ports scan_out*] [get_ports {scan_out[21]}]]
+  set_multicycle_path -setup 2 -to $clk_chain_ends
+  set_multicycle_path -hold 1 -to $clk_chain_ends
   set period [get_property [get_clocks clk] period]
   set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports scan_en]
   set_input_delay -clock clk -min 0 [get_ports scan_en]
-  set_multicycle_path -setup 2 -from [get_ports scan_en]
-  set_multicycle_path -hold 1 -from [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk]
+  set shift_period 40.0
+  set_max_delay [expr {$shift_period - 0.40 * $shift_period + 0.40 * $period}] -from [get_ports scan_en] \
+    -to [get_clocks cfg_clk]
+  set_min_delay 0 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # the electrical stage's exceptions, the same as the repair stage's
