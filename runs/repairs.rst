@@ -140,11 +140,118 @@ path through a lane's gated chain output: the reroute after the repair took
 back 0.48 ns. That is a miss of mode ``shift``; the layout is not signed
 off.
 
+The four-channel lane and top, and the eight-channel lane
+---------------------------------------------------------
+
+The full ``signoff run`` of run 123's four-channel lane, started again on
+the committed testbench (run 133, ``-j 3``), printed **SIGNOFF PASS** with
+29 checks passed: setup +0.439 ns and hold +0.108 ns, DRC with all rules in
+4,737 s, and the record's figures as run 125 gave them. Its mutant check
+left survivors 25 (``u_ring.entry_skew[1]`` inverted) and 101
+(``u_mbist.paired`` stuck at 1) and met the bar.
+
+The four-channel top's miss of run 131 lies in the lane's chain output
+rather than in the ``scan_en`` tree: ``u_lane0/scan_out[0]`` drove 0.411 pF
+of wire to its port buffer at the south edge, so the lane's view gave 3.056
+ns from its ``scan_en`` pin and 2.592 ns of slew (2.64 ns on the slow
+extraction, against the buffer's 2.51 ns limit). No repair stage saw that
+net, since func holds the chain outputs at 0. The last stage now puts a
+``sg13g2_buf_8`` beside each of the 20 lane chain outputs before its shift
+repair (run 134). That run stopped after its antenna rounds with two sample
+register inputs over the ratio (282.8 and 260.6 against 200 on Metal2),
+which its one round of diodes beside the gates had not cleared; the diodes
+now come in up to three rounds, and run 135 needed two. On that layout, on
+the stage's nominal extraction in a session of its own for each mode, func
+reads +0.551 ns of setup and +0.090 ns of hold, and shift +1.051 ns and
++0.090 ns (worst setup at ``scan_out[10]``); the slow extraction has no
+slew or capacitance violator. Its full sign-off is run 138.
+
+The eight-channel lane's electrical stage (run 130) was stopped with the
+session in its first repair round and run again from the same repaired
+database (run 132, eight threads, 3,402 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold (ns)
+   * - electrical, before (scaled extraction)
+     - −0.011
+     - +0.116
+   * - after its reroute
+     - −0.099
+     - +0.113
+   * - repair round 1
+     - −0.023
+     - +0.119
+   * - repair round 2
+     - +0.117
+     - +0.119
+
+Its views give ``rst_n`` no more than the other inputs: the largest input
+pin besides ``clk`` is ``ctl_scale_init[0]`` at 49.7 fF (slow) and
+``ctl_scale_shift[1]`` at 44.0 fF (fast). The lane boundary budget's own
+check still fails at the fast corner by 2.9 ps: the input port registers
+arrive 0.1029 ns after the lane's mean, against 0.10 (slow and typical
+pass). That check belongs to the release 2.1 work and is not a sign-off
+item; it is listed as open. The lane's full sign-off is run 137, and a
+partial run for the record's figures is run 139.
+
+The eight-channel top's first start on that lane (run 136) read mode
+``shift`` at −9.506 ns at placement: the placement stage reads each mode's
+file on top of the one before, and the functional file's acknowledge
+exception from clock ``clk`` held ``scan_en`` to the crossing limit, as in
+run 124. The stage now removes that exception before each file; started
+again, shift reads +0.978 ns at placement (chain outputs +1.52 ns) and func
++0.406 ns. That second start stopped in global routing::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+after design repair on the global routes had inserted 321 buffers for 379
+slew violations; 14 gcells in one column of the west strip (x 244.8 to
+252 µm, y 2,045 to 2,189 µm) were one to three horizontal tracks over,
+among the lane input buffers, 90 hold cells and 54 flip-flops. Its tree
+stage had also read −31.027 ns of hold at ``scan_out[21]``: in the repair
+stages ``scan_en`` is timed against ``clk``, and its multicycle of two
+setup cycles and one hold cycle, meant for ``clk`` endpoints, gave the
+``cfg_clk`` chain two 40 ns cycles of setup and one of hold. Hold repair
+stopped short of its margin there, and the top's own scan enables still
+read −1.35 ns under the mended constraints. The repair stages now give
+``scan_en`` mode ``shift``'s own budget into the ``cfg_clk`` chain (24 ns
+after its shift input delay, hold at the same edge) and the multicycles
+from it only into ``clk`` endpoints; the top's own ``clk`` chain outputs,
+which the functional period timed from their last flip-flop at −1.204 ns,
+take two cycles as the lanes' chain ports do. In the third start the tree
+stage's hold repair reached its margin (+0.100 ns, 2,484 cells), setup read
+−0.063 ns at ``res_weight[5]``, and global routing finished without
+overflow in 1,910 s: −0.447 ns of setup at ``u_lane3/ctl_scale_shift[2]``,
+under the 0.85 ns of setup uncertainty that the repairs take at the lane
+clock pins (+0.153 ns under the constraints' 0.25 ns), and −0.052 ns of
+hold. It was started in detailed routing on that.
+
+The own checks on the four-channel sign-off runs 133 and 140 (run 142)
+pass all eleven: scan shift through the five lane chains (7,167
+flip-flops, 4,310 cycles of 40 ns) and every top chain, no control output
+unknown after reset on the RTL and the final netlists, a latency of 2,104
+cycles for each of 233 vectors, the layer targets, flat timing in every
+mode at both corners (func setup +0.214 ns at the slow corner, shift
++0.673 ns, hold +0.057 ns at the fast corner; the flat clock arrivals
+spread over 0.720 ns slow and 0.335 ns fast), supply current density at
+1.25 times peak power (worst 0.946 of the derated limit in the lane and
+0.810 at the top, none over; 1.118 and 1.362 inside standard-cell supply
+pins, which the check lists and does not judge) and the trunk at 0.435 of
+its limit. The lane's worst density is above release 1.1's 0.788.
+
 Runs still open
 ---------------
 
-The first full ``signoff run`` of run 123's lane (run 126) was started
-before the testbench took the edge sample into its own arithmetic, so its
-bench failed; it was stopped and started again on the committed testbench.
-The full sign-off of run 122's lane was stopped once its ``rst_n`` pin was
-found, without a verdict (run 127).
+Run 126, the second start of the four-channel lane's full sign-off, was
+stopped with the session during DRC; run 133 is the same run on the same
+layout. The full sign-off of run 122's lane was stopped once its ``rst_n``
+pin was found, without a verdict (run 127). The eight-channel lane's first
+full sign-off (run 137) was killed by the kernel for memory while the
+four-channel top's sign-off ran beside it, whose mutant check lost its
+equivalence step the same way (run 138); run 141 runs it again beside the
+layout runs only. The eight-channel top (run 136, third start) was in
+detailed routing when this was written.

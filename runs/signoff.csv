@@ -17,36 +17,36 @@ sondrio_lane,wire_length_um,1.9851e+06
 sondrio_lane_x8,bench_latency_cycles,1071
 sondrio_lane_x8,bench_mac_channels,8
 sondrio_lane_x8,bench_throughput_ppc,0.25
-sondrio_lane_x8,cell_area_um2,927400
+sondrio_lane_x8,cell_area_um2,9.4818e+05
 sondrio_lane_x8,core_area_um2,2.1222e+06
-sondrio_lane_x8,die_area_um2,2.15524e+06
+sondrio_lane_x8,die_area_um2,2.1552e+06
 sondrio_lane_x8,excepted_endpoints,0
-sondrio_lane_x8,exceptions,5
-sondrio_lane_x8,hold_slack_ns,0.108613
+sondrio_lane_x8,exceptions,4
+sondrio_lane_x8,hold_slack_ns,0.11946
 sondrio_lane_x8,period_ns,8.474
-sondrio_lane_x8,power_mw,66.1459
-sondrio_lane_x8,setup_slack_ns,0.224926
-sondrio_lane_x8,synth_cells,37826
-sondrio_lane_x8,timed_endpoints,51874
-sondrio_lane_x8,wire_length_um,2.64919e+06
+sondrio_lane_x8,power_mw,68.568
+sondrio_lane_x8,setup_slack_ns,0.23115
+sondrio_lane_x8,synth_cells,39100
+sondrio_lane_x8,timed_endpoints,60810
+sondrio_lane_x8,wire_length_um,2.9781e+06
 sondrio_ref,bench_latency_cycles,2104
 sondrio_ref,bench_mac_channels,4
 sondrio_ref,bench_throughput_ppc,0.5
-sondrio_ref,cell_area_um2,181032
-sondrio_ref,core_area_um2,1.07028e+07
-sondrio_ref,die_area_um2,1.11271e+07
-sondrio_ref,excepted_endpoints,1808
-sondrio_ref,exceptions,46
-sondrio_ref,hold_slack_ns,0.027756
+sondrio_ref,cell_area_um2,1.8114e+05
+sondrio_ref,core_area_um2,1.0703e+07
+sondrio_ref,die_area_um2,1.1127e+07
+sondrio_ref,excepted_endpoints,1796
+sondrio_ref,exceptions,45
+sondrio_ref,hold_slack_ns,0.056664
 sondrio_ref,latency_at_channels,1052
 sondrio_ref,max_delays_ns,8.474
 sondrio_ref,period_ns,8.474
-sondrio_ref,power_mw,189.329
-sondrio_ref,setup_slack_ns,0.322746
-sondrio_ref,synth_cells,3962
+sondrio_ref,power_mw,192.08
+sondrio_ref,setup_slack_ns,0.21395
+sondrio_ref,synth_cells,4008
 sondrio_ref,throughput_at_channels,1
-sondrio_ref,timed_endpoints,14437
-sondrio_ref,wire_length_um,1.60535e+06
+sondrio_ref,timed_endpoints,15762
+sondrio_ref,wire_length_um,1.5447e+06
 sondrio_ref_x8,bench_latency_cycles,1075
 sondrio_ref_x8,bench_mac_channels,8
 sondrio_ref_x8,bench_throughput_ppc,1

@@ -34,12 +34,17 @@ pull the reference toward the plain mean under the reset weight table,
 `cfg_rst_n` could split a register write, `MBIST_CTRL` kept its bits through
 Test-Logic-Reset, and no mode timed `scan_en`. The RTL, model, case files,
 constraints, testbench and documents are mended at both channel counts, and
-each new test fails on the old RTL and passes on the new. The layouts of all
-four levels are being built again on the mended RTL, together with the lane
-boundary budget of release 2.1 at eight channels; none of them is signed
-off yet, and no new release is made. The section Repairs and release 2.1
-work below gives what is closed and what is open. The tables of this file
-are still those of releases 1.1 and 2.0, measured on the released RTL.
+each new test fails on the old RTL and passes on the new. The layouts are
+built again on the mended RTL. The four-channel lane (layout of run 123) and
+top (layout of run 135) each print **SIGNOFF PASS** in a full `signoff run`
+(runs 133 and 140), with mode `shift` timing `scan_en` at both levels. The
+eight-channel lane (layout of run 132) passed every check of a partial run
+(run 139); its full sign-off is run 141. The eight-channel top is not laid
+out on the mended RTL and has no verdict. No new release is made, so the
+released GDS stay those of releases 1.1 and 2.0. The section Repairs and release 2.1 work below
+gives the figures of the mended layouts and what is closed and open; the
+other tables of this file are still those of releases 1.1 and 2.0, measured
+on the released RTL.
 
 Release 2.0, the eight-channel build, is the block's faster speed grade and
 the current release; release 1.1, with four multiply-accumulate channels a
@@ -151,87 +156,114 @@ corner and 0.88 times at the fast.
 
 ### Repairs and release 2.1 work
 
-Release 2.1 is to replace release 2.0 for the eight-channel levels, which
-keep their names, and the repairs apply to both builds. The figures below
-come from the runs of `runs/lane_boundary.rst` (runs 113 to 121, on the
-release RTL) and `runs/repairs.rst` (runs 122 on, on the mended RTL).
+The repairs apply to both builds. Release 2.1 was to replace release 2.0
+for the eight-channel levels, which keep their names; its work stands where
+it was while the repairs are laid out, and its open items stay listed
+below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
+to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
+mended RTL). Runs 132 to 142 were made on the flow of commits e30bc89 to
+0ef77fc; the record of figures (`runs/signoff.csv`) took the values of runs
+139 and 138 before runs 140 and 141 compared it. The signed four-channel
+top is pictured in `runs/top_repaired.png` (run 135) and the eight-channel
+lane in `runs/lane_x8_repaired.png` (run 132).
+
+| level, mended RTL | layout | GDS SHA-256 | sign-off | setup / hold (ns) | power | also measured |
+|---|---|---|---|---|---|---|
+| four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
+| four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 140) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
+| eight-channel lane | run 132 | `71ee3d64…` | partial run: slack, bench, power, placement, routing, constraints and exceptions pass (run 139); full run 141 | +0.231 / +0.119 | 68.568 mW | boundary budget fails at the fast corner by 2.9 ps |
+| eight-channel top | not laid out | | no verdict | | | |
 
 Closed:
 
 - The four faults are mended at their cause at both channel counts, with a
   test for each that fails before the mend: testbench run `outlier` (lane,
   and inside `table` at the top), test `tap_reset` inside run `jtag`, and
-  sign-off's crossing check with one reset entry a reset. Mode `shift` times
-  `scan_en` as an input against `clk` at 40 ns at both levels; on the
-  four-channel lane of run 123 its worst paths have +19.04 ns into a scan
-  enable and +6.33 ns through `scan_out[2]` at the slow corner (run 125).
+  sign-off's crossing check with one reset entry a reset.
+- Both four-channel levels are laid out again on the mended RTL and signed
+  off (runs 133 and 140). Mode `shift` times `scan_en` as an input against
+  `clk` at 40 ns at both levels. In the lane its worst paths have +19.04 ns
+  into a scan enable and +6.33 ns through `scan_out[2]` at the slow corner
+  (run 125). At the top, the last stage (`7_eco`) puts a `sg13g2_buf_8`
+  beside each lane chain output and repairs setup and hold in mode `shift`;
+  on its own nominal extraction shift then reads +1.051 ns of setup and
+  +0.090 ns of hold, and func +0.551 and +0.090 ns (run 135). Before that
+  buffer, `u_lane0/scan_out[0]` drove 0.411 pF and shift missed setup by
+  0.175 ns (run 131).
+- The own checks on the four-channel sign-off runs (run 142) all pass:
+  scan shift through every chain of both final netlists, no control output
+  unknown after reset on the RTL and the netlists, latency 2,104 cycles for
+  every vector, the layer targets, flat timing in every mode at both
+  corners (func setup +0.214 ns slow, shift +0.673 ns, hold +0.057 ns
+  fast), supply current density at 1.25 times peak power (worst 0.946 of
+  the derated limit in the lane and 0.810 at the top) and the trunk (0.435).
 - The lane boundary budget is in the constraints document, with a reason
   for each figure (loads, transitions, and the clock arrival at the lane's
   input and result port registers at each corner), and the eight-channel
   lane has its own constraints (`flow/sdc/sondrio_lane_x8.*.sdc`).
-- On the release RTL, the eight-channel lane built to the budget (GDS
-  `72fef6b8…`) printed **SIGNOFF PASS** with all 862 DRC rules (run 121),
-  setup +0.225 ns and hold +0.109 ns; that layout is superseded by the
-  mended RTL.
 - The lane's timing views carry `max_transition` on every input and
   `max_capacitance` on every output, from the budget
   (`scripts/lane_view_limits.py`); the hand-off check fails on a view
   without limits (`--pin-limits`, its test).
+- The eight-channel lane buffers every input pin whose net reaches a load
+  more than 150 µm inside it, so that no input pin carries a long wire (the
+  largest input pin besides `clk` is now 49.7 fF at the slow corner, where
+  `rst_n` had read 176 fF in run 122). Its electrical stage takes the top's
+  own exceptions and repairs again after its reroute until the level is
+  clean; run 132 needed two rounds.
 - The top level buffers every lane pin and gives the deal registers a clock
   branch balanced to the lanes' input port registers. The eight-channel
   repair and electrical stages share one copy of their procedures
-  (`flow/common_x8/repair.tcl`); the electrical stage buffers every net
-  above 88% of a slew limit or 83% of a capacitance limit, takes the top's
-  own exceptions, and repairs again after its reroute until the level is
-  clean.
+  (`flow/common_x8/repair.tcl`).
 - The top level's surviving mutants were tried for equivalence in a run
   alone (run 113), and the kit's extra DRC rules pass on release 2.0's top
-  level (run 114, 7,205 s, 862 rules); the top's configuration runs them in
-  every full run.
+  level (run 114, 7,205 s, 862 rules); the eight-channel top's configuration
+  runs them in every full run.
 
 Open:
 
-- No level of the mended RTL is signed off yet. When this was written, the
-  four-channel lane of run 123 (GDS `778fd62e…`) had passed 27 checks of its
-  full sign-off, DRC with the extra rules still running (run 126); the
-  four-channel top's last stage, run again with setup and hold repair in
-  mode `shift`, gave a layout that reads +0.543 ns of setup and +0.086 ns of
-  hold in func and +0.085 ns of hold in shift, but −0.175 ns of setup in
-  shift at the `scan_en` path through a lane's gated chain output (run 131,
-  on the stage's nominal extraction, not sign-off's); the eight-channel lane was in its electrical
-  stage with 15 pin buffers (run 130), and the eight-channel top had not
-  started. None of these has a verdict.
-- The eight-channel lane of run 122 misses its own clock-arrival budget at
-  the fast corner by 1.5 ps (input port registers 0.1015 ns after the mean,
-  against 0.10); slow and typical pass. It was not rebuilt for that, and
-  the rebuilt lane has not been judged yet.
-- The eight-channel top has not been laid out on the mended RTL, so its
-  electrical margins, hold cells into the lanes, flat timing, sign-off with
-  the extra rules and utilization are not measured. Run 119's electrical
-  stage (release RTL) ended at −0.926 ns of setup; the likely causes, the
-  top's exceptions left out of that stage and no repair after its reroute,
-  are fixed in the scripts but not yet tried.
-- Mode `shift` is not met on the four-channel top: the `scan_en` path into
-  each lane and back out through its gated chain output reads −0.175 ns of
-  setup after the last stage's shift repair and reroute (run 131, nominal
-  extraction; −1.97 ns at placement, where no stage repaired that mode).
-  Shift hold from `scan_en`, −2.263 ns before that repair, reads +0.085 ns.
-  The eight-channel placement of run 124, which repairs every mode at
-  placement, read +1.40 ns there; its later stages do not time mode
-  `shift`.
+- The eight-channel top is not laid out on the mended RTL, so its sign-off
+  with the extra rules, electrical margins, hold cells into the lanes, flat
+  timing and utilization are not measured. A second start stopped in global
+  routing on congestion (`GRT-0232`, 14 gcells in one column of the west
+  strip, one to three tracks over) after design repair had inserted 321
+  buffers for 379 slew violations (run 136). The placement stage's mixed
+  constraints and the repair stages' `scan_en` budget into the `cfg_clk`
+  chain, both found in that run, are mended, and the third start routed
+  globally without overflow at −0.447 ns of setup under the repairs' extra
+  0.6 ns of uncertainty at the lane clock pins (+0.153 ns without it) and
+  −0.052 ns of hold. It was in detailed routing when this was written.
+- The eight-channel lane's full sign-off: a first start was killed by the
+  kernel for memory beside the four-channel top's run (run 137); it was
+  started again alone beside the layout runs (run 141).
+- The lane boundary budget's own check fails on the eight-channel lane of
+  run 132 at the fast corner: its input port registers arrive 0.1029 ns
+  after the lane's mean, against 0.10 (slow and typical pass;
+  `scripts/check_lane_budget.py`). Run 122's lane missed it by 1.5 ps.
 - Release 2.1 itself is not made: the release bars on all four levels, the
   hand-off views twice, the own checks and hand-off reports on the new
   layouts, the integration notes' measured figures, the release record, a
-  clean-checkout `make signoff-x8` run alone and CI.
+  clean-checkout `make signoff-x8` run alone and CI on a release.
 - The four-channel `make signoff` in a clean clone, alone, to a verdict has
-  not been run.
-- The top level's mutant survivors 20 and 100 (run 113) have not been
-  tried against the new tests.
-- The repair stages leave `scan_en` free and take setup from it, and
-  through the lanes' chain ports at the top, over two cycles (flow
-  constraints only, with their reasons in `flow/common_x8/repair.tcl` and
-  `flow/sondrio_ref_x8/settings.tcl`); mode `shift` times those paths at
-  40 ns in sign-off.
+  not been run on the mended RTL.
+- Surviving mutants, each against the testbench with its new tests: the
+  four-channel top's 20 and 21 (a lane SRAM's and its clock gate's clock
+  inverted), 26 (`u_lane1.u_ring.exit_estimate[6]` inverted) and 103
+  (`u_lane2.u_tile_buffer.address[2]` inverted), none proved equivalent
+  (run 140); the lane's 25 (`u_ring.entry_skew[1]` inverted) and 101
+  (`u_mbist.paired` stuck at 1; run 133). No better test has been written
+  for them; both levels meet the mutant bars.
+- The four-channel top's last stage holds 95% of each limit on its own
+  extraction, not the plan's margins: at sign-off its worst capacitance is
+  273.1 fF of 300 (`_3134_/Y`, 0.91 of the limit) and its worst slew 2.412
+  ns of 2.507 (`place1960/A`, 0.96), with no pin over (run 140). Hold at
+  the top is +0.057 ns.
+- The repair stages leave `scan_en` free (flow constraints only, with their
+  reasons in `flow/common_x8/repair.tcl` and
+  `flow/sondrio_ref_x8/settings.tcl`): setup from it into `clk` registers
+  and ports, through the lanes' chain ports and into the top's own `clk`
+  chain outputs takes two cycles, and into the `cfg_clk` chain it has mode
+  `shift`'s own budget. Mode `shift` times those paths at 40 ns in sign-off.
 - Only the lane's repair stage reads its constraints after the extraction.
   The lane's tree, global-route and electrical stages read them before any
   extraction, so their hold reading at the lane's inputs can be up to
