@@ -195,8 +195,13 @@ pin besides ``clk`` is ``ctl_scale_init[0]`` at 49.7 fF (slow) and
 check still fails at the fast corner by 2.9 ps: the input port registers
 arrive 0.1029 ns after the lane's mean, against 0.10 (slow and typical
 pass). That check belongs to the release 2.1 work and is not a sign-off
-item; it is listed as open. The lane's full sign-off is run 137, and a
-partial run for the record's figures is run 139.
+item; it is listed as open. A partial run for the record's figures (run
+139) passed every check but the record, whose rows were then renewed. The
+lane's full sign-off (run 141, ``-j 3``) printed **SIGNOFF PASS** with 30
+checks passed: setup +0.231 ns and hold +0.119 ns, DRC with all 862 rules in
+5,199 s, mutants 30 of 30 and 18 of 20 (control survivors 99,
+``u_mbist.paired`` stuck at 1, and 108, ``u_ring.slot_count`` never reset),
+coverage 99.574% of lines and 99.034% of branches.
 
 The eight-channel top's first start on that lane (run 136) read mode
 ``shift`` at −9.506 ns at placement: the placement stage reads each mode's
@@ -252,6 +257,6 @@ layout. The full sign-off of run 122's lane was stopped once its ``rst_n``
 pin was found, without a verdict (run 127). The eight-channel lane's first
 full sign-off (run 137) was killed by the kernel for memory while the
 four-channel top's sign-off ran beside it, whose mutant check lost its
-equivalence step the same way (run 138); run 141 runs it again beside the
-layout runs only. The eight-channel top (run 136, third start) was in
+equivalence step the same way (run 138); run 141 ran it again beside the
+layout runs only, to its verdict. The eight-channel top (run 136, third start) was in
 detailed routing when this was written.

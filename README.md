@@ -35,16 +35,15 @@ pull the reference toward the plain mean under the reset weight table,
 Test-Logic-Reset, and no mode timed `scan_en`. The RTL, model, case files,
 constraints, testbench and documents are mended at both channel counts, and
 each new test fails on the old RTL and passes on the new. The layouts are
-built again on the mended RTL. The four-channel lane (layout of run 123) and
-top (layout of run 135) each print **SIGNOFF PASS** in a full `signoff run`
-(runs 133 and 140), with mode `shift` timing `scan_en` at both levels. The
-eight-channel lane (layout of run 132) passed every check of a partial run
-(run 139); its full sign-off is run 141. The eight-channel top is not laid
-out on the mended RTL and has no verdict. No new release is made, so the
-released GDS stay those of releases 1.1 and 2.0. The section Repairs and release 2.1 work below
-gives the figures of the mended layouts and what is closed and open; the
-other tables of this file are still those of releases 1.1 and 2.0, measured
-on the released RTL.
+built again on the mended RTL. The four-channel lane (layout of run 123),
+the four-channel top (layout of run 135) and the eight-channel lane (layout
+of run 132) each print **SIGNOFF PASS** in a full `signoff run` (runs 133,
+140 and 141), with mode `shift` timing `scan_en` at each of them. The
+eight-channel top is not laid out on the mended RTL and has no verdict. No
+new release is made, so the released GDS stay those of releases 1.1 and 2.0.
+The section Repairs and release 2.1 work below gives the figures of the
+mended layouts and what is closed and open; the other tables of this file
+are still those of releases 1.1 and 2.0, measured on the released RTL.
 
 Release 2.0, the eight-channel build, is the block's faster speed grade and
 the current release; release 1.1, with four multiply-accumulate channels a
@@ -171,7 +170,7 @@ lane in `runs/lane_x8_repaired.png` (run 132).
 |---|---|---|---|---|---|---|
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
 | four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 140) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
-| eight-channel lane | run 132 | `71ee3d64…` | partial run: slack, bench, power, placement, routing, constraints and exceptions pass (run 139); full run 141 | +0.231 / +0.119 | 68.568 mW | boundary budget fails at the fast corner by 2.9 ps |
+| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
 | eight-channel top | not laid out | | no verdict | | | |
 
 Closed:
@@ -180,8 +179,9 @@ Closed:
   test for each that fails before the mend: testbench run `outlier` (lane,
   and inside `table` at the top), test `tap_reset` inside run `jtag`, and
   sign-off's crossing check with one reset entry a reset.
-- Both four-channel levels are laid out again on the mended RTL and signed
-  off (runs 133 and 140). Mode `shift` times `scan_en` as an input against
+- Both four-channel levels and the eight-channel lane are laid out again on
+  the mended RTL and signed off (runs 133, 140 and 141; a first start of
+  the eight-channel lane's run was killed for memory, run 137). Mode `shift` times `scan_en` as an input against
   `clk` at 40 ns at both levels. In the lane its worst paths have +19.04 ns
   into a scan enable and +6.33 ns through `scan_out[2]` at the slow corner
   (run 125). At the top, the last stage (`7_eco`) puts a `sg13g2_buf_8`
@@ -233,9 +233,6 @@ Open:
   globally without overflow at −0.447 ns of setup under the repairs' extra
   0.6 ns of uncertainty at the lane clock pins (+0.153 ns without it) and
   −0.052 ns of hold. It was in detailed routing when this was written.
-- The eight-channel lane's full sign-off: a first start was killed by the
-  kernel for memory beside the four-channel top's run (run 137); it was
-  started again alone beside the layout runs (run 141).
 - The lane boundary budget's own check fails on the eight-channel lane of
   run 132 at the fast corner: its input port registers arrive 0.1029 ns
   after the lane's mean, against 0.10 (slow and typical pass;
@@ -250,8 +247,10 @@ Open:
   four-channel top's 20 and 21 (a lane SRAM's and its clock gate's clock
   inverted), 26 (`u_lane1.u_ring.exit_estimate[6]` inverted) and 103
   (`u_lane2.u_tile_buffer.address[2]` inverted), none proved equivalent
-  (run 140); the lane's 25 (`u_ring.entry_skew[1]` inverted) and 101
-  (`u_mbist.paired` stuck at 1; run 133). No better test has been written
+  (run 140); the four-channel lane's 25 (`u_ring.entry_skew[1]` inverted)
+  and 101 (`u_mbist.paired` stuck at 1; run 133); the eight-channel lane's
+  99 (`u_mbist.paired` stuck at 1) and 108 (`u_ring.slot_count` never
+  reset; run 141). No better test has been written
   for them; both levels meet the mutant bars.
 - The four-channel top's last stage holds 95% of each limit on its own
   extraction, not the plan's margins: at sign-off its worst capacitance is
