@@ -12,7 +12,10 @@ load_stage 5_2_route
 set_propagated_clock [all_clocks]
 tighten_lane_setup
 relax_lane_scan_paths
-set_dont_use $dont_use_cells
+# new buffers drive whole nets here, as in the electrical stage: in run 136 the second round's fanout repair put
+# a sg13g2_buf_1 (fanout10616) on the ctl_scale_min[5] broadcast to the four lanes, which its reroute loaded
+# with 313 fF at 1.97 ns of slew, and setup fell from -0.916 to -1.352 ns at u_lane3/ctl_scale_min[5]
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal $routing_layers
 # the test inputs are free, so that shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
