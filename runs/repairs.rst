@@ -233,7 +233,28 @@ stage's hold repair reached its margin (+0.100 ns, 2,484 cells), setup read
 overflow in 1,910 s: −0.447 ns of setup at ``u_lane3/ctl_scale_shift[2]``,
 under the 0.85 ns of setup uncertainty that the repairs take at the lane
 clock pins (+0.153 ns under the constraints' 0.25 ns), and −0.052 ns of
-hold. It was started in detailed routing on that.
+hold. It was started in detailed routing on that, which took 1,129 s.
+
+Its repair stage read −0.916 ns of setup and −0.024 ns of hold on the
+scaled extraction before its rounds, under the 0.85 ns of setup
+uncertainty that the repairs take at the lane clock pins, and
+−1.012/−0.130 ns and −1.352/+0.088 ns after its two rounds. The worst path
+after the second runs from ``u_reg_bank.ctl_scale_min[5]`` to all four
+lanes: a hold cell of 0.70 ns, then ``fanout10616``, a ``sg13g2_buf_1``
+that the round's fanout repair had inserted, driving 313 fF with 1.97 ns
+of slew (1.427 ns), so lane 3's pin is reached 1.352 ns late. The lane
+output pins ``u_lane0/bist_fail[0]`` and ``bist_done`` also read 0.08 to
+0.10 pF against their 0.06 pF limit on that extraction. The electrical
+stage was stopped, and the repair stage now keeps ``sg13g2_buf_1`` out of
+its new buffers, as the electrical stage does; it is run again from the
+same routed database (run 143). Its first round then read −0.167 ns of
+setup and +0.043 ns of hold, against −1.012 and −0.130 ns in run 136, with
+five drivers up to 0.37 pF against 0.30 and ``u_lane0/bist_done`` at its
+0.06 pF limit; the second round was running when this was written. A session of its own on the first round's database and
+extraction read +0.031 ns, but warned that the extraction joins pins that
+the database does not (STA-1651, on the tree's balance buffers), so that
+reading is not used; on the second round's database and extraction it
+agrees with the stage (−1.352 ns, no such warning).
 
 The own checks on the four-channel sign-off runs 133 and 140 (run 142)
 pass all eleven: scan shift through the five lane chains (7,167
@@ -258,5 +279,5 @@ pin was found, without a verdict (run 127). The eight-channel lane's first
 full sign-off (run 137) was killed by the kernel for memory while the
 four-channel top's sign-off ran beside it, whose mutant check lost its
 equivalence step the same way (run 138); run 141 ran it again beside the
-layout runs only, to its verdict. The eight-channel top (run 136, third start) was in
-detailed routing when this was written.
+layout runs only, to its verdict. The eight-channel top's repair stage
+(run 143) was in its second round when this was written.

@@ -160,8 +160,8 @@ for the eight-channel levels, which keep their names; its work stands where
 it was while the repairs are laid out, and its open items stay listed
 below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
 to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
-mended RTL). Runs 132 to 142 were made on the flow of commits e30bc89 to
-0ef77fc; the record of figures (`runs/signoff.csv`) took the values of runs
+mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
+eba9d4d; the record of figures (`runs/signoff.csv`) took the values of runs
 139 and 138 before runs 140 and 141 compared it. The signed four-channel
 top is pictured in `runs/top_repaired.png` (run 135) and the eight-channel
 lane in `runs/lane_x8_repaired.png` (run 132).
@@ -232,7 +232,12 @@ Open:
   chain, both found in that run, are mended, and the third start routed
   globally without overflow at −0.447 ns of setup under the repairs' extra
   0.6 ns of uncertainty at the lane clock pins (+0.153 ns without it) and
-  −0.052 ns of hold. It was in detailed routing when this was written.
+  −0.052 ns of hold. Its repair stage then went from −0.916 ns to −1.352
+  ns, behind a `sg13g2_buf_1` that a repair round had put on 313 fF of a
+  settings broadcast to the lanes. Without that buffer size the stage's
+  first round reads −0.167 ns of setup and +0.043 ns of hold (run 143); its
+  second round was running when this was written. Two lane output pins
+  (`bist_fail[0]`, `bist_done`) read at or over their 0.06 pF limit there.
 - The lane boundary budget's own check fails on the eight-channel lane of
   run 132 at the fast corner: its input port registers arrive 0.1029 ns
   after the lane's mean, against 0.10 (slow and typical pass;
