@@ -250,7 +250,12 @@ its new buffers, as the electrical stage does; it is run again from the
 same routed database (run 143). Its first round then read −0.167 ns of
 setup and +0.043 ns of hold, against −1.012 and −0.130 ns in run 136, with
 five drivers up to 0.37 pF against 0.30 and ``u_lane0/bist_done`` at its
-0.06 pF limit; the second round was running when this was written. A session of its own on the first round's database and
+0.06 pF limit. After its second round it read −0.077 ns of setup and
+−0.040 ns of hold, still under the repairs' lane uncertainty, with
+``u_lane0/bist_fail[0]`` at 0.09 pF and ``bist_done`` at 0.07 pF against
+their 0.06 pF limit and one driver at 0.32 pF against 0.30 (4,289 s). The
+electrical stage followed and was stopped with the session, without a
+reading. A session of its own on the first round's database and
 extraction read +0.031 ns, but warned that the extraction joins pins that
 the database does not (STA-1651, on the tree's balance buffers), so that
 reading is not used; on the second round's database and extraction it
@@ -279,5 +284,5 @@ pin was found, without a verdict (run 127). The eight-channel lane's first
 full sign-off (run 137) was killed by the kernel for memory while the
 four-channel top's sign-off ran beside it, whose mutant check lost its
 equivalence step the same way (run 138); run 141 ran it again beside the
-layout runs only, to its verdict. The eight-channel top's repair stage
-(run 143) was in its second round when this was written.
+layout runs only, to its verdict. The eight-channel top's electrical stage
+after run 143's repair stage was stopped with the session.

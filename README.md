@@ -235,9 +235,11 @@ Open:
   −0.052 ns of hold. Its repair stage then went from −0.916 ns to −1.352
   ns, behind a `sg13g2_buf_1` that a repair round had put on 313 fF of a
   settings broadcast to the lanes. Without that buffer size the stage's
-  first round reads −0.167 ns of setup and +0.043 ns of hold (run 143); its
-  second round was running when this was written. Two lane output pins
-  (`bist_fail[0]`, `bist_done`) read at or over their 0.06 pF limit there.
+  rounds read −0.167 and then −0.077 ns of setup and +0.043 and −0.040 ns
+  of hold, under the repairs' lane uncertainty (run 143), and two lane
+  output pins (`bist_fail[0]` at 0.09 pF, `bist_done` at 0.07 pF) stay over
+  their 0.06 pF limit. Its electrical stage and everything after it have
+  not run to the end.
 - The lane boundary budget's own check fails on the eight-channel lane of
   run 132 at the fast corner: its input port registers arrive 0.1029 ns
   after the lane's mean, against 0.10 (slow and typical pass;
