@@ -297,7 +297,7 @@ least significant bit first. An instruction not listed selects ``BYPASS``.
      - 32 bits, 0x15D0F001 (version 1, part 0x5D0F, manufacturer field 0, bit 0 set)
    * - 1000
      - ``MBIST_CTRL``
-     - 2 bits: bit 0 start, bit 1 BIST mode. Capture-DR loads the current value, Update-DR writes it. Both bits are cleared by ``trst_n``, by ``rst_n`` and at every rising edge of ``tck`` in Test-Logic-Reset
+     - 2 bits: bit 0 start, bit 1 BIST mode. Capture-DR loads the current value; the rising edge of ``tck`` that leaves Update-DR writes it. Both bits are cleared by ``trst_n``, by ``rst_n`` and at every rising edge of ``tck`` in Test-Logic-Reset
    * - 1001
      - ``MBIST_STATUS``
      - 18 bits, read only: bit 0 done, bit 1 any fail, bits 2 to 17 the fail bit of each macro
@@ -316,7 +316,8 @@ then with mode 1 and start 1, and reading ``MBIST_STATUS`` until done is
 set. The test takes 20 × 512 ``clk`` cycles plus a few for the pipeline.
 The results of vectors whose life, from entry to result, overlaps the BIST
 mode are undefined, from the Update-DR that sets the mode bit to 7 ``clk``
-cycles after the Update-DR that clears it. The figure covers the mode's
+cycles after the rising edge of ``tck`` that leaves the Update-DR that clears
+it. The figure covers the mode's
 synchronizer at any phase of ``clk`` against ``tck`` (up to three edges) and
 the tile buffer's three-cycle handover, ahead of the first access on the
 functional ports.
