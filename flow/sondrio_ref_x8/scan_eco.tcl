@@ -33,9 +33,11 @@ diodes_at_gates 5_5_eco scan_eco_gate_diode
 save_stage 5_5_eco
 read_extraction 5_5_eco after
 
-# the new wires can break timing and the limits again, as in the electrical stage
+# the new wires can break timing and the limits again, as in the electrical stage, but one round only: each
+# round routes every net again, and in run 145 a second round took the level from -0.041 / +0.123 ns to
+# -0.328 / -0.063 ns with a lane pin over its capacitance limit; the last misses go to the next stage
 set round 0
-while {![level_is_clean 0] && $round < 2} {
+while {![level_is_clean 0] && $round < 1} {
   incr round
   puts "scan eco: repair round $round"
   remove_fillers
