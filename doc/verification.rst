@@ -259,8 +259,8 @@ reset level, so the design is not affected.
      - a stream over 48 columns whose first vector is in stream cycle 1, with 81 valid vectors in the second cycle of a slot: single ones after an accepted vector, bursts with ``dv_valid`` high in every cycle, a sender one cycle out of phase for four slots at a time, and one vector out of phase after the pipeline has emptied. The dropped vectors carry random tags and samples that would move their column's scale. A last line reads every column back
      - no result for a dropped vector, every other result in its cycle, and ``SLOT_DROPS`` at 81 after the stream
    * - ``table``
-     - a weight table whose 32 entries set every bit, then its complement written while traffic runs; in each lane and with each table, pixels whose die pairs are symmetric about a fixed estimate reach every index 0 to 31. After the file, every entry is written as 1 with ``SCALE_SHIFT`` 0, and eight first-line pixels one slot apart have four samples at 2,048 and four at 2,049
-     - every compared final weight equals the table entry at its index, so every bit of every entry is seen in every lane. The eight pixels average exactly half a count above 2,048, where the reciprocal rounded down gives the estimate 32,775 and the reference 2,048, so a carry lost or added in the product of the divide moves the reference. Then test ``outlier``, as in the lane testbench, from a reset of its own
+     - a weight table whose 32 entries set every bit, then its complement written while traffic runs; in each lane and with each table, pixels whose die pairs are symmetric about a fixed estimate reach every index 0 to 31. After the file, every entry is written as 1 with ``SCALE_SHIFT`` 0, and eight first-line pixels one slot apart have four samples at 2,048 and four at 2,049. Last, every entry is written as 63 with ``SCALE_INIT`` 16, and 16 first-line pixels one slot apart have five samples at 1,500 + *i* and three at 500 + *i*
+     - every compared final weight equals the table entry at its index, so every bit of every entry is seen in every lane. The eight pixels average exactly half a count above 2,048, where the reciprocal rounded down gives the estimate 32,775 and the reference 2,048, so a carry lost or added in the product of the divide moves the reference. An entry of 63 has a radix-4 digit of 3 in every place, so the three low dies, far beyond the table, enter every product as three times the lower edge sample, and that sample takes bit 3 both set and clear in every lane. A bit of that triple lost moves the reference. Then test ``outlier``, as in the lane testbench, from a reset of its own
    * - ``mbist``
      - the memory test through the TAP, ``MBIST_CTRL`` mode 1 then start; after it, ``trst_n`` alone, the test again, and ``rst_n`` alone. Then the test with stuck read data bits of the macro model: bit 7 of port B of lane 0's west macro at 0, followed by ``trst_n`` alone and the test with the fault released; bit 20 of port A of map bank 2 at 1, followed by ``rst_n`` alone; bit 31 of port A of every macro at 0, then the test with the fault released, and a short stream
      - ``MBIST_STATUS`` done with no fail bit within 20 × 512 ``clk`` cycles and a few more, and 0 after each reset. With the faults it reads exactly 0x00007, 0x10003 and 0x3FFFF at done, with no other fail bit before, keeps done and the fail bit after the mode bit is cleared, and reads 0 after ``trst_n`` alone although the lane engines keep their fail bits. Each test after a release reads 0x00001, and every result of the stream is compared
