@@ -389,7 +389,7 @@ $(X8_LEVELS:%=build/%/6_final.hash): build/%/6_final.hash: build/%/$$(X8_REPAIRE
 	@$(STAMP) $@ build/$*/$(X8_REPAIRED_$*).hash $(SETUP) flow/$*/final.tcl
 
 $(X8_LEVELS:%=build/%/6_final.odb): build/%/6_final.odb: build/%/6_final.hash
-	$(call run_openroad,6_final,,final)
+	$(call run_openroad,6_final,REPAIRED_STAGE=$(X8_REPAIRED_$*),final)
 
 # the eight-channel top's grid on its placed database, judged as grid-top judges the released one: each lane at
 # the power of the eight-channel lane's own grid check, and the top's own cells from the top testbench's

@@ -4,7 +4,8 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 5_4_eco
+# the last repair stage ahead of fill, as the Makefile names it
+load_stage $::env(REPAIRED_STAGE)
 set_propagated_clock [all_clocks]
 
 # metal fill to the density rules, on the level's own layers
