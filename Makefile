@@ -361,7 +361,7 @@ $(X8_LEVELS:%=build/%/5_3_eco.odb): build/%/5_3_eco.odb: build/%/5_3_eco.hash
 
 # each level's last electrical repair on its repaired database, ahead of fill
 X8_REPAIRED_$(LANE_X8) := 5_4_eco
-X8_REPAIRED_$(TOP_X8) := 5_6_eco
+X8_REPAIRED_$(TOP_X8) := 5_7_eco
 $(X8_LEVELS:%=build/%/5_4_eco.hash): build/%/5_4_eco.hash: build/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_3_eco.hash $(SETUP) flow/$*/electrical.tcl scripts/scale_spef.py \
 	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl)
@@ -384,6 +384,14 @@ build/$(TOP_X8)/5_6_eco.hash: build/%/5_6_eco.hash: build/%/5_5_eco.odb FORCE
 
 build/$(TOP_X8)/5_6_eco.odb: build/%/5_6_eco.odb: build/%/5_6_eco.hash
 	$(call run_openroad,5_6_eco,,final_eco)
+
+# and a clock buffer at each register clock pin near sign-off's clock slew bar, in the typical corner
+build/$(TOP_X8)/5_7_eco.hash: build/%/5_7_eco.hash: build/%/5_6_eco.odb FORCE
+	@$(STAMP) $@ build/$*/5_6_eco.hash $(SETUP) flow/$*/clock_eco.tcl scripts/scale_spef.py flow/$*/trunk_guides.tcl \
+	  flow/$*/clock_balance.tcl $(X8_REPAIR) $(LANE_X8_VIEWS)/$(LANE)_typ.lib
+
+build/$(TOP_X8)/5_7_eco.odb: build/%/5_7_eco.odb: build/%/5_7_eco.hash
+	$(call run_openroad,5_7_eco,CORNERS=typ EXTRA_LIB_typ=$(LANE_X8_VIEWS)/$(LANE)_typ.lib,clock_eco)
 
 $(X8_LEVELS:%=build/%/6_final.hash): build/%/6_final.hash: build/%/$$(X8_REPAIRED_$$*).odb FORCE
 	@$(STAMP) $@ build/$*/$(X8_REPAIRED_$*).hash $(SETUP) flow/$*/final.tcl
