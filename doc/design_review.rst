@@ -337,3 +337,8 @@ table.
      - minor
      - Mode ``shift`` leaves ``scan_en`` free and times it as an input against ``clk``.
      - sign-off's slack check in mode ``shift`` at each level
+   * - X30
+     - The eight-channel top's repair stages took two functional cycles for the chain inputs into the lanes and for ``scan_en``, where mode ``func`` times the chain inputs at one period and mode ``shift`` gives ``scan_en`` 24 ns from its input delay, through the lanes and out at the south edge. Hold repair on those budgets left 1.3 to 1.7 ns of hold to spare at the fast corner, and the lanes' scan enables sat behind the top's own hold delay. After the electrical stage ``func`` missed setup by 1.171 ns and ``shift`` by 2.298 ns.
+     - serious
+     - A scan repair stage after the electrical stage times those paths with the modes' own budgets, takes out the delay cells that hold does not need, and gives the lanes' scan enables a buffer of their own at the port.
+     - each mode timed alone, one corner a session, after the stage; sign-off's slack check in every mode

@@ -274,6 +274,154 @@ spread over 0.720 ns slow and 0.335 ns fast), supply current density at
 pins, which the check lists and does not judge) and the trunk at 0.435 of
 its limit. The lane's worst density is above release 1.1's 0.788.
 
+The eight-channel top's scan paths
+----------------------------------
+
+The electrical stage after run 143's repair stage (run 144, 955 s) read
++0.042 ns of setup and +0.063 ns of hold under the repair stages' own
+constraints and found no slew or capacitance violation. Each mode timed in a
+session of its own, one corner at a time as sign-off times it, read
+otherwise on the stage's scaled extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, slow corner
+     - worst setup (ns)
+     - endpoint
+   * - ``func``, ``mbist``
+     - −1.171
+     - ``u_lane1/scan_in[0]``, from ``scan_in[5]``
+   * - ``shift``
+     - −2.298
+     - ``scan_out[14]``, from ``scan_en`` through ``u_lane2``
+
+The repair stages took two functional cycles for the chain inputs into the
+lanes and for ``scan_en`` (``relax_lane_scan_paths``), which neither mode
+gives: ``func`` times the chain inputs at one period, and ``shift`` gives
+``scan_en`` 24 ns from its 16 ns input delay, through the lane and out at
+the south edge. The tree stage's hold cells on those paths then sat 1.26 to
+1.69 ns over at the fast corner (+1.686 ns at ``u_lane1/scan_in[0]``), so
+eight delay cells stood between ``scan_in[5]`` and lane 1, and the pin was
+reached 8.1 ns after the port at the slow corner. On the ``scan_en`` tree the top's own scan flip-flops, clocked about
+1.5 ns after the pin at the fast corner, put their hold delay ahead of the
+lanes as well: 8.1 ns at the slow corner ahead of ``u_lane2/scan_en``, whose
+own hold asks for 2.35 ns there (a hold time of 1.52 ns at the slow corner).
+
+A scan repair stage (``5_5_eco``, ``flow/sondrio_ref_x8/scan_repair.tcl``)
+now follows the electrical stage. It times ``scan_en`` from mode ``shift``'s
+input delay as a 40 ns path delay, the lanes' gated chain outputs at three
+functional cycles and the chain inputs at one; it takes out 54 delay cells
+on the lanes' scan inputs whose outputs kept more than 0.65 ns of hold,
+gives the lanes' scan enables a buffer of their own at the port, and
+repairs design, setup and hold before rerouting. A probe of those steps on
+run 144's extraction read +0.094 / +0.126 ns before rerouting. Run 145, with
+two repair rounds after the reroute (2,782 s), read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point of run 145
+     - stage reading (ns)
+     - ``func`` alone, slow
+     - ``shift`` alone, slow
+     - left over
+   * - after the reroute
+     - −0.198 / +0.109
+     - +0.263
+     - +1.296
+     - the lanes' ``scan_en`` pins at 0.39 ns of slew against 0.17 (fast)
+   * - after round 1
+     - −0.041 / +0.123
+     - −0.041 (``u_scale_map.rsp_data[6]``)
+     - +0.893
+     - one driver at a fanout of 9
+   * - after round 2
+     - −0.328 / −0.063
+     - not read
+     - not read
+     - ``u_lane0/scan_out[0]`` at 0.07 pF against 0.06, a fanout of 10
+
+The stage readings carry the repairs' extra 0.6 ns of setup uncertainty at
+the lane clock pins. Each round routes every net again, so its last misses
+move from round to round. The stage now stops after one round; run 146 ran
+it again so and repeated the first round exactly (1,734 s).
+
+A last stage (``5_6_eco``, ``flow/sondrio_ref_x8/final_eco.tcl``) repairs
+design and timing on that database with the incremental global route
+keeping the guides of every net that the repairs leave alone, as the
+four-channel top's last stage does, and a second pass takes the diodes off
+nets over the library's fanout limit of 8 and buffers nets over the
+electrical stage's margins. It also gives the top's own chain outputs,
+which ``scan_en`` gates and only mode ``shift`` times, three functional
+cycles. A trial of its first pass on run 145's first round in a folder of
+its own (run 147) read, each mode and corner in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - ``func``
+     - +0.392
+     - +0.100
+   * - ``shift``
+     - +0.587
+     - +0.100
+   * - ``mbist``
+     - +0.392
+     - +0.131
+
+with ``place4867`` driving two flip-flops and eight antenna diodes (a
+fanout of 10 against 8) and ``u_lane0/scan_out[0]`` at its 0.06 pF limit.
+Run 148 ran the stage through ``make`` (1,907 s): the first pass repeated
+the trial exactly, and the second took eight diodes off and placed 13 margin
+buffers. It left one driver at a fanout of 10 (``place4874``, two
+flip-flops and eight diodes, added by the antenna rounds of the stages
+before), under a stage reading of −0.132 / +0.100 ns with the lane
+uncertainty. Sign-off counts antenna diodes as capacitance and not as
+fanout, so that driver is no sign-off item. A stage that split every net
+with seven or more loads and a diode (42 nets) was started and stopped once
+that was read, and is not part of the flow.
+
+The fill stage named the electrical stage's database in its own script, so
+run 148's first fill left out both new stages and read −0.942 ns again; it
+now takes the last repair stage from the Makefile. Filled from the last
+stage, the stage report reads +0.611 ns of setup and +0.132 ns of hold on
+the nominal extraction (GDS ``fa2a255a…``).
+
+A partial ``signoff run`` of that layout (run 151) passed slack (+0.408 ns
+of setup, +0.0997 ns of hold), electrical, sdc, constrained, corners and the
+bench, and failed the clock check at one register clock pin::
+
+    fail slew/func/typ_1p20V_25C: 183.7 ps (at most 150), u_scale_map.captured[47]$_DFF_P_/CLK; 1 of 1402 pins over
+
+The pin stood at the far end of a 0.267 pF leaf net of the tree, and no
+other register clock pin read over 137 ps. A clock slew stage (``5_7_eco``,
+``flow/sondrio_ref_x8/clock_eco.tcl``), in a session of the typical corner
+alone, now puts a ``sg13g2_buf_8`` beside each register clock pin over 95%
+of the bar and routes again from the kept guides. Its first start stopped
+when the antenna repair after the reroute crashed (signal 11 in
+``setDiodeLoc``, eight nets over the ratio), and its second, which kept
+every other wire, stopped on wires read back from the database
+(``DRT-1010``, run 152). Run 153 routes every net from the kept guides and
+puts a diode beside each of the eight gates from the antenna report: no
+antenna violation remains, and the worst register clock slew is 133.4 ps
+(GDS ``60ac4340…``). A partial ``signoff run`` on it (run 154) passed slack
+(+0.416 / +0.108 ns), clocks (33 of 33), electrical, sdc, constrained,
+power (293.11 mW) and the record, which had been renewed from run 151.
+
+The testbench's new step in run ``table`` (flat table of 63) catches the
+eight-channel top's mutant 28, which the first mutant check on the mended
+RTL left alive. The checks ``design``, ``bench`` and ``mutants`` alone on all
+four levels (run 149) read 29 of 30 and 19 of 20 at the eight-channel top,
+27 of 30 and 19 of 20 at the four-channel top, and the lanes as before. The
+other survivors change no port in a zero-delay simulation: the output
+traces of every bench run were the same with and without each of them
+(``doc/verification.rst`` gives the reason for each). The
+four-channel top was signed off again with the new step (run 150).
+
 Runs still open
 ---------------
 
@@ -285,4 +433,7 @@ full sign-off (run 137) was killed by the kernel for memory while the
 four-channel top's sign-off ran beside it, whose mutant check lost its
 equivalence step the same way (run 138); run 141 ran it again beside the
 layout runs only, to its verdict. The eight-channel top's electrical stage
-after run 143's repair stage was stopped with the session.
+after run 143's repair stage was stopped with that session and run again as
+run 144. The two starts of the clock slew stage in run 152 stopped as
+described above, and the stage that split crowded nets was stopped by hand
+before its first reroute.

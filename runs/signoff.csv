@@ -50,16 +50,16 @@ sondrio_ref,wire_length_um,1.5447e+06
 sondrio_ref_x8,bench_latency_cycles,1075
 sondrio_ref_x8,bench_mac_channels,8
 sondrio_ref_x8,bench_throughput_ppc,1
-sondrio_ref_x8,cell_area_um2,198386
+sondrio_ref_x8,cell_area_um2,226385
 sondrio_ref_x8,core_area_um2,1.18676e+07
 sondrio_ref_x8,die_area_um2,1.25994e+07
-sondrio_ref_x8,excepted_endpoints,1760
-sondrio_ref_x8,exceptions,46
-sondrio_ref_x8,hold_slack_ns,0.113803
+sondrio_ref_x8,excepted_endpoints,1734
+sondrio_ref_x8,exceptions,45
+sondrio_ref_x8,hold_slack_ns,0.099674
 sondrio_ref_x8,max_delays_ns,8.474
 sondrio_ref_x8,period_ns,8.474
-sondrio_ref_x8,power_mw,284.911
-sondrio_ref_x8,setup_slack_ns,0.180495
-sondrio_ref_x8,synth_cells,3807
-sondrio_ref_x8,timed_endpoints,14197
-sondrio_ref_x8,wire_length_um,1.67156e+06
+sondrio_ref_x8,power_mw,293.126
+sondrio_ref_x8,setup_slack_ns,0.408368
+sondrio_ref_x8,synth_cells,3818
+sondrio_ref_x8,timed_endpoints,15488
+sondrio_ref_x8,wire_length_um,1.85235e+06

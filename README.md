@@ -38,9 +38,12 @@ each new test fails on the old RTL and passes on the new. The layouts are
 built again on the mended RTL. The four-channel lane (layout of run 123),
 the four-channel top (layout of run 135) and the eight-channel lane (layout
 of run 132) each print **SIGNOFF PASS** in a full `signoff run` (runs 133,
-140 and 141), with mode `shift` timing `scan_en` at each of them. The
-eight-channel top is not laid out on the mended RTL and has no verdict. No
-new release is made, so the released GDS stay those of releases 1.1 and 2.0.
+150 and 141; the top again with the testbench's new step), with mode
+`shift` timing `scan_en` at each of them. The eight-channel top is laid out
+on the mended RTL (layout of run 153); its partial sign-off passes slack,
+clocks, electrical and the record (run 154), and its full `signoff run`
+(run 155) had not ended when this was written. No new release is
+made, so the released GDS stay those of releases 1.1 and 2.0.
 The section Repairs and release 2.1 work below gives the figures of the
 mended layouts and what is closed and open; the other tables of this file
 are still those of releases 1.1 and 2.0, measured on the released RTL.
@@ -161,17 +164,19 @@ it was while the repairs are laid out, and its open items stay listed
 below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
 to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
 mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
-eba9d4d; the record of figures (`runs/signoff.csv`) took the values of runs
-139 and 138 before runs 140 and 141 compared it. The signed four-channel
-top is pictured in `runs/top_repaired.png` (run 135) and the eight-channel
-lane in `runs/lane_x8_repaired.png` (run 132).
+eba9d4d, and runs 144 to 155 on commits cbde3d6 to f1ebb49; the record of
+figures (`runs/signoff.csv`) took the values of runs 139, 138 and 151
+before runs 141, 140 and 155 compared it. The signed four-channel top is
+pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
+`runs/lane_x8_repaired.png` (run 132) and the eight-channel top in
+`runs/top_x8_repaired.png` (run 153).
 
 | level, mended RTL | layout | GDS SHA-256 | sign-off | setup / hold (ns) | power | also measured |
 |---|---|---|---|---|---|---|
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
-| four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 140) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
+| four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 150, as run 140 before the testbench's new step) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
 | eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
-| eight-channel top | not laid out | | no verdict | | | |
+| eight-channel top | run 153 | `60ac4340…` | full run not ended; partial run passes slack, clocks, electrical, sdc, constrained, power and record (run 154) | +0.416 / +0.108 | 293.11 mW | own checks fail on flat `mbist` timing (−0.0407 ns), flat utilization (54.18%) and the netlist latency count (run 156) |
 
 Closed:
 
@@ -190,6 +195,23 @@ Closed:
   +0.090 ns of hold, and func +0.551 and +0.090 ns (run 135). Before that
   buffer, `u_lane0/scan_out[0]` drove 0.411 pF and shift missed setup by
   0.175 ns (run 131).
+- The eight-channel top is laid out on the mended RTL (layout of run 153,
+  GDS `60ac4340…`). After the electrical stage (run 144), each mode timed
+  alone read −1.171 ns in `func` (`scan_in[5]` into `u_lane1/scan_in[0]`)
+  and −2.298 ns in `shift` (`scan_en` through `u_lane2` to `scan_out[14]`),
+  because the repair stages had taken two cycles for those paths and their
+  hold cells sat 1.3 to 1.7 ns over. A scan repair stage now times them as
+  `func` and `shift` do, takes out 54 delay cells and gives the lanes' scan
+  enables a buffer of their own (runs 145 and 146); a last stage repairs
+  with the routing kept (run 148) and a clock slew stage puts a buffer
+  beside the one register clock pin that sign-off read at 183.7 ps against
+  150 (runs 151 to 153), design review row X30.
+- The four-channel top is signed off again with the testbench's new step
+  (run 150: SIGNOFF PASS, 31 checks, the same figures as run 140).
+- Run `table` of the top testbench ends with a flat weight table of 63,
+  which catches the eight-channel top's mutant 28 (the lower edge sample's
+  triple with bit 3 stuck at 0), left alive by the first mutant check on
+  the mended RTL (run 149).
 - The own checks on the four-channel sign-off runs (run 142) all pass:
   scan shift through every chain of both final netlists, no control output
   unknown after reset on the RTL and the netlists, latency 2,104 cycles for
@@ -222,24 +244,37 @@ Closed:
 
 Open:
 
-- The eight-channel top is not laid out on the mended RTL, so its sign-off
-  with the extra rules, electrical margins, hold cells into the lanes, flat
-  timing and utilization are not measured. A second start stopped in global
-  routing on congestion (`GRT-0232`, 14 gcells in one column of the west
-  strip, one to three tracks over) after design repair had inserted 321
-  buffers for 379 slew violations (run 136). The placement stage's mixed
-  constraints and the repair stages' `scan_en` budget into the `cfg_clk`
-  chain, both found in that run, are mended, and the third start routed
-  globally without overflow at −0.447 ns of setup under the repairs' extra
-  0.6 ns of uncertainty at the lane clock pins (+0.153 ns without it) and
-  −0.052 ns of hold. Its repair stage then went from −0.916 ns to −1.352
-  ns, behind a `sg13g2_buf_1` that a repair round had put on 313 fF of a
-  settings broadcast to the lanes. Without that buffer size the stage's
-  rounds read −0.167 and then −0.077 ns of setup and +0.043 and −0.040 ns
-  of hold, under the repairs' lane uncertainty (run 143), and two lane
-  output pins (`bist_fail[0]` at 0.09 pF, `bist_done` at 0.07 pF) stay over
-  their 0.06 pF limit. Its electrical stage and everything after it have
-  not run to the end.
+- The eight-channel top's own checks (run 156) fail on three items besides
+  the lane boundary budget below; scan shift through all 22 chains (34,261
+  flip-flops), the four-state simulation on the RTL and the final
+  netlists, the latency on the RTL (1,075 cycles for all 451 vectors), the
+  floorplans, EM (worst 0.582 of the derated limit at the top, 0.691 in the
+  lane) and the trunk (0.500) pass.
+  - Flat timing in mode `mbist` at the slow corner misses setup by
+    0.0407 ns from `u_top_mbist.u_start_sync.q` into lane 3's memory-test
+    address register; `func` reads +0.231 ns and `shift` +0.558 ns flat,
+    hold +0.108 ns. The lane's views read that path with slack, and the
+    repairs' extra 0.6 ns of setup uncertainty at the lane clock pins did
+    not cover it.
+  - Flat utilization is 54.18% against the target's 52.5% to 53.5%: the
+    top's cells take 226,452 µm² (13,559 cells), 14% more than release
+    2.0's layout, most of it hold delay from the tree stage.
+  - The latency count on the final netlists (Icarus, zero-delay cell
+    models) returns 378 results for 451 vectors. With the top's final
+    netlist and the lane's synthesized one it passes at 1,073 cycles, and
+    with the top's synthesized netlist and the lane's final one at 1,074,
+    against 1,075 on the RTL, so the count moves with the clock trees in
+    the netlists: the zero-delay simulation races at the lane boundary.
+    Sign-off's gate-level runs of the testbench (Verilator, every result
+    compared) pass on the same netlists. The check is not mended and stays
+    a miss.
+- The eight-channel top's stages after the repair stage route every net
+  again from the kept guides in each pass, and each antenna repair adds
+  diodes to the same long nets: the flow's own report, which counts diodes
+  as fanout, reads `place4874` at 10 against 8 after the last stage. Sign-off
+  counts diodes as capacitance and not as fanout. The repair and electrical
+  stages (`5_3_eco`, `5_4_eco`) still take two cycles for the lanes' chain
+  ports and `scan_en`; the scan repair stage times them as sign-off does.
 - The lane boundary budget's own check fails on the eight-channel lane of
   run 132 at the fast corner: its input port registers arrive 0.1029 ns
   after the lane's mean, against 0.10 (slow and typical pass;
@@ -250,15 +285,20 @@ Open:
   clean-checkout `make signoff-x8` run alone and CI on a release.
 - The four-channel `make signoff` in a clean clone, alone, to a verdict has
   not been run on the mended RTL.
-- Surviving mutants, each against the testbench with its new tests: the
-  four-channel top's 20 and 21 (a lane SRAM's and its clock gate's clock
-  inverted), 26 (`u_lane1.u_ring.exit_estimate[6]` inverted) and 103
-  (`u_lane2.u_tile_buffer.address[2]` inverted), none proved equivalent
-  (run 140); the four-channel lane's 25 (`u_ring.entry_skew[1]` inverted)
-  and 101 (`u_mbist.paired` stuck at 1; run 133); the eight-channel lane's
-  99 (`u_mbist.paired` stuck at 1) and 108 (`u_ring.slot_count` never
-  reset; run 141). No better test has been written
-  for them; both levels meet the mutant bars.
+- Surviving mutants: the four-channel top's 20 and 21 (a lane SRAM's and
+  its clock gate's clock inverted), 26 (`u_lane1.u_ring.exit_estimate[6]`
+  inverted) and 103 (`u_lane2.u_tile_buffer.address[2]` inverted, run
+  150); the four-channel lane's 25 (`u_ring.entry_skew[1]` inverted) and
+  101 (`u_mbist.paired` stuck at 1, run 133); the eight-channel lane's 99
+  (the same) and 108 (`u_ring.slot_count` never reset, run 141); and the
+  eight-channel top's 20 and 100 (the places of 20 and 103, run 155). None
+  is proved equivalent by sign-off. The survivors of the four-channel top
+  and of both lanes were simulated over every bench run with their output
+  traces compared cycle by cycle against the true RTL's, and none differed
+  (run 149); the eight-channel top's two were not, since that mutated build
+  did not finish compiling. `doc/verification.rst` gives the reason each
+  change stays inside the design. No port-level test was found for them, so
+  they stay listed; every level meets the mutant bars.
 - The four-channel top's last stage holds 95% of each limit on its own
   extraction, not the plan's margins: at sign-off its worst capacitance is
   273.1 fF of 300 (`_3134_/Y`, 0.91 of the limit) and its worst slew 2.412
