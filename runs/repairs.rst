@@ -412,6 +412,22 @@ antenna violation remains, and the worst register clock slew is 133.4 ps
 (+0.416 / +0.108 ns), clocks (33 of 33), electrical, sdc, constrained,
 power (293.11 mW) and the record, which had been renewed from run 151.
 
+The full ``signoff run`` of run 153's layout (run 155) printed SIGNOFF PASS
+with 31 checks: setup +0.416 ns and hold +0.108 ns over every mode and
+corner, DRC with all 862 rules in 6,752 s, LVS, a drop of 0.53%, mutants 29
+of 30 and 19 of 20, and the record renewed from run 151. The own checks on
+runs 141 and 155 (run 156) pass scan shift through all 22 chains, the
+four-state simulations, the latency on the RTL (1,075 cycles), the
+floorplans, EM (0.582 of the derated limit at the top, 0.691 in the lane)
+and the trunk (0.500). They fail on flat timing in mode ``mbist`` (−0.0407
+ns at the slow corner from ``u_top_mbist.u_start_sync.q`` into lane 3's
+memory-test address), on flat utilization (54.18% against 52.5% to 53.5%),
+on the lane budget at the fast corner, and on the latency count on the
+final netlists, whose zero-delay Icarus simulation returns 378 results for
+451 vectors and passes with either level's synthesized netlist in place at
+1,073 or 1,074 cycles, against 1,075 on the RTL; that check races at the
+lane boundary and is not mended.
+
 The testbench's new step in run ``table`` (flat table of 63) catches the
 eight-channel top's mutant 28, which the first mutant check on the mended
 RTL left alive. The checks ``design``, ``bench`` and ``mutants`` alone on all

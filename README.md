@@ -40,9 +40,9 @@ the four-channel top (layout of run 135) and the eight-channel lane (layout
 of run 132) each print **SIGNOFF PASS** in a full `signoff run` (runs 133,
 150 and 141; the top again with the testbench's new step), with mode
 `shift` timing `scan_en` at each of them. The eight-channel top is laid out
-on the mended RTL (layout of run 153); its partial sign-off passes slack,
-clocks, electrical and the record (run 154), and its full `signoff run`
-(run 155) had not ended when this was written. No new release is
+on the mended RTL (layout of run 153) and prints **SIGNOFF PASS** in a full
+`signoff run` (run 155), so all four levels are signed off on the mended
+RTL; its own checks still fail on three items (Open). No new release is
 made, so the released GDS stay those of releases 1.1 and 2.0.
 The section Repairs and release 2.1 work below gives the figures of the
 mended layouts and what is closed and open; the other tables of this file
@@ -176,7 +176,7 @@ pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
 | four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 150, as run 140 before the testbench's new step) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
 | eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
-| eight-channel top | run 153 | `60ac4340…` | full run not ended; partial run passes slack, clocks, electrical, sdc, constrained, power and record (run 154) | +0.416 / +0.108 | 293.11 mW | own checks fail on flat `mbist` timing (−0.0407 ns), flat utilization (54.18%) and the netlist latency count (run 156) |
+| eight-channel top | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155) | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns), flat utilization (54.18%) and the netlist latency count (run 156) |
 
 Closed:
 
@@ -185,7 +185,7 @@ Closed:
   and inside `table` at the top), test `tap_reset` inside run `jtag`, and
   sign-off's crossing check with one reset entry a reset.
 - Both four-channel levels and the eight-channel lane are laid out again on
-  the mended RTL and signed off (runs 133, 140 and 141; a first start of
+  the mended RTL and signed off (runs 133, 140 and 150, and 141; a first start of
   the eight-channel lane's run was killed for memory, run 137). Mode `shift` times `scan_en` as an input against
   `clk` at 40 ns at both levels. In the lane its worst paths have +19.04 ns
   into a scan enable and +6.33 ns through `scan_out[2]` at the slow corner
@@ -205,7 +205,9 @@ Closed:
   enables a buffer of their own (runs 145 and 146); a last stage repairs
   with the routing kept (run 148) and a clock slew stage puts a buffer
   beside the one register clock pin that sign-off read at 183.7 ps against
-  150 (runs 151 to 153), design review row X30.
+  150 (runs 151 to 153), design review row X30. It prints SIGNOFF PASS
+  (run 155): 31 checks, setup +0.416 ns and hold +0.108 ns in every mode,
+  DRC with all 862 rules, mutants 29 of 30 and 19 of 20.
 - The four-channel top is signed off again with the testbench's new step
   (run 150: SIGNOFF PASS, 31 checks, the same figures as run 140).
 - Run `table` of the top testbench ends with a flat weight table of 63,
