@@ -831,7 +831,12 @@ that samples ``res_valid``, and a run fails if any result is out of its
 cycle or ``res_valid`` rises without a result due.
 ``scripts/latency_count.py`` puts each vector's identity in all eight
 samples, so that the reference of each result names its vector, and counts
-the cycles between the two edges for each pair.
+the cycles between the two edges for each pair. On netlists it gives every
+flip-flop 0.1 ns from clock to output by SDF, since with the kit's
+zero-delay cell models a register behind a deeper branch of the clock tree
+takes its input a cycle early, and it runs the RTL on the same stream and
+requires the same latency. The four-state simulation of the netlists does
+the same with its flip-flops.
 
 Test
 ----

@@ -121,12 +121,15 @@ def count(output, slot, limit):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0], epilog=(
-        "The top level's RTL, or with --netlist its netlists with the kit's SRAM and cell models, is simulated in Icarus "
+        "The top level's RTL, or with --netlist its netlists with the kit's SRAM and cell models, is simulated in Icarus; "
+        "in a netlist every flip-flop gets 0.1 ns from clock to output by SDF, and the tree and the other cells none, "
+        "so that no register takes its input a cycle early behind a deeper branch of the clock tree. It is driven "
         "with a stream of die vectors in bursts with gaps, starting in an odd cycle. Where a slot lasts two cycles (four "
         "channels) the stream has vectors in the second cycle of a slot, which must be dropped, and with one-cycle slots "
         "(eight channels) every vector must give a result. Every vector carries its identity in all eight samples, so its "
         "reference is that value. The latency must be the same for every accepted vector and at most 8,800 / MAC_CHANNELS "
-        "cycles (2,200 at four channels, 1,100 at eight)."))
+        "cycles (2,200 at four channels, 1,100 at eight), and with --netlist the RTL runs the same stream and the "
+        "netlists must give its latency."))
     parser.add_argument("--root", type=Path, default=icarus.ROOT, help="project folder with design.json (default: this checkout)")
     parser.add_argument("--design", help="design file of the top, from the project folder unless absolute "
                         "(default design.json; designs/sondrio_ref_x8.json for eight channels)")
@@ -156,14 +159,35 @@ def main():
             body = icarus.fill(BODY, {"WIDTH": width, "LENGTH": len(words), "STREAM_FILE": work / "stream.hex",
                                       "LEAD": lead, "CYCLES": lead + len(words) + limit + 100})
             text = icarus.bench("latency_tb", ports, clocks, body)
-            output, widths, compile_seconds, run_seconds = icarus.simulate("latency_tb", text, files, work, args.timeout)
+            # a netlist's flip-flops get a clock-to-output delay, without which registers deeper in the tree take
+            # their input a cycle early (378 results for 451 vectors on the final netlists, run 156)
+            files, sdf, flops = icarus.flop_delays(files, args.netlist, work) if args.netlist else (files, None, 0)
+            output, widths, compile_seconds, run_seconds = icarus.simulate("latency_tb", text, files, work, args.timeout,
+                                                                           sdf=sdf)
+            # a netlist must give the RTL's latency, so the RTL runs the same stream beside it
+            rtl_output = None
+            if args.netlist:
+                rtl_work = work / "rtl"
+                rtl_work.mkdir(exist_ok=True)
+                rtl_files, _ = icarus.sources(None, args.root.resolve(), args.design)
+                rtl_output, _, _, _ = icarus.simulate("latency_tb", text, rtl_files, rtl_work, args.timeout)
         what = "netlists " + " ".join(args.netlist) if args.netlist else "RTL"
+        if flops:
+            what += f" ({flops:,} flip-flops with {icarus.FLOP_DELAY_NS} ns from clock to output)"
         print(f"simulated {what} at {channels} channels: {len(words)} stream cycles, compile {compile_seconds:.1f} s, run {run_seconds:.1f} s")
         verdicts, figures = count(output, slot, limit)
         if widths:
             verdicts.insert(0, (False, "ports", "; ".join(widths[:4])))
         if figures:
             print(f"latency min {figures[0]} max {figures[1]} count {figures[2]}")
+        if rtl_output is not None:
+            _, rtl_figures = count(rtl_output, slot, limit)
+            if not rtl_figures:
+                verdicts.append((False, "rtl", "the RTL's run of the same stream gave no latency"))
+            else:
+                verdicts.append((figures is not None and figures[:2] == rtl_figures[:2], "rtl",
+                                 f"the RTL gives {rtl_figures[0]} to {rtl_figures[1]} cycles on the same stream"
+                                 + (f", the netlists {figures[0]} to {figures[1]}" if figures else ", the netlists none")))
     except (RuntimeError, OSError, subprocess.TimeoutExpired, KeyError, ValueError) as error:
         verdicts = [(False, "run", str(error))]
     return icarus.report(verdicts, "LATENCY")

@@ -259,8 +259,78 @@ def sources(netlists=None, root=ROOT, design=None):
     return includes + files, clocks
 
 
-def iverilog(files, top, output, work, timeout):
+# flip-flop families of the kit, whose models give the clock-to-output path as (posedge CLK => (Q : D))
+FLOP_MASTER = re.compile(r"sg13g2_s?df\w*")
+FLOP_OUTPUTS = ("Q", "Q_N")
+# clock-to-output delay given to every flip-flop of a netlist, ns
+FLOP_DELAY_NS = 0.1
+
+
+def flop_delays(files, netlists, work):
+    """Copies of the netlists, and an SDF file that gives each of their flip-flops a clock-to-output delay.
+
+    The kit's cell models have no delay, so in a netlist a register whose clock passes more buffers of the
+    tree samples its input after the register that feeds it has already changed, in the same time step, and
+    takes the next cycle's value. With FLOP_DELAY_NS after the clock edge every register samples what the
+    cycle before left, as in the layout; the buffers of the tree, the clock gates and the hold cells keep no
+    delay. Icarus's SDF reader splits an instance name at every '.', escaped or not, so in the copies each
+    flip-flop is named ff<n>_ and its name with every other character than a letter, digit or underscore
+    made an underscore; nothing else of the netlists changes.
+
+    Gives the source list with the copies in place of the netlists, the SDF file and the number of
+    flip-flops. Fails on a latch, on a netlist without the top, and on a module instance whose name the SDF
+    reader cannot follow."""
+    flop = re.compile(r"^(\s*)(sg13g2_s?df\w*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
+    modules = {}
+    copies = {}
+    counter = 0
+    for number, path in enumerate(netlists):
+        text = Path(path).read_text(errors="replace")
+
+        def rename(found):
+            nonlocal counter
+            counter += 1
+            name = f"ff{counter}_" + re.sub(r"\W", "_", found[4].lstrip("\\"))
+            return f"{found[1]}{found[2]}{found[3]}{name}{found[5]}"
+
+        text = flop.sub(rename, text)
+        copy = work / f"netlist{number}_{Path(path).name}"
+        copy.write_text(text)
+        copies[Path(path).resolve()] = copy
+        for found in re.finditer(r"^module\s+(\S+?)\s*\((.*?)^endmodule", text, re.M | re.S):
+            cells = re.findall(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", found[2], re.M)
+            modules[found[1]] = [(master, name) for master, name in cells if master not in ("input", "output", "wire", "inout")]
+    if TOP not in modules:
+        raise RuntimeError(f"no module {TOP} in the netlists")
+    latches = sorted({master for cells in modules.values() for master, _ in cells
+                      if re.match(r"sg13g2_(dl[^y]|sdl)", master)})
+    if latches:
+        raise RuntimeError(f"latches in the netlists ({', '.join(latches[:3])}), which get no delay")
+    entries = []
+
+    def walk(module, prefix):
+        for master, name in modules[module]:
+            if master in modules:
+                if not re.fullmatch(r"[A-Za-z_]\w*", name):
+                    raise RuntimeError(f"the instance {name} of {master} has a name that the SDF reader cannot follow")
+                walk(master, prefix + [name])
+            elif FLOP_MASTER.fullmatch(master):
+                outputs = FLOP_OUTPUTS if master.startswith(("sg13g2_dfrbp_", "sg13g2_sdfbbp_", "sg13g2_sdfrbp_")) else ("Q",)
+                paths = " ".join(f"(IOPATH (posedge CLK) {pin} ({FLOP_DELAY_NS}) ({FLOP_DELAY_NS}))" for pin in outputs)
+                entries.append(f'(CELL (CELLTYPE "{master}") (INSTANCE {".".join(prefix + [name])}) (DELAY (ABSOLUTE {paths})))')
+
+    walk(TOP, [])
+    if not entries:
+        raise RuntimeError("no flip-flop in the netlists")
+    sdf = work / "flop_delays.sdf"
+    sdf.write_text('(DELAYFILE\n(SDFVERSION "3.0")\n(DESIGN "%s")\n(TIMESCALE 1ns)\n%s\n)\n' % (TOP, "\n".join(entries)))
+    return [copies.get(Path(str(item)).resolve(), item) if not str(item).startswith("-") else item for item in files], sdf, len(entries)
+
+
+def iverilog(files, top, output, work, timeout, specify=False):
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", top, "-o", str(output)]
+    if specify:
+        command.insert(1, "-gspecify")
     build = subprocess.run(command + [str(path) for path in files], capture_output=True, text=True, timeout=timeout, cwd=work)
     if build.returncode or not output.exists():
         errors = [line for line in build.stderr.splitlines() if "error" in line.lower()]
@@ -303,18 +373,29 @@ def bench(name, ports, clocks, body):
     })
 
 
-def simulate(name, text, files, work, timeout):
-    """Compile and run a bench; gives its output, the width warnings and the seconds of each step."""
+def simulate(name, text, files, work, timeout, sdf=None):
+    """Compile and run a bench; gives its output, the width warnings and the seconds of each step.
+
+    With an SDF file (flop_delays) the bench annotates its dut with it, and an error or warning of the
+    annotation (an instance or path not found) stops the run."""
+    if sdf:
+        at = text.rindex("endmodule")
+        text = text[:at] + f'  initial $sdf_annotate("{sdf}", dut);\n\n' + text[at:]
     source = work / f"{name}.sv"
     source.write_text(text)
     image = work / f"{name}.vvp"
     started = time.monotonic()
-    warnings = iverilog([source] + files, name, image, work, timeout)
+    warnings = iverilog([source] + files, name, image, work, timeout, specify=bool(sdf))
     compiled = time.monotonic()
     run = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=timeout, cwd=work)
     (work / f"{name}.log").write_text(run.stdout + run.stderr)
     if run.returncode:
         raise RuntimeError(f"vvp stopped with {run.returncode}: {run.stderr.strip()[-400:]}")
+    if sdf:
+        faults = [line for line in (run.stdout + run.stderr).splitlines() if re.search(r"SDF (ERROR|WARNING)", line)]
+        if faults:
+            raise RuntimeError(f"the flip-flop delays were not annotated in full ({len(faults)} lines): "
+                               + " / ".join(faults[:3]))
     widths = sorted(set(re.findall(r"warning: (Port \d+ \(\w+\) of module \S+ expects \d+ bit\(s\), given \d+)", warnings)))
     return run.stdout, widths, compiled - started, time.monotonic() - compiled
 
@@ -419,7 +500,8 @@ def report(verdicts, title):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0], epilog=(
         "The top level is simulated from the files of its design file, or with --netlist from the files given, with the kit's "
-        "SRAM and standard-cell models. The three resets are asserted together for their minimum lengths (rst_n and "
+        "SRAM and standard-cell models, and in a netlist every flip-flop gets 0.1 ns from clock to output by SDF "
+        "(flop_delays). The three resets are asserted together for their minimum lengths (rst_n and "
         "trst_n 300 ns, cfg_rst_n 120 ns), and from the end of the longest every control output is sampled at each falling "
         "edge of clk, under traffic on the stream, the register port and the TAP."))
     parser.add_argument("--netlist", nargs="+", metavar="FILE",
@@ -443,8 +525,12 @@ def main():
             ports = top_ports(files, work, args.timeout)
             slot = 8 // mac_channels(args.root.resolve(), args.design)
             text = bench("four_state_tb", ports, clocks, four_state_body(args.cycles, slot))
-            output, widths, compile_seconds, run_seconds = simulate("four_state_tb", text, files, work, args.timeout)
+            files, sdf, flops = flop_delays(files, args.netlist, work) if args.netlist else (files, None, 0)
+            output, widths, compile_seconds, run_seconds = simulate("four_state_tb", text, files, work, args.timeout,
+                                                                    sdf=sdf)
         what = "netlists " + " ".join(args.netlist) if args.netlist else "RTL"
+        if flops:
+            what += f" ({flops:,} flip-flops with {FLOP_DELAY_NS} ns from clock to output)"
         if args.design:
             what += f" of {args.design}"
         print(f"simulated {what}: {args.cycles} cycles, compile {compile_seconds:.1f} s, run {run_seconds:.1f} s, "
