@@ -5,14 +5,14 @@ set lane_cell sondrio_lane
 # stack leaves free are shared between its north and south sides
 set planned_utilization 0.53
 set aspect_ratio 2.0
-# placed cell area of one lane and of the top's own cells, scan, tie and repair cells included, from the
-# first eight-channel placements of both levels
-set lane_cell_area 850511
-set top_cell_area 134443
-# growth from placement to the final layout in the released build (run 61): the lane's cells went from
-# 698,056 to 761,357 um2 with the tree and hold repair, the top's from 137,766 to 181,032
-set lane_area_growth 1.091
-set top_area_growth 1.314
+# placed cell area of one lane and of the top's own cells, scan, tie and repair cells included, and their
+# growth from placement to the final layout, from the layouts of the mended RTL: the lane's cells went
+# from 865,616 to 948,178 um2 (run 141), the top's from 158,548 to 226,452 with the tree, hold and
+# antenna repair (run 153); the earlier figures sized the core for 54.18% flat (run 156)
+set lane_cell_area 865616
+set top_cell_area 158548
+set lane_area_growth 1.0954
+set top_area_growth 1.4283
 set row_height 3.78
 # the core ring is 20 um a side, so the margin grows from eight rows to thirteen
 set core_margin 49.14
