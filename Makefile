@@ -354,7 +354,7 @@ $(X8_LEVELS:%=build/%/4_cts.odb): build/%/4_cts.odb: build/%/4_cts.hash
 
 $(X8_LEVELS:%=build/%/5_3_eco.hash): build/%/5_3_eco.hash: build/%/5_2_route.odb FORCE
 	@$(STAMP) $@ build/$*/5_2_route.hash $(SETUP) flow/$*/eco.tcl scripts/scale_spef.py $(wildcard flow/$*/clock_balance.tcl) \
-	  $(wildcard flow/$*/trunk_guides.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl)
+	  $(wildcard flow/$*/trunk_guides.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl flow/$*/antenna.tcl)
 
 $(X8_LEVELS:%=build/%/5_3_eco.odb): build/%/5_3_eco.odb: build/%/5_3_eco.hash
 	$(call run_openroad,5_3_eco,LANE_INSERTION=$(LANE_X8_VIEWS)/$(LANE)_slow.insertion,eco)
@@ -372,7 +372,7 @@ $(X8_LEVELS:%=build/%/5_4_eco.odb): build/%/5_4_eco.odb: build/%/5_4_eco.hash
 # the top's scan repair on its electrically repaired database, against sign-off's scan budgets
 build/$(TOP_X8)/5_5_eco.hash: build/%/5_5_eco.hash: build/%/5_4_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_4_eco.hash $(SETUP) flow/$*/scan_eco.tcl flow/$*/scan_repair.tcl scripts/scale_spef.py \
-	  flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl $(X8_REPAIR) flow/$*/reroute.tcl
+	  flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl $(X8_REPAIR) flow/$*/reroute.tcl flow/$*/antenna.tcl
 
 build/$(TOP_X8)/5_5_eco.odb: build/%/5_5_eco.odb: build/%/5_5_eco.hash
 	$(call run_openroad,5_5_eco,,scan_eco)
@@ -380,7 +380,7 @@ build/$(TOP_X8)/5_5_eco.odb: build/%/5_5_eco.odb: build/%/5_5_eco.hash
 # and its last repairs, with the routing of the nets that they leave alone kept
 build/$(TOP_X8)/5_6_eco.hash: build/%/5_6_eco.hash: build/%/5_5_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_5_eco.hash $(SETUP) flow/$*/final_eco.tcl flow/$*/scan_repair.tcl scripts/scale_spef.py \
-	  flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl $(X8_REPAIR)
+	  flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl $(X8_REPAIR) flow/$*/antenna.tcl
 
 build/$(TOP_X8)/5_6_eco.odb: build/%/5_6_eco.odb: build/%/5_6_eco.hash
 	$(call run_openroad,5_6_eco,,final_eco)
@@ -388,7 +388,7 @@ build/$(TOP_X8)/5_6_eco.odb: build/%/5_6_eco.odb: build/%/5_6_eco.hash
 # and a clock buffer at each register clock pin near sign-off's clock slew bar, in the typical corner
 build/$(TOP_X8)/5_7_eco.hash: build/%/5_7_eco.hash: build/%/5_6_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_6_eco.hash $(SETUP) flow/$*/clock_eco.tcl scripts/scale_spef.py flow/$*/trunk_guides.tcl \
-	  flow/$*/clock_balance.tcl $(X8_REPAIR) $(LANE_X8_VIEWS)/$(LANE)_typ.lib
+	  flow/$*/clock_balance.tcl $(X8_REPAIR) flow/$*/antenna.tcl $(LANE_X8_VIEWS)/$(LANE)_typ.lib
 
 build/$(TOP_X8)/5_7_eco.odb: build/%/5_7_eco.odb: build/%/5_7_eco.hash
 	$(call run_openroad,5_7_eco,CORNERS=typ EXTRA_LIB_typ=$(LANE_X8_VIEWS)/$(LANE)_typ.lib,clock_eco)

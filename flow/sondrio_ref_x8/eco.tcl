@@ -5,6 +5,7 @@ source [file dirname [info script]]/settings.tcl
 # the routing stage's guides for the trunk arms, which the repair stage writes again after each global route
 source [file dirname [info script]]/trunk_guides.tcl
 source [file dirname [info script]]/../common_x8/repair.tcl
+source [file dirname [info script]]/antenna.tcl
 source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
