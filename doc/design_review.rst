@@ -342,3 +342,18 @@ table.
      - serious
      - A scan repair stage after the electrical stage times those paths with the modes' own budgets, takes out the delay cells that hold does not need, and gives the lanes' scan enables a buffer of their own at the port.
      - each mode timed alone, one corner a session, after the stage; sign-off's slack check in every mode
+   * - X31
+     - The eight-channel lane's timing views were written with ``bist_mode`` held at 0, as in mode ``func``, so they carried no path through the BIST multiplexers. The top timed mode ``mbist`` against a setup of −0.228 ns at ``bist_start`` (slow corner), and flat timing, which reads the lanes' own netlists, missed ``mbist`` by 0.0407 ns from the top's start synchronizer into lane 3's memory-test address register while sign-off passed.
+     - serious
+     - The views leave ``bist_mode`` free, as they leave ``scan_en``, so each view carries the worst of the modes at every pin: ``bist_start`` now reads 0.929 and 1.182 ns of setup at the slow corner, and ``bist_mode`` has arcs of its own. No other pin's arcs change.
+     - flat timing in every mode (``scripts/flat_timing.py``)
+   * - X32
+     - The eight-channel top's outline was sized from the first eight-channel placements and release 2.0's growth from placement to the final layout. The mended RTL's layouts grew more, and the flat utilization read 54.18% against the die-area goal of 52.5% to 53.5%.
+     - minor
+     - The settings take the placed areas and the growth of the mended RTL's own layouts (lane 865,616 to 948,178 µm², top 158,548 to 226,452 µm²), which give a die of 5,072.76 by 2,536.38 µm for 53.0% flat.
+     - ``scripts/check_targets.py`` on the final layouts
+   * - X33
+     - The own latency count on netlists simulated the kit's zero-delay cell models, in which a register behind a deeper branch of the clock tree takes its input a cycle early; it gave 378 results for 451 vectors on the eight-channel final netlists. It also passed any constant latency within the limit, so a netlist one or two cycles off the RTL passed.
+     - minor
+     - Every flip-flop of a netlist gets 0.1 ns from clock to output by SDF in the latency count and the four-state simulation, and the latency count runs the RTL on the same stream and requires its latency.
+     - the count passes at 1,075 cycles on the eight-channel netlists and fails with the delay at 0 ns (1,077 cycles)
