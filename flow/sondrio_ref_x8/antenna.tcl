@@ -1,11 +1,17 @@
 # The top's diodes after the antenna rounds of route_and_repair_antennas, in place of the shared
 # diodes_at_gates of flow/common_x8/repair.tcl, which the eight-channel lane's stages keep as they are.
-# The shared procedure puts a diode beside each gate that the report names and reroutes those nets. On the
-# outline of 53% flat (run 158) its diodes beside seven named gates of the stream-in deal nets
-# (u_stream_in.in_sample[15] and six more, each a long net to the deal registers) left the same nets over the
-# ratio at other gates after their reroute, up to 584 against 200 at place4963/A, and the repair stage
-# stopped. So the first pass puts a diode beside every gate of each net over the ratio, and a second pass
-# one more beside each gate still over it; what remains after that stops the stage.
+# The shared procedure puts a diode beside each gate that the report names, legalizes it with every other
+# cell held, and reroutes those nets. On the outline of 53% flat its diodes beside the named gates of seven
+# stream-in deal nets (u_stream_in.in_sample[15] and six more, long nets to the deal registers) landed up to
+# 70 um from their gates (18.7 um on average), and after the reroute the same gates read the same ratios, up
+# to 584 against 200 at place4963/A, so the repair stage stopped (runs 158 and 159); the legalizer moves
+# no held neighbour, and one left free did not move either. Here each diode takes the site of the nearest
+# logic cell within diode_reach of its gate that is no narrower than the diode and on no clock or wide net,
+# that cell is placed again, and its nets are rerouted with the violating ones.
+# The first pass gives every standard-cell input of each net over the ratio a diode, the second each gate
+# still over it; what remains after that stops the stage.
+set diode_reach 10.0
+set diode_wide_net 32
 
 # the nets and gates over the ratio in a stage's antenna report, as {net instance} pairs
 proc antenna_violations {stage} {
@@ -48,6 +54,7 @@ proc diodes_at_gates {stage tag} {
       return
     }
     set nets [lsort -unique [lmap violation $violations {lindex $violation 0}]]
+    set violating [llength $nets]
 
     # the gates that get a diode: in the first pass every standard-cell input on each net, in the second
     # the gates still over the ratio
@@ -79,25 +86,94 @@ proc diodes_at_gates {stage tag} {
 
     remove_fillers
     global_route -start_incremental
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::diode_reach * $dbu)}]
+    set diode_width [$diode_master getWidth]
+
+    # the cells that may give up their site to a diode: logic cells no narrower than the diode, off the
+    # clock and off wide nets
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE" || [$master isSequential]
+          || [string match sg13g2_slgcp* [$master getName]] || [$master getWidth] < $diode_width} {
+        continue
+      }
+      set free 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ([$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $::diode_wide_net)} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend candidates $inst
+      }
+    }
+
+    # each diode takes the site of the nearest such cell within diode_reach of its gate, and that cell
+    # is placed again; a diode without one is placed as near as the free sites allow
     set gate_diodes {}
+    set givers {}
     foreach {gate net} $gates {
       set diode [odb::dbInst_create $block $diode_master ${tag}_${pass}_[llength $gate_diodes]]
       [$diode findITerm A] connect $net
-      $diode setLocation {*}[$gate getLocation]
-      $diode setPlacementStatus PLACED
       lappend gate_diodes $diode
+      lassign [$gate getLocation] gx gy
+      set best ""
+      set best_distance $reach
+      foreach inst $candidates {
+        if {$inst eq $gate || [lsearch -exact $givers $inst] >= 0} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        lappend givers $best
+        $diode setOrient [$best getOrient]
+        $diode setLocation {*}[$best getLocation]
+        $diode setPlacementStatus LOCKED
+      } else {
+        $diode setLocation $gx $gy
+        $diode setPlacementStatus PLACED
+      }
     }
     set held {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gate_diodes $inst] < 0} {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gate_diodes $inst] < 0
+          && [lsearch -exact $givers $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
     }
     detailed_placement
-    foreach inst $held {
+    foreach inst [concat $held $gate_diodes] {
       $inst setPlacementStatus PLACED
     }
+    foreach inst $givers {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    set moved [llength $givers]
+    set nets [lsort -unique $nets]
+    set distance 0.0
+    foreach {gate net} $gates diode $gate_diodes {
+      lassign [$gate getLocation] gx gy
+      lassign [$diode getLocation] dx dy
+      set distance [expr {max($distance, hypot($gx - $dx, $gy - $dy) / $dbu)}]
+    }
+    puts [format "antenna: pass %d, %d cells gave up their sites, diodes at most %.1f um from their gates" \
+            $pass $moved $distance]
     foreach net_name $nets {
       set net [find_named Net $net_name]
       if {[$net getWire] ne "NULL"} {
@@ -109,7 +185,8 @@ proc diodes_at_gates {stage tag} {
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
     global_connect
     detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
-    puts "antenna: pass $pass, [llength $gate_diodes] diodes beside the gates of [llength $nets] nets over the antenna ratio"
+    puts "antenna: pass $pass, [llength $gate_diodes] diodes beside the gates of $violating nets over the antenna ratio,\
+          [llength $nets] nets rerouted"
     check_antennas -report_file $::report_dir/$stage.antenna.rpt
   }
   if {[check_antennas] > 0} {
