@@ -364,7 +364,7 @@ X8_REPAIRED_$(LANE_X8) := 5_4_eco
 X8_REPAIRED_$(TOP_X8) := 5_7_eco
 $(X8_LEVELS:%=build/%/5_4_eco.hash): build/%/5_4_eco.hash: build/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ build/$*/5_3_eco.hash $(SETUP) flow/$*/electrical.tcl scripts/scale_spef.py \
-	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl)
+	  $(wildcard flow/$*/trunk_guides.tcl flow/$*/clock_balance.tcl) $(X8_REPAIR) $(wildcard flow/$*/reroute.tcl flow/$*/antenna.tcl)
 
 $(X8_LEVELS:%=build/%/5_4_eco.odb): build/%/5_4_eco.odb: build/%/5_4_eco.hash
 	$(call run_openroad,5_4_eco,,electrical)

@@ -7,11 +7,16 @@
 # to 584 against 200 at place4963/A, so the repair stage stopped (runs 158 and 159); the legalizer moves
 # no held neighbour, and one left free did not move either. Here each diode takes the site of the nearest
 # logic cell within diode_reach of its gate that is no narrower than the diode and on no clock or wide net,
-# that cell is placed again, and its nets are rerouted with the violating ones.
-# The first pass gives every standard-cell input of each net over the ratio a diode, the second each gate
-# still over it; what remains after that stops the stage.
+# that cell is placed again, and its nets are rerouted with the violating ones. In run 160 that cured the
+# seven nets, and the reroute left five others over the ratio (two of them nets of cells that had given up
+# their sites), so up to four passes follow, each on what the last one left. A stage that routes every net
+# again after this one may set antenna_residual_stops to 0 and take what remains; every other stage stops.
+# The first pass gives every standard-cell input of each net over the ratio a diode, the later ones each gate
+# still over it.
 set diode_reach 10.0
 set diode_wide_net 32
+set diode_passes 4
+set antenna_residual_stops 1
 
 # the nets and gates over the ratio in a stage's antenna report, as {net instance} pairs
 proc antenna_violations {stage} {
@@ -48,7 +53,7 @@ proc find_named {kind name} {
 proc diodes_at_gates {stage tag} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  for {set pass 1} {$pass <= $::diode_passes} {incr pass} {
     set violations [antenna_violations $stage]
     if {[llength $violations] == 0} {
       return
@@ -56,8 +61,8 @@ proc diodes_at_gates {stage tag} {
     set nets [lsort -unique [lmap violation $violations {lindex $violation 0}]]
     set violating [llength $nets]
 
-    # the gates that get a diode: in the first pass every standard-cell input on each net, in the second
-    # the gates still over the ratio
+    # the gates that get a diode: in the first pass every standard-cell input on each net, later the gates
+    # still over the ratio
     set gates {}
     if {$pass == 1} {
       foreach net_name $nets {
@@ -189,7 +194,11 @@ proc diodes_at_gates {stage tag} {
           [llength $nets] nets rerouted"
     check_antennas -report_file $::report_dir/$stage.antenna.rpt
   }
-  if {[check_antennas] > 0} {
+  set remaining [check_antennas]
+  if {$remaining > 0 && $::antenna_residual_stops} {
     error "antenna: nets over the antenna ratio remain after the gate diodes, see $::report_dir/$stage.antenna.rpt"
+  } elseif {$remaining > 0} {
+    puts "antenna: $remaining nets over the antenna ratio after $::diode_passes passes, left to the next stage's reroute\
+          (see $::report_dir/$stage.antenna.rpt)"
   }
 }

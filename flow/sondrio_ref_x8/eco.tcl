@@ -6,6 +6,9 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/trunk_guides.tcl
 source [file dirname [info script]]/../common_x8/repair.tcl
 source [file dirname [info script]]/antenna.tcl
+# the electrical stage routes every net again and repairs antennas after its reroute, and stops on what it
+# leaves, so this stage hands on what its diode passes leave
+set antenna_residual_stops 0
 source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1

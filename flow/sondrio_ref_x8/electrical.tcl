@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/trunk_guides.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/../common_x8/repair.tcl
+source [file dirname [info script]]/antenna.tcl
 
 source [file dirname [info script]]/reroute.tcl
 
