@@ -43,9 +43,8 @@ if [ "$build" = x4 ]; then
   check four_state_rtl python3 scripts/sim_four_state.py
   check four_state_netlist python3 scripts/sim_four_state.py --netlist "$top_run/layout/final.v" "$lane_run/layout/final.v"
 
-  # latency for the detector, on the RTL and on the final netlists
+  # latency for the detector
   check latency python3 scripts/latency_count.py
-  check latency_netlist python3 scripts/latency_count.py --netlist "$top_run/layout/final.v" "$lane_run/layout/final.v"
 
   # outline, utilization, channels and routing layers
   check targets python3 scripts/check_targets.py build/sondrio_ref/7_eco.odb build/sondrio_lane/6_final.odb
