@@ -278,8 +278,9 @@ def flop_delays(files, netlists, work):
     made an underscore; nothing else of the netlists changes.
 
     Gives the source list with the copies in place of the netlists, the SDF file and the number of
-    flip-flops. Fails on a latch, on a netlist without the top, and on a module instance whose name the SDF
-    reader cannot follow."""
+    flip-flops, or the sources as they are, no file and 0 where no flip-flop of the kit is reached from the
+    top (RTL given in place of a netlist). Fails on a latch, on sources without the top, and on a module
+    instance whose name the SDF reader cannot follow."""
     flop = re.compile(r"^(\s*)(sg13g2_s?df\w*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
     modules = {}
     copies = {}
@@ -297,7 +298,7 @@ def flop_delays(files, netlists, work):
         copy = work / f"netlist{number}_{Path(path).name}"
         copy.write_text(text)
         copies[Path(path).resolve()] = copy
-        for found in re.finditer(r"^module\s+(\S+?)\s*\((.*?)^endmodule", text, re.M | re.S):
+        for found in re.finditer(r"^\s*module\s+([A-Za-z_][\w$]*)\b(.*?)^\s*endmodule\b", text, re.M | re.S):
             cells = re.findall(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", found[2], re.M)
             modules[found[1]] = [(master, name) for master, name in cells if master not in ("input", "output", "wire", "inout")]
     if TOP not in modules:
@@ -321,7 +322,9 @@ def flop_delays(files, netlists, work):
 
     walk(TOP, [])
     if not entries:
-        raise RuntimeError("no flip-flop in the netlists")
+        # sources without a flip-flop of the kit (RTL given in place of a netlist) have no clock tree of cells
+        # to race behind, and run as they are
+        return files, None, 0
     sdf = work / "flop_delays.sdf"
     sdf.write_text('(DELAYFILE\n(SDFVERSION "3.0")\n(DESIGN "%s")\n(TIMESCALE 1ns)\n%s\n)\n' % (TOP, "\n".join(entries)))
     return [copies.get(Path(str(item)).resolve(), item) if not str(item).startswith("-") else item for item in files], sdf, len(entries)

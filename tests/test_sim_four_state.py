@@ -81,3 +81,57 @@ def test_missing_design_file_fails(tmp_path):
     result = run("--design", str(tmp_path / "absent.json"))
     assert result.returncode == 1
     assert "FAIL  run:" in result.stdout and "absent.json" in result.stdout
+
+
+NETLIST = """\
+module sondrio_lane (clk, d, q);
+  input clk; input d; output q;
+  sg13g2_sdfrbpq_1 \\u_ring.total[3]$_DFF_P_  (.Q(q), .CLK(clk), .D(d), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0));
+endmodule
+module sondrio_ref (clk, d, q);
+  input clk; input d; output q;
+  wire n1;
+  sg13g2_sdfrbpq_2 \\u_stream_in.in_sample[0]$_DFF_P_  (.Q(n1), .CLK(clk), .D(d), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0));
+  sg13g2_buf_1 place1 (.X(q), .A(n1));
+  sondrio_lane u_lane0 (.clk(clk), .d(n1), .q());
+endmodule
+"""
+
+
+def flop_delays(tmp_path, text):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import sim_four_state
+    netlist = tmp_path / "final.v"
+    netlist.write_text(text)
+    work = tmp_path / "work"
+    work.mkdir()
+    return sim_four_state.flop_delays(["-Ifoo", netlist], [netlist], work)
+
+
+def test_netlist_flip_flops_get_a_delay_under_names_the_sdf_reader_follows(tmp_path):
+    files, sdf, flops = flop_delays(tmp_path, NETLIST)
+    assert flops == 2
+    assert files[0] == "-Ifoo" and files[1] != tmp_path / "final.v"
+    copy = files[1].read_text()
+    assert re.search(r"sg13g2_sdfrbpq_2 ff\d+_u_stream_in_in_sample_0___DFF_P_ ", copy)
+    assert "$_DFF_P_" not in copy and "place1 (" in copy
+    text = sdf.read_text()
+    assert re.search(r'\(INSTANCE ff\d+_u_stream_in_in_sample_0___DFF_P_\)', text)
+    assert re.search(r'\(INSTANCE u_lane0\.ff\d+_u_ring_total_3___DFF_P_\)', text)
+    assert text.count("(IOPATH (posedge CLK) Q (0.1) (0.1))") == 2
+    assert "place1" not in text
+
+
+def test_netlist_with_a_latch_fails(tmp_path):
+    text = NETLIST.replace("sg13g2_buf_1 place1 (.X(q), .A(n1));", "sg13g2_dlhq_1 latch1 (.Q(q), .D(n1), .GATE(clk));")
+    try:
+        flop_delays(tmp_path, text)
+    except RuntimeError as error:
+        assert "latches" in str(error)
+    else:
+        raise AssertionError("a latch passed")
+
+
+def test_sources_without_kit_flip_flops_run_as_they_are(tmp_path):
+    files, sdf, flops = flop_delays(tmp_path, "module sondrio_ref (input clk);\n  logic q;\n  always_ff @(posedge clk) q <= ~q;\nendmodule\n")
+    assert sdf is None and flops == 0 and files[1] == tmp_path / "final.v"
