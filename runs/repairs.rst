@@ -438,6 +438,56 @@ traces of every bench run were the same with and without each of them
 (``doc/verification.rst`` gives the reason for each). The
 four-channel top was signed off again with the new step (run 150).
 
+The eight-channel top on a resized outline
+------------------------------------------
+
+The own checks of run 156 failed flat timing in mode ``mbist`` (−0.0407 ns,
+``u_top_mbist.u_start_sync.q`` into ``u_lane3/u_mbist/address[2]``) and flat
+utilization (54.18%). The flat path runs 3.32 ns inside lane 3 from its
+``bist_start`` pin, through ``u_mbist`` logic that mode ``func`` disables; the
+lane's views had been written with ``bist_mode`` at 0 and gave ``bist_start``
+a setup of −0.228 ns at the slow corner. Written with ``bist_mode`` free they
+give 0.929 and 1.182 ns, ``bist_mode`` gets arcs of its own, and no other
+pin changes (design review X31). The utilization came from an outline sized
+on the first eight-channel placements; sized on the mended RTL's own areas
+(lane 865,616 µm² placed, 948,178 final; top 158,548 and 226,452) the die is
+5,072.76 by 2,536.38 µm for 53.0% flat (X32).
+
+The own latency count on the final netlists (378 results for 451 vectors in
+run 156) was a fault of the check: with the kit's zero-delay cell models a
+register behind a deeper branch of the clock tree takes its input a cycle
+early. With 0.1 ns from clock to output on every flip-flop by SDF it reads
+1,075 cycles on run 153's netlists, as the RTL, and with the delay at 0 ns
+it reads 1,077, which the check now fails because it also runs the RTL on
+the same stream (run 157, ``runs/reports/latency_netlist_run157.txt``; X33).
+
+The top was laid out again from the floorplan (run 158). The grid check at
+placement read 274.30 mW, 0.76% static drop and 0.7914 of the derated EM
+limit; global routing −0.018 ns of setup and +0.087 ns of hold in ``func``,
+and detailed routing no violation. The repair stage then stopped on the
+antenna ratio, in each of four starts:
+
+- run 158: four antenna rounds left 57, 9, 3, 4 and then 7 nets; the shared
+  gate diodes beside the seven named gates, on stream-in deal nets
+  (``u_stream_in.in_sample[15]`` and six more), left the same seven with the
+  same ratios, up to 584.07 against 200 at ``place4963/A`` on Metal2;
+- run 159: a diode beside every gate of those nets (29, then 8) left the
+  same ratios again; the legalizer, with every other cell held, had put the
+  diodes up to 70 µm from their gates;
+- run 160: each diode on the site of a logic cell within 10 µm of its gate
+  (at most 10.8 µm away) cured the seven nets, and the reroute put five
+  others over the ratio, up to 338.99 at ``place4928/A`` on Metal4, two of
+  them nets of cells that had given up their sites;
+- run 161: with up to four passes, pass 1 left seven nets and pass 2 five,
+  and in pass 3 the detailed router, routing the rerouted nets among the
+  wires it kept, stopped with ``checkConnectivity break`` on seven nets
+  whose pins it had not reached.
+
+Each diode pass reroutes a few nets among kept wires, and each reroute puts
+a few other nets over the ratio, so the passes do not converge. The next
+start routes every signal net again after a pass, as the later stages do.
+The tool's lines are in ``runs/reports/repairs_runs158_161.txt``.
+
 Runs still open
 ---------------
 
@@ -452,4 +502,7 @@ layout runs only, to its verdict. The eight-channel top's electrical stage
 after run 143's repair stage was stopped with that session and run again as
 run 144. The two starts of the clock slew stage in run 152 stopped as
 described above, and the stage that split crowded nets was stopped by hand
-before its first reroute.
+before its first reroute. The eight-channel top's repair stage on the
+resized outline stopped in runs 158 to 161, as described above, so that
+layout has no database past detailed routing, no sign-off, no own checks
+and no picture.

@@ -42,7 +42,12 @@ of run 132) each print **SIGNOFF PASS** in a full `signoff run` (runs 133,
 `shift` timing `scan_en` at each of them. The eight-channel top is laid out
 on the mended RTL (layout of run 153) and prints **SIGNOFF PASS** in a full
 `signoff run` (run 155), so all four levels are signed off on the mended
-RTL; its own checks still fail on three items (Open). No new release is
+RTL. Its own checks on that layout failed on flat timing in mode `mbist`
+and on flat utilization (run 156); both causes are mended in the flow
+(design review X31 and X32), and the top is being laid out again on a
+resized outline (runs 158 to 161, not finished; Open). Until that layout is
+finished and signed off, the signed eight-channel top is run 153's layout,
+built by the flow of commit f647588. No new release is
 made, so the released GDS stay those of releases 1.1 and 2.0.
 The section Repairs and release 2.1 work below gives the figures of the
 mended layouts and what is closed and open; the other tables of this file
@@ -164,7 +169,8 @@ it was while the repairs are laid out, and its open items stay listed
 below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
 to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
 mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
-eba9d4d, and runs 144 to 155 on commits cbde3d6 to f1ebb49; the record of
+eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, and runs 157 to
+161 on commits 724645c to be73941; the record of
 figures (`runs/signoff.csv`) took the values of runs 139, 138 and 151
 before runs 141, 140 and 155 compared it. The signed four-channel top is
 pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
@@ -176,7 +182,7 @@ pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
 | four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 150, as run 140 before the testbench's new step) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
 | eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
-| eight-channel top | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155) | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns), flat utilization (54.18%) and the netlist latency count (run 156) |
+| eight-channel top | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155) | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the mended netlist latency count passes, 1,075 cycles (run 157) |
 
 Closed:
 
@@ -243,33 +249,59 @@ Closed:
   alone (run 113), and the kit's extra DRC rules pass on release 2.0's top
   level (run 114, 7,205 s, 862 rules); the eight-channel top's configuration
   runs them in every full run.
+- The own latency count on netlists gives every flip-flop 0.1 ns from clock
+  to output by SDF (the kit's cell models have none, and a register behind a
+  deeper branch of the clock tree took its input a cycle early: 378 results
+  for 451 vectors in run 156), and runs the RTL on the same stream and
+  requires its latency (design review X33). It passes at 1,075 cycles on
+  the eight-channel netlists of runs 153 and 132 and at 2,104 on the
+  four-channel ones of runs 135 and 123, and fails with the delay at 0 ns
+  (1,077 cycles, run 157). The four-state simulation of netlists takes the
+  same delays and passes on the eight-channel netlists. The four-channel
+  own checks keep their released set, so their netlist count was run by
+  hand (run 157).
 
 Open:
 
-- The eight-channel top's own checks (run 156) fail on three items besides
-  the lane boundary budget below; scan shift through all 22 chains (34,261
-  flip-flops), the four-state simulation on the RTL and the final
-  netlists, the latency on the RTL (1,075 cycles for all 451 vectors), the
+- The eight-channel top at this commit is not laid out to the end and not
+  signed off. The own checks on run 153's layout (run 156) failed on two
+  items besides the lane boundary budget below; scan shift through all 22
+  chains (34,261 flip-flops), the four-state simulation on the RTL and the
+  final netlists, the latency on the RTL and on the netlists, the
   floorplans, EM (worst 0.582 of the derated limit at the top, 0.691 in the
-  lane) and the trunk (0.500) pass.
-  - Flat timing in mode `mbist` at the slow corner misses setup by
+  lane) and the trunk (0.500) passed.
+  - Flat timing in mode `mbist` at the slow corner missed setup by
     0.0407 ns from `u_top_mbist.u_start_sync.q` into lane 3's memory-test
-    address register; `func` reads +0.231 ns and `shift` +0.558 ns flat,
-    hold +0.108 ns. The lane's views read that path with slack, and the
-    repairs' extra 0.6 ns of setup uncertainty at the lane clock pins did
-    not cover it.
-  - Flat utilization is 54.18% against the target's 52.5% to 53.5%: the
-    top's cells take 226,452 µm² (13,559 cells), 14% more than release
-    2.0's layout, most of it hold delay from the tree stage.
-  - The latency count on the final netlists (Icarus, zero-delay cell
-    models) returns 378 results for 451 vectors. With the top's final
-    netlist and the lane's synthesized one it passes at 1,073 cycles, and
-    with the top's synthesized netlist and the lane's final one at 1,074,
-    against 1,075 on the RTL, so the count moves with the clock trees in
-    the netlists: the zero-delay simulation races at the lane boundary.
-    Sign-off's gate-level runs of the testbench (Verilator, every result
-    compared) pass on the same netlists. The check is not mended and stays
-    a miss.
+    address register, while sign-off passed. The lane's views had been
+    written with `bist_mode` held at 0, so they carried no path through the
+    BIST multiplexers (`bist_start` read −0.228 ns of setup). They now leave
+    `bist_mode` free: `bist_start` reads 0.929 and 1.182 ns at the slow
+    corner, and no other pin changes (design review X31).
+  - Flat utilization was 54.18% against the target's 52.5% to 53.5%: the
+    outline had been sized from the first eight-channel placements and
+    release 2.0's growth. It is now sized from this build's own areas, for
+    a die of 5,072.76 by 2,536.38 µm at 53.0% flat (design review X32).
+  - On that outline the power grid check at placement reads 274.30 mW,
+    0.76% static drop and 0.7914 of the derated EM limit, global routing
+    −0.018 ns of setup in `func`, and detailed routing ends with no
+    violation (run 158). The repair stage then stopped three times on nets
+    of the stream-in deal over the antenna ratio after its gate diodes
+    (runs 158 to 160): diodes placed on the nearest free sites, up to
+    70 µm away, changed no ratio; diodes on the sites of cells beside the
+    gates cured those nets and the reroute put five others over. The top's
+    stages now take their own diode procedure
+    (`flow/sondrio_ref_x8/antenna.tcl`): up to four passes, the repair
+    stage handing what remains to the electrical stage, which routes every
+    net again and stops, as the later stages do, on any net left over.
+    Run 161 stopped in the repair stage's third diode pass: the detailed
+    router, routing the rerouted nets among the wires that it kept, broke
+    on seven nets whose pins it did not reach, among them nets of cells that
+    had given up their sites. The next start is to route every signal net
+    again after each diode pass, as the later stages do after their
+    repairs, in place of the reroute among kept wires.
+  - Still to run on the new layout: the full `signoff run`, the record of
+    figures (`runs/signoff.csv`, whose eight-channel top rows are run 151's
+    and hold run 153's die), the own checks and the picture.
 - The eight-channel top's stages after the repair stage route every net
   again from the kept guides in each pass, and each antenna repair adds
   diodes to the same long nets: the flow's own report, which counts diodes
