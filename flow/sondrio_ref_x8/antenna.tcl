@@ -13,7 +13,13 @@
 # again after this one may set antenna_residual_stops to 0 and take what remains; every other stage stops.
 # The first pass gives every standard-cell input of each net over the ratio a diode, the later ones each gate
 # still over it.
+# In run 161 the third pass's detailed route kept 14 violations on Metal1 (10 minimum area, 4 shorts) from its
+# first iteration to its last and then stopped on broken connectivity (checkConnectivity) on seven nets that it
+# had not been given, beside the cells that had moved. So each pass also takes away the wires of every net with
+# a shape on Metal1 or Metal2 within diode_clearance of a diode or of a cell that moved, and should the detailed route still stop,
+# every signal wire goes and the router works from the guides just written, as the clock stage does.
 set diode_reach 10.0
+set diode_clearance 3.0
 set diode_wide_net 32
 set diode_passes 4
 set antenna_residual_stops 1
@@ -47,6 +53,57 @@ proc find_named {kind name} {
   if {$found eq "NULL"} {
     error "antenna: the report names the [string tolower $kind] $name, which the block does not hold"
   }
+  return $found
+}
+
+# the names of the signal nets with a wire shape on Metal1 or Metal2, or a via that lands on one of them, within
+# clearance (database units) of one of the instances: the layers of the cells' pins
+proc nets_near {insts clearance} {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+  set found {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $paths begin [$net getWire]
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set level [[[$shape getTechVia] getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > 2} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
   return $found
 }
 
@@ -179,6 +236,8 @@ proc diodes_at_gates {stage tag} {
     }
     puts [format "antenna: pass %d, %d cells gave up their sites, diodes at most %.1f um from their gates" \
             $pass $moved $distance]
+    set near [nets_near [concat $gate_diodes $givers] [expr {round($::diode_clearance * $dbu)}]]
+    set nets [lsort -unique [concat $nets $near]]
     foreach net_name $nets {
       set net [find_named Net $net_name]
       if {[$net getWire] ne "NULL"} {
@@ -189,9 +248,18 @@ proc diodes_at_gates {stage tag} {
     guide_trunk
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
     global_connect
-    detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
     puts "antenna: pass $pass, [llength $gate_diodes] diodes beside the gates of $violating nets over the antenna ratio,\
-          [llength $nets] nets rerouted"
+          [llength $nets] nets rerouted, [llength $near] of them for their wires near the moved cells"
+    if {[catch {detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      puts "antenna: pass $pass, the detailed route stopped ($message); every signal wire goes and the router\
+            works from the guides"
+      remove_fillers
+      destroy_signal_wires
+      guide_trunk
+      filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+      global_connect
+      detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+    }
     check_antennas -report_file $::report_dir/$stage.antenna.rpt
   }
   set remaining [check_antennas]
