@@ -484,9 +484,33 @@ antenna ratio, in each of four starts:
   whose pins it had not reached.
 
 Each diode pass reroutes a few nets among kept wires, and each reroute puts
-a few other nets over the ratio, so the passes do not converge. The next
-start routes every signal net again after a pass, as the later stages do.
-The tool's lines are in ``runs/reports/repairs_runs158_161.txt``.
+a few other nets over the ratio, so the passes do not converge. The tool's
+lines are in ``runs/reports/repairs_runs158_161.txt``.
+
+In run 162 (commit a9c2c95) each diode pass also took away the wires of every
+net with a Metal1 or Metal2 shape within 3 µm of a diode or of a cell that
+had moved (416, 180, 21 and 509 nets in the four passes of round 1), and a
+detailed route that stopped was to be followed by one from the guides with
+every signal wire taken away. Round 1's antenna rounds left seven nets
+again; pass 1 left seven, pass 2 one, and pass 3's detailed route stopped
+once more on a connectivity break (``net8983``, one pin not reached), with
+four Metal1 violations (two minimum-area, two shorts) from its first
+iteration to its last, beside the one cell that had moved 44.6 µm. The route
+from the guides that followed ended with one violation and 20 nets over the
+ratio, and pass 4 left eight, which the stage handed to its second round.
+Round 2 routed every net again; its antenna rounds read 44, 6 and 0 nets,
+and the stage ended after 7,386 s with setup −0.262 ns and hold +0.073 ns on
+the flow's own extraction. The electrical stage then read 0 nets over the
+ratio after each of its three routes, no routing violation, and +0.064 ns
+of setup and +0.012 ns of hold on the flow's extraction (5,302 s).
+
+What this shows, and what it does not: the wires taken away near the moved
+cells did not prevent the stop in pass 3, so they are not shown to help, and
+they rerouted hundreds of nets in each pass; the cells that gave up their
+sites were placed again up to 125.3 µm away (``max displacement`` of the
+legalizer in pass 4). The antenna count reached zero in the routes that
+routed every net again with the diodes of the earlier passes in place, not
+in a diode pass. The tool's lines are in ``runs/reports/repairs_run162.txt``.
 
 Runs still open
 ---------------
@@ -503,6 +527,7 @@ after run 143's repair stage was stopped with that session and run again as
 run 144. The two starts of the clock slew stage in run 152 stopped as
 described above, and the stage that split crowded nets was stopped by hand
 before its first reroute. The eight-channel top's repair stage on the
-resized outline stopped in runs 158 to 161, as described above, so that
-layout has no database past detailed routing, no sign-off, no own checks
-and no picture.
+resized outline stopped in runs 158 to 161, as described above. In run 162
+the repair and electrical stages ended, and the scan stage was running when
+these records were written; that layout has no final database in these
+records, no sign-off, no own checks and no picture.

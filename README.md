@@ -45,7 +45,7 @@ on the mended RTL (layout of run 153) and prints **SIGNOFF PASS** in a full
 RTL. Its own checks on that layout failed on flat timing in mode `mbist`
 and on flat utilization (run 156); both causes are mended in the flow
 (design review X31 and X32), and the top is being laid out again on a
-resized outline (runs 158 to 161, not finished; Open). Until that layout is
+resized outline (runs 158 to 162, not finished; Open). Until that layout is
 finished and signed off, the signed eight-channel top is run 153's layout,
 built by the flow of commit f647588. No new release is
 made, so the released GDS stay those of releases 1.1 and 2.0.
@@ -169,8 +169,8 @@ it was while the repairs are laid out, and its open items stay listed
 below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
 to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
 mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
-eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, and runs 157 to
-161 on commits 724645c to be73941; the record of
+eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, runs 157 to
+161 on commits 724645c to be73941, and run 162 on commit a9c2c95; the record of
 figures (`runs/signoff.csv`) took the values of runs 139, 138 and 151
 before runs 141, 140 and 155 compared it. The signed four-channel top is
 pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
@@ -296,9 +296,17 @@ Open:
     Run 161 stopped in the repair stage's third diode pass: the detailed
     router, routing the rerouted nets among the wires that it kept, broke
     on seven nets whose pins it did not reach, among them nets of cells that
-    had given up their sites. The next start is to route every signal net
-    again after each diode pass, as the later stages do after their
-    repairs, in place of the reroute among kept wires.
+    had given up their sites. In run 162 (commit a9c2c95) a pass also takes
+    away the wires near the moved cells, and a detailed route that stops is
+    followed by one from the guides with every signal wire taken away. Pass
+    3 stopped again (one net), the route from the guides took over, and the
+    repair stage's second round and the electrical stage routed every net
+    again and ended with no net over the antenna ratio and no routing
+    violation (setup +0.064 ns and hold +0.012 ns on the flow's extraction
+    after the electrical stage). The wires taken away near the moved cells
+    did not prevent the stop, and cells that gave up their sites moved up
+    to 125.3 µm (`runs/repairs.rst`). The scan stage was running at this
+    commit; the stages after it had not run.
   - Still to run on the new layout: the full `signoff run`, the record of
     figures (`runs/signoff.csv`, whose eight-channel top rows are run 151's
     and hold run 153's die), the own checks and the picture.
