@@ -502,7 +502,12 @@ Round 2 routed every net again; its antenna rounds read 44, 6 and 0 nets,
 and the stage ended after 7,386 s with setup −0.262 ns and hold +0.073 ns on
 the flow's own extraction. The electrical stage then read 0 nets over the
 ratio after each of its three routes, no routing violation, and +0.064 ns
-of setup and +0.012 ns of hold on the flow's extraction (5,302 s).
+of setup and +0.012 ns of hold on the flow's extraction (5,302 s). The scan
+stage took out 52 delay cells, gave the four lanes' scan enables their own
+buffers, and after its one round read −0.514 / −0.007 ns on the flow's
+extraction, with the repairs' extra 0.6 ns of setup uncertainty at the lane
+clock pins, 0 nets over the ratio and no routing violation (3,179 s); the
+last stage repairs from there.
 
 What this shows, and what it does not: the wires taken away near the moved
 cells did not prevent the stop in pass 3, so they are not shown to help, and
@@ -528,6 +533,6 @@ run 144. The two starts of the clock slew stage in run 152 stopped as
 described above, and the stage that split crowded nets was stopped by hand
 before its first reroute. The eight-channel top's repair stage on the
 resized outline stopped in runs 158 to 161, as described above. In run 162
-the repair and electrical stages ended, and the scan stage was running when
-these records were written; that layout has no final database in these
+the repair, electrical and scan stages ended, and the last stage was running
+when these records were written; that layout has no final database in these
 records, no sign-off, no own checks and no picture.

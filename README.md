@@ -305,8 +305,10 @@ Open:
     violation (setup +0.064 ns and hold +0.012 ns on the flow's extraction
     after the electrical stage). The wires taken away near the moved cells
     did not prevent the stop, and cells that gave up their sites moved up
-    to 125.3 µm (`runs/repairs.rst`). The scan stage was running at this
-    commit; the stages after it had not run.
+    to 125.3 µm (`runs/repairs.rst`). The scan stage then ended with no net
+    over the ratio (−0.514 / −0.007 ns on the flow's extraction, with the
+    repairs' extra 0.6 ns at the lane clock pins). The last stage was
+    running at this commit; the stages after it had not run.
   - Still to run on the new layout: the full `signoff run`, the record of
     figures (`runs/signoff.csv`, whose eight-channel top rows are run 151's
     and hold run 153's die), the own checks and the picture.
