@@ -506,8 +506,23 @@ of setup and +0.012 ns of hold on the flow's extraction (5,302 s). The scan
 stage took out 52 delay cells, gave the four lanes' scan enables their own
 buffers, and after its one round read −0.514 / −0.007 ns on the flow's
 extraction, with the repairs' extra 0.6 ns of setup uncertainty at the lane
-clock pins, 0 nets over the ratio and no routing violation (3,179 s); the
-last stage repairs from there.
+clock pins, 0 nets over the ratio and no routing violation (3,179 s). The
+last stage read +0.110 / +0.116 ns with no net over the ratio. The clock
+slew stage found no register clock pin over 142.5 ps and stopped on a
+``return`` at the top level of its script, which had never run that branch;
+it now ends the session with ``exit`` and gives the copied database the
+stage's date, and ran in 13 s. The final report read +0.560 / +0.141 ns and
+no electrical violation (GDS ``08735979…``, ``runs/top_x8_resized.png``).
+
+A partial ``signoff run`` on that layout (run 163) passed slack
+(+0.475 / +0.120 ns), clocks, electrical, sdc, constrained, exceptions,
+placement, parasitics and size. ``routing`` failed on one short: a VDD
+stripe on TopMetal1 in the channel between lanes 0 and 1 (x 360.28 to
+362.48 µm, y 1,878.07 to 1,902.34 µm) reaches 8.56 µm into lane 0's outline
+(from y 1,893.78 µm) and its TopMetal1 obstruction, so the power grid of the
+resized outline is at fault. ``record`` failed on the new outline's areas
+and on 1,726 excepted endpoints against 1,734 recorded
+(``runs/reports/signoff_partial_run163.txt``).
 
 What this shows, and what it does not: the wires taken away near the moved
 cells did not prevent the stop in pass 3, so they are not shown to help, and
@@ -532,7 +547,6 @@ after run 143's repair stage was stopped with that session and run again as
 run 144. The two starts of the clock slew stage in run 152 stopped as
 described above, and the stage that split crowded nets was stopped by hand
 before its first reroute. The eight-channel top's repair stage on the
-resized outline stopped in runs 158 to 161, as described above. In run 162
-the repair, electrical and scan stages ended, and the last stage was running
-when these records were written; that layout has no final database in these
-records, no sign-off, no own checks and no picture.
+resized outline stopped in runs 158 to 161, as described above. Run 162
+reached the GDS, and its partial sign-off (run 163) failed on one short of
+the power grid; that layout has no full sign-off and no own checks.

@@ -26,9 +26,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 puts "clock eco: [llength $over] register clock pins over [expr {$slew_share * $slew_limit * 1000}] ps"
+# with none over, the stage's database is the last stage's; the script is sourced at the top level, where
+# return is refused (run 162), so the session ends here
 if {[llength $over] == 0} {
   file copy -force $build_dir/5_6_eco.odb $build_dir/5_7_eco.odb
-  return
+  # the copy keeps the last stage's date, older than this stage's stamp
+  file mtime $build_dir/5_7_eco.odb [clock seconds]
+  exit
 }
 
 set_arms_held 1

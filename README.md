@@ -170,7 +170,8 @@ below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
 to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
 mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
 eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, runs 157 to
-161 on commits 724645c to be73941, and run 162 on commit a9c2c95; the record of
+161 on commits 724645c to be73941, run 162 on commit a9c2c95 with its
+clock slew stage and run 163 on the commit that records them; the record of
 figures (`runs/signoff.csv`) took the values of runs 139, 138 and 151
 before runs 141, 140 and 155 compared it. The signed four-channel top is
 pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
@@ -307,11 +308,22 @@ Open:
     did not prevent the stop, and cells that gave up their sites moved up
     to 125.3 µm (`runs/repairs.rst`). The scan stage then ended with no net
     over the ratio (−0.514 / −0.007 ns on the flow's extraction, with the
-    repairs' extra 0.6 ns at the lane clock pins). The last stage was
-    running at this commit; the stages after it had not run.
-  - Still to run on the new layout: the full `signoff run`, the record of
-    figures (`runs/signoff.csv`, whose eight-channel top rows are run 151's
-    and hold run 153's die), the own checks and the picture.
+    repairs' extra 0.6 ns at the lane clock pins). The last stage read
+    +0.110 / +0.116 ns, and the final report +0.560 / +0.141 ns with no
+    electrical violation (GDS `08735979…`, `runs/top_x8_resized.png`).
+  - A partial `signoff run` on that layout (run 163) passes slack
+    (+0.475 / +0.120 ns), clocks, electrical, sdc, constrained, exceptions,
+    placement, parasitics and size. It fails `routing` on one short: a VDD
+    stripe on TopMetal1 in the channel between lanes 0 and 1 (x 360.28 to
+    362.48 µm, y 1,878.07 to 1,902.34 µm) reaches 8.56 µm into lane 0's
+    outline and its TopMetal1 obstruction. The power grid of the resized
+    outline puts it there, and it is not mended at this commit. `record`
+    fails on the new outline's areas, which `runs/signoff.csv` does not yet
+    hold (`runs/reports/signoff_partial_run163.txt`).
+  - Still to run on the new layout, once the short is mended: the full
+    `signoff run`, the record of figures (`runs/signoff.csv`, whose
+    eight-channel top rows are run 151's and hold run 153's die) and the own
+    checks.
 - The eight-channel top's stages after the repair stage route every net
   again from the kept guides in each pass, and each antenna repair adds
   diodes to the same long nets: the flow's own report, which counts diodes
