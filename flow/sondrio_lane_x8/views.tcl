@@ -60,9 +60,9 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   # the model keeps the shift paths of the chains, which the top times in mode shift
   unset_case_analysis [get_ports scan_en]
-  # and the paths through the BIST multiplexers, which the top times in mode mbist; with bist_mode held
-  # at 0 the model gave bist_start a setup of -0.228 ns (slow), where the memory-test path behind it needs
-  # about 0.42 ns, and flat timing missed mbist by 0.0407 ns from the top's start synchronizer (run 156)
+  # and the paths through the BIST multiplexers, which the top times in mode mbist: held at 0, bist_mode
+  # would hide the memory-test path behind bist_start (about 0.42 ns at the slow corner) from the model,
+  # and the top would be placed and repaired against a start pin that looks faster than flat timing reads
   unset_case_analysis [get_ports bist_mode]
 
   # the model carries the latency inside the lane, not a source latency

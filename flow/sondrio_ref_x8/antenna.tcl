@@ -1,23 +1,19 @@
 # The top's diodes after the antenna rounds of route_and_repair_antennas, in place of the shared
 # diodes_at_gates of flow/common_x8/repair.tcl, which the eight-channel lane's stages keep as they are.
-# The shared procedure puts a diode beside each gate that the report names, legalizes it with every other
-# cell held, and reroutes those nets. On the outline of 53% flat its diodes beside the named gates of seven
-# stream-in deal nets (u_stream_in.in_sample[15] and six more, long nets to the deal registers) landed up to
-# 70 um from their gates (18.7 um on average), and after the reroute the same gates read the same ratios, up
-# to 584 against 200 at place4963/A, so the repair stage stopped (runs 158 and 159); the legalizer moves
-# no held neighbour, and one left free did not move either. Here each diode takes the site of the nearest
-# logic cell within diode_reach of its gate that is no narrower than the diode and on no clock or wide net,
-# that cell is placed again, and its nets are rerouted with the violating ones. In run 160 that cured the
-# seven nets, and the reroute left five others over the ratio (two of them nets of cells that had given up
-# their sites), so up to four passes follow, each on what the last one left. A stage that routes every net
+# The shared procedure puts a diode beside each gate that the report names and legalizes it with every other
+# cell held. On this outline the long stream-in deal nets (u_stream_in.in_sample[15] and the others that run
+# to the deal registers) leave no free site near their gates, so such a diode lands tens of micrometres away
+# and the gate keeps its ratio. Here each diode takes the site of the nearest logic cell within diode_reach of
+# its gate that is no narrower than the diode and on no clock or wide net; that cell is placed again, and its
+# nets are rerouted with the violating ones. A reroute can push other nets over the ratio, so up to
+# diode_passes passes follow, each on what the last one left. The first pass gives every standard-cell input
+# of each net over the ratio a diode, the later ones each gate still over it. A stage that routes every net
 # again after this one may set antenna_residual_stops to 0 and take what remains; every other stage stops.
-# The first pass gives every standard-cell input of each net over the ratio a diode, the later ones each gate
-# still over it.
-# In run 161 the third pass's detailed route kept 14 violations on Metal1 (10 minimum area, 4 shorts) from its
-# first iteration to its last and then stopped on broken connectivity (checkConnectivity) on seven nets that it
-# had not been given, beside the cells that had moved. So each pass also takes away the wires of every net with
-# a shape on Metal1 or Metal2 within diode_clearance of a diode or of a cell that moved, and should the detailed route still stop,
-# every signal wire goes and the router works from the guides just written, as the clock stage does.
+# The detailed router, routing the rerouted nets among the kept wires beside cells that moved, can keep
+# minimum-area and short violations on Metal1 and stop on broken connectivity in nets that it was not given.
+# So each pass also takes away the wires of every net with a shape on Metal1 or Metal2 within
+# diode_clearance of a diode or of a cell that moved, and should the detailed route still stop, every signal
+# wire goes and the router works from the guides just written, as the clock stage does.
 set diode_reach 10.0
 set diode_clearance 3.0
 set diode_wide_net 32

@@ -1,7 +1,7 @@
 # a clock buffer beside each register clock pin over 95% of sign-off's clock slew bar (150 ps at the typical
 # corner), on the top's last repaired database, in a session of the typical corner alone
-# the last stage's placement left u_scale_map.captured[47] at the far end of a 0.267 pF leaf net, at 183.7 ps
-# (run 151), while no other register pin read over 137 ps
+# a register at the far end of a long leaf net, such as the 0.267 pF net of u_scale_map.captured[47] after
+# an earlier last stage (183.7 ps), reads over the bar while the tree keeps every other pin well under it
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/trunk_guides.tcl
@@ -26,8 +26,8 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 puts "clock eco: [llength $over] register clock pins over [expr {$slew_share * $slew_limit * 1000}] ps"
-# with none over, the stage's database is the last stage's; the script is sourced at the top level, where
-# return is refused (run 162), so the session ends here
+# with none over, the stage's database is the last stage's; the script runs at the top level, where return
+# is refused, so the session ends here
 if {[llength $over] == 0} {
   file copy -force $build_dir/5_6_eco.odb $build_dir/5_7_eco.odb
   # the copy keeps the last stage's date, older than this stage's stamp
@@ -50,10 +50,10 @@ foreach pin $over {
 }
 place_new_cells $before_cells
 
-# every signal wire goes and the router works from the kept guides, as in the last stage; an incremental
-# detailed route that kept the other wires stopped on wires read back from the database (DRT-1010, run 152), and
-# repair_antennas on the eight nets that the reroute left over the rules stopped on signal 11 in setDiodeLoc
-# (run 152), so those gates get their diodes beside them from the antenna report alone
+# every signal wire goes and the router works from the kept guides, as in the last stage, since an
+# incremental detailed route that keeps the other wires can stop on wires read back from the database
+# (DRT-1010); and repair_antennas can stop on signal 11 in setDiodeLoc on the nets that the reroute leaves
+# over the rules, so those gates get their diodes beside them from the antenna report alone
 destroy_signal_wires
 global_route -end_incremental
 guide_trunk

@@ -168,6 +168,80 @@ foreach net_name {VDD VSS} {
   dict set columns $net_name $spans
 }
 
+# spans less cuts, each a list of {low high}
+proc subtract_spans {spans cuts} {
+  foreach cut $cuts {
+    lassign $cut cut_low cut_high
+    set kept {}
+    foreach span $spans {
+      lassign $span low high
+      if {$cut_high <= $low || $cut_low >= $high} {
+        lappend kept $span
+        continue
+      }
+      if {$cut_low > $low} {
+        lappend kept [list $low $cut_low]
+      }
+      if {$cut_high < $high} {
+        lappend kept [list $cut_high $high]
+      }
+    }
+    set spans $kept
+  }
+  return $spans
+}
+
+# each lane's TopMetal1 supply pins in the top's frame, as {net x_min y_min x_max y_max}; the lane's LEF
+# obstructs TopMetal1 over its outline, so inside the outline only the pins are the top's to touch
+proc lane_supply_pins {lane} {
+  global strap_layer
+  set origin [$lane getBBox]
+  set height [[$lane getMaster] getHeight]
+  if {[$lane getOrient] ni {R0 MX}} {
+    error "[$lane getName]: orientation [$lane getOrient], where the grid knows R0 and MX"
+  }
+  set pins {}
+  foreach net_name {VDD VSS} {
+    foreach mpin [[[$lane getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $strap_layer} {
+          continue
+        }
+        set y_span [expr {[$lane getOrient] eq "MX" ? [list [expr {$height - [$box yMax]}] [expr {$height - [$box yMin]}]]
+                                                    : [list [$box yMin] [$box yMax]]}]
+        lappend pins [list $net_name [expr {[$origin xMin] + [$box xMin]}] [expr {[$origin yMin] + [lindex $y_span 0]}] \
+                        [expr {[$origin xMin] + [$box xMax]}] [expr {[$origin yMin] + [lindex $y_span 1]}]]
+      }
+    }
+  }
+  return $pins
+}
+
+# the rows of each column where a TopVia2 array may stand: off every lane, or on a lane's own strap of the
+# column's net; an array across a lane edge would put its TopMetal1 enclosure on the lane's obstruction
+# between the edge and the strap's end, which is a short
+set lane_cuts [dict create]
+foreach lane [insts_of $lane_cell] {
+  set outline [$lane getBBox]
+  set pins [lane_supply_pins $lane]
+  foreach net_name {VDD VSS} {
+    dict for {center intervals} [dict get $columns $net_name] {
+      if {$center <= [$outline xMin] || $center >= [$outline xMax]} {
+        continue
+      }
+      set on_pins {}
+      foreach pin $pins {
+        lassign $pin pin_net x_min y_min x_max y_max
+        if {$pin_net eq $net_name && ($x_min + $x_max) / 2 == $center} {
+          lappend on_pins [list $y_min $y_max]
+        }
+      }
+      dict lappend lane_cuts "$net_name $center" \
+        {*}[subtract_spans [list [list [$outline yMin] [$outline yMax]]] $on_pins]
+    }
+  }
+}
+
 # TopVia2 arrays of the given cuts, centred on a TopMetal1 shape under TopMetal2
 set via_params [odb::dbViaParams]
 $via_params setBottomLayer $strap_layer
@@ -234,8 +308,9 @@ foreach net_name {VDD VSS} {
         lappend merged $interval
       }
     }
-    # arrays stack from both ends, so that each column end has one at the same place
-    foreach interval $merged {
+    set cuts [expr {[dict exists $lane_cuts "$net_name $center"] ? [dict get $lane_cuts "$net_name $center"] : {}}]
+    # arrays stack from both ends of each piece, so that each column end has one at the same place
+    foreach interval [subtract_spans $merged $cuts] {
       set bottom [expr {max([lindex $interval 0], $via_low)}]
       set top [expr {min([lindex $interval 1], $via_high)}]
       if {$top - $bottom < $via_height} {
@@ -396,14 +471,29 @@ foreach net_name {VDD VSS} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# the TopMetal1 boundary rule: inside a lane's outline the top's supply shapes stay on its straps' footprint
-set lane_boxes [lmap inst [insts_of $lane_cell] {$inst getBBox}]
-set strap_dbu [expr {round($strap_width * $dbu)}]
+# the TopMetal1 boundary rule of the integration notes: a top supply shape on TopMetal1 that enters a lane's
+# outline stays there within the footprint of one of the lane's strap pins of its own net; a wire must meet that
+# pin, and a TopVia2 array must stand on it whole, since the lane obstructs TopMetal1 everywhere else in its outline
+set lanes [lmap inst [insts_of $lane_cell] {list [$inst getName] [$inst getBBox] [lane_supply_pins $inst]}]
+foreach lane $lanes {
+  lassign $lane name outline
+  set inst [$block findInst $name]
+  set height [[$inst getMaster] getHeight]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction getTechLayer] eq $strap_layer
+        && ([$obstruction xMin] < 0 || [$obstruction yMin] < 0 || [$obstruction xMax] > [[$inst getMaster] getWidth]
+            || [$obstruction yMax] > $height)} {
+      error "$name: a TopMetal1 obstruction reaches beyond the lane's outline, which the boundary rule takes as its edge"
+    }
+  }
+}
 set intruders 0
+set shapes 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
+      set is_via [$box isVia]
+      if {$is_via} {
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
           set via [$box getTechVia]
@@ -414,18 +504,42 @@ foreach net_name {VDD VSS} {
       } elseif {[$box getTechLayer] ne $strap_layer} {
         continue
       }
-      foreach lane $lane_boxes {
-        if {[$box xMax] > [$lane xMin] && [$box xMin] < [$lane xMax] && [$box yMax] > [$lane yMin]
-            && [$box yMin] < [$lane yMax] && [$box getDX] > $strap_dbu} {
+      foreach lane $lanes {
+        lassign $lane name outline pins
+        set x_min [expr {max([$box xMin], [$outline xMin])}]
+        set x_max [expr {min([$box xMax], [$outline xMax])}]
+        set y_min [expr {max([$box yMin], [$outline yMin])}]
+        set y_max [expr {min([$box yMax], [$outline yMax])}]
+        if {$x_min >= $x_max || $y_min >= $y_max} {
+          continue
+        }
+        incr shapes
+        set held 0
+        foreach pin $pins {
+          lassign $pin pin_net pin_x_min pin_y_min pin_x_max pin_y_max
+          if {$pin_net ne $net_name || $x_min < $pin_x_min || $x_max > $pin_x_max} {
+            continue
+          }
+          if {$is_via ? ($y_min >= $pin_y_min && $y_max <= $pin_y_max)
+                      : ([$box yMax] > $pin_y_min && [$box yMin] < $pin_y_max)} {
+            set held 1
+            break
+          }
+        }
+        if {!$held} {
           incr intruders
-          puts "boundary: $net_name shape ([$box xMin] [$box yMin]) to ([$box xMax] [$box yMax]) enters a lane wider than its straps"
+          puts [format "boundary: %s %s (%.3f %.3f) to (%.3f %.3f) um enters %s off its %s strap pins" \
+                  $net_name [expr {$is_via ? "via" : "wire"}] [expr {[$box xMin] / double($dbu)}] \
+                  [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+                  [expr {[$box yMax] / double($dbu)}] $name $net_name]
         }
       }
     }
   }
 }
+puts "boundary: $shapes TopMetal1 supply shapes enter a lane's outline, $intruders of them off its strap pins"
 if {$intruders > 0} {
-  error "$intruders TopMetal1 supply shapes enter a lane's outline off its straps"
+  error "$intruders TopMetal1 supply shapes enter a lane's outline off its strap pins"
 }
 
 save_stage 2_2_pdn

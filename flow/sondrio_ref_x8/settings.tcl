@@ -6,9 +6,9 @@ set lane_cell sondrio_lane
 set planned_utilization 0.53
 set aspect_ratio 2.0
 # placed cell area of one lane and of the top's own cells, scan, tie and repair cells included, and their
-# growth from placement to the final layout, from the layouts of the mended RTL: the lane's cells went
-# from 865,616 to 948,178 um2 (run 141), the top's from 158,548 to 226,452 with the tree, hold and
-# antenna repair (run 153); the earlier figures sized the core for 54.18% flat (run 156)
+# growth from placement to the final layout, read off the routed layouts of the current RTL: the lane's
+# cells grow from 865,616 to 948,178 um2, the top's from 158,548 to 226,452 with the tree, hold and
+# antenna repair; sized on placed areas alone, the core would end over the 53.5% flat band
 set lane_cell_area 865616
 set top_cell_area 158548
 set lane_area_growth 1.0954
