@@ -532,6 +532,41 @@ legalizer in pass 4). The antenna count reached zero in the routes that
 routed every net again with the diodes of the earlier passes in place, not
 in a diode pass. The tool's lines are in ``runs/reports/repairs_run162.txt``.
 
+The grid's short and the rebuild on the mended grid (runs 164 to 166)
+----------------------------------------------------------------------
+
+The short of run 163 lies under a TopVia2 array of the west TopMetal2
+column, at y 1,858.10 to 1,897.24 µm, whose TopMetal1 enclosure ends 3.46 µm
+inside lane 0's outline, short of the lane strap's end 3.56 µm inside it:
+there it stands on the lane's obstruction alone. The grid stage stacked the
+column's arrays along the merged TopMetal1 under each column, the lanes'
+straps and bridges alike, so arrays crossed the lane edges at every column;
+its own boundary check read only the widths of the shapes inside a lane.
+Since commit d40ebd6 each column is cut at every lane's edge bands (the
+outline less the lane's straps of the column's net), the arrays stack in
+each piece, and the boundary check holds every TopMetal1 supply wire or via
+inside a lane's outline to one of the lane's strap pins of its own net: a
+wire must meet the pin and a via must lie on it whole. On a trial grid from
+the placed lane's views (run 164) the check stopped the stage on 1,700
+arrays with the old stacking, at all four lanes and both sides of each
+channel, the reported one among them, and passed the new stacking with no
+shape off the pins (``runs/reports/grid_boundary_run164.txt``). The
+via arrays' TopMetal1 enclosures lie on the straps and bridges, so the
+TopMetal1 that the router sees is the same as before.
+
+The machine's build folder was empty at the start of run 165, so both
+eight-channel levels were built again from synthesis at eight threads. The
+lane gave GDS ``71ee3d64…`` byte for byte, the layout that run 141 signed
+off, and its full sign-off on this build printed SIGNOFF PASS again (run
+166, 30 checks, the figures of run 141). The top's global route read
+−0.018 / +0.087 ns as in run 158; sign-off's ``routing`` check alone on the
+routed database found no short. The repair stage took the same diode passes
+as run 162 and ended at −0.262 / +0.073 ns on the flow's extraction with no
+net over the antenna ratio, as run 162 did. The electrical, scan, last and
+clock slew stages, fill, the full sign-off and the own checks had not run
+on this layout when this was written
+(``runs/reports/rebuild_runs165_166.txt``).
+
 Runs still open
 ---------------
 
@@ -549,4 +584,6 @@ described above, and the stage that split crowded nets was stopped by hand
 before its first reroute. The eight-channel top's repair stage on the
 resized outline stopped in runs 158 to 161, as described above. Run 162
 reached the GDS, and its partial sign-off (run 163) failed on one short of
-the power grid; that layout has no full sign-off and no own checks.
+the power grid; that layout has no full sign-off and no own checks. Run
+165's electrical stage was running when the session's work was handed over,
+and the session's stop ends it.

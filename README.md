@@ -38,16 +38,22 @@ each new test fails on the old RTL and passes on the new. The layouts are
 built again on the mended RTL. The four-channel lane (layout of run 123),
 the four-channel top (layout of run 135) and the eight-channel lane (layout
 of run 132) each print **SIGNOFF PASS** in a full `signoff run` (runs 133,
-150 and 141; the top again with the testbench's new step), with mode
-`shift` timing `scan_en` at each of them. The eight-channel top is laid out
-on the mended RTL (layout of run 153) and prints **SIGNOFF PASS** in a full
-`signoff run` (run 155), so all four levels are signed off on the mended
-RTL. Its own checks on that layout failed on flat timing in mode `mbist`
-and on flat utilization (run 156); both causes are mended in the flow
-(design review X31 and X32), and the top is being laid out again on a
-resized outline (runs 158 to 162, not finished; Open). Until that layout is
-finished and signed off, the signed eight-channel top is run 153's layout,
-built by the flow of commit f647588. No new release is
+150 and 141, the lane again in run 166 on the same GDS rebuilt from an
+empty build folder; the top again with the testbench's new step), with mode
+`shift` timing `scan_en` at each of them. **The eight-channel top is not
+signed off on the mended RTL.** Its layout of run 153 (flow of commit
+f647588, GDS `60ac4340…`) prints SIGNOFF PASS (run 155) but fails its own
+checks on flat timing in mode `mbist` (−0.0407 ns) and flat utilization
+(54.18%) (run 156). The last layout to finish since, run 162 (flow of
+commit a9c2c95 with the clock slew stage of e089044, GDS `08735979…`),
+fails sign-off's `routing` check on a power-grid short in a partial run
+(run 163) and has no full sign-off and no own checks. The short's cause,
+TopVia2 arrays crossing the lanes' edges, is mended in the grid stage at
+commit d40ebd6, whose boundary check now stops on it (run 164). The layout
+on that grid (run 165) had reached the end of its repair stage, with the
+figures of run 162 and no short in sign-off's `routing` check on its routed
+database, when this state was handed over; its later stages, the full
+sign-off and the own checks have not run (Open). No new release is
 made, so the released GDS stay those of releases 1.1 and 2.0.
 The section Repairs and release 2.1 work below gives the figures of the
 mended layouts and what is closed and open; the other tables of this file
@@ -171,7 +177,8 @@ to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
 mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
 eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, runs 157 to
 161 on commits 724645c to be73941, run 162 on commit a9c2c95 with its
-clock slew stage and run 163 on the commit that records them; the record of
+clock slew stage, run 163 on the commit that records them, and runs 164
+to 166 on commit d40ebd6; the record of
 figures (`runs/signoff.csv`) took the values of runs 139, 138 and 151
 before runs 141, 140 and 155 compared it. The signed four-channel top is
 pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
@@ -182,8 +189,8 @@ pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
 |---|---|---|---|---|---|---|
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
 | four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 150, as run 140 before the testbench's new step) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
-| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
-| eight-channel top | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155) | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the mended netlist latency count passes, 1,075 cycles (run 157) |
+| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141; again in run 166, rebuilt byte for byte from an empty build folder) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
+| eight-channel top, not signed off | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155), but own checks fail | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the mended netlist latency count passes, 1,075 cycles (run 157) |
 
 Closed:
 
@@ -316,14 +323,29 @@ Open:
     placement, parasitics and size. It fails `routing` on one short: a VDD
     stripe on TopMetal1 in the channel between lanes 0 and 1 (x 360.28 to
     362.48 µm, y 1,878.07 to 1,902.34 µm) reaches 8.56 µm into lane 0's
-    outline and its TopMetal1 obstruction. The power grid of the resized
-    outline puts it there, and it is not mended at this commit. `record`
-    fails on the new outline's areas, which `runs/signoff.csv` does not yet
-    hold (`runs/reports/signoff_partial_run163.txt`).
-  - Still to run on the new layout, once the short is mended: the full
-    `signoff run`, the record of figures (`runs/signoff.csv`, whose
-    eight-channel top rows are run 151's and hold run 153's die) and the own
-    checks.
+    outline and its TopMetal1 obstruction. `record` fails on the new
+    outline's areas, which `runs/signoff.csv` does not yet hold
+    (`runs/reports/signoff_partial_run163.txt`).
+  - The short came from the grid stage, which stacked the TopMetal2
+    columns' TopVia2 arrays across the lanes' edges, so that an array's
+    TopMetal1 stood on a lane's obstruction beyond its strap's end. At
+    commit d40ebd6 the arrays stand off the lanes or wholly on their straps,
+    and the grid stage's boundary check stops on any TopMetal1 supply shape
+    inside a lane off its strap pins: on a trial grid it flagged 1,700 arrays
+    of the old stacking, at all four lanes and both sides of each channel,
+    and none of the new (run 164, `runs/reports/grid_boundary_run164.txt`).
+    No ECO script was written for the short.
+  - Run 165 builds the eight-channel top on that grid from an empty build
+    folder (the lane came out byte for byte run 132's, signed off again in
+    run 166). Global routing, the detailed route and the repair stage gave
+    run 162's figures (−0.262 / +0.073 ns on the flow's extraction after
+    the repair stage, no net over the antenna ratio), and sign-off's
+    `routing` check alone found no short on its routed database
+    (`runs/reports/rebuild_runs165_166.txt`). Its electrical, scan, last and
+    clock slew stages, fill and GDS have not finished.
+  - Still to run on that layout: the full `signoff run` with `--record`
+    (`runs/signoff.csv`, whose eight-channel top rows are run 151's and hold
+    run 153's die, fails the new die until then) and the own checks.
 - The eight-channel top's stages after the repair stage route every net
   again from the kept guides in each pass, and each antenna repair adds
   diodes to the same long nets: the flow's own report, which counts diodes
