@@ -16,6 +16,9 @@ gds = "$build/7_eco.gds"
 # does; sign-off holds this only over 10,000 cells, and run 25's top had 9,314, so they ran there
 [decks]
 extra_rules = false
+# the kit's TopMetal2 wide-line space (TM2.bR), which the kit's deck does not mark between two wide lines,
+# from the project's own deck; TopMetal2 is the top's alone, for its grid
+own = ["rules/topmetal2.drc"]
 
 [[mode]]
 name = "func"

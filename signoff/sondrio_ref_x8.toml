@@ -17,6 +17,9 @@ gds = "$build/6_final.gds"
 
 [decks]
 extra_rules = true
+# the kit's TopMetal2 wide-line space (TM2.bR), which the kit's deck does not mark between two wide lines,
+# from the project's own deck; TopMetal2 is the top's alone, for its grid
+own = ["rules/topmetal2.drc"]
 
 [[mode]]
 name = "func"

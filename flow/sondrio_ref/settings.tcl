@@ -25,7 +25,9 @@ set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6
 set ring_width 10.0
-set ring_spacing 2.0
+# the two rings' TopMetal2 sides run the die's width side by side, so they stand apart by the kit's space
+# beside a line wider than 5.0 um over a run of more than 50 um (SG13G2 layout rules, TopMetal2, TM2.bR)
+set ring_spacing 5.0
 set ring_offset 2.0
 set sram_strap_width 2.2
 set sram_strap_pitch 20.0

@@ -41,7 +41,9 @@ set strap_width 2.2
 # that both rails stay in line with the lanes' own straps
 set rail_stitch_spacing 37.8
 set ring_width 20.0
-set ring_spacing 2.0
+# the two rings' TopMetal2 sides run the die's width side by side, so they stand apart by the kit's space
+# beside a line wider than 5.0 um over a run of more than 50 um (SG13G2 layout rules, TopMetal2, TM2.bR)
+set ring_spacing 5.0
 set ring_offset 2.0
 # the map macros draw twice the release's current, which its 2.2 um straps and their cuts could not carry
 set sram_strap_width 4.0
