@@ -357,3 +357,8 @@ table.
      - minor
      - Every flip-flop of a netlist gets 0.1 ns from clock to output by SDF in the latency count and the four-state simulation, and the latency count runs the RTL on the same stream and requires its latency.
      - the count passes at 1,075 cycles on the eight-channel netlists and fails with the delay at 0 ns (1,077 cycles)
+   * - X34
+     - The core ring's VDD and VSS sides on TopMetal2, 10 µm wide at four channels and 20 µm at eight, ran the die's whole width 2 µm apart, where the kit asks 5.0 µm beside a TopMetal2 line wider than 5.0 µm over a run of more than 50 µm (SG13G2 layout rules, TopMetal2, TM2.bR). Sign-off's drc check did not report it: the kit's deck checks the rule as a separation between TopMetal2 and its own wide part, which KLayout's default shielding hides, so it marks nothing even on two 10 µm lines 2 µm apart. The released layouts of releases 1.0, 1.1 and 2.0 carry the fault.
+     - serious
+     - Both top grids space the ring sides 5.0 µm apart; the inner (VSS) ring stays in place and the outer (VDD) ring and its taps lie 3 µm further out. The project's own deck for the rule (``rules/topmetal2.drc``, transparent) runs in sign-off's drc check of both tops.
+     - the own deck's tests (``tests/test_topmetal2_rule.py``) mark two 10 µm lines 2 µm apart over 100 µm and fail without the transparent option; the own deck on both tops' grid stages marks the ring sides at 2 µm and nothing at 5 µm (run 168), and runs in sign-off's drc check of the rebuilt four-channel top

@@ -212,8 +212,9 @@ of each rail), so neighbouring columns leave gaps of 27.8 µm. The gaps run
 north to south over the whole core height, between the inner ring sides at
 y = 28.24 and 2,330.48 µm. TopMetal2 is also free west of the first column
 (x below 91.48 µm) and east of the last (x above 4,675.28 µm), between the
-same ring sides. The ring sides span x = 6.24 to 4,711.20 µm and close every
-gap at both ends, so no chip wire on TopMetal2 can cross the block. A chip
+same ring sides. The ring sides span x = 6.24 to 4,711.20 µm (3.24 to
+4,714.20 µm in the layouts with the wider ring spacing, below) and close
+every gap at both ends, so no chip wire on TopMetal2 can cross the block. A chip
 shape placed inside a gap would couple to the block's TopMetal1 signal wires
 below it, which the block's extraction does not include, so any such use
 needs the chip's own timing check across the block.
@@ -338,6 +339,24 @@ The grid of run 36 stopped its TopMetal1 straps at the lanes' halos and ran
 its TopMetal2 straps east to west, so four of the five taps reached the
 lanes' straps only through the ring and the Metal1 rails. The
 specification (section Power) derives the new grid and its drop budget.
+
+Ring spacing and the VDD taps after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released layouts put the VDD and VSS ring sides 2 µm apart. On
+TopMetal2 they run the die's width side by side, 10 µm wide each, and the
+kit asks 5.0 µm beside a line wider than 5.0 µm over a run of more than
+50 µm (SG13G2 layout rules, TopMetal2, TM2.bR). The released top level
+therefore breaks that rule along its north and south ring sides, centred at
+(2,358.72, 17.24) and (2,358.72, 2,341.48) µm (design review X34). Layouts
+built from commit bf180b5 on space the sides 5.0 µm apart. The VSS ring
+and its taps stay where the tables give them. The VDD ring moves 3 µm
+outward, on TopMetal2 to y = 3.24 to 13.24 and 2,345.48 to 2,355.48 µm and
+on TopMetal1 to x = 3.24 to 13.24 and 4,704.20 to 4,714.20 µm, and so do
+the VDD taps: the three south taps lie at y = 3.24 to 13.24 µm and the two
+north taps at y = 2,345.48 to 2,355.48 µm, at the x spans of the table
+below (grid stage of run 169). The VDD jumpers start 3 µm lower and end
+3 µm higher.
 
 Supply taps
 ~~~~~~~~~~~
@@ -1012,6 +1031,11 @@ items below are met or left out with a reason.
      -
      - 61
      - left out for a design over 10,000 cells, as at a release. The lane passes all rules (run 61)
+   * - TopMetal2 space beside a wide line (TM2.bR) at the top level
+     - 2 µm between the ring sides over the die's width
+     - 5.0 µm
+     - 168 (the grid stage at 2 µm on the same die)
+     - missed in the released layout, which sign-off's drc check does not show; met in layouts from commit bf180b5 on (section Ring spacing and the VDD taps after release 1.1)
 
 The top level's mutants pass at 27 of 30 (run 68) and the lane's at 29 of
 30 by its own testbench (runs 66 and 67). Slew at every map macro
@@ -1386,6 +1410,15 @@ every lane strap across the lane's north and south edges into supply
 columns over the full core height, under TopMetal2. Each rail has five
 taps, three on the south edge and two on the north, each a TopMetal2 pin
 20 µm along the edge.
+
+Release 2.0's layout puts its 20 µm ring sides 2 µm apart, which breaks the
+kit's TopMetal2 wide-line space (TM2.bR; section Ring spacing and the VDD
+taps after release 1.1, design review X34). The eight-channel top's grid
+stage now spaces them 5 µm apart. On the resized outline of commit bf180b5
+the VDD ring's TopMetal2 sides, and the VDD taps on them, lie at y = 2.14
+to 22.14 and 2,514.24 to 2,534.24 µm, and the VSS sides and taps at
+y = 27.14 to 47.14 and 2,489.24 to 2,509.24 µm (grid stage of run 168). No
+eight-channel layout on that grid has been built to the end.
 
 Peak power is that of the testbench run ``workload``, one vector every
 cycle on all four lanes, at 1.20 V and 25 °C. The top level's sign-off

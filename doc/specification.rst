@@ -770,7 +770,10 @@ is built around the lanes' straps, so that every lane strap becomes part of
 a supply column that runs the full height of the die:
 
 - the core ring on TopMetal1 (east and west sides) and TopMetal2 (north and
-  south sides), VDD outside and VSS inside;
+  south sides), VDD outside and VSS inside, its sides 5 µm apart, the kit's
+  space beside a TopMetal2 line wider than 5 µm over a run of more than
+  50 µm (SG13G2 layout rules, TopMetal2, TM2.bR; the released layouts
+  have them 2 µm apart, design review X34);
 - TopMetal1 straps at the lanes' pitch and in line with their straps, over
   the strips and in the outer rows and channels, where pdngen stops them at
   the lanes' halos;
@@ -830,7 +833,7 @@ on the south edge (at W/6, W/2 and 5W/6) and two on the north (at W/3 and
      - TopMetal1 and TopMetal2
      - core ring
      - 10 µm
-     -
+     - two sides 5 µm apart
    * - top
      - Metal5
      - straps over the map macros
@@ -913,7 +916,9 @@ times the current. Its lane is 3,801.12 by 567.00 µm, sized from its first
 placement so that four lanes, three 37.8 µm channels and the strips make a
 2:1 core at 53% flat in the final layout, with the released build's growth
 from placement to the final layout (lane 1.091, top 1.314). The die is then
-5,019.84 by 2,509.92 µm, with a 20 µm ring a side. In the lane the
+5,019.84 by 2,509.92 µm, with a 20 µm ring a side, the two sides 5 µm
+apart as at four channels (2 µm in release 2.0's layout, design review
+X34). In the lane the
 TopMetal1 strap pairs come every 37.8 µm, half the released pitch, so that
 each via stack feeds 18.9 µm of Metal1 rail on either side. The top puts a
 10 µm TopMetal2 column over every lane strap, which doubles the columns
