@@ -356,7 +356,10 @@ on TopMetal1 to x = 3.24 to 13.24 and 4,704.20 to 4,714.20 µm, and so do
 the VDD taps: the three south taps lie at y = 3.24 to 13.24 µm and the two
 north taps at y = 2,345.48 to 2,355.48 µm, at the x spans of the table
 below (grid stage of run 169). The VDD jumpers start 3 µm lower and end
-3 µm higher.
+3 µm higher. On the four-channel top of run 169, signed off in run 171,
+the taps carry 12.3% to 25.4% of a rail at 1.25 times peak power, each at
+most 0.606 of its limit, and the worst grid item is 0.816 of the derated
+limit (own checks of run 172).
 
 Supply taps
 ~~~~~~~~~~~

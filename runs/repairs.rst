@@ -567,6 +567,72 @@ clock slew stages, fill, the full sign-off and the own checks had not run
 on this layout when this was written
 (``runs/reports/rebuild_runs165_166.txt``).
 
+The ring sides and the TopMetal2 wide-line space (runs 167 to 172)
+------------------------------------------------------------------
+
+A run of the four-channel build from a clean checkout of commit 64e6dbd
+found two markers of the kit's rule TM2.bR in ``sondrio_ref``: 5.0 µm of
+space beside a TopMetal2 line wider than 5.0 µm over a run of more than
+50 µm (SG13G2 layout rules, TopMetal2), at (2,358.72, 17.24) and
+(2,358.72, 2,341.48) µm. These are the gaps between the VDD and VSS ring
+sides on TopMetal2, which were 10 µm wide and 2 µm apart over the die's
+width. The eight-channel top had the same spacing with 20 µm sides.
+Sign-off's drc check does not report the rule: the kit's deck checks it
+as a separation between TopMetal2 and the wide part of TopMetal2, and
+KLayout's default shielding hides an edge that lies on a drawn line. On
+two 10 µm lines 2 µm apart over 100 µm that check gives no marker, and the
+same check made transparent gives two, one each way.
+
+Both grid stages now space the ring sides 5.0 µm apart
+(``ring_spacing``). The inner (VSS) ring stays in place, and the outer
+(VDD) ring, its taps and the VDD jumpers' outer ends lie 3 µm further out.
+The project's own deck for the rule (``rules/topmetal2.drc``) reads the
+kit's values from the kit's rule table and runs in sign-off's drc check of
+both tops as an own deck. Its tests mark two wide lines and a wide beside
+a narrow line 2 µm apart, and pass 5.0 µm of space, a 50 µm run and
+5.0 µm lines. Without the transparent option, or with the opening at a
+quarter of the width, a test fails.
+
+The machine's build folder was empty again. Both lanes were built from
+synthesis and came out byte for byte the signed layouts (run 167: the
+four-channel lane ``778fd62e…`` at four threads, the eight-channel lane
+``71ee3d64…`` at eight). Run 168 built each top's grid stage in a scratch
+folder at both spacings and streamed it with the lane's layout. At 2.0 µm
+the own deck marks the four-channel ring sides at exactly the two places
+of the clean-checkout finding, and the eight-channel ones at (2,536.32,
+26.14) and (2,536.32, 2,510.24) µm. At 5.0 µm it marks nothing at either
+top, and the eight-channel grid's boundary check finds none of its 12,800
+TopMetal1 shapes inside the lanes off their strap pins
+(``runs/reports/topmetal2_grid_run168.txt``).
+
+Run 169 built the four-channel top on the new grid with ``make -j2
+signoff`` at four threads, the build that a clean checkout runs. The last
+stage read shift −0.766 ns of setup before its repair and +0.319 ns after
+it, added 80 gate diodes and one more in its first antenna round, and
+ended with no net over the antenna ratio. Its own report gives setup
++0.530 ns and hold +0.106 ns, with the worst slew at 2,411.8 of 2,507.4 ps
+(``place1960/A``). The GDS is ``4e191f7b…``, pictured in
+``runs/top_ring_spacing.png``. The own deck alone on that GDS marks
+nothing.
+
+In the same ``make signoff`` the lane printed SIGNOFF PASS again (run 170,
+29 checks, DRC with all rules). The top passed every check but the record
+of figures, because its setup slack moved from the recorded +0.214 ns to
++0.546 ns, more than the 2% of the period allowed. So make ended with status 2.
+The record was renewed from the top's slack check (``--record``), and a
+full ``signoff run`` of the same GDS printed SIGNOFF PASS (run 171):
+31 checks, setup +0.546 ns and hold +0.074 ns, the worst over every mode
+and corner, DRC main
+decks and the own TopMetal2 deck with no marker, LVS, mutants 27 of 30
+and 19 of 20, IR 0.66%, worst capacitance 274.7 of 300 fF. The own
+checks of that ``make signoff`` all pass (run 172). Flat timing reads
++0.421 ns of setup in ``func`` and +0.819 ns in ``shift`` at the slow
+corner, and +0.074 ns of hold at the fast corner. Flat utilization is
+53.21%. The top's worst EM item is 0.816 of the derated limit, and the
+taps carry 12.3% to 25.4% of a rail, each at most 0.606 of its limit
+(``runs/reports/ring_spacing_runs169_172.txt``). The eight-channel top has
+not been built on the new grid.
+
 Runs still open
 ---------------
 

@@ -35,26 +35,44 @@ pull the reference toward the plain mean under the reset weight table,
 Test-Logic-Reset, and no mode timed `scan_en`. The RTL, model, case files,
 constraints, testbench and documents are mended at both channel counts, and
 each new test fails on the old RTL and passes on the new. The layouts are
-built again on the mended RTL. The four-channel lane (layout of run 123),
-the four-channel top (layout of run 135) and the eight-channel lane (layout
-of run 132) each print **SIGNOFF PASS** in a full `signoff run` (runs 133,
-150 and 141, the lane again in run 166 on the same GDS rebuilt from an
-empty build folder; the top again with the testbench's new step), with mode
-`shift` timing `scan_en` at each of them. **The eight-channel top is not
-signed off on the mended RTL.** Its layout of run 153 (flow of commit
-f647588, GDS `60ac4340…`) prints SIGNOFF PASS (run 155) but fails its own
-checks on flat timing in mode `mbist` (−0.0407 ns) and flat utilization
-(54.18%) (run 156). The last layout to finish since, run 162 (flow of
-commit a9c2c95 with the clock slew stage of e089044, GDS `08735979…`),
-fails sign-off's `routing` check on a power-grid short in a partial run
-(run 163) and has no full sign-off and no own checks. The short's cause,
-TopVia2 arrays crossing the lanes' edges, is mended in the grid stage at
-commit d40ebd6, whose boundary check now stops on it (run 164). The layout
-on that grid (run 165) had reached the end of its repair stage, with the
-figures of run 162 and no short in sign-off's `routing` check on its routed
-database, when this state was handed over; its later stages, the full
-sign-off and the own checks have not run (Open). No new release is
-made, so the released GDS stay those of releases 1.1 and 2.0.
+built again on the mended RTL. The four-channel lane (layout of run 123)
+and the eight-channel lane (layout of run 132) each print **SIGNOFF PASS**
+in a full `signoff run` (runs 133 and 141; both again in runs 170 and 166
+on the same GDS rebuilt from an empty build folder in run 167), with mode
+`shift` timing `scan_en`.
+
+Every top-level layout up to commit 64e6dbd, the released ones of releases
+1.0, 1.1 and 2.0 among them, puts the core ring's VDD and VSS sides on
+TopMetal2 2 µm apart over the die's width. This breaks the kit's space of
+5.0 µm beside a TopMetal2 line wider than 5.0 µm over a run of more than
+50 µm (TM2.bR; known issue `sondrio_ref:drc:rule/TM2.bR`, design review
+X34). Sign-off's drc check does not report that rule. The kit's deck
+checks it in a way that KLayout's default shielding hides, so it marks
+nothing even on two 10 µm lines 2 µm apart. From commit bf180b5 both tops
+space the ring sides 5.0 µm apart, and the project's own deck for the rule
+(`rules/topmetal2.drc`) runs in sign-off's drc check of both tops. On both
+tops' grid stages it marks the old spacing at the reported places and
+passes the new one (run 168). The
+four-channel top, built again on that grid at commit bf180b5 (layout of
+run 169, GDS `4e191f7b…`), prints **SIGNOFF PASS** in a full `signoff run`
+(run 171: 31 checks, setup +0.546 ns, hold +0.074 ns, the own deck with no
+marker) after its record of figures was renewed, and all its own checks
+pass (run 172). It replaces the layout of run 135 as the four-channel top
+on the mended RTL.
+
+**The eight-channel top is not signed off on the mended RTL.** Its layout
+of run 153 (flow of commit f647588, GDS `60ac4340…`) prints SIGNOFF PASS
+(run 155) but fails its own checks on flat timing in mode `mbist`
+(−0.0407 ns) and flat utilization (54.18%) (run 156). The last layout to
+finish since, run 162 (flow of commit a9c2c95 with the clock slew stage of
+e089044, GDS `08735979…`), fails sign-off's `routing` check on a power-grid
+short in a partial run (run 163). The short's cause, TopVia2 arrays
+crossing the lanes' edges, is mended in the grid stage at commit d40ebd6,
+whose boundary check now stops on it (run 164). Both of these
+layouts have the ring sides 2 µm apart. No eight-channel top has been
+built to the end on the mended grid with the new ring spacing; its grid
+stage alone was built (run 168, Open). No new release is made, so the
+released GDS stay those of releases 1.1 and 2.0.
 The section Repairs and release 2.1 work below gives the figures of the
 mended layouts and what is closed and open; the other tables of this file
 are still those of releases 1.1 and 2.0, measured on the released RTL.
@@ -110,7 +128,7 @@ hand-off views from the release runs (run 69) and the own checks passed
 | full scan, at most about 1,700 flip-flops a chain | 22 chains, 29,730 flip-flops, shift through the final netlists at 40 ns (each lane 7,099 flip-flops in five chains), the TAP's 97 flip-flops left out by design | `scripts/scan_shift.py` in runs 61 and 70 |
 | no control output unknown after reset | RTL and both final netlists | `scripts/sim_four_state.py` in runs 61 and 70 |
 | memory BIST and JTAG shown on the final netlists | every bench run passes on each level's synthesized and final netlists from four starts; at the top run `mbist` sees a stuck bit in a lane macro, a map macro and every macro through `MBIST_STATUS` (0x00007, 0x10003, 0x3FFFF), at the lane `bist_fail` reads 001 and 111, and a clean run follows each release of the fault | runs 67 and 68 (`gatesim`) |
-| DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the stricter antenna reading finds only the lane 3 input gate at 200.4 against 200 (220 may stand) | run 61; the stricter reading on run 58's GDS, which run 61 streamed again byte for byte (`runs/reports/strict_antenna_run58.txt`) |
+| DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the top breaks the kit's TopMetal2 wide-line space (TM2.bR) between its ring sides, which sign-off does not report (Open); the stricter antenna reading finds only the lane 3 input gate at 200.4 against 200 (220 may stand) | run 61; the stricter reading on run 58's GDS, which run 61 streamed again byte for byte (`runs/reports/strict_antenna_run58.txt`) |
 | mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 27 of 30 at the top and 29 of 30 in the lane, each by its own design testbench as a release counts, against 26; control logic 19 of 20 at both levels, against 14 | runs 67 and 68 |
 
 ### Eight-channel build
@@ -162,7 +180,7 @@ corner and 0.88 times at the fast.
 | full scan, at most about 1,700 flip-flops a chain | shift through every chain of both final netlists (each lane 8,123 flip-flops in five chains) | 108 |
 | no control output unknown after reset | RTL and both final netlists | 108 |
 | memory BIST and JTAG shown on the final netlists | every bench run passes on each level's synthesized and final netlists from four starts; at the top run `mbist` reads `MBIST_STATUS` 0x00007, 0x10003 and 0x3FFFF for a stuck bit in a lane macro, a map macro and every macro, at the lane `bist_fail` reads 001 and 111, and a clean run follows each release of the fault (`scripts/mbist_report.py`) | 103, 104, 109 |
-| DRC and LVS clean | lane: DRC with all rules (run 97) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the kit's extra rules left out over 10,000 cells; no short, no antenna fault | 97, 103, 104 |
+| DRC and LVS clean | lane: DRC with all rules (run 97) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the kit's extra rules left out over 10,000 cells; no short, no antenna fault; the top breaks the kit's TopMetal2 wide-line space (TM2.bR) between its ring sides, which sign-off does not report (Open) | 97, 103, 104 |
 | mutants, coverage | coverage 99.56% (lane) and 99.73% (top) of lines, 99.01% and 98.90% of branches; mutants 30 of 30 in the lane and 29 of 30 at the top, against 26; control logic 18 of 20 and 17 of 20, against 14 | 103, 104 |
 | slew and capacitance 10% and 15% under the limits (plan) | no pin over its limit; slew inside the margin everywhere (worst 0.812); capacitance inside it in the lane (0.789) but not at the top's slow corner, where four drivers load 0.876 to 0.923 of 300 fF, and flat five lane outputs up to 0.921 | 109 |
 | size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's 11,235 routed cells by class in `doc/integration.rst` | 103, 109 |
@@ -178,22 +196,33 @@ mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
 eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, runs 157 to
 161 on commits 724645c to be73941, run 162 on commit a9c2c95 with its
 clock slew stage, run 163 on the commit that records them, and runs 164
-to 166 on commit d40ebd6; the record of
-figures (`runs/signoff.csv`) took the values of runs 139, 138 and 151
-before runs 141, 140 and 155 compared it. The signed four-channel top is
-pictured in `runs/top_repaired.png` (run 135), the eight-channel lane in
+to 166 on commit d40ebd6, and runs 167 to 172 on the flow of commit
+bf180b5; the record of figures (`runs/signoff.csv`) took the values of
+runs 139, 138 and 151 before runs 141, 140 and 155 compared it, and the
+four-channel top's slack values of run 171 before its full run. The signed
+four-channel top is pictured in `runs/top_ring_spacing.png` (run 169; the
+layout of run 135 in `runs/top_repaired.png`), the eight-channel lane in
 `runs/lane_x8_repaired.png` (run 132) and the eight-channel top in
 `runs/top_x8_repaired.png` (run 153).
 
 | level, mended RTL | layout | GDS SHA-256 | sign-off | setup / hold (ns) | power | also measured |
 |---|---|---|---|---|---|---|
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
-| four-channel top | run 135 | `646543a4…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules (run 150, as run 140 before the testbench's new step) | +0.214 / +0.057 | 192.08 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 273.1 of 300 fF, worst slew 2.412 of 2.507 ns |
+| four-channel top | run 169 (ring sides 5 µm apart) | `4e191f7b…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules, and the own TopMetal2 deck (run 171, after the record's renewal; run 170 failed on the record alone) | +0.546 / +0.074 | 192.07 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 274.7 of 300 fF; own checks all pass (run 172), flat +0.421 / +0.074 ns, 53.21% flat; run 135's layout (`646543a4…`, runs 140 and 150) has the ring sides 2 µm apart |
 | eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141; again in run 166, rebuilt byte for byte from an empty build folder) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
 | eight-channel top, not signed off | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155), but own checks fail | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the mended netlist latency count passes, 1,075 cycles (run 157) |
 
 Closed:
 
+- The core ring's TopMetal2 sides stand 5.0 µm apart in both tops' grid
+  stages, so the kit's space beside a wide TopMetal2 line (TM2.bR) is met
+  (design review X34). The project's own deck for the rule
+  (`rules/topmetal2.drc`) runs in sign-off's drc check of both tops. Its
+  tests fail without its transparent option. On both tops' grid stages it
+  marks the old spacing at the places where the clean-checkout run found
+  the rule broken, and nothing at the new one (run 168). The four-channel
+  top built on the new grid is signed off with the deck and passes its own
+  checks (runs 169 to 172).
 - The four faults are mended at their cause at both channel counts, with a
   test for each that fails before the mend: testbench run `outlier` (lane,
   and inside `table` at the top), test `tap_reset` inside run `jtag`, and
@@ -342,8 +371,14 @@ Open:
     the repair stage, no net over the antenna ratio), and sign-off's
     `routing` check alone found no short on its routed database
     (`runs/reports/rebuild_runs165_166.txt`). Its electrical, scan, last and
-    clock slew stages, fill and GDS have not finished.
-  - Still to run on that layout: the full `signoff run` with `--record`
+    clock slew stages, fill and GDS did not finish, and its build was lost
+    with the machine. Its grid had the ring sides 2 µm apart.
+  - On the ring spacing of commit bf180b5 only the eight-channel top's grid
+    stage has been built (run 168: no TM2.bR marker, and none of the 12,800
+    TopMetal1 supply shapes inside the lanes off their strap pins). The
+    whole layout from placement on, over six hours of stages at eight
+    threads in runs 162 and 165, has not been run.
+  - Still to run on a layout of that grid: the full `signoff run` with `--record`
     (`runs/signoff.csv`, whose eight-channel top rows are run 151's and hold
     run 153's die, fails the new die until then) and the own checks.
 - The eight-channel top's stages after the repair stage route every net
@@ -361,8 +396,12 @@ Open:
   hand-off views twice, the own checks and hand-off reports on the new
   layouts, the integration notes' measured figures, the release record, a
   clean-checkout `make signoff-x8` run alone and CI on a release.
-- The four-channel `make signoff` in a clean clone, alone, to a verdict has
-  not been run on the mended RTL.
+- The four-channel `make -j2 signoff` ran from an empty build folder on
+  the flow of commit bf180b5 (runs 169 to 172), in this checkout and not in
+  a new clone. It ended with status 2, because the top's record of figures
+  still held run 135's slack. With the record renewed, a full `signoff run`
+  of the same GDS passes (run 171), but `make signoff` itself has not been
+  run again to a verdict at the commit that holds the renewed record.
 - Surviving mutants: the four-channel top's 20 and 21 (a lane SRAM's and
   its clock gate's clock inverted), 26 (`u_lane1.u_ring.exit_estimate[6]`
   inverted) and 103 (`u_lane2.u_tile_buffer.address[2]` inverted, run
@@ -437,7 +476,10 @@ a four-state reset simulation in Icarus, the latency count, flat
 utilization with the outline, channels and routing layers, flat timing
 across the lane boundary with the flat clock arrivals, supply current
 density at 1.25 times peak power, and the clock trunk's current density
-and, at eight channels, the layers of its arms. Reports for the hand-off,
+and, at eight channels, the layers of its arms. The project's own
+KLayout deck for the kit's TopMetal2 wide-line space (`rules/topmetal2.drc`,
+rule TM2.bR, with its tests in `tests/test_topmetal2_rule.py`) runs inside
+sign-off's drc check of both tops as an own deck. Reports for the hand-off,
 each failing on a missing file, a crash or unread output: the top's cells by
 class, clock arrival at each lane's port registers, port timing per group
 with the clk pin's load, the hold that each input needs at its pin, slew
@@ -546,6 +588,18 @@ Release 1.1, four channels:
 
 Both:
 
+- Known issue `sondrio_ref:drc:rule/TM2.bR`: the released top levels of
+  releases 1.0, 1.1 and 2.0 put the core ring's VDD and VSS sides on
+  TopMetal2 2 µm apart over the die's width (10 µm sides at four channels,
+  20 µm at eight), where the kit asks 5.0 µm beside a line wider than
+  5.0 µm over a run of more than 50 µm. The four-channel release's two
+  markers lie at (2,358.72, 17.24) and (2,358.72, 2,341.48) µm. Sign-off's
+  drc check passed these layouts because the kit's deck does not mark the
+  rule between two wide lines. The released GDS are not changed. Layouts
+  from commit bf180b5 on space the sides 5.0 µm apart, with the VDD ring
+  and taps 3 µm further out (`doc/integration.rst`, section Ring spacing
+  and the VDD taps after release 1.1). The project's own deck for the rule
+  runs in both tops' sign-off, and a new release would carry the fix.
 - The kit's extra DRC rules are not run on either top, which have over
   10,000 cells, and a release leaves them out on the lanes too; on run 25's
   smaller top they had not finished in 180 minutes. Both lanes pass them in
