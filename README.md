@@ -401,7 +401,9 @@ Open:
   a new clone. It ended with status 2, because the top's record of figures
   still held run 135's slack. With the record renewed, a full `signoff run`
   of the same GDS passes (run 171), but `make signoff` itself has not been
-  run again to a verdict at the commit that holds the renewed record.
+  run again from an empty build folder at the commit that holds the
+  renewed record; at commit 8b35d83 `make -o signoff-lane signoff`, which
+  rebuilt nothing, passed with exit 0 (run 173).
 - Surviving mutants: the four-channel top's 20 and 21 (a lane SRAM's and
   its clock gate's clock inverted), 26 (`u_lane1.u_ring.exit_estimate[6]`
   inverted) and 103 (`u_lane2.u_tile_buffer.address[2]` inverted, run
