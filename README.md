@@ -28,88 +28,92 @@ lanes. The lane alone is in runs/lane_x8_closed.png (layout of run 95).*
 
 ## Status
 
-Both releases carry four faults that were found after release 2.0 (design
-review rows X26 to X29, record `runs/repairs.rst`): one defective die could
-pull the reference toward the plain mean under the reset weight table,
-`cfg_rst_n` could split a register write, `MBIST_CTRL` kept its bits through
-Test-Logic-Reset, and no mode timed `scan_en`. The RTL, model, case files,
-constraints, testbench and documents are mended at both channel counts, and
-each new test fails on the old RTL and passes on the new. The layouts are
-built again on the mended RTL. The four-channel lane (layout of run 123)
-and the eight-channel lane (layout of run 132) each print **SIGNOFF PASS**
-in a full `signoff run` (runs 133 and 141; both again in runs 170 and 166
-on the same GDS rebuilt from an empty build folder in run 167), with mode
-`shift` timing `scan_en`.
+This section gives the state at the commit that holds this file. Each
+figure names its run; `runs/README.rst` gives each run's commit, command
+and result, and `runs/repairs.rst` the record of the repairs.
 
-Every top-level layout up to commit 64e6dbd, the released ones of releases
-1.0, 1.1 and 2.0 among them, puts the core ring's VDD and VSS sides on
-TopMetal2 2 µm apart over the die's width. This breaks the kit's space of
-5.0 µm beside a TopMetal2 line wider than 5.0 µm over a run of more than
-50 µm (TM2.bR; known issue `sondrio_ref:drc:rule/TM2.bR`, design review
-X34). Sign-off's drc check does not report that rule. The kit's deck
-checks it in a way that KLayout's default shielding hides, so it marks
-nothing even on two 10 µm lines 2 µm apart. From commit bf180b5 both tops
-space the ring sides 5.0 µm apart, and the project's own deck for the rule
-(`rules/topmetal2.drc`) runs in sign-off's drc check of both tops. On both
-tops' grid stages it marks the old spacing at the reported places and
-passes the new one (run 168). The
-four-channel top, built again on that grid at commit bf180b5 (layout of
-run 169, GDS `4e191f7b…`), prints **SIGNOFF PASS** in a full `signoff run`
-(run 171: 31 checks, setup +0.546 ns, hold +0.074 ns, the own deck with no
-marker) after its record of figures was renewed, and all its own checks
-pass (run 172). It replaces the layout of run 135 as the four-channel top
-on the mended RTL.
+**Releases.** Release 1.1 (four channels, commit f786744) and release 2.0
+(eight channels, the faster speed grade, commit dd533bf) are recorded in
+`RELEASES.rst` with their runs, verdicts and GDS hashes. Every level of both
+printed SIGNOFF PASS under `signoff run --release` (runs 67 and 68 at
+f786744; runs 103 to 106 at dd533bf). Their GDS are not changed, and no
+later release is made.
 
-**The eight-channel top is not signed off on the mended RTL.** Its layout
-of run 153 (flow of commit f647588, GDS `60ac4340…`) prints SIGNOFF PASS
-(run 155) but fails its own checks on flat timing in mode `mbist`
-(−0.0407 ns) and flat utilization (54.18%) (run 156). The last layout to
-finish since, run 162 (flow of commit a9c2c95 with the clock slew stage of
-e089044, GDS `08735979…`), fails sign-off's `routing` check on a power-grid
-short in a partial run (run 163). The short's cause, TopVia2 arrays
-crossing the lanes' edges, is mended in the grid stage at commit d40ebd6,
-whose boundary check now stops on it (run 164). Both of these
-layouts have the ring sides 2 µm apart. No eight-channel top has been
-built to the end on the mended grid with the new ring spacing; its grid
-stage alone was built (run 168, Open). No new release is made, so the
-released GDS stay those of releases 1.1 and 2.0.
-The section Repairs and release 2.1 work below gives the figures of the
-mended layouts and what is closed and open; the other tables of this file
-are still those of releases 1.1 and 2.0, measured on the released RTL.
+**Faults found after release 2.0.** Both releases carry five faults
+(design review rows X26 to X29 and X34):
 
-Release 2.0, the eight-channel build, is the block's faster speed grade and
-the current release; release 1.1, with four multiply-accumulate channels a
-lane, stays buildable and signed beside it. At commit dd533bf all four
-levels print SIGNOFF PASS under `signoff run --release`, with the lock
-compared and no pending row: `sondrio_lane_x8` (run 103), `sondrio_ref_x8`
-(run 104), and, on their released GDS, `sondrio_lane` (run 105) and
-`sondrio_ref` (run 106). The hand-off views of the eight-channel levels
-were written twice from the release runs and came out byte for byte the
-same (run 107), every own check passes on the release layouts (run 108),
-and the hand-off reports are run 109. Both releases are recorded in
-`RELEASES.rst` with their runs, verdicts and hashes. The figures in this
-file come from the runs at commit dd533bf on the layouts of runs 95 and 98
-(eight channels) and of release 1.0 (four channels); the reports of run 109
-were made on those runs with report scripts added after it (commits
-cddaa62 to 5a35d44).
+1. One defective die could pull the reference toward the plain mean under
+   the reset (Huber) weight table.
+2. `cfg_rst_n` alone could split a register write between the bank, the
+   lanes' tables and the settings.
+3. `MBIST_CTRL` kept its bits through Test-Logic-Reset (IEEE 1149.1).
+4. No mode timed `scan_en`, though full scan asks setup and hold in every
+   mode.
+5. The top's core ring puts its VDD and VSS sides on TopMetal2 2 µm apart
+   over the die's width, where the kit's rule TM2.bR asks 5.0 µm beside a
+   line wider than 5.0 µm over a run of more than 50 µm (known issue
+   `sondrio_ref:drc:rule/TM2.bR`, under Open). Sign-off's drc check does
+   not mark it, because the kit's deck checks the rule in a way that
+   KLayout's default shielding hides.
 
-Both levels of release 1.1 are **signed off** by `signoff run` and meet the
-release bars: the lane (`sondrio_lane`) and the top (`sondrio_ref`) each
-print SIGNOFF PASS under `signoff run --release`, with no pending row of
-their own, and every own check passes. Release 1.1 is commit f786744, recorded with its runs,
-verdicts and hashes in `RELEASES.rst` (release 1.0, commit f5a2640, is
-there too). Its layouts are those of release 1.0: both GDS files are byte
-for byte those of runs 57, 58 and 61, and no stage was rebuilt.
+Faults 1 to 4 are mended in the RTL, model, case files, constraints and
+testbench at both channel counts, and fault 5 in both tops' grid stages
+(`ring_spacing` 5.0 µm), with the project's own deck for the rule
+(`rules/topmetal2.drc`) run inside sign-off's drc check of both tops. Each
+mend has a test that fails before it: testbench run `outlier` (lane) and
+run `table` (top); sign-off's crossing check with one reset entry for each
+reset; `tap_reset` in run `jtag`; mode `shift`, which times `scan_en`
+against `clk` at 40 ns; and the own deck with its tests
+(`tests/test_topmetal2_rule.py`).
 
-Release 1.1 gives the lane a design testbench of its own, `lane_tb`, which
-drives it at its own ports and catches 29 of 30 lane mutants, where the
-top-level testbench that a release counted before caught 25. At commit
-f786744 the lane was signed off on that testbench (run 66), both levels
-passed `signoff run --release` (runs 67 and 68), `make handoff` wrote the
-hand-off views from the release runs (run 69) and the own checks passed
-(run 70). The lane's power on the new testbench's peak workload is
-43.049 mW, 0.1% under run 61's 43.09 mW. The figures below come from runs
-61 and 66 to 70, on the same layouts. The RTL is frozen at commit a7dc1a3.
+**Layouts of the mended design**, at this commit:
+
+| level | layout | GDS SHA-256 | sign-off | own checks |
+|---|---|---|---|---|
+| four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS** (runs 133 and 170) | pass (run 172) |
+| four-channel top | run 169 | `4e191f7b…` | **SIGNOFF PASS** (run 171) | pass (run 172) |
+| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS** (runs 141, 166 and 175) | pass but for the lane boundary budget (run 156, under Open) |
+| eight-channel top | run 174, not finished (in its electrical stage at this commit) | none | not signed off | not run |
+
+**The eight-channel top is not signed off on the mended design.** Its
+layout on the flow of this commit (the mended RTL, the outline of commit
+45c01ce, the grid of d40ebd6 and the ring spacing of bf180b5) was started
+in run 174 and was in its electrical stage (`5_4_eco`) at this commit; its global route read −0.001 / +0.061 ns, and its repair stage ended with no net over the antenna ratio at +0.099 / −0.029 ns on the flow's extraction (`runs/reports/x8_top_runs174_175.txt`). The last eight-channel top layouts that
+finished are older and have the ring sides 2 µm apart:
+
+- run 153 (flow of commit f647588, GDS `60ac4340…`) printed SIGNOFF PASS
+  (run 155) before the own TopMetal2 deck existed, and its own checks fail
+  on flat timing in mode `mbist` at the slow corner (−0.0407 ns) and flat
+  utilization (54.18% against 52.5% to 53.5%) (run 156);
+- run 162 (flow of commit a9c2c95 with the clock slew stage of e089044,
+  GDS `08735979…`) failed sign-off's `routing` check on a grid short and
+  `record` in a partial run (run 163); its own checks were not run.
+
+The causes of run 156's misses and of run 163's short are mended in the
+flow of this commit (design review X31, X32 and the grid stage's boundary
+check), but no layout of it has shown them gone.
+
+### Figures of the mended layouts
+
+Sign-off's figures are on its own extraction. `record` compares each
+sign-off run with the level's figures in `runs/signoff.csv`.
+
+| level, mended RTL | layout | GDS SHA-256 | sign-off | setup / hold (ns) | power | also measured |
+|---|---|---|---|---|---|---|
+| four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
+| four-channel top | run 169 (ring sides 5 µm apart) | `4e191f7b…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules, and the own TopMetal2 deck (run 171, after the record's renewal; run 170 failed on the record alone) | +0.546 / +0.074 | 192.07 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 274.7 of 300 fF; own checks all pass (run 172), flat +0.421 / +0.074 ns, 53.21% flat; run 135's layout (`646543a4…`, runs 140 and 150) has the ring sides 2 µm apart |
+| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141; again in run 166, rebuilt byte for byte from an empty build folder) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
+| eight-channel top, not signed off | run 153 (ring sides 2 µm apart) | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules (run 155), before the own TopMetal2 deck | +0.416 / +0.108 | 293.11 mW | own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53% |
+
+### Release 1.1, four channels
+
+These are the figures of release 1.1 (commit f786744), on the released RTL
+and the layouts of release 1.0 (runs 57, 58 and 61; no stage was rebuilt).
+Both levels print SIGNOFF PASS under `signoff run --release` with no
+pending row (runs 67 and 68), the hand-off views are run 69 and every own
+check passes (run 70). The release gives the lane a design testbench of
+its own, `lane_tb`, which catches 29 of 30 lane mutants. The figures come
+from runs 61 and 66 to 70. The released RTL is frozen at commit a7dc1a3.
 
 | target (customer's specification) | measured | run |
 |---|---|---|
@@ -131,35 +135,28 @@ hand-off views from the release runs (run 69) and the own checks passed
 | DRC and LVS clean | lane: DRC (all rules) and LVS pass; top: DRC main decks and LVS pass with the lanes as signed blocks, the extra rules left out over 10,000 cells; the top breaks the kit's TopMetal2 wide-line space (TM2.bR) between its ring sides, which sign-off does not report (Open); the stricter antenna reading finds only the lane 3 input gate at 200.4 against 200 (220 may stand) | run 61; the stricter reading on run 58's GDS, which run 61 streamed again byte for byte (`runs/reports/strict_antenna_run58.txt`) |
 | mutants, coverage | coverage 100% of lines, 99.48% (top) and 99.55% (lane) of branches; mutants 27 of 30 at the top and 29 of 30 in the lane, each by its own design testbench as a release counts, against 26; control logic 19 of 20 at both levels, against 14 | runs 67 and 68 |
 
-### Eight-channel build
+### Release 2.0, eight channels
 
 The eight-channel build is the faster speed grade of the same
 specification: one die vector accepted in every cycle, one result per
 cycle and a fixed latency of at most 1,100 cycles. It is built beside the
-release with its own design files (`designs/sondrio_lane_x8.json`,
+four-channel build with its own design files (`designs/sondrio_lane_x8.json`,
 `designs/sondrio_ref_x8.json`), sign-off configurations, flow scripts
 (`flow/sondrio_lane_x8`, `flow/sondrio_ref_x8`), make targets and build
 folders, and the same modules, ports, clocks and modes. The channel count
 comes from an include file (`rtl/x4` or `rtl/x8`) that each design file
-names, and the eight-channel ring is a file of its own. Both four-channel
-netlists stay byte for byte the released ones (run 72), so no released
-stage rebuilds and the GDS hashes stay those of release 1.1.
+names, and the eight-channel ring is a file of its own. The testbench is
+locked for this build (`tb/`, `tests/cases`, `tests/cases_x8`).
 
-The closure runs took both levels to new layouts from the placement of
-run 84, which the committed files give again byte for byte: the lane to
-GDS in run 95 (SHA-256 `b59638c9…`) and the top in run 98 (`41bd2133…`).
-Full `signoff run`s signed them off (runs 97 and 99), and at the release
-commit both print **SIGNOFF PASS** under `signoff run --release` (runs 103
-and 104), the top with the lane's passing run, the die-area goal, the lock,
-levels and LVS. One uninterrupted `make -j2 signoff-x8` in a new clone of
-dd533bf with an empty build folder ended with status 0 after 4 h 40 min,
-gave both GDS byte for byte, printed SIGNOFF PASS at both levels and passed
-every own check (run 110). The causes and fixes of the closure,
-class by class, are in `runs/eight_channel_closure.rst`, and the release
-runs in `runs/signoff.rst` (section Release 2.0). The testbench is locked
-for this build (`tb/`, `tests/cases`, `tests/cases_x8`). The eight-channel
-RTL is frozen at commit 931ee67. The figures below come from the release
-runs 103 and 104, the own checks of run 108 and the reports of run 109,
+Release 2.0 (commit dd533bf) is the lane of run 95 (GDS `b59638c9…`) and
+the top of run 98 (`41bd2133…`), on the RTL frozen at commit 931ee67. Both
+print SIGNOFF PASS under `signoff run --release` (runs 103 and 104), and
+one uninterrupted `make -j2 signoff-x8` in a new clone of dd533bf gave both
+GDS byte for byte, printed SIGNOFF PASS at both levels and passed every own
+check (run 110). The closure is recorded in `runs/eight_channel_closure.rst`
+and the release runs in `runs/signoff.rst` (section Release 2.0). The
+figures below come from runs 103 and 104, the own checks of run 108 and the
+reports of run 109 (made with report scripts of commits cddaa62 to 5a35d44),
 unless the run column says otherwise; sign-off's figures are on its own
 extraction, which takes the rules' capacitance 1.12 times at the slow
 corner and 0.88 times at the fast.
@@ -184,255 +181,6 @@ corner and 0.88 times at the fast.
 | mutants, coverage | coverage 99.56% (lane) and 99.73% (top) of lines, 99.01% and 98.90% of branches; mutants 30 of 30 in the lane and 29 of 30 at the top, against 26; control logic 18 of 20 and 17 of 20, against 14 | 103, 104 |
 | slew and capacitance 10% and 15% under the limits (plan) | no pin over its limit; slew inside the margin everywhere (worst 0.812); capacitance inside it in the lane (0.789) but not at the top's slow corner, where four drivers load 0.876 to 0.923 of 300 fF, and flat five lane outputs up to 0.921 | 109 |
 | size (locked 36,000 cells a lane, 28,000 at the top) | 37,826 synthesized cells a lane (sign-off's count); the top's 11,235 routed cells by class in `doc/integration.rst` | 103, 109 |
-
-### Repairs and release 2.1 work
-
-The repairs apply to both builds. Release 2.1 was to replace release 2.0
-for the eight-channel levels, which keep their names; its work stands where
-it was while the repairs are laid out, and its open items stay listed
-below. The figures come from the runs of `runs/lane_boundary.rst` (runs 113
-to 121, on the release RTL) and `runs/repairs.rst` (runs 122 on, on the
-mended RTL). Runs 132 to 143 were made on the flow of commits e30bc89 to
-eba9d4d, runs 144 to 155 on commits cbde3d6 to f1ebb49, runs 157 to
-161 on commits 724645c to be73941, run 162 on commit a9c2c95 with its
-clock slew stage, run 163 on the commit that records them, and runs 164
-to 166 on commit d40ebd6, and runs 167 to 172 on the flow of commit
-bf180b5; the record of figures (`runs/signoff.csv`) took the values of
-runs 139, 138 and 151 before runs 141, 140 and 155 compared it, and the
-four-channel top's slack values of run 171 before its full run. The signed
-four-channel top is pictured in `runs/top_ring_spacing.png` (run 169; the
-layout of run 135 in `runs/top_repaired.png`), the eight-channel lane in
-`runs/lane_x8_repaired.png` (run 132) and the eight-channel top in
-`runs/top_x8_repaired.png` (run 153).
-
-| level, mended RTL | layout | GDS SHA-256 | sign-off | setup / hold (ns) | power | also measured |
-|---|---|---|---|---|---|---|
-| four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
-| four-channel top | run 169 (ring sides 5 µm apart) | `4e191f7b…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules, and the own TopMetal2 deck (run 171, after the record's renewal; run 170 failed on the record alone) | +0.546 / +0.074 | 192.07 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 274.7 of 300 fF; own checks all pass (run 172), flat +0.421 / +0.074 ns, 53.21% flat; run 135's layout (`646543a4…`, runs 140 and 150) has the ring sides 2 µm apart |
-| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141; again in run 166, rebuilt byte for byte from an empty build folder) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
-| eight-channel top, not signed off | run 153 | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules in 6,752 s (run 155), but own checks fail | +0.416 / +0.108 | 293.11 mW | mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53%; own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the mended netlist latency count passes, 1,075 cycles (run 157) |
-
-Closed:
-
-- The core ring's TopMetal2 sides stand 5.0 µm apart in both tops' grid
-  stages, so the kit's space beside a wide TopMetal2 line (TM2.bR) is met
-  (design review X34). The project's own deck for the rule
-  (`rules/topmetal2.drc`) runs in sign-off's drc check of both tops. Its
-  tests fail without its transparent option. On both tops' grid stages it
-  marks the old spacing at the places where the clean-checkout run found
-  the rule broken, and nothing at the new one (run 168). The four-channel
-  top built on the new grid is signed off with the deck and passes its own
-  checks (runs 169 to 172).
-- The four faults are mended at their cause at both channel counts, with a
-  test for each that fails before the mend: testbench run `outlier` (lane,
-  and inside `table` at the top), test `tap_reset` inside run `jtag`, and
-  sign-off's crossing check with one reset entry a reset.
-- Both four-channel levels and the eight-channel lane are laid out again on
-  the mended RTL and signed off (runs 133, 140 and 150, and 141; a first start of
-  the eight-channel lane's run was killed for memory, run 137). Mode `shift` times `scan_en` as an input against
-  `clk` at 40 ns at both levels. In the lane its worst paths have +19.04 ns
-  into a scan enable and +6.33 ns through `scan_out[2]` at the slow corner
-  (run 125). At the top, the last stage (`7_eco`) puts a `sg13g2_buf_8`
-  beside each lane chain output and repairs setup and hold in mode `shift`;
-  on its own nominal extraction shift then reads +1.051 ns of setup and
-  +0.090 ns of hold, and func +0.551 and +0.090 ns (run 135). Before that
-  buffer, `u_lane0/scan_out[0]` drove 0.411 pF and shift missed setup by
-  0.175 ns (run 131).
-- The eight-channel top is laid out on the mended RTL (layout of run 153,
-  GDS `60ac4340…`). After the electrical stage (run 144), each mode timed
-  alone read −1.171 ns in `func` (`scan_in[5]` into `u_lane1/scan_in[0]`)
-  and −2.298 ns in `shift` (`scan_en` through `u_lane2` to `scan_out[14]`),
-  because the repair stages had taken two cycles for those paths and their
-  hold cells sat 1.3 to 1.7 ns over. A scan repair stage now times them as
-  `func` and `shift` do, takes out 54 delay cells and gives the lanes' scan
-  enables a buffer of their own (runs 145 and 146); a last stage repairs
-  with the routing kept (run 148) and a clock slew stage puts a buffer
-  beside the one register clock pin that sign-off read at 183.7 ps against
-  150 (runs 151 to 153), design review row X30. It prints SIGNOFF PASS
-  (run 155): 31 checks, setup +0.416 ns and hold +0.108 ns in every mode,
-  DRC with all 862 rules, mutants 29 of 30 and 19 of 20.
-- The four-channel top is signed off again with the testbench's new step
-  (run 150: SIGNOFF PASS, 31 checks, the same figures as run 140).
-- Run `table` of the top testbench ends with a flat weight table of 63,
-  which catches the eight-channel top's mutant 28 (the lower edge sample's
-  triple with bit 3 stuck at 0), left alive by the first mutant check on
-  the mended RTL (run 149).
-- The own checks on the four-channel sign-off runs (run 142) all pass:
-  scan shift through every chain of both final netlists, no control output
-  unknown after reset on the RTL and the netlists, latency 2,104 cycles for
-  every vector, the layer targets, flat timing in every mode at both
-  corners (func setup +0.214 ns slow, shift +0.673 ns, hold +0.057 ns
-  fast), supply current density at 1.25 times peak power (worst 0.946 of
-  the derated limit in the lane and 0.810 at the top) and the trunk (0.435).
-- The lane boundary budget is in the constraints document, with a reason
-  for each figure (loads, transitions, and the clock arrival at the lane's
-  input and result port registers at each corner), and the eight-channel
-  lane has its own constraints (`flow/sdc/sondrio_lane_x8.*.sdc`).
-- The lane's timing views carry `max_transition` on every input and
-  `max_capacitance` on every output, from the budget
-  (`scripts/lane_view_limits.py`); the hand-off check fails on a view
-  without limits (`--pin-limits`, its test).
-- The eight-channel lane buffers every input pin whose net reaches a load
-  more than 150 µm inside it, so that no input pin carries a long wire (the
-  largest input pin besides `clk` is now 49.7 fF at the slow corner, where
-  `rst_n` had read 176 fF in run 122). Its electrical stage takes the top's
-  own exceptions and repairs again after its reroute until the level is
-  clean; run 132 needed two rounds.
-- The top level buffers every lane pin and gives the deal registers a clock
-  branch balanced to the lanes' input port registers. The eight-channel
-  repair and electrical stages share one copy of their procedures
-  (`flow/common_x8/repair.tcl`).
-- The top level's surviving mutants were tried for equivalence in a run
-  alone (run 113), and the kit's extra DRC rules pass on release 2.0's top
-  level (run 114, 7,205 s, 862 rules); the eight-channel top's configuration
-  runs them in every full run.
-- The own latency count on netlists gives every flip-flop 0.1 ns from clock
-  to output by SDF (the kit's cell models have none, and a register behind a
-  deeper branch of the clock tree took its input a cycle early: 378 results
-  for 451 vectors in run 156), and runs the RTL on the same stream and
-  requires its latency (design review X33). It passes at 1,075 cycles on
-  the eight-channel netlists of runs 153 and 132 and at 2,104 on the
-  four-channel ones of runs 135 and 123, and fails with the delay at 0 ns
-  (1,077 cycles, run 157). The four-state simulation of netlists takes the
-  same delays and passes on the eight-channel netlists. The four-channel
-  own checks keep their released set, so their netlist count was run by
-  hand (run 157).
-
-Open:
-
-- The eight-channel top at this commit is not laid out to the end and not
-  signed off. The own checks on run 153's layout (run 156) failed on two
-  items besides the lane boundary budget below; scan shift through all 22
-  chains (34,261 flip-flops), the four-state simulation on the RTL and the
-  final netlists, the latency on the RTL and on the netlists, the
-  floorplans, EM (worst 0.582 of the derated limit at the top, 0.691 in the
-  lane) and the trunk (0.500) passed.
-  - Flat timing in mode `mbist` at the slow corner missed setup by
-    0.0407 ns from `u_top_mbist.u_start_sync.q` into lane 3's memory-test
-    address register, while sign-off passed. The lane's views had been
-    written with `bist_mode` held at 0, so they carried no path through the
-    BIST multiplexers (`bist_start` read −0.228 ns of setup). They now leave
-    `bist_mode` free: `bist_start` reads 0.929 and 1.182 ns at the slow
-    corner, and no other pin changes (design review X31).
-  - Flat utilization was 54.18% against the target's 52.5% to 53.5%: the
-    outline had been sized from the first eight-channel placements and
-    release 2.0's growth. It is now sized from this build's own areas, for
-    a die of 5,072.76 by 2,536.38 µm at 53.0% flat (design review X32).
-  - On that outline the power grid check at placement reads 274.30 mW,
-    0.76% static drop and 0.7914 of the derated EM limit, global routing
-    −0.018 ns of setup in `func`, and detailed routing ends with no
-    violation (run 158). The repair stage then stopped three times on nets
-    of the stream-in deal over the antenna ratio after its gate diodes
-    (runs 158 to 160): diodes placed on the nearest free sites, up to
-    70 µm away, changed no ratio; diodes on the sites of cells beside the
-    gates cured those nets and the reroute put five others over. The top's
-    stages now take their own diode procedure
-    (`flow/sondrio_ref_x8/antenna.tcl`): up to four passes, the repair
-    stage handing what remains to the electrical stage, which routes every
-    net again and stops, as the later stages do, on any net left over.
-    Run 161 stopped in the repair stage's third diode pass: the detailed
-    router, routing the rerouted nets among the wires that it kept, broke
-    on seven nets whose pins it did not reach, among them nets of cells that
-    had given up their sites. In run 162 (commit a9c2c95) a pass also takes
-    away the wires near the moved cells, and a detailed route that stops is
-    followed by one from the guides with every signal wire taken away. Pass
-    3 stopped again (one net), the route from the guides took over, and the
-    repair stage's second round and the electrical stage routed every net
-    again and ended with no net over the antenna ratio and no routing
-    violation (setup +0.064 ns and hold +0.012 ns on the flow's extraction
-    after the electrical stage). The wires taken away near the moved cells
-    did not prevent the stop, and cells that gave up their sites moved up
-    to 125.3 µm (`runs/repairs.rst`). The scan stage then ended with no net
-    over the ratio (−0.514 / −0.007 ns on the flow's extraction, with the
-    repairs' extra 0.6 ns at the lane clock pins). The last stage read
-    +0.110 / +0.116 ns, and the final report +0.560 / +0.141 ns with no
-    electrical violation (GDS `08735979…`, `runs/top_x8_resized.png`).
-  - A partial `signoff run` on that layout (run 163) passes slack
-    (+0.475 / +0.120 ns), clocks, electrical, sdc, constrained, exceptions,
-    placement, parasitics and size. It fails `routing` on one short: a VDD
-    stripe on TopMetal1 in the channel between lanes 0 and 1 (x 360.28 to
-    362.48 µm, y 1,878.07 to 1,902.34 µm) reaches 8.56 µm into lane 0's
-    outline and its TopMetal1 obstruction. `record` fails on the new
-    outline's areas, which `runs/signoff.csv` does not yet hold
-    (`runs/reports/signoff_partial_run163.txt`).
-  - The short came from the grid stage, which stacked the TopMetal2
-    columns' TopVia2 arrays across the lanes' edges, so that an array's
-    TopMetal1 stood on a lane's obstruction beyond its strap's end. At
-    commit d40ebd6 the arrays stand off the lanes or wholly on their straps,
-    and the grid stage's boundary check stops on any TopMetal1 supply shape
-    inside a lane off its strap pins: on a trial grid it flagged 1,700 arrays
-    of the old stacking, at all four lanes and both sides of each channel,
-    and none of the new (run 164, `runs/reports/grid_boundary_run164.txt`).
-    No ECO script was written for the short.
-  - Run 165 builds the eight-channel top on that grid from an empty build
-    folder (the lane came out byte for byte run 132's, signed off again in
-    run 166). Global routing, the detailed route and the repair stage gave
-    run 162's figures (−0.262 / +0.073 ns on the flow's extraction after
-    the repair stage, no net over the antenna ratio), and sign-off's
-    `routing` check alone found no short on its routed database
-    (`runs/reports/rebuild_runs165_166.txt`). Its electrical, scan, last and
-    clock slew stages, fill and GDS did not finish, and its build was lost
-    with the machine. Its grid had the ring sides 2 µm apart.
-  - On the ring spacing of commit bf180b5 only the eight-channel top's grid
-    stage has been built (run 168: no TM2.bR marker, and none of the 12,800
-    TopMetal1 supply shapes inside the lanes off their strap pins). The
-    whole layout from placement on, over six hours of stages at eight
-    threads in runs 162 and 165, has not been run.
-  - Still to run on a layout of that grid: the full `signoff run` with `--record`
-    (`runs/signoff.csv`, whose eight-channel top rows are run 151's and hold
-    run 153's die, fails the new die until then) and the own checks.
-- The eight-channel top's stages after the repair stage route every net
-  again from the kept guides in each pass, and each antenna repair adds
-  diodes to the same long nets: the flow's own report, which counts diodes
-  as fanout, reads `place4874` at 10 against 8 after the last stage. Sign-off
-  counts diodes as capacitance and not as fanout. The repair and electrical
-  stages (`5_3_eco`, `5_4_eco`) still take two cycles for the lanes' chain
-  ports and `scan_en`; the scan repair stage times them as sign-off does.
-- The lane boundary budget's own check fails on the eight-channel lane of
-  run 132 at the fast corner: its input port registers arrive 0.1029 ns
-  after the lane's mean, against 0.10 (slow and typical pass;
-  `scripts/check_lane_budget.py`). Run 122's lane missed it by 1.5 ps.
-- Release 2.1 itself is not made: the release bars on all four levels, the
-  hand-off views twice, the own checks and hand-off reports on the new
-  layouts, the integration notes' measured figures, the release record, a
-  clean-checkout `make signoff-x8` run alone and CI on a release.
-- The four-channel `make -j2 signoff` ran from an empty build folder on
-  the flow of commit bf180b5 (runs 169 to 172), in this checkout and not in
-  a new clone. It ended with status 2, because the top's record of figures
-  still held run 135's slack. With the record renewed, a full `signoff run`
-  of the same GDS passes (run 171), but `make signoff` itself has not been
-  run again from an empty build folder at the commit that holds the
-  renewed record; at commit 8b35d83 `make -o signoff-lane signoff`, which
-  rebuilt nothing, passed with exit 0 (run 173).
-- Surviving mutants: the four-channel top's 20 and 21 (a lane SRAM's and
-  its clock gate's clock inverted), 26 (`u_lane1.u_ring.exit_estimate[6]`
-  inverted) and 103 (`u_lane2.u_tile_buffer.address[2]` inverted, run
-  150); the four-channel lane's 25 (`u_ring.entry_skew[1]` inverted) and
-  101 (`u_mbist.paired` stuck at 1, run 133); the eight-channel lane's 99
-  (the same) and 108 (`u_ring.slot_count` never reset, run 141); and the
-  eight-channel top's 20 and 100 (the places of 20 and 103, run 155). None
-  is proved equivalent by sign-off. The survivors of the four-channel top
-  and of both lanes were simulated over every bench run with their output
-  traces compared cycle by cycle against the true RTL's, and none differed
-  (run 149); the eight-channel top's two were not, since that mutated build
-  did not finish compiling. `doc/verification.rst` gives the reason each
-  change stays inside the design. No port-level test was found for them, so
-  they stay listed; every level meets the mutant bars.
-- The four-channel top's last stage holds 95% of each limit on its own
-  extraction, not the plan's margins: at sign-off its worst capacitance is
-  273.1 fF of 300 (`_3134_/Y`, 0.91 of the limit) and its worst slew 2.412
-  ns of 2.507 (`place1960/A`, 0.96), with no pin over (run 140). Hold at
-  the top is +0.057 ns.
-- The repair stages leave `scan_en` free (flow constraints only, with their
-  reasons in `flow/common_x8/repair.tcl` and
-  `flow/sondrio_ref_x8/settings.tcl`): setup from it into `clk` registers
-  and ports, through the lanes' chain ports and into the top's own `clk`
-  chain outputs takes two cycles, and into the `cfg_clk` chain it has mode
-  `shift`'s own budget. Mode `shift` times those paths at 40 ns in sign-off.
-- Only the lane's repair stage reads its constraints after the extraction.
-  The lane's tree, global-route and electrical stages read them before any
-  extraction, so their hold reading at the lane's inputs can be up to
-  0.11 ns too good; the repair stage's reading and sign-off's agree.
 
 ## What the project needs
 
@@ -508,9 +256,129 @@ sign-off's gate-level runs.
 - `runs/`: the table of runs, the trial synthesis, the placement and routing
   records, the sign-off runs, report excerpts and layout pictures.
 
+## Closed
+
+Of the mended design:
+
+- The five faults above, each mended at its cause with a test that fails
+  before the mend.
+- The four-channel lane and top and the eight-channel lane are laid out on
+  the mended RTL and the mended grid and signed off; both lanes' GDS were
+  built again byte for byte from an empty build folder (run 167).
+  The four-channel own checks pass (run 172): scan shift through every
+  chain of both final netlists, no control output unknown after reset on
+  the RTL and the netlists, latency 2,104 cycles for every vector, the
+  layer targets, flat timing in every mode at both corners (+0.421 ns
+  setup, +0.074 ns hold), 53.21% flat utilization, current density at 1.25
+  times peak power (0.946 of the derated limit in the lane, 0.816 at the
+  top) and the trunk.
+- The four-channel top's last stage (`7_eco`) buffers each lane chain
+  output and repairs setup and hold in mode `shift`.
+- The eight-channel top's scan repair stage (`5_5_eco`) times the lanes'
+  chain ports and `scan_en` as modes `func` and `shift` do, and its clock
+  slew stage (`5_7_eco`) buffers a register clock pin near sign-off's clock
+  slew bar (design review X30). Its stages take their own diode procedure
+  (`flow/sondrio_ref_x8/antenna.tcl`) and stop on any net left over the
+  antenna ratio.
+- The eight-channel lane's views leave `bist_mode` free, so that flat and
+  sign-off timing see the paths through the memory-test multiplexers
+  (design review X31). The eight-channel outline is sized from this build's
+  own areas, 5,072.76 by 2,536.38 µm for 53.0% flat (X32).
+- The own latency count on netlists gives every flip-flop 0.1 ns from clock
+  to output by SDF and requires the RTL's latency on the same stream
+  (X33); it fails with the delay at 0 ns (run 157).
+- The eight-channel top's grid stage keeps its TopVia2 arrays off the
+  lanes' edges and stops on any TopMetal1 supply shape inside a lane off
+  its strap pins; on a trial grid it flagged 1,700 arrays of the old
+  stacking (run 164).
+- The own TopMetal2 deck marks both tops' old ring spacing at the places
+  where the kit's rule is broken, and nothing at 5.0 µm (run 168); its
+  tests fail without its transparent option.
+- Run `table` of the top testbench ends with a flat weight table of 63,
+  which catches the eight-channel top's mutant 28 (run 149).
+- The lane boundary budget is in the constraints document with a reason for
+  each figure, the lanes' timing views carry `max_transition` and
+  `max_capacitance` from it, and the hand-off check fails on a view without
+  them. The eight-channel lane buffers every input whose net reaches more
+  than 150 µm inside it, and the top buffers every lane pin.
+- The kit's extra DRC rules pass on release 2.0's top (run 114, 862 rules),
+  and the eight-channel top's sign-off runs them in every full run.
+
+Of the releases, the tables above give what each met, and `RELEASES.rst`
+each one's verdicts and what it left open.
+
 ## Open
 
-Release 2.0, eight channels:
+Of the mended design:
+
+- The eight-channel top is not signed off (tb/pending, row `x8_top`).
+  Its layout on the flow of this commit (run 174) was in its electrical stage at this commit; the rest of its stages (`make NUM_THREADS=8 final-top-x8` goes on from the last saved stage), the full `signoff run signoff/sondrio_ref_x8.toml --record` with DRC on all rules and the own TopMetal2 deck, and `scripts/own_checks.sh x8` are still to run. The own checks were last run on run 153's layout and failed flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the record's eight-channel top rows hold run 151's figures and die.
+- Known issue `sondrio_ref:drc:rule/TM2.bR`: the released top levels of
+  releases 1.0, 1.1 and 2.0, and the earlier top layouts of the mended RTL
+  (runs 135, 153 and 162), put the ring sides 2 µm apart. The four-channel
+  release's two markers lie at (2,358.72, 17.24) and (2,358.72, 2,341.48)
+  µm. The released GDS are not changed; layouts from commit bf180b5 on
+  space the sides 5.0 µm apart, with the VDD ring and taps 3 µm further out
+  (`doc/integration.rst`, section Ring spacing and the VDD taps after
+  release 1.1), and a new release would carry them.
+- The lane boundary budget's own check (`scripts/check_lane_budget.py`)
+  fails on the eight-channel lane of run 132 at the fast corner: its input
+  port registers arrive 0.1029 ns after the lane's mean, against 0.10
+  (slow and typical pass). It belongs to the release work below.
+- Release 2.1, which is to carry the mends at eight channels, is not made:
+  the release bars on all four levels, the hand-off views written twice,
+  the hand-off reports and the integration notes' measured figures on the
+  new layouts, the release record, a clean-checkout `make signoff-x8` run
+  alone, and CI on a release.
+- The four-channel `make -j2 signoff` ran from an empty build folder in
+  this checkout (runs 169 to 172), not in a new clone. It ended with status
+  2 because the top's record still held run 135's slack; with the record
+  renewed the full top run passes (run 171), and `make -o signoff-lane
+  signoff`, which rebuilt nothing, ended with status 0 at commit 8b35d83
+  (run 173). `make signoff` has not run from an empty build folder at a
+  commit that holds the renewed record.
+- Surviving mutants, none proved equivalent by sign-off: the four-channel
+  top's 20 and 21 (a lane SRAM's and its clock gate's clock inverted), 26
+  (`u_lane1.u_ring.exit_estimate[6]` inverted) and 103
+  (`u_lane2.u_tile_buffer.address[2]` inverted, run 150); the four-channel
+  lane's 25 (`u_ring.entry_skew[1]` inverted) and 101 (`u_mbist.paired`
+  stuck at 1, run 133); the eight-channel lane's 99 (the same) and 108
+  (`u_ring.slot_count` never reset, run 141); and the eight-channel top's
+  20 and 100 (the places of 20 and 103, run 155). The four-channel top's
+  and both lanes' survivors were simulated over every bench run with their
+  output traces compared cycle by cycle against the true RTL's, and none
+  differed (run 149); the eight-channel top's two were not, since that
+  mutated build did not finish compiling. `doc/verification.rst` gives the
+  reason each change stays inside the design. No port-level test was found
+  for them; every level meets the mutant bars.
+- The four-channel top's last stage holds 95% of each limit on its own
+  extraction, not the plan's margins: at sign-off its worst capacitance is
+  274.7 fF of 300 (`u_stream_in.pix_sample[190]$_DFF_P_/Q`, run 171),
+  with no pin over. The worst slew against a cell's own limit, 2.412 ns of
+  2.507, was read in run 140 on run 135's layout and not again. Hold at
+  that top is +0.074 ns (run 171).
+- The eight-channel top's stages after the repair stage route every net
+  again from the kept guides in each pass, and each antenna repair adds
+  diodes to the same long nets. The flow's own report, which counts diodes
+  as fanout, read `place4874` at 10 against 8 after the last stage of run
+  148; sign-off counts diodes as capacitance and not as fanout. A diode
+  pass can move cells that give up their sites by up to 125.3 µm (run
+  162), and a detailed route that stops in a pass is followed by one from
+  the guides.
+- The repair and electrical stages (`5_3_eco`, `5_4_eco`) leave `scan_en`
+  free and take two cycles for the lanes' chain ports and `scan_en` (flow
+  constraints only, with their reasons in `flow/common_x8/repair.tcl` and
+  `flow/sondrio_ref_x8/settings.tcl`); the scan repair stage and sign-off's
+  mode `shift` time those paths at their budgets.
+- Only the lane's repair stage reads its constraints after the extraction.
+  The lane's tree, global-route and electrical stages read them before any
+  extraction, so their hold reading at the lane's inputs can be up to
+  0.11 ns too good; the repair stage's reading and sign-off's agree.
+- No ECO script or metal patch is kept outside the build: every stage
+  script in `flow/` runs in `make`, and none was written for the grid
+  short of run 163, whose cause is mended in the grid stage.
+
+Of release 2.0, eight channels:
 
 - The plan's capacitance margin, 15% under each pin's limit, is not met at
   the top's slow corner: four drivers load 0.876 to 0.923 of their 300 fF
@@ -549,8 +417,8 @@ Release 2.0, eight channels:
   runs for memory, so it ended with status 2. The release bars on the same
   GDS pass at that commit (runs 105 and 106). An earlier clone of the same
   commit was stopped after the disk filled for a moment while a swap file
-  was being made on it. A second `make -j2 signoff` in the clone of run
-  111, which rebuilds no stage, was still running when this was written.
+  was being made on it. No second `make -j2 signoff` of that clone has a
+  recorded result.
 - The eight-channel flow scripts repeat the released ones with their own
   settings (floorplan, grid, tree, routing, repair, electrical repair, fill
   and views), because every released stage is stamped on the content of its
@@ -558,7 +426,7 @@ Release 2.0, eight channels:
   weak-driver procedure stands in both the lane's repair and electrical
   scripts, and the electrical stage in both levels' folders.
 
-Release 1.1, four channels:
+Of release 1.1, four channels:
 
 - Hold at the top is +0.028 ns at the fast corner (runs 58, 61, 68 and
   106), on the map address path through the buffer that stage `7_eco` puts
@@ -588,20 +456,8 @@ Release 1.1, four channels:
   worst of them: 1.33 times the limit at the top and 1.27 in the lane
   (runs 61 and 70), on Metal1 inside one cell's pin.
 
-Both:
+Of both builds:
 
-- Known issue `sondrio_ref:drc:rule/TM2.bR`: the released top levels of
-  releases 1.0, 1.1 and 2.0 put the core ring's VDD and VSS sides on
-  TopMetal2 2 µm apart over the die's width (10 µm sides at four channels,
-  20 µm at eight), where the kit asks 5.0 µm beside a line wider than
-  5.0 µm over a run of more than 50 µm. The four-channel release's two
-  markers lie at (2,358.72, 17.24) and (2,358.72, 2,341.48) µm. Sign-off's
-  drc check passed these layouts because the kit's deck does not mark the
-  rule between two wide lines. The released GDS are not changed. Layouts
-  from commit bf180b5 on space the sides 5.0 µm apart, with the VDD ring
-  and taps 3 µm further out (`doc/integration.rst`, section Ring spacing
-  and the VDD taps after release 1.1). The project's own deck for the rule
-  runs in both tops' sign-off, and a new release would carry the fix.
 - The kit's extra DRC rules are not run on either top, which have over
   10,000 cells, and a release leaves them out on the lanes too; on run 25's
   smaller top they had not finished in 180 minutes. Both lanes pass them in
