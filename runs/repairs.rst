@@ -633,6 +633,42 @@ taps carry 12.3% to 25.4% of a rail, each at most 0.606 of its limit
 (``runs/reports/ring_spacing_runs169_172.txt``). The eight-channel top has
 not been built on the new grid.
 
+The eight-channel top on the 5 µm ring spacing (runs 174 and 175)
+-----------------------------------------------------------------
+
+Run 174 builds the eight-channel top on the flow of commit 9faaa2b: the
+mended RTL, the outline of commit 45c01ce, the grid of d40ebd6 and the ring
+spacing of bf180b5, at eight threads, with ``make -j2 NUM_THREADS=8
+final-top-x8``. It went on from the grid stage of run 168 in the same build
+folder and from the lane of run 167, whose stamps matched. Global routing
+read −0.001 ns of setup and +0.061 ns of hold in ``func``. The detailed
+route (2,930 s, beside run 175) ended with one net over the antenna ratio.
+The repair stage (6,191 s) took one diode pass in its first round (four
+diodes beside the gates of one net, three cells giving up their sites, 79
+nets rerouted) and ended its second round with no net over the ratio, at
++0.099 ns of setup and −0.029 ns of hold on the flow's extraction. The
+electrical stage (6,384 s) repaired in two rounds, each ending with no net
+over the ratio, and ended at +0.104 / +0.133 ns on the flow's extraction.
+Run 162's repair stage had needed four diode passes and had ended at
+−0.262 / +0.073 ns; the new ring spacing moved the grid, and with it the
+placement and routing. The scan repair stage (3,264 s) took out 54 delay cells, gave the four
+lanes' scan enables a buffer of their own, ended with no net over the
+antenna ratio, and read −0.384 / +0.102 ns on the flow's extraction, which
+carries the repairs' extra 0.6 ns of setup uncertainty at the lanes' clock
+pins (run 162 read −0.514 / −0.007 ns there). The last stage (``5_6_eco``)
+was running when the session's work was handed over, and the session's
+stop ends it; the clock slew stage, fill and GDS did not run. Each finished
+stage's database is saved, so ``make NUM_THREADS=8 final-top-x8`` goes on
+from the scan repair stage in a build folder that holds them.
+
+Run 175 signed off the eight-channel lane again at commit 9faaa2b on run
+167's rebuild of its layout (GDS ``71ee3d64…``), at ``-j 4`` and niced
+beside run 174: SIGNOFF PASS, 30 checks, DRC with all rules in 8,737 s,
+and the figures of run 141. It is the lane run that the top's sign-off and
+the eight-channel own checks read. Run 174's detailed route took 2,930 s
+beside it, where run 165's had taken 1,531 s. The excerpts are in
+``runs/reports/x8_top_runs174_175.txt``.
+
 Runs still open
 ---------------
 
@@ -652,4 +688,5 @@ resized outline stopped in runs 158 to 161, as described above. Run 162
 reached the GDS, and its partial sign-off (run 163) failed on one short of
 the power grid; that layout has no full sign-off and no own checks. Run
 165's electrical stage was running when the session's work was handed over,
-and the session's stop ends it.
+and the session's stop ended it. Run 174's last stage was running when its
+session's work was handed over, as above.

@@ -73,12 +73,12 @@ against `clk` at 40 ns; and the own deck with its tests
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS** (runs 133 and 170) | pass (run 172) |
 | four-channel top | run 169 | `4e191f7b…` | **SIGNOFF PASS** (run 171) | pass (run 172) |
 | eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS** (runs 141, 166 and 175) | pass but for the lane boundary budget (run 156, under Open) |
-| eight-channel top | run 174, not finished (in its electrical stage at this commit) | none | not signed off | not run |
+| eight-channel top | run 174, not finished (through the scan repair stage) | none | not signed off | not run |
 
 **The eight-channel top is not signed off on the mended design.** Its
 layout on the flow of this commit (the mended RTL, the outline of commit
 45c01ce, the grid of d40ebd6 and the ring spacing of bf180b5) was started
-in run 174 and was in its electrical stage (`5_4_eco`) at this commit; its global route read −0.001 / +0.061 ns, and its repair stage ended with no net over the antenna ratio at +0.099 / −0.029 ns on the flow's extraction (`runs/reports/x8_top_runs174_175.txt`). The last eight-channel top layouts that
+in run 174 and went through its scan repair stage (`5_5_eco`): global route −0.001 / +0.061 ns; the repair, electrical and scan repair stages each ended with no net over the antenna ratio, the electrical stage at +0.104 / +0.133 ns and the scan repair stage at −0.384 / +0.102 ns on the flow's extraction with the repairs' extra 0.6 ns at the lanes' clock pins (`runs/reports/x8_top_runs174_175.txt`). Its last stage (`5_6_eco`) was stopped with the session; the clock slew stage, fill and GDS did not run. The last eight-channel top layouts that
 finished are older and have the ring sides 2 µm apart:
 
 - run 153 (flow of commit f647588, GDS `60ac4340…`) printed SIGNOFF PASS
@@ -102,7 +102,7 @@ sign-off run with the level's figures in `runs/signoff.csv`.
 |---|---|---|---|---|---|---|
 | four-channel lane | run 123 | `778fd62e…` | **SIGNOFF PASS**, 29 checks, DRC with all 862 rules (run 133) | +0.439 / +0.108 | 43.861 mW | mutants 29 of 30 and 19 of 20; coverage 100% of lines, 99.556% of branches; IR 0.15% |
 | four-channel top | run 169 (ring sides 5 µm apart) | `4e191f7b…` | **SIGNOFF PASS**, 31 checks, DRC main decks, 590 rules, and the own TopMetal2 deck (run 171, after the record's renewal; run 170 failed on the record alone) | +0.546 / +0.074 | 192.07 mW | mutants 27 of 30 and 19 of 20; coverage 100% and 99.486%; IR 0.66%; worst capacitance 274.7 of 300 fF; own checks all pass (run 172), flat +0.421 / +0.074 ns, 53.21% flat; run 135's layout (`646543a4…`, runs 140 and 150) has the ring sides 2 µm apart |
-| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141; again in run 166, rebuilt byte for byte from an empty build folder) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
+| eight-channel lane | run 132 | `71ee3d64…` | **SIGNOFF PASS**, 30 checks, DRC with all 862 rules (run 141; again in runs 166 and 175, on the same GDS rebuilt byte for byte from empty build folders in runs 165 and 167) | +0.231 / +0.119 | 68.568 mW | mutants 30 of 30 and 18 of 20; coverage 99.574% of lines, 99.034% of branches; IR 0.08%; the boundary budget fails at the fast corner by 2.9 ps |
 | eight-channel top, not signed off | run 153 (ring sides 2 µm apart) | `60ac4340…` | **SIGNOFF PASS**, 31 checks, DRC with all 862 rules (run 155), before the own TopMetal2 deck | +0.416 / +0.108 | 293.11 mW | own checks fail on flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); mutants 29 of 30 and 19 of 20; coverage 99.735% of lines, 98.919% of branches; IR 0.53% |
 
 ### Release 1.1, four channels
@@ -312,7 +312,7 @@ each one's verdicts and what it left open.
 Of the mended design:
 
 - The eight-channel top is not signed off (tb/pending, row `x8_top`).
-  Its layout on the flow of this commit (run 174) was in its electrical stage at this commit; the rest of its stages (`make NUM_THREADS=8 final-top-x8` goes on from the last saved stage), the full `signoff run signoff/sondrio_ref_x8.toml --record` with DRC on all rules and the own TopMetal2 deck, and `scripts/own_checks.sh x8` are still to run. The own checks were last run on run 153's layout and failed flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the record's eight-channel top rows hold run 151's figures and die.
+  Its layout on the flow of this commit (run 174) went through the scan repair stage (`5_5_eco`); the last, clock slew and fill stages (`make NUM_THREADS=8 final-top-x8` goes on from the last saved stage), the full `signoff run signoff/sondrio_ref_x8.toml --record` with DRC on all rules and the own TopMetal2 deck, and `scripts/own_checks.sh x8` are still to run. The own checks were last run on run 153's layout and failed flat `mbist` timing (−0.0407 ns) and flat utilization (54.18%) (run 156); the record's eight-channel top rows hold run 151's figures and die.
 - Known issue `sondrio_ref:drc:rule/TM2.bR`: the released top levels of
   releases 1.0, 1.1 and 2.0, and the earlier top layouts of the mended RTL
   (runs 135, 153 and 162), put the ring sides 2 µm apart. The four-channel
